@@ -1,0 +1,833 @@
+Kalymnos-SOU interface
+======================
+
+Kalymnos-SOU accepts ordered-append and transform-feedback writes from the
+eight geometry front ends of the GPU, puts the writes of each of four streams
+back into primitive order, and writes them to memory over an AXI4 master. On
+request from the command processor it saves its state to memory and later
+reloads it. Software programs it over AHB-Lite.
+
+This page gives what you can see at the ports and registers. It is written so
+that you can build a testbench and a reference model from it alone. The
+parameter ``WINDOW_DEPTH`` (a multiple of 4 from 192 to 256, default 256) sets
+the number of slots in each stream's reorder window. Where a rule below
+depends on it, the rule names it.
+
+Clocks, resets and test pins
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.111 ns (900 MHz). Clocks every port except AHB-Lite.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Asserted asynchronously, released through a
+       two-flop synchronizer.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 2.5 ns (400 MHz), asynchronous to ``core_clk``.
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - Fabric reset, active low. The system releases it synchronously to
+       ``hclk``, and the unit uses it without a synchronizer.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Low in functional operation. High in scan shift, where it bypasses the
+       core reset synchronizer.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Low in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs. Chains 0 to 14 are on ``core_clk``, chain 15 on
+       ``hclk``.
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs. Tied low in the RTL and connected when the chains
+       are stitched in the layout.
+
+In scan shift both clocks run at 10 ns with ``test_mode`` and ``scan_en``
+high. Every SRAM clock enable is held low while ``scan_en`` is high.
+
+Producer ports
+--------------
+
+There are eight producer ports, N = 0 to 7. Ports 0 to 3 are on the west edge
+and ports 4 to 7 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``prodN_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - A write is offered.
+   * - ``prodN_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - The port can take a write. Registered.
+   * - ``prodN_data``
+     - in
+     - 256
+     - ``core_clk``
+     - Payload. Byte k is ``prodN_data[8k+7:8k]``, and bytes 0 to
+       ``prodN_bytes``-1 are written.
+   * - ``prodN_stream``
+     - in
+     - 2
+     - ``core_clk``
+     - Stream, 0 to 3.
+   * - ``prodN_context``
+     - in
+     - 5
+     - ``core_clk``
+     - Context, 0 to 31.
+   * - ``prodN_bytes``
+     - in
+     - 6
+     - ``core_clk``
+     - Byte count, 0 to 32 in steps of 4.
+   * - ``prodN_seq``
+     - in
+     - 16
+     - ``core_clk``
+     - Primitive sequence number within the stream, counted modulo 2^16.
+   * - ``prodw_window_base``
+     - out
+     - 64
+     - ``core_clk``
+     - Window base of each stream, for ports 0 to 3. Stream s is in bits
+       16s+15 to 16s. Registered.
+   * - ``prods_window_base``
+     - out
+     - 64
+     - ``core_clk``
+     - The same value for ports 4 to 7. Registered.
+   * - ``prodw_hold``
+     - out
+     - 1
+     - ``core_clk``
+     - The ports are closing for a save or a resume. Registered. For ports 0
+       to 3.
+   * - ``prods_hold``
+     - out
+     - 1
+     - ``core_clk``
+     - The same value for ports 4 to 7. Registered.
+
+Handshake
+~~~~~~~~~
+
+A write is transferred at a rising edge of ``core_clk`` at which both
+``prodN_valid`` and ``prodN_ready`` are high. Once a front end raises
+``prodN_valid`` it holds valid and every field stable until the transfer.
+``prodN_ready`` does not depend on ``prodN_valid`` in the same cycle. It is
+low while any of the following holds:
+
+* the core is in reset or clears its tables after reset,
+* ``CTRL.ENABLE`` is 0,
+* the ports are closed for a save or resume (see `Hold`_),
+* both entries of the port's two-entry buffer are full.
+
+A port does not check the window before it accepts a write. A write that
+breaks the window-base rule below is accepted and then waits in the port's
+buffer, where it blocks the port, until the window reaches it.
+
+Writes and their order in memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream is committed in sequence order, starting from sequence number 0
+after reset and counting modulo 2^16. A write with a byte count above 32 or
+not a multiple of 4 is a field error. It is accepted, treated as a zero-byte
+write, and sets ``STATUS.FIELD_ERROR`` of its stream. A zero-byte write holds
+its place in the order and writes nothing.
+
+Each stream s holds, for each context c, a committed offset, a pending offset,
+a written count and a generated count, all 32 bits and zero after reset. When
+the write with sequence number q reaches the head of stream s, with context c
+and byte count n, the unit does the following:
+
+#. If c differs from the stream's current context, the stream flushes its
+   partial line and makes c its current context.
+#. If n is above ``SIZE`` minus the committed offset of c (taken as 0 when
+   negative), the stream stalls. ``STATUS.STALLED`` is set and the write waits
+   until software writes a ``SIZE`` at which it fits. Other streams go on.
+   A zero-byte write never stalls.
+#. The n bytes are written at address A = ``BASE`` + c × ``STRIDE`` +
+   committed offset, modulo 2^40, with payload byte k at address A + k.
+#. The committed and pending offsets of c grow by n. The generated count
+   grows by 1, and the written count grows by 1 when n is above zero.
+
+``BASE``, ``SIZE`` and ``STRIDE`` are those of the stream. Each byte of a
+committed write is written to memory once, with its strobe set, and no other
+byte has its strobe set. Bytes are packed into aligned 64-byte lines, so one
+write can be split across two lines, and one line can carry parts of several
+writes. A line is sent when it is full, and a partial line is sent when its
+stream has had no commit for 16 cycles, on a context change, when its stream
+stalls, and when a save or resume drains the unit. A later commit into the
+same line then sends another partial line with strobes for its bytes only.
+The testbench checks memory contents and per-stream order, and it does not
+depend on how the bytes are split into lines.
+
+Window base rule
+~~~~~~~~~~~~~~~~
+
+The window base of stream s is the sequence number of the oldest slot of its
+window whose data has not yet been read out for memory. The base never moves
+back while hold is low. A front end may present a write of stream s with
+sequence number q only when (q - B) modulo 2^16 is less than
+``WINDOW_DEPTH``, where B is the last base of stream s that it sampled while
+hold was low. A late copy of the base is safe. Every presented write then fits
+in its window, and no port can be blocked by a write that waits for another
+stream.
+
+Front ends must be built for the unit's ``WINDOW_DEPTH``. A front end that
+allows a smaller window is safe.
+
+Hold
+~~~~
+
+Hold rises when a save or resume request is accepted on the sideband. While
+hold is high:
+
+* a front end presents no new write. A write already presented (valid high)
+  stays presented until it is accepted.
+* the unit keeps accepting writes until it sees every ``prodN_valid`` low in a
+  cycle after the first cycle of hold. It then closes every port
+  (``prodN_ready`` low) until hold falls.
+* a front end drops its copy of the window base, because the base can move
+  back. When hold falls, it uses the base it then samples.
+
+After a save, hold falls with every stream in its reset state. The window
+bases are then 0 and the next job starts at sequence number 0 in context 0.
+After a resume, hold falls with the restored bases, and the front ends go on
+with the restored job. The front ends' sequence state for the saved job is
+kept by the command processor and the front ends, not by this unit.
+
+Memory port (AXI4 master)
+-------------------------
+
+The memory port is on the north edge. All signals are on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1, 1
+     - Write address handshake.
+   * - ``axi_awid``
+     - out
+     - 4
+     - Stream s (0 to 3) for commit writes, 4 for save writes.
+   * - ``axi_awaddr``
+     - out
+     - 40
+     - Line address, 64-byte aligned (bits 5:0 zero).
+   * - ``axi_awlen``
+     - out
+     - 8
+     - Always 0 (one beat).
+   * - ``axi_awsize``
+     - out
+     - 3
+     - Always 6 (64 bytes).
+   * - ``axi_awburst``
+     - out
+     - 2
+     - Always 1 (INCR).
+   * - ``axi_awcache``
+     - out
+     - 4
+     - Always 4'b0011.
+   * - ``axi_awprot``
+     - out
+     - 3
+     - Always 3'b000.
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1, 1
+     - Write data handshake.
+   * - ``axi_wdata``
+     - out
+     - 512
+     - Line data. Byte k of the line is ``axi_wdata[8k+7:8k]``.
+   * - ``axi_wstrb``
+     - out
+     - 64
+     - Byte strobes. Bit k covers byte k.
+   * - ``axi_wlast``
+     - out
+     - 1
+     - Always 1 with ``axi_wvalid``.
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1, 1
+     - Write response handshake.
+   * - ``axi_bid``
+     - in
+     - 4
+     - Response ID.
+   * - ``axi_bresp``
+     - in
+     - 2
+     - Response. Anything but OKAY (0) is an error.
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - Read address handshake. Used only by a resume.
+   * - ``axi_arid``
+     - out
+     - 4
+     - Always 4.
+   * - ``axi_araddr``
+     - out
+     - 40
+     - Burst start address, 64-byte aligned.
+   * - ``axi_arlen``
+     - out
+     - 8
+     - Beats less one, 0 to 15.
+   * - ``axi_arsize``
+     - out
+     - 3
+     - Always 6.
+   * - ``axi_arburst``
+     - out
+     - 2
+     - Always 1 (INCR).
+   * - ``axi_arcache``
+     - out
+     - 4
+     - Always 4'b0011.
+   * - ``axi_arprot``
+     - out
+     - 3
+     - Always 3'b000.
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - Read data handshake.
+   * - ``axi_rid``
+     - in
+     - 4
+     - Response ID.
+   * - ``axi_rdata``
+     - in
+     - 512
+     - Read data, byte k in bits 8k+7 to 8k.
+   * - ``axi_rresp``
+     - in
+     - 2
+     - Response. Anything but OKAY is an error.
+   * - ``axi_rlast``
+     - in
+     - 1
+     - Last beat of a burst.
+
+Every write is one aligned 64-byte line in one beat. The unit raises
+``axi_awvalid`` and ``axi_wvalid`` for a write in the same cycle, and each
+channel then completes on its handshake, so the slave may accept the data
+before or after the address. Write data always follows the order of the write
+addresses. At most 32 writes are outstanding, counted from the address
+handshake to the response. ``axi_bready`` does not depend on any other
+channel. Responses are counted, not matched by ID, and an error response
+to a commit write is otherwise ignored.
+
+A resume reads the save area with INCR bursts of up to 16 beats that do not
+cross a 4 KB boundary. The unit holds ``axi_rready`` high while a read burst
+is outstanding. An error response on a save write or a resume read sets
+``pre_done_error`` for that save or resume.
+
+The AXI slave must be reset with ``core_rst_n`` (see `Resets`_).
+
+Preemption sideband
+-------------------
+
+The sideband is on the east edge, on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``pre_req_valid``
+     - in
+     - 1
+     - A request is offered.
+   * - ``pre_req_ready``
+     - out
+     - 1
+     - The unit accepts a request.
+   * - ``pre_req_op``
+     - in
+     - 1
+     - 0 save, 1 resume.
+   * - ``pre_req_base``
+     - in
+     - 40
+     - Save area address, 4 KB aligned. Bits 11:0 are ignored.
+   * - ``pre_done_valid``
+     - out
+     - 1
+     - The save or resume is complete. Held until ``pre_done_ready``.
+   * - ``pre_done_ready``
+     - in
+     - 1
+     - The command processor takes the completion.
+   * - ``pre_done_error``
+     - out
+     - 1
+     - Valid with ``pre_done_valid``. 1 when any write response of the save,
+       or any read response of the resume, was not OKAY.
+
+``pre_req_ready`` is high only when no save or resume is in progress, no
+completion is waiting for ``pre_done_ready``, and the unit is out of reset and
+not clearing its tables. A request is transferred when ``pre_req_valid`` and
+``pre_req_ready`` are both high at a clock edge, and ``pre_req_ready`` is low
+from the next cycle until the completion has been taken.
+
+A save runs these steps:
+
+#. Hold rises no later than two cycles after the request
+   (``GSTATUS.PREEMPT_BUSY`` and ``GSTATUS.HOLD`` read 1).
+#. The ports keep accepting writes already presented and then close, as
+   described under `Hold`_.
+#. The unit drains. Every accepted write enters its window, each stream
+   commits until its head write is missing or the stream is stalled at its
+   buffer end, partial lines are flushed, and every write response is
+   received.
+#. The current context of each stream is written back to the tables, and the
+   image is written to the save area with ID 4 and all strobes set.
+#. After the last write response, windows, stream state and both tables return
+   to their reset state (about 384 cycles, ``GSTATUS.CLEARING`` reads 1).
+#. Hold falls, the ports open if ``CTRL.ENABLE`` is 1, and
+   ``pre_done_valid`` rises.
+
+A resume runs the same first three steps, so the running job's writes that
+can commit are written normally. Writes that cannot commit are discarded. The
+unit then reads the image, rebuilds windows, entry flags, stream state and
+tables from it, drops hold, opens the ports and raises ``pre_done_valid``.
+The image must have been written by a unit with the same ``WINDOW_DEPTH``. The
+unit does not check its contents.
+
+A restored stall stays until software writes a ``SIZE`` at which the head
+write fits. Configuration registers are not part of the image. If
+``CTRL.ENABLE`` is 0 while the ports wait for the presented writes, the save
+or resume waits until it is set again.
+
+Save area
+~~~~~~~~~
+
+Offsets are from ``pre_req_base``. Values are little-endian, and bit b of a
+line is bit b mod 8 of byte b div 8. Fields not listed are written as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Offset
+     - Size
+     - Contents
+   * - 0x0000 + 0x40 × s
+     - one line per stream
+     - Stream state of stream s: bits 15:0 head sequence number, 31:16 read
+       sequence number (the window base), 39:32 head slot, 47:40 read slot,
+       52:48 current context, 64 stalled, 127:96 committed offset, 159:128
+       pending offset, 191:160 written count, 223:192 generated count. The
+       offsets and counts are those of the current context.
+   * - 0x0100 + 0x200 × s + 2 × i
+     - 16 bits per slot
+     - Entry flags of stream s, slot i: bit 0 valid, bits 4:1 size code
+       (bytes/4), bits 9:5 context.
+   * - 0x0900 + 8 × w
+     - 64 bits per word
+     - Offset table word w, 0 to 127.
+   * - 0x0D00 to 0x0FFF
+     -
+     - Not used. Neither written nor read.
+   * - 0x1000 + 0x2000 × s + 32 × i
+     - 32 bytes per slot
+     - Window data of stream s, slot i. Every slot is written, valid or not.
+   * - 0x9000 + 4 × w
+     - 32 bits per word
+     - Counter table word w, 0 to 255.
+
+The image spans 0x9400 bytes. At a ``WINDOW_DEPTH`` below 256 the flag and
+data lines beyond slot ``WINDOW_DEPTH``-1 are neither written nor read. The
+order in which the lines are written or read is free.
+
+Slot i of a stream holds the write whose sequence number is at distance
+(i - read slot) modulo ``WINDOW_DEPTH`` from the read sequence number.
+
+Registers (AHB-Lite)
+--------------------
+
+The AHB-Lite slave is on the east edge, on ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - Slave select.
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - Byte address.
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Transfer type. NONSEQ and SEQ start a transfer, IDLE and BUSY get a
+       zero-wait OKAY.
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 1 write, 0 read.
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Must be 2 (32 bits).
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - Ignored.
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - Ignored.
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data, in the data phase.
+   * - ``ahb_hready``
+     - in
+     - 1
+     - Previous transfer complete on the bus.
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - This slave's transfer is complete.
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR.
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data, valid in the last cycle of an OKAY read.
+
+A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+high. Every transfer is carried to the core clock domain and back, so every
+transfer has wait states. Their number is not fixed. A testbench should treat
+a transfer that takes more than 1,000 ``hclk`` cycles as a hang. An ERROR
+response takes two cycles, as AHB-Lite specifies. A transfer with
+``ahb_hsize`` other than 2 or with ``ahb_haddr[1:0]`` not zero gets ERROR and
+has no effect.
+
+Addresses not in the map read 0, and writes to them are ignored. Writes to
+read-only registers complete with OKAY and are ignored, except the
+write-one-to-clear bit in ``STATUS``. Bits not listed read 0 and ignore
+writes.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50550001
+     - Block ID and revision.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``ENABLE``. The producer ports accept writes only when it is 1.
+   * - 0x008
+     - ``GSTATUS``
+     - RO
+     - 0
+     - Bit 0 ``CLEARING`` (the clear at the end of a save), bit 1
+       ``PREEMPT_BUSY`` (a save or resume is in progress or its completion is
+       not yet taken), bit 2 ``HOLD`` (hold is high).
+   * - 0x00C
+     - ``OVERFLOW``
+     - RO
+     - 0
+     - Bits 3:0 are reserved for per-stream overflow flags and read 0.
+   * - 0x010
+     - ``TBL_SEL``
+     - RW
+     - 0
+     - Bit 8 selects the table (0 offsets, 1 counters). Bits 7:0 are the word
+       index. For the offset table, bit 7 of the index is ignored.
+   * - 0x014
+     - ``TBL_DATA_LO``
+     - RO
+     -
+     - A read fetches the selected word from its table and returns bits 31:0.
+   * - 0x018
+     - ``TBL_DATA_HI``
+     - RO
+     -
+     - Bits 63:32 of the word fetched by the last ``TBL_DATA_LO`` read. Reads
+       0 for the counter table.
+
+Offset table word (context × 4 + stream) holds the committed offset in bits
+31:0 and the pending offset in bits 63:32. Counter table word
+((context × 4 + stream) × 2 + k) holds the written count for k = 0 and the
+generated count for k = 1. A table word holds a context's values only from
+the last time that context was swapped out of its stream. The current context
+of each stream is held beside its commit logic and is written to the table
+at a context change and at a save, and at no other time. All table words are
+0 after reset and after a save.
+
+Per-stream registers
+~~~~~~~~~~~~~~~~~~~~
+
+Stream s has a block at 0x100 + 0x40 × s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 8 58
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``BASE_LO``
+     - RW
+     - 0
+     - Buffer base bits 31:0. Bits 5:0 read 0, so the base is 64-byte aligned.
+   * - 0x04
+     - ``BASE_HI``
+     - RW
+     - 0
+     - Buffer base bits 39:32 in bits 7:0.
+   * - 0x08
+     - ``SIZE``
+     - RW
+     - 0
+     - Bytes in each context region. A write releases a buffer-end stall when
+       the head write then fits.
+   * - 0x0C
+     - ``STRIDE``
+     - RW
+     - 0
+     - Bytes between context regions. Bits 5:0 read 0.
+   * - 0x10
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - Bit 0 ``STALLED`` (the stream is stalled at its buffer end). Bit 1
+       ``FIELD_ERROR`` (sticky, write 1 to clear). Bits 23:16 are reserved and
+       read 0.
+   * - 0x14
+     - ``HEAD``
+     - RO
+     - 0
+     - Bits 15:0 commit head sequence number, bits 31:16 read sequence number.
+   * - 0x18
+     - ``CONTEXT``
+     - RO
+     - 0
+     - Bits 4:0 current context.
+
+Program ``BASE_LO``, ``BASE_HI`` and ``STRIDE`` of a stream only while it has
+no write in flight. A write committed while they change uses either the old
+or the new value.
+
+Resets
+------
+
+Each clock domain has a reset. The handshake that carries register accesses
+between the domains is reset only when both domains are in reset together,
+so that one reset alone cannot put its two ends out of step. Both resets
+count as together when they are low at the same time for at least 4 ``hclk``
+cycles. A shorter overlap acts as two resets alone.
+
+``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles with
+``core_clk`` running. While it is low, and from the first ``core_clk`` edge
+after it falls, every producer ``prodN_ready``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_arvalid``, ``axi_bready``, ``axi_rready``,
+``pre_req_ready``, ``pre_done_valid``, ``pre_done_error`` and both hold
+outputs are 0, and both window bases are 0. While ``hresetn`` is low,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What it does
+   * - Core reset alone
+     - Every write in the unit is lost, including writes outstanding on AXI.
+       Registers, windows, stream state and tables return to their reset
+       values, so ``CTRL.ENABLE`` is 0. A save or resume in progress is
+       abandoned without a completion. Two cycles after ``core_rst_n`` rises
+       the unit clears both tables for 384 cycles, with every port closed and
+       ``pre_req_ready`` low. The AXI slave and the front ends' sequence state
+       must be reset with ``core_rst_n``, and every stream restarts at
+       sequence number 0. The AHB-Lite slave keeps running. A register
+       access that reaches the core during the reset or the clear gets
+       ERROR and has no effect. An access answered before the reset began
+       keeps its normal response.
+   * - Fabric reset alone
+     - The AHB-Lite slave returns to idle. Core traffic, the sideband and the
+       register contents are not affected. An access in flight when the reset
+       begins may or may not be performed. An address phase in the first
+       cycle after ``hresetn`` rises is captured. If the core had not yet
+       answered an access in flight at the reset, the new access waits for
+       that answer first and then completes normally.
+   * - Both resets
+     - Everything above, and the register handshake returns to its reset
+       state. The order in which the two resets are released is free.
+
+After a core reset, the first register access that completes with OKAY
+follows the end of the clear. A producer write or a sideband request offered
+in the first cycle after the reset waits, because ``CTRL.ENABLE`` is 0 and
+``pre_req_ready`` is low until the clear is done.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two ports offer the same stream and sequence number
+     - The front-end contract forbids it. Both writes are accepted and go into
+       the same slot, in different cycles because they share a bank. The
+       second write replaces the first's data and flags when it is written
+       before the entry commits. Otherwise the bytes written to memory for
+       that sequence number are not specified. If the second write arrives
+       after the slot was read, it is out of the window and blocks its port
+       until the window reaches that sequence number again. No other sequence
+       number is affected.
+   * - Two writes for one slot
+     - Apart from the case above, a slot holds one write of one pass through
+       the window. The write of the next pass is accepted only after the read
+       of the previous entry was issued, and it reaches the bank after that
+       read.
+   * - Two grants for one bank in one cycle
+     - Not made. The second candidate waits.
+   * - A head write and a scheduled read on one bank
+     - The head write (the write whose sequence number equals its stream's
+       commit head) takes the bank. The displaced read, and every read
+       scheduled after it, waits one cycle.
+   * - Another write and a scheduled read on one bank
+     - The read takes the bank. The write is not granted in that cycle.
+   * - Two streams' lines on one address
+     - Each stream's writes reach memory in commit order, because each uses
+       a separate AXI ID. Between streams the order is free, so the final
+       content of an address written by two streams is free.
+   * - Two lines of one stream on one address
+     - In commit order (one AXI ID). This covers a partial line followed by
+       the rest of the line, and overlapping context regions of one stream.
+   * - Commit writes and the save area
+     - A save writes its image only after every commit write has its
+       response, and a resume reads only after the drain. Overlap of the save
+       area with a stream buffer is a software error.
+   * - ``SIZE`` write in the cycle a stall begins
+     - The stall is released if the head write fits the new size. Otherwise
+       the stream stays stalled until the next ``SIZE`` write.
+   * - ``FIELD_ERROR`` clear and a new field error together
+     - The bit stays set.
+   * - ``TBL_DATA_LO`` read and a context swap of the same word
+     - The read returns the value before or after the swap. Which one is free.
+   * - Register access during a save or resume, including its clear
+     - Writes to configuration registers (``CTRL``, ``BASE_LO``, ``BASE_HI``,
+       ``SIZE``, ``STRIDE``, ``TBL_SEL``, ``STATUS``) are performed. Reads of
+       ``TBL_DATA_LO`` and ``TBL_DATA_HI`` return ERROR. Other reads return
+       the current value.
+   * - Register access during core reset or the clear after it
+     - ERROR, with no effect.
+   * - Sideband request during a save, resume or clear
+     - Waits, because ``pre_req_ready`` is low.
+
+Sustained throughput
+--------------------
+
+The sustained workload measures the rate at which committed bytes reach
+memory. The setup is as follows:
+
+* Every stream has context 0 only and a ``SIZE`` large enough not to stall, with
+  buffers that do not overlap.
+* Stream s is fed by ports s and s + 4. Each port offers a 32-byte write in
+  every cycle that the window-base rule allows. A port takes the next unused
+  sequence number of its stream each time it presents a new write, the lower
+  port first when both do so in one cycle.
+* The memory holds ``axi_awready`` and ``axi_wready`` high and returns each
+  write response 8 cycles after its data handshake, with OKAY.
+
+Traffic starts at the first producer transfer. The measurement window starts
+at the first ``axi_wvalid`` and ``axi_wready`` handshake at or after 2,000
+core cycles of traffic, and lasts 4,000 core cycles. N is the number of
+write bytes with their strobe set in the window, times 1,000, divided by
+4,000 and rounded down. The run prints one line:
+
+.. code-block:: text
+
+   FIGURE bytes_per_kcycle N
+
+The target is 64,000, which is 64 bytes on the W channel in every cycle.
