@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+by working concrete cases through it and recomputing its budgets. Rows R1 to
+R11 are the findings of that review. The fixed plan was reviewed again, and
+rows S1 to S4 are the cases that still failed. Every fix is part of the
+specification (``doc/specification.rst`` and ``doc/interface.rst``).
+
+The last column names the testbench runs by their ``test=`` names, the RTL
+assertions and the Murphi models (``make model``) that cover each case. The
+six-cycle assertion and the one-access-per-bank assertion are active in every
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Front end 0 sends stream 1 sequence 300 and then stream 0 sequence 0.
+       Front end 1 sends stream 0 sequence 300 and then stream 1 sequence 0.
+       With the window rule stated per front end, both port heads are out of
+       window, each sequence 0 waits behind the other port's head, and every
+       port stops. A depth of 192 and a buffer-end stall give the same result.
+     - serious
+     - The unit drives each stream's window base to both edges. A front end
+       presents a write only when it is less than ``WINDOW_DEPTH`` ahead of
+       the last base it sampled, so every presented write fits its window.
+     - Protocol model at depths 192 and 256 with a stalled stream.
+       ``test=random`` (producers that lag the base), ``test=stall``.
+   * - R2
+     - The bank-busy mask reached the arbiter one cycle late. Reads of stream
+       0 banks 0 and 1 for cycle 12 were fixed in cycle 10, while the arbiter
+       in cycle 10 granted slot 12 (bank 0) for a write in cycle 12. Bank 0
+       got a read and a write in one cycle and one was lost.
+     - serious
+     - Reads are fixed three cycles before the access, and the arbiter sees a
+       registered mask of the banks read in the cycle that its grants write.
+     - Pipeline model (one access per bank). One-access-per-bank assertion.
+       ``test=sustained``, ``test=random``.
+   * - R3
+     - No storage held an entry's context. Stream 1 entries 40 (context 3)
+       and 41 (context 9) retired together at context 3's offset, and context
+       9's offsets did not move.
+     - serious
+     - Each entry keeps a 5-bit context in flops beside its valid bit and size
+       code. A two-entry run ends at a context change, and the stream swaps
+       its offsets. The spine is widened to about 65 um.
+     - ``test=contexts`` (adjacent entries of different contexts, a change at
+       the window wrap). Protocol model addresses by context.
+   * - R4
+     - With eight ports valid and two grants per cycle, a write that was next
+       in order and had just arrived waited four or more cycles for a grant,
+       and became eligible 7 to 11 cycles after its predecessor committed.
+     - serious
+     - Head writes are granted before all others, from either buffer entry,
+       and take their bank ahead of a scheduled read.
+     - Six-cycle assertion. ``test=sustained``, ``test=random`` (head writes
+       of four streams arriving together).
+   * - R5
+     - At depth 192 with slot = sequence mod 192, sequence 65,482 and
+       sequence 10 shared slot 10 across the 16-bit wrap. A depth that is not
+       a multiple of 4 also put two consecutive slots in one bank at the
+       window wrap.
+     - serious
+     - A slot is the read slot plus the sequence distance from the read
+       sequence number, wrapped at ``WINDOW_DEPTH``, which must be a multiple
+       of 4.
+     - ``test=wrap`` (crosses the 16-bit wrap on every stream). Pipeline
+       model at a depth that does not divide 2^16.
+   * - R6
+     - A save requested during a buffer-end stall did not finish. Writes past
+       the full window sat in the port buffers and could not enter it, so
+       ``pre_done_valid`` did not rise.
+     - serious
+     - With R1, every presented write fits its window. The drain ends when
+       each stream is idle or stalled at its buffer end, and the save keeps
+       the entry flags and stream state.
+     - ``test=preempt_stall`` (save during a stall with writes in flight,
+       resume, resize, check every write).
+   * - R7
+     - The register handshake lost step on one reset alone. After an odd
+       number of accesses, a core reset returned the acknowledge toggle to 0,
+       so the core replayed the last write or the next access completed at
+       once with stale data. A fabric reset alone made the core see a request
+       that was not made.
+     - serious
+     - The handshake is reset only when both domains are in reset. The core
+       end answers every request during core reset or clearing with an error,
+       and the slave returns ERROR.
+     - ``test=core_reset``, ``test=fabric_reset`` (odd and even access
+       counts, an access pending, an access in the first cycle after the
+       reset).
+   * - R8
+     - A core reset alone with AXI writes outstanding dropped ``wvalid`` for
+       an accepted address, so every later line's data went to the previous
+       line's address. A producer that held valid through the reset was later
+       out of window.
+     - serious
+     - The AXI slave and the front ends' sequence state are reset with
+       ``core_rst_n``. The interface specification states it.
+     - ``test=core_reset`` (memory model and producers reset with the core,
+       first writes after the reset checked).
+   * - R9
+     - An address phase in the first cycle after ``hresetn`` rose was lost,
+       because the slave was held in reset two more cycles by a synchronizer
+       and ended the data phase with OKAY.
+     - serious
+     - ``hresetn`` is used directly. The system releases it synchronously to
+       ``hclk``, as AHB-Lite specifies.
+     - ``test=fabric_reset`` (a read and a write in each of the first three
+       cycles after the reset).
+   * - R10
+     - Cells were to be counted at synthesis, but the target counts them as
+       placed. Port buffers, the clock tree and hold buffers add 5,000 or
+       more, and with the context flops the placed count nears 65,000 at
+       depth 256.
+     - serious
+     - ``WINDOW_DEPTH`` is set from the estimated placed count. If 192 still
+       leaves it well above 50,000, the planned size is corrected with the
+       measured figure and no function is cut.
+     - First synthesis and first placement report cells by unit and as
+       placed. The README target table shows both.
+   * - R11
+     - Three port and macro budgets left out flop setup and the capture-clock
+       derate, each 36 to 41 ps too generous.
+     - minor
+     - The budgets are 464 ps (producer input), 559 ps (AXI ready) and 759 ps
+       (SRAM read to channel register).
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty.
+   * - S1
+     - Port 2 holds valid for stream 0 sequence 40 when a save begins. The
+       ports close with the write still presented. When the ports reopen for
+       the next job, the write is accepted as sequence 40 of that job.
+     - serious
+     - The unit drives ``prodw_hold`` and ``prods_hold``. While hold is high
+       the front ends present no new write, and the unit keeps accepting until
+       every ``prodN_valid`` is low, so the write belongs to the saved job and
+       is saved with it.
+     - ``test=preempt`` (writes waiting at ports when the save begins).
+       Protocol model.
+   * - S2
+     - A head write granted in cycle 10 takes stream 0 bank 1 in cycle 12
+       from a read, which moves to cycle 13. The arbiter in cycle 11 still
+       sees the old mask for cycle 13 and grants a write to the same bank, so
+       bank 1 gets a read and a write in cycle 13.
+     - serious
+     - The whole read schedule from the displaced read onwards waits one
+       cycle. The scheduler issues nothing in that cycle, so the mask for the
+       next cycle shows the delayed read.
+     - One-access-per-bank assertion. Pipeline model. ``test=sustained``,
+       ``test=random``.
+   * - S3
+     - After a save, the windows and heads keep the saved job's state and the
+       ports stay closed. The front ends still hold the old base (1,000, say),
+       so the new job's sequence 0 is out of window and no write is presented.
+     - serious
+     - A completed save returns windows, stream state and tables to the reset
+       state and reopens the ports. The front ends drop their base copies
+       while hold is high and use the base they sample when it falls.
+     - ``test=preempt`` (a new job after the save, then a resume of the saved
+       job). Protocol model.
+   * - S4
+     - Port 0 holds head writes of streams 0 and 1, and ports 3 and 5 hold
+       head writes of streams 2 and 3. If ports 3 and 5 are granted first and
+       a port gets one grant per cycle, stream 1 is granted in the third grant
+       cycle and becomes eligible seven cycles after its predecessor commits.
+     - serious
+     - A port holding two head writes gets both grants, ahead of other head
+       writes. The registered copy of the heads is the one spare stage, and
+       no wire stage may be added on the head-write path.
+     - Six-cycle assertion. ``test=random`` (head writes of four streams at
+       two and three ports).
