@@ -48,6 +48,8 @@ module sou_cdc_handshake (
   logic [31:0] answer_rdata;
   logic        answer_error;
   logic        request_pending;
+  logic        clearing_before;
+  logic        startup;
   logic        unavailable;
   logic        waiting;
   logic        refuse;
@@ -142,9 +144,23 @@ module sou_cdc_handshake (
   );
 
   assign request_pending = request_seen != answer_toggle;
-  assign unavailable = reset | clearing;
 
-  // Refuse a request at once while the core is in reset or clearing its tables
+  // Mark the time from core reset to the end of the table clear that follows it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      startup         <= 1'b1;
+      clearing_before <= 1'b0;
+    end else begin
+      clearing_before <= clearing;
+      if (clearing_before && !clearing) begin
+        startup <= 1'b0;
+      end
+    end
+  end
+
+  assign unavailable = reset | startup;
+
+  // Refuse a request at once during core reset and the table clear after it
   assign refuse = request_pending & !waiting & unavailable;
   assign accept = request_pending & !waiting & !unavailable;
 

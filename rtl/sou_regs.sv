@@ -198,7 +198,7 @@ module sou_regs
         if (host_ack) begin
           host_req   <= 1'b0;
           table_busy <= 1'b0;
-          table_high <= host_data[63:32];
+          table_high <= host_table ? 32'b0 : host_data[63:32];
           core_done  <= 1'b1;
           core_rdata <= host_data[31:0];
           core_error <= host_error;
