@@ -766,9 +766,8 @@ Where requests meet
        number is affected.
    * - Two writes for one slot
      - Apart from the case above, a slot holds one write of one pass through
-       the window. The write of the next pass is accepted only after the read
-       of the previous entry was issued, and it reaches the bank after that
-       read.
+       the window. The write of the next pass enters the window only after
+       the previous entry has been read from its bank.
    * - Two grants for one bank in one cycle
      - Not made. The second candidate waits.
    * - A head write and a scheduled read on one bank
