@@ -2,6 +2,8 @@
 
 package sou_pkg;
 
+  // Shared sizes, not every unit uses every one
+  /* verilator lint_off UNUSEDPARAM */
   localparam int STREAMS = 4;
   localparam int PORTS = 8;
   localparam int SLOT_W = 8;
@@ -62,6 +64,7 @@ package sou_pkg;
 
   localparam int ADDR_W = 40;
   localparam int BYTES_W = 6;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Per-context offsets and counts moved at a context swap
   typedef struct packed {

@@ -1,0 +1,215 @@
+// Reorder window of one stream
+
+module sou_window
+  import sou_pkg::*;
+#(
+  parameter int STREAM       = 0,
+  parameter int WINDOW_DEPTH = 256
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  lane_write_t  lane [2],
+
+  input  logic [7:0]   select_slot0,
+  input  logic [7:0]   select_slot1,
+  output entry_flags_t select_flags0,
+  output entry_flags_t select_flags1,
+
+  input  logic [1:0]   clear_valid,
+  input  logic [7:0]   clear_slot [2],
+  input  logic         clear_all,
+
+  input  read_issue_t  read_issue [2],
+  output logic [255:0] bank_rdata [4]
+);
+
+  localparam int HALF_DEPTH = WINDOW_DEPTH / 2;
+
+  // Write stage registers (cycle 3)
+  logic [1:0]   write_valid_q;
+  logic [7:0]   write_slot [2];
+  entry_flags_t write_flags [2];
+  logic [255:0] write_data [2];
+  logic [1:0]   write_take;
+  logic [1:0]   write_clk;
+
+  // Bank controls
+  logic [3:0]   bank_write_lane0;
+  logic [3:0]   bank_write_lane1;
+  logic [3:0]   bank_write;
+  logic [5:0]   bank_write_word [4];
+  entry_flags_t bank_write_flags [4];
+  logic [255:0] bank_write_data [4];
+  logic [3:0]   bank_read_lane0;
+  logic [3:0]   bank_read_lane1;
+  logic [3:0]   bank_read;
+  logic [5:0]   bank_read_word [4];
+  logic [3:0]   bank_ce;
+  logic [5:0]   bank_addr [4];
+  logic [3:0]   bank_clear;
+  logic [5:0]   bank_clear_word [4];
+
+  // Entry flags
+  entry_flags_t flags [WINDOW_DEPTH];
+  entry_flags_t even_flags [HALF_DEPTH];
+  entry_flags_t odd_flags [HALF_DEPTH];
+  logic [6:0]   even_index;
+  logic [6:0]   odd_index;
+  entry_flags_t even_selected;
+  entry_flags_t odd_selected;
+
+  // Capture this stream's lane writes
+  for (genvar k = 0; k < 2; k++) begin : g_write_stage
+    assign write_take[k] = lane[k].valid & (lane[k].stream == 2'(STREAM));
+
+    sou_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_take[k]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk[k])
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_valid_q[k] <= 1'b0;
+      end else begin
+        write_valid_q[k] <= write_take[k];
+      end
+    end
+
+    logic [7:0]   slot_q;
+    entry_flags_t flags_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge write_clk[k]) begin
+      slot_q  <= lane[k].slot;
+      flags_q <= lane[k].flags;
+      data_q  <= lane[k].data;
+    end
+
+    assign write_slot[k]  = slot_q;
+    assign write_flags[k] = flags_q;
+    assign write_data[k]  = data_q;
+  end
+
+  // Steer writes, reads and clears to banks
+  for (genvar b = 0; b < 4; b++) begin : g_bank_control
+    assign bank_write_lane0[b] = write_valid_q[0] & (write_slot[0][1:0] == 2'(b));
+    assign bank_write_lane1[b] = write_valid_q[1] & (write_slot[1][1:0] == 2'(b));
+    assign bank_write[b]       = bank_write_lane0[b] | bank_write_lane1[b];
+    assign bank_write_word[b]  = bank_write_lane1[b] ? write_slot[1][7:2] : write_slot[0][7:2];
+    assign bank_write_flags[b] = bank_write_lane1[b] ? write_flags[1] : write_flags[0];
+    assign bank_write_data[b]  = bank_write_lane1[b] ? write_data[1] : write_data[0];
+
+    assign bank_read_lane0[b] = read_issue[0].valid & (read_issue[0].stream == 2'(STREAM)) & (read_issue[0].slot[1:0] == 2'(b));
+    assign bank_read_lane1[b] = read_issue[1].valid & (read_issue[1].stream == 2'(STREAM)) & (read_issue[1].slot[1:0] == 2'(b));
+    assign bank_read[b]       = bank_read_lane0[b] | bank_read_lane1[b];
+    assign bank_read_word[b]  = bank_read_lane1[b] ? read_issue[1].slot[7:2] : read_issue[0].slot[7:2];
+
+    assign bank_ce[b]   = bank_write[b] | bank_read[b];
+    assign bank_addr[b] = bank_write[b] ? bank_write_word[b] : bank_read_word[b];
+
+    assign bank_clear[b]      = (clear_valid[0] & (clear_slot[0][1:0] == 2'(b))) | (clear_valid[1] & (clear_slot[1][1:0] == 2'(b)));
+    assign bank_clear_word[b] = (clear_valid[1] & (clear_slot[1][1:0] == 2'(b))) ? clear_slot[1][7:2] : clear_slot[0][7:2];
+  end
+
+  // Data banks
+  sou_sram_64x256 u_bank0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_write[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (bank_write_data[0]),
+    .rdata   (bank_rdata[0])
+  );
+
+  sou_sram_64x256 u_bank1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_write[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (bank_write_data[1]),
+    .rdata   (bank_rdata[1])
+  );
+
+  sou_sram_64x256 u_bank2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_write[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (bank_write_data[2]),
+    .rdata   (bank_rdata[2])
+  );
+
+  sou_sram_64x256 u_bank3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_write[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (bank_write_data[3]),
+    .rdata   (bank_rdata[3])
+  );
+
+  // Entry flag registers, one clock gate per slot
+  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_slot
+    logic write_hit;
+    logic clear_hit;
+    logic slot_enable;
+    logic slot_clk;
+    entry_flags_t slot_flags_q;
+
+    assign write_hit   = bank_write[i % 4] & (bank_write_word[i % 4] == 6'(i / 4));
+    assign clear_hit   = bank_clear[i % 4] & (bank_clear_word[i % 4] == 6'(i / 4));
+    assign slot_enable = write_hit | clear_hit | clear_all | reset;
+
+    sou_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    // Size and context need no reset, since valid guards them
+    always_ff @(posedge slot_clk) begin
+      slot_flags_q.valid      <= write_hit & bank_write_flags[i % 4].valid & !clear_all & !reset;
+      slot_flags_q.size       <= bank_write_flags[i % 4].size;
+      slot_flags_q.context_id <= bank_write_flags[i % 4].context_id;
+    end
+
+    assign flags[i] = slot_flags_q;
+  end
+
+  // Select head and next entry from the even and odd halves
+  for (genvar j = 0; j < HALF_DEPTH; j++) begin : g_half
+    assign even_flags[j] = flags[2 * j];
+    assign odd_flags[j]  = flags[2 * j + 1];
+  end
+
+  assign even_index = select_slot0[0] ? select_slot1[7:1] : select_slot0[7:1];
+  assign odd_index  = select_slot0[0] ? select_slot0[7:1] : select_slot1[7:1];
+
+  assign even_selected = even_flags[even_index];
+  assign odd_selected  = odd_flags[odd_index];
+
+  assign select_flags0 = select_slot0[0] ? odd_selected : even_selected;
+  assign select_flags1 = select_slot0[0] ? even_selected : odd_selected;
+
+  // Checks
+  assert property (@(posedge clk) disable iff (reset) select_slot1[0] != select_slot0[0])
+    else $error("window %0d selects two slots of one half", STREAM);
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (reset) $onehot0({bank_write_lane0[b], bank_write_lane1[b], bank_read_lane0[b], bank_read_lane1[b]}))
+      else $error("window %0d bank %0d has two accesses in one cycle", STREAM, b);
+
+    assert property (@(posedge clk) disable iff (reset) !(clear_valid[0] & clear_valid[1] & (clear_slot[0][1:0] == 2'(b)) & (clear_slot[1][1:0] == 2'(b))))
+      else $error("window %0d bank %0d has two clears in one cycle", STREAM, b);
+  end
+
+endmodule
