@@ -74,11 +74,12 @@ package sou_pkg;
     logic [31:0] generated;
   } context_values_t;
 
-  // One record of a stream's commit queue
+  // One record of a stream's commit queue, flush marks the first record after a context swap
   typedef struct packed {
     logic [7:0] slot;
     logic [39:0] address;
     logic [5:0] bytes;
+    logic flush;
   } commit_record_t;
 
 endpackage

@@ -1,0 +1,360 @@
+// Commit loop of one stream
+
+module sou_commit_loop
+  import sou_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 256
+) (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+  input  logic            freeze,
+
+  output logic [7:0]      head_slot,
+  output logic [7:0]      head_slot_next,
+  input  entry_flags_t    flags0,
+  input  entry_flags_t    flags1,
+
+  input  logic [39:0]     cfg_base,
+  input  logic [31:0]     cfg_size,
+  input  logic [39:0]     cfg_stride,
+  input  logic            cfg_size_written,
+
+  output logic [2:0]      queue_count,
+  output commit_record_t  queue_record0,
+  output commit_record_t  queue_record1,
+  input  logic [1:0]      queue_pop,
+  input  logic [1:0]      read_done,
+
+  output logic            swap_wanted,
+  output logic [4:0]      swap_context,
+  input  logic            swap_load,
+  input  context_values_t swap_values,
+
+  output stream_state_t   state,
+  output logic            quiet,
+  input  logic            state_load,
+  input  stream_state_t   state_value,
+  input  logic            state_reset
+);
+
+  localparam logic [7:0] LAST_SLOT = 8'(WINDOW_DEPTH - 1);
+
+  function automatic logic [7:0] slot_increment(input logic [7:0] slot);
+    return (slot == LAST_SLOT) ? 8'd0 : slot + 8'd1;
+  endfunction
+
+  // Stream state
+  logic [15:0]     head_seq_q;
+  logic [7:0]      head_slot_q;
+  logic [7:0]      head_slot_next_q;
+  logic [15:0]     read_seq_q;
+  logic [7:0]      read_slot_q;
+  logic [4:0]      context_q;
+  logic [31:0]     committed_q;
+  logic [31:0]     pending_q;
+  logic [31:0]     written_q;
+  logic [31:0]     generated_q;
+  logic [31:0]     remaining_q;
+  logic            remaining_large_q;
+  logic            stalled_q;
+  logic            swap_wanted_q;
+  logic [4:0]      swap_context_q;
+  logic            flush_next_q;
+  logic [1:0]      settle_q;
+  logic            size_written_q;
+  logic [39:0]     region_product_q;
+  logic [39:0]     region_base_q;
+
+  // Commit queue
+  commit_record_t  record [4];
+  logic [1:0]      queue_read_q;
+  logic [1:0]      queue_write_q;
+  logic [2:0]      queue_count_q;
+
+  // Retire decision
+  logic            active;
+  logic            match0;
+  logic            match1;
+  logic            fit0;
+  logic            fit_pair;
+  logic [4:0]      pair_size;
+  logic            retire0;
+  logic            retire1;
+  logic            swap_start;
+  logic [5:0]      bytes0;
+  logic [5:0]      bytes1;
+  logic [6:0]      advance;
+  logic [1:0]      retire_count;
+  logic [1:0]      written_count;
+
+  // Offset and space arithmetic
+  logic [7:0]      committed_low;
+  logic [24:0]     committed_high_plus;
+  logic [7:0]      pending_low;
+  logic [24:0]     pending_high_plus;
+  logic [7:0]      remaining_low;
+  logic [24:0]     remaining_high_minus;
+  logic            remaining_high_nonzero;
+  logic            remaining_high_above_one;
+  logic [31:0]     committed_next;
+  logic [31:0]     pending_next;
+  logic [31:0]     remaining_next;
+  logic            remaining_large_next;
+  logic [32:0]     size_difference;
+  logic            recompute;
+
+  // Head advance
+  logic [15:0]     head_seq_next;
+  logic [7:0]      head_slot_advanced;
+  logic [7:0]      head_slot_next_advanced;
+  logic [7:0]      read_slot_plus1;
+  logic [7:0]      read_slot_plus2;
+  logic [7:0]      read_slot_next;
+
+  // Queue records
+  logic [39:0]     address0;
+  logic [39:0]     address1;
+  commit_record_t  new_record0;
+  commit_record_t  new_record1;
+  logic [1:0]      queue_write_plus1;
+  logic [3:0]      record_load;
+  commit_record_t  record_next [4];
+  logic [3:0]      record_clk;
+  logic [2:0]      queue_count_next;
+
+  // Decide how many entries retire
+  assign active = !freeze & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q;
+
+  assign match0 = flags0.valid & (flags0.context_id == context_q);
+  assign match1 = flags1.valid & (flags1.context_id == context_q);
+
+  // Compare words against the registered space, which is exact below 64 bytes
+  assign pair_size = {1'b0, flags0.size} + {1'b0, flags1.size};
+  assign fit0      = remaining_large_q | (flags0.size <= remaining_q[5:2]);
+  assign fit_pair  = remaining_large_q | (pair_size <= {1'b0, remaining_q[5:2]});
+
+  assign retire0    = active & match0 & fit0 & (queue_count_q != 3'd4);
+  assign retire1    = retire0 & match1 & fit_pair & (queue_count_q <= 3'd2);
+  assign swap_start = active & flags0.valid & (flags0.context_id != context_q);
+
+  assign bytes0  = {flags0.size, 2'b00};
+  assign bytes1  = {flags1.size, 2'b00};
+  assign advance = retire1 ? {pair_size, 2'b00} : (retire0 ? {1'b0, bytes0} : 7'd0);
+
+  assign retire_count  = {1'b0, retire0} + {1'b0, retire1};
+  assign written_count = {1'b0, retire0 & (flags0.size != 4'd0)} + {1'b0, retire1 & (flags1.size != 4'd0)};
+
+  // Add the advance below bit 7 and select the upper part by the carry
+  assign committed_high_plus = committed_q[31:7] + 25'd1;
+  assign committed_low       = {1'b0, committed_q[6:0]} + {1'b0, advance};
+  assign committed_next      = {committed_low[7] ? committed_high_plus : committed_q[31:7], committed_low[6:0]};
+
+  assign pending_high_plus = pending_q[31:7] + 25'd1;
+  assign pending_low       = {1'b0, pending_q[6:0]} + {1'b0, advance};
+  assign pending_next      = {pending_low[7] ? pending_high_plus : pending_q[31:7], pending_low[6:0]};
+
+  assign remaining_high_minus      = remaining_q[31:7] - 25'd1;
+  assign remaining_high_nonzero    = remaining_q[31:7] != 25'd0;
+  assign remaining_high_above_one  = remaining_q[31:8] != 24'd0;
+  assign remaining_low             = {1'b0, remaining_q[6:0]} - {1'b0, advance};
+  assign remaining_next            = {remaining_low[7] ? remaining_high_minus : remaining_q[31:7], remaining_low[6:0]};
+  assign remaining_large_next      = remaining_low[6] | (remaining_low[7] ? remaining_high_above_one : remaining_high_nonzero);
+
+  // Recompute the space after a swap, a load or a SIZE write
+  assign recompute       = (settle_q != 2'd0) | size_written_q;
+  assign size_difference = {1'b0, cfg_size} - {1'b0, committed_q};
+
+  // Advance the head
+  assign head_seq_next           = head_seq_q + {14'd0, retire_count};
+  assign head_slot_advanced      = retire1 ? slot_increment(head_slot_next_q) : (retire0 ? head_slot_next_q : head_slot_q);
+  assign head_slot_next_advanced = retire1 ? slot_increment(slot_increment(head_slot_next_q)) : (retire0 ? slot_increment(head_slot_next_q) : head_slot_next_q);
+
+  // Advance the read pointer by the reads performed
+  assign read_slot_plus1 = slot_increment(read_slot_q);
+  assign read_slot_plus2 = slot_increment(read_slot_plus1);
+  assign read_slot_next  = read_done[1] ? read_slot_plus2 : (read_done[0] ? read_slot_plus1 : read_slot_q);
+
+  always_ff @(posedge clk) begin
+    if (reset | state_reset) begin
+      head_seq_q       <= 16'd0;
+      head_slot_q      <= 8'd0;
+      head_slot_next_q <= 8'd1;
+      read_seq_q       <= 16'd0;
+      read_slot_q      <= 8'd0;
+      context_q        <= 5'd0;
+      committed_q      <= 32'd0;
+      pending_q        <= 32'd0;
+      written_q        <= 32'd0;
+      generated_q      <= 32'd0;
+      stalled_q        <= 1'b0;
+      swap_wanted_q    <= 1'b0;
+      swap_context_q   <= 5'd0;
+      flush_next_q     <= 1'b0;
+      settle_q         <= 2'd2;
+    end else if (state_load) begin
+      head_seq_q       <= state_value.head_seq;
+      head_slot_q      <= state_value.head_slot;
+      read_seq_q       <= state_value.read_seq;
+      read_slot_q      <= state_value.read_slot;
+      context_q        <= state_value.context_id;
+      committed_q      <= state_value.committed;
+      pending_q        <= state_value.pending;
+      written_q        <= state_value.written;
+      generated_q      <= state_value.generated;
+      stalled_q        <= state_value.stalled;
+      swap_wanted_q    <= 1'b0;
+      flush_next_q     <= 1'b0;
+      settle_q         <= 2'd2;
+    end else if (swap_load) begin
+      context_q        <= swap_context_q;
+      committed_q      <= swap_values.committed;
+      pending_q        <= swap_values.pending;
+      written_q        <= swap_values.written;
+      generated_q      <= swap_values.generated;
+      swap_wanted_q    <= 1'b0;
+      flush_next_q     <= 1'b1;
+      settle_q         <= 2'd2;
+    end else begin
+      // Settle: the new slot, offsets and region base take two cycles
+      if (settle_q != 2'd0) begin
+        settle_q         <= settle_q - 2'd1;
+        head_slot_next_q <= slot_increment(head_slot_q);
+      end
+
+      if (swap_start) begin
+        swap_wanted_q  <= 1'b1;
+        swap_context_q <= flags0.context_id;
+      end
+
+      if (active) begin
+        stalled_q <= match0 & !fit0;
+      end
+
+      if (retire0) begin
+        head_seq_q       <= head_seq_next;
+        head_slot_q      <= head_slot_advanced;
+        head_slot_next_q <= head_slot_next_advanced;
+        committed_q      <= committed_next;
+        pending_q        <= pending_next;
+        written_q        <= written_q + {30'd0, written_count};
+        generated_q      <= generated_q + {30'd0, retire_count};
+        flush_next_q     <= 1'b0;
+      end
+
+      read_seq_q  <= read_seq_q + {14'd0, read_done};
+      read_slot_q <= read_slot_next;
+    end
+  end
+
+  // Remaining space, exact from a recompute and decremented by each retire
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      remaining_q       <= 32'd0;
+      remaining_large_q <= 1'b0;
+      size_written_q    <= 1'b0;
+    end else begin
+      size_written_q <= cfg_size_written;
+      if (recompute) begin
+        remaining_q       <= size_difference[32] ? 32'd0 : size_difference[31:0];
+        remaining_large_q <= !size_difference[32] & (size_difference[31:6] != 26'd0);
+      end else if (retire0) begin
+        remaining_q       <= remaining_next;
+        remaining_large_q <= remaining_large_next;
+      end
+    end
+  end
+
+  // Region base of the current context
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      region_product_q <= 40'd0;
+      region_base_q    <= 40'd0;
+    end else begin
+      region_product_q <= cfg_stride * {35'd0, context_q};
+      region_base_q    <= cfg_base + region_product_q;
+    end
+  end
+
+  // Build the records
+  assign address0 = region_base_q + {8'd0, committed_q};
+  assign address1 = address0 + {34'd0, bytes0};
+
+  assign new_record0.slot    = head_slot_q;
+  assign new_record0.address = address0;
+  assign new_record0.bytes   = bytes0;
+  assign new_record0.flush   = flush_next_q;
+
+  assign new_record1.slot    = head_slot_next_q;
+  assign new_record1.address = address1;
+  assign new_record1.bytes   = bytes1;
+  assign new_record1.flush   = 1'b0;
+
+  // Write the queue
+  assign queue_write_plus1 = queue_write_q + 2'd1;
+  assign queue_count_next  = queue_count_q + {1'b0, retire_count} - {1'b0, queue_pop};
+
+  for (genvar k = 0; k < 4; k++) begin : g_record
+    logic second;
+    commit_record_t record_q;
+
+    assign second         = retire1 & (queue_write_plus1 == 2'(k));
+    assign record_load[k] = (retire0 & (queue_write_q == 2'(k))) | second;
+    assign record_next[k] = second ? new_record1 : new_record0;
+
+    sou_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk[k])
+    );
+
+    always_ff @(posedge record_clk[k]) begin
+      record_q <= record_next[k];
+    end
+
+    assign record[k] = record_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | state_reset | state_load) begin
+      queue_read_q  <= 2'd0;
+      queue_write_q <= 2'd0;
+      queue_count_q <= 3'd0;
+    end else begin
+      queue_read_q  <= queue_read_q + queue_pop;
+      queue_write_q <= queue_write_q + retire_count;
+      queue_count_q <= queue_count_next;
+    end
+  end
+
+  // Outputs
+  assign head_slot      = head_slot_q;
+  assign head_slot_next = head_slot_next_q;
+  assign queue_count    = queue_count_q;
+  assign queue_record0  = record[queue_read_q];
+  assign queue_record1  = record[queue_read_q + 2'd1];
+  assign swap_wanted    = swap_wanted_q;
+  assign swap_context   = swap_context_q;
+
+  assign state.head_seq   = head_seq_q;
+  assign state.read_seq   = read_seq_q;
+  assign state.head_slot  = head_slot_q;
+  assign state.read_slot  = read_slot_q;
+  assign state.context_id = context_q;
+  assign state.stalled    = stalled_q;
+  assign state.committed  = committed_q;
+  assign state.pending    = pending_q;
+  assign state.written    = written_q;
+  assign state.generated  = generated_q;
+
+  assign quiet = (!flags0.valid | stalled_q) & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & (queue_count_q == 3'd0);
+
+  // Checks
+  assert property (@(posedge clk) disable iff (reset) {1'b0, queue_pop} <= queue_count_q)
+    else $error("commit queue popped below empty");
+
+  assert property (@(posedge clk) disable iff (reset) queue_count_q <= 3'd4)
+    else $error("commit queue over four records");
+
+endmodule

@@ -1,0 +1,452 @@
+// Ingress arbiter and lane registers
+
+module sou_ingress_arbiter
+  import sou_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 256
+) (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          scan_en,
+
+  input  logic [7:0]    port_entry0_valid,
+  input  write_req_t    port_entry0 [8],
+  input  logic [7:0]    port_entry1_valid,
+  input  write_req_t    port_entry1 [8],
+  output logic [7:0]    port_take0,
+  output logic [7:0]    port_take1,
+
+  input  logic [15:0]   head_seq [4],
+  input  logic [15:0]   read_seq [4],
+  input  logic [7:0]    read_slot [4],
+  input  logic [15:0]   read_busy_mask,
+  output logic          read_displace,
+
+  input  logic          resume_valid,
+  input  logic [1:0]    resume_stream,
+  input  logic [7:0]    resume_slot,
+  input  entry_flags_t  resume_flags0,
+  input  entry_flags_t  resume_flags1,
+  input  logic [511:0]  resume_data,
+  output logic          resume_ready,
+
+  output lane_write_t   lane [2],
+  output logic          idle
+);
+
+  localparam logic [7:0]  LAST_SLOT  = 8'(WINDOW_DEPTH - 1);
+  localparam logic [16:0] DEPTH_WIDE = 17'(WINDOW_DEPTH);
+
+  function automatic logic [7:0] slot_wrap(input logic [8:0] sum);
+    return (sum >= 9'(WINDOW_DEPTH)) ? 8'(sum - 9'(WINDOW_DEPTH)) : sum[7:0];
+  endfunction
+
+  // Registered copies of the commit pointers
+  logic [15:0]  head_q [4];
+  logic [15:0]  read_seq_q [4];
+  logic [7:0]   read_slot_q [4];
+  logic [7:0]   head_slot_q [4];
+
+  // Per port state
+  logic [2:0]   wait_q [8];
+  logic [2:0]   pointer_q;
+
+  // Entry attributes, entry index 2p + k
+  write_req_t   entry [16];
+  logic [15:0]  entry_valid;
+  logic [15:0]  entry_head;
+  logic [1:0]   entry_bank [16];
+  logic [7:0]   entry_slot [16];
+  logic [15:0]  entry_busy;
+
+  // Ordinary candidates (entry 0 of each port)
+  logic [7:0]   candidate;
+  logic [3:0]   score [8];
+  logic [2:0]   rank [8];
+  logic         beats [8][8];
+  logic         same_class [8][8];
+
+  // Grant selection
+  logic [7:0]   pair_port;
+  logic [7:0]   pair_first;
+  logic         pair_any;
+  logic [7:0]   head_port;
+  logic [7:0]   head_first;
+  logic [7:0]   head_second;
+  logic         head_first_any;
+  logic         head_second_any;
+  logic [15:0]  head_first_entry;
+  logic [15:0]  head_second_entry;
+  logic [1:0]   head_first_stream;
+  logic [1:0]   head_first_bank;
+  logic [7:0]   ordinary_first;
+  logic [7:0]   after_head;
+  logic [7:0]   ordinary_after_head;
+  logic [7:0]   after_first;
+  logic [7:0]   ordinary_second;
+  logic [15:0]  select0;
+  logic [15:0]  select1;
+  logic         grant0;
+  logic         grant1;
+  logic [2:0]   grant0_port;
+  logic [2:0]   grant1_port;
+
+  // Resume writes
+  logic [7:0]   resume_slot_next;
+  logic         resume_banks_free;
+
+  // Lanes
+  lane_write_t  lane_next [2];
+  logic [1:0]   lane_clk;
+  logic [1:0]   lane_valid_q;
+  logic         lane_recent_q;
+
+  // Copy the commit pointers and derive each head's slot
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (reset) begin
+        head_q[s]      <= 16'd0;
+        read_seq_q[s]  <= 16'd0;
+        read_slot_q[s] <= 8'd0;
+        head_slot_q[s] <= 8'd0;
+      end else begin
+        head_q[s]      <= head_seq[s];
+        read_seq_q[s]  <= read_seq[s];
+        read_slot_q[s] <= read_slot[s];
+        head_slot_q[s] <= slot_wrap({1'b0, read_slot[s]} + {1'b0, 8'(head_seq[s] - read_seq[s])});
+      end
+    end
+  end
+
+  // Entry attributes
+  for (genvar p = 0; p < 8; p++) begin : g_entry
+    logic [1:0]  stream0;
+    logic [1:0]  stream1;
+    logic [15:0] distance;
+    logic        in_range;
+
+    assign entry[2 * p]           = port_entry0[p];
+    assign entry[2 * p + 1]       = port_entry1[p];
+    assign entry_valid[2 * p]     = port_entry0_valid[p];
+    assign entry_valid[2 * p + 1] = port_entry1_valid[p];
+
+    assign stream0 = port_entry0[p].stream;
+    assign stream1 = port_entry1[p].stream;
+
+    // Head writes match the registered head copy
+    assign entry_head[2 * p]     = port_entry0_valid[p] & (port_entry0[p].seq == head_q[stream0]);
+    assign entry_head[2 * p + 1] = port_entry1_valid[p] & (port_entry1[p].seq == head_q[stream1]);
+
+    // Entry 0 takes its slot from the read pointer, entry 1 is used only as a head write
+    assign distance                = port_entry0[p].seq - read_seq_q[stream0];
+    assign in_range                = {1'b0, distance} < DEPTH_WIDE;
+    assign entry_slot[2 * p]       = slot_wrap({1'b0, read_slot_q[stream0]} + {1'b0, distance[7:0]});
+    assign entry_slot[2 * p + 1]   = head_slot_q[stream1];
+    assign entry_bank[2 * p]       = read_slot_q[stream0][1:0] + distance[1:0];
+    assign entry_bank[2 * p + 1]   = head_slot_q[stream1][1:0];
+    assign entry_busy[2 * p]       = read_busy_mask[{stream0, entry_bank[2 * p]}];
+    assign entry_busy[2 * p + 1]   = read_busy_mask[{stream1, entry_bank[2 * p + 1]}];
+
+    // Ordinary candidate and its score
+    assign candidate[p] = port_entry0_valid[p] & !entry_head[2 * p] & in_range & !entry_busy[2 * p];
+    assign score[p]     = {1'b0, wait_q[p]} + ((4'd8 - port_entry0[p].size) >> 1);
+    assign rank[p]      = 3'(p) - pointer_q;
+
+    // Pairs and single heads
+    assign pair_port[p] = entry_head[2 * p] & entry_head[2 * p + 1];
+    assign head_port[p] = entry_head[2 * p] | entry_head[2 * p + 1];
+  end
+
+  // Compare every two candidates: higher score, then nearer the pointer
+  for (genvar p = 0; p < 8; p++) begin : g_row
+    for (genvar q = 0; q < 8; q++) begin : g_column
+      assign beats[p][q]      = (score[p] > score[q]) | ((score[p] == score[q]) & (rank[p] < rank[q]));
+      assign same_class[p][q] = (port_entry0[p].stream == port_entry0[q].stream) & (entry_bank[2 * p] == entry_bank[2 * q]);
+    end
+  end
+
+  // First port at or after the pointer that holds two head writes
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      pair_first[p] = pair_port[p];
+      for (int q = 0; q < 8; q++) begin
+        if (rank[q] < rank[p]) begin
+          pair_first[p] = pair_first[p] & !pair_port[q];
+        end
+      end
+    end
+  end
+
+  assign pair_any = pair_port != 8'd0;
+
+  // First two ports with a head write, in port order from the pointer
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      head_first[p]  = head_port[p];
+      head_second[p] = head_port[p];
+      for (int q = 0; q < 8; q++) begin
+        if (rank[q] < rank[p]) begin
+          head_first[p] = head_first[p] & !head_port[q];
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      head_second[p] = head_second[p] & !head_first[p];
+      for (int q = 0; q < 8; q++) begin
+        if (rank[q] < rank[p]) begin
+          head_second[p] = head_second[p] & (!head_port[q] | head_first[q]);
+        end
+      end
+    end
+  end
+
+  assign head_first_any  = head_port != 8'd0;
+  assign head_second_any = head_second != 8'd0;
+
+  // Head grants as entries
+  always_comb begin
+    head_first_entry  = 16'd0;
+    head_second_entry = 16'd0;
+    head_first_stream = 2'd0;
+    head_first_bank   = 2'd0;
+    for (int p = 0; p < 8; p++) begin
+      head_first_entry[2 * p]      = head_first[p] & entry_head[2 * p];
+      head_first_entry[2 * p + 1]  = head_first[p] & !entry_head[2 * p];
+      head_second_entry[2 * p]     = head_second[p] & entry_head[2 * p];
+      head_second_entry[2 * p + 1] = head_second[p] & !entry_head[2 * p];
+    end
+    for (int e = 0; e < 16; e++) begin
+      if (head_first_entry[e]) begin
+        head_first_stream = head_first_stream | entry[e].stream;
+        head_first_bank   = head_first_bank | entry_bank[e];
+      end
+    end
+  end
+
+  // Ordinary grants by score
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      ordinary_first[p] = candidate[p];
+      for (int q = 0; q < 8; q++) begin
+        if (q != p) begin
+          ordinary_first[p] = ordinary_first[p] & (!candidate[q] | beats[p][q]);
+        end
+      end
+    end
+  end
+
+  // Beside one head write, the best candidate off that head's bank
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      after_head[p] = candidate[p] & !((port_entry0[p].stream == head_first_stream) & (entry_bank[2 * p] == head_first_bank));
+    end
+    for (int p = 0; p < 8; p++) begin
+      ordinary_after_head[p] = after_head[p];
+      for (int q = 0; q < 8; q++) begin
+        if (q != p) begin
+          ordinary_after_head[p] = ordinary_after_head[p] & (!after_head[q] | beats[p][q]);
+        end
+      end
+    end
+  end
+
+  // Second ordinary grant off the first one's bank
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      after_first[p] = candidate[p] & !ordinary_first[p];
+      for (int q = 0; q < 8; q++) begin
+        if (q != p) begin
+          after_first[p] = after_first[p] & !(ordinary_first[q] & same_class[p][q]);
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      ordinary_second[p] = after_first[p];
+      for (int q = 0; q < 8; q++) begin
+        if (q != p) begin
+          ordinary_second[p] = ordinary_second[p] & (!after_first[q] | beats[p][q]);
+        end
+      end
+    end
+  end
+
+  // Lane selects: pair, then heads, then ordinary writes
+  always_comb begin
+    select0 = 16'd0;
+    select1 = 16'd0;
+    for (int p = 0; p < 8; p++) begin
+      if (pair_any) begin
+        select0[2 * p]     = pair_first[p];
+        select1[2 * p + 1] = pair_first[p];
+      end else if (head_second_any) begin
+        select0[2 * p]     = head_first_entry[2 * p];
+        select0[2 * p + 1] = head_first_entry[2 * p + 1];
+        select1[2 * p]     = head_second_entry[2 * p];
+        select1[2 * p + 1] = head_second_entry[2 * p + 1];
+      end else if (head_first_any) begin
+        select0[2 * p]     = head_first_entry[2 * p];
+        select0[2 * p + 1] = head_first_entry[2 * p + 1];
+        select1[2 * p]     = ordinary_after_head[p];
+      end else begin
+        select0[2 * p]     = ordinary_first[p];
+        select1[2 * p]     = ordinary_second[p];
+      end
+    end
+  end
+
+  assign grant0 = select0 != 16'd0;
+  assign grant1 = select1 != 16'd0;
+
+  // Pops
+  for (genvar p = 0; p < 8; p++) begin : g_take
+    assign port_take0[p] = select0[2 * p] | select1[2 * p];
+    assign port_take1[p] = select0[2 * p + 1] | select1[2 * p + 1];
+  end
+
+  // A granted head write on a bank read in its write cycle displaces that read
+  assign read_displace = ((select0 | select1) & entry_head & entry_busy) != 16'd0;
+
+  // Move the pointer one past the last grant
+  always_comb begin
+    grant0_port = 3'd0;
+    grant1_port = 3'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (select0[e]) begin
+        grant0_port = grant0_port | 3'(e / 2);
+      end
+      if (select1[e]) begin
+        grant1_port = grant1_port | 3'(e / 2);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer_q <= 3'd0;
+    end else if (grant1) begin
+      pointer_q <= grant1_port + 3'd1;
+    end else if (grant0) begin
+      pointer_q <= grant0_port + 3'd1;
+    end
+  end
+
+  // Count refused cycles of each port's entry 0
+  for (genvar p = 0; p < 8; p++) begin : g_wait
+    always_ff @(posedge clk) begin
+      if (reset | !port_entry0_valid[p] | port_take0[p]) begin
+        wait_q[p] <= 3'd0;
+      end else if (wait_q[p] != 3'd7) begin
+        wait_q[p] <= wait_q[p] + 3'd1;
+      end
+    end
+  end
+
+  // Resume writes two consecutive slots while the ports are closed
+  assign resume_slot_next  = (resume_slot == LAST_SLOT) ? 8'd0 : resume_slot + 8'd1;
+  assign resume_banks_free = !read_busy_mask[{resume_stream, resume_slot[1:0]}] & !read_busy_mask[{resume_stream, resume_slot_next[1:0]}];
+  assign resume_ready      = resume_valid & (entry_valid == 16'd0) & resume_banks_free;
+
+  // Lane multiplexers
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_next[l] = '0;
+    end
+    for (int e = 0; e < 16; e++) begin
+      if (select0[e]) begin
+        lane_next[0].valid            = 1'b1;
+        lane_next[0].stream           = lane_next[0].stream | entry[e].stream;
+        lane_next[0].slot             = lane_next[0].slot | entry_slot[e];
+        lane_next[0].flags.valid      = 1'b1;
+        lane_next[0].flags.size       = lane_next[0].flags.size | entry[e].size;
+        lane_next[0].flags.context_id = lane_next[0].flags.context_id | entry[e].context_id;
+        lane_next[0].field_error      = lane_next[0].field_error | entry[e].field_error;
+        lane_next[0].data             = lane_next[0].data | entry[e].data;
+      end
+      if (select1[e]) begin
+        lane_next[1].valid            = 1'b1;
+        lane_next[1].stream           = lane_next[1].stream | entry[e].stream;
+        lane_next[1].slot             = lane_next[1].slot | entry_slot[e];
+        lane_next[1].flags.valid      = 1'b1;
+        lane_next[1].flags.size       = lane_next[1].flags.size | entry[e].size;
+        lane_next[1].flags.context_id = lane_next[1].flags.context_id | entry[e].context_id;
+        lane_next[1].field_error      = lane_next[1].field_error | entry[e].field_error;
+        lane_next[1].data             = lane_next[1].data | entry[e].data;
+      end
+    end
+    if (resume_ready) begin
+      lane_next[0].valid       = 1'b1;
+      lane_next[0].stream      = resume_stream;
+      lane_next[0].slot        = resume_slot;
+      lane_next[0].flags       = resume_flags0;
+      lane_next[0].field_error = 1'b0;
+      lane_next[0].data        = resume_data[255:0];
+      lane_next[1].valid       = 1'b1;
+      lane_next[1].stream      = resume_stream;
+      lane_next[1].slot        = resume_slot_next;
+      lane_next[1].flags       = resume_flags1;
+      lane_next[1].field_error = 1'b0;
+      lane_next[1].data        = resume_data[511:256];
+    end
+  end
+
+  // Lane registers (cycle 2)
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [1:0]   stream_q;
+    logic [7:0]   slot_q;
+    entry_flags_t flags_q;
+    logic         field_error_q;
+    logic [255:0] data_q;
+
+    sou_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_next[l].valid),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[l])
+    );
+
+    always_ff @(posedge lane_clk[l]) begin
+      stream_q      <= lane_next[l].stream;
+      slot_q        <= lane_next[l].slot;
+      flags_q       <= lane_next[l].flags;
+      field_error_q <= lane_next[l].field_error;
+      data_q        <= lane_next[l].data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_valid_q[l] <= 1'b0;
+      end else begin
+        lane_valid_q[l] <= lane_next[l].valid;
+      end
+    end
+
+    assign lane[l].valid       = lane_valid_q[l];
+    assign lane[l].stream      = stream_q;
+    assign lane[l].slot        = slot_q;
+    assign lane[l].flags       = flags_q;
+    assign lane[l].field_error = field_error_q;
+    assign lane[l].data        = data_q;
+  end
+
+  // The window writes one cycle after the lanes, so idle waits for that too
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_recent_q <= 1'b0;
+    end else begin
+      lane_recent_q <= lane_valid_q != 2'd0;
+    end
+  end
+
+  assign idle = (lane_valid_q == 2'd0) & !lane_recent_q;
+
+  // Checks
+  assert property (@(posedge clk) disable iff (reset) !(lane_next[0].valid & lane_next[1].valid & (lane_next[0].stream == lane_next[1].stream) & (lane_next[0].slot[1:0] == lane_next[1].slot[1:0])))
+    else $error("two grants on one bank");
+
+  assert property (@(posedge clk) disable iff (reset) $onehot0(select0) & $onehot0(select1) & ((select0 & select1) == 16'd0))
+    else $error("lane select is not one-hot");
+
+  assert property (@(posedge clk) disable iff (reset) !(resume_valid & (entry_valid != 16'd0)))
+    else $error("resume write while a port holds a write");
+
+endmodule
