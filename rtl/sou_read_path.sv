@@ -12,10 +12,11 @@ module sou_read_path
 
   input  logic [255:0] bank_rdata [16],
   input  read_issue_t  read_issue [2],
-  input  logic         save_active,
+  input  logic [1:0]   read_issue_save,
+  input  logic [1:0]   read_issue_flush,
   output logic         read_credit,
 
-  input  logic         flush_request [STREAMS],
+  input  logic [3:0]   flush_request,
   input  logic         flush_all,
 
   output logic         line_valid,
@@ -41,6 +42,7 @@ module sou_read_path
     logic        valid;
     logic [1:0]  stream;
     logic        save;
+    logic        restart;
     logic [39:2] address;
     logic [3:0]  words;
   } record_t;
@@ -159,7 +161,8 @@ module sou_read_path
       end else begin
         stage1_record[lane].valid   <= packed_record;
         stage1_record[lane].stream  <= read_issue[lane].stream;
-        stage1_record[lane].save    <= save_active;
+        stage1_record[lane].save    <= read_issue_save[lane];
+        stage1_record[lane].restart <= read_issue_flush[lane];
         stage1_record[lane].address <= read_issue[lane].address[39:2];
         stage1_record[lane].words   <= read_issue[lane].bytes[5:2];
         stage1_channel[lane]        <= read_issue[lane].slot[1];
@@ -228,16 +231,20 @@ module sou_read_path
   assign first_end  = stage1_record[0].address + 38'(stage1_record[0].words);
   assign second_end = stage1_record[1].address + 38'(stage1_record[1].words);
 
-  assign first_follows = last_known[stage1_record[0].stream]
+  // A record marked as the first after a context swap starts a new line
+  assign first_follows = !stage1_record[0].restart
+                       & last_known[stage1_record[0].stream]
                        & (last_end[stage1_record[0].stream] == stage1_record[0].address)
                        & (last_save[stage1_record[0].stream] == stage1_record[0].save);
 
   assign second_same_stream = stage1_record[0].valid & (stage1_record[0].stream == stage1_record[1].stream);
   assign second_joins = second_same_stream
+                      & !stage1_record[1].restart
                       & (first_end == stage1_record[1].address)
                       & (stage1_record[0].save == stage1_record[1].save);
   assign second_follows = second_same_stream ? second_joins
-                        : last_known[stage1_record[1].stream]
+                        : !stage1_record[1].restart
+                          & last_known[stage1_record[1].stream]
                           & (last_end[stage1_record[1].stream] == stage1_record[1].address)
                           & (last_save[stage1_record[1].stream] == stage1_record[1].save);
 
@@ -330,7 +337,7 @@ module sou_read_path
   logic [15:0]  buffer_strobe [STREAMS];
   logic [511:0] buffer_data [STREAMS];
 
-  logic         flush_request_q [STREAMS];
+  logic [3:0]   flush_request_q;
   logic         flush_all_q;
   logic [1:0]   fifo_count;
   logic         fifo_pop;
@@ -584,15 +591,11 @@ module sou_read_path
   // Register the flush requests, which come from far across the block
   always_ff @(posedge clk) begin
     if (reset) begin
-      flush_all_q <= 1'b0;
-      for (int s = 0; s < STREAMS; s++) begin
-        flush_request_q[s] <= 1'b0;
-      end
+      flush_all_q     <= 1'b0;
+      flush_request_q <= '0;
     end else begin
-      flush_all_q <= flush_all;
-      for (int s = 0; s < STREAMS; s++) begin
-        flush_request_q[s] <= flush_request[s];
-      end
+      flush_all_q     <= flush_all;
+      flush_request_q <= flush_request;
     end
   end
 
