@@ -1,0 +1,45 @@
+# Tool invocations, included by the top Makefile
+
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+EQUIVALENCE_THREADS ?= 4
+
+# Versions, hashed into every stage's stamp
+TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
+
+# Synthesis: netlist, stages for equivalence and reports in one folder
+SYNTH_SCRIPT := tools/synth.tcl
+define synth_run
+mkdir -p $(1)
+gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(SYNTH_THREADS) $(2) > $(1)/synth.log 2>&1 || (tail -n 20 $(1)/synth.log; exit 1)
+grep -E '^(Note: \[FLOW-040\]|Note: \[PROOF-001\])' $(1)/synth.log
+endef
+
+# RTL lint: folder, sources, models of kit cells and macros that are trusted
+define lint_run
+mkdir -p $(1)
+gatesyn lint --rules chip --top kalymnos_sou $(addprefix --ours ,$(3)) $(2) > $(1)/lint.log 2>&1 || (cat $(1)/lint.log; exit 1)
+echo "lint: clean"
+endef
+
+# Equivalence of a netlist with the RTL: synthesis folder, netlist, work folder, [scan]
+EQUIVALENCE_SCRIPT := tools/equivalence.sh
+define equivalence_run
+EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4)
+endef
+
+# One layout stage: script, netlist, results folder, log
+define layout_run
+mkdir -p $(3)
+FLOW_NETLIST=$(2) FLOW_RESULTS=$(3) FLOW_THREADS=$(LAYOUT_THREADS) laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(4) $(1) > /dev/null || (tail -n 30 $(4); exit 1)
+endef
+
+# Layout picture, through OpenROAD's image writer
+define picture_run
+QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) openroad -no_init -no_splash -gui flow/picture.tcl > $(3) 2>&1
+endef
+
+# Four-state simulation: file list, top, log
+define simulation_run
+poppy sim -f $(1) --top $(2) $(3) > $(4) 2>&1 || (tail -n 30 $(4); exit 1)
+endef
