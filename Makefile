@@ -1,0 +1,123 @@
+# Kalymnos-SOU build
+#
+# Every stage writes its checkpoint under build/ and runs again only when the
+# content of its inputs changes. The tools and their options are in tools/.
+
+include tools/flow.mk
+
+BUILD := build
+SYNTH := $(BUILD)/synth
+FLOW := $(BUILD)/flow
+SIGNOFF_CONFIG := signoff/kalymnos_sou.toml
+NETLIST := $(SYNTH)/kalymnos_sou.v
+RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place eqcheck eqcheck-placed lint bench early early-synth model ci signoff clean FORCE
+
+all: place
+
+# Write a stamp holding the sha256 of the files and words given, and touch it
+# only when that content changes, so that make reruns a stage on content alone
+define content_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+synth: $(NETLIST) $(SYNTH)/cell_counts.txt
+
+$(SYNTH)/inputs.sha256: FORCE
+	$(call content_stamp,$@,rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+
+$(NETLIST): $(SYNTH)/inputs.sha256
+	$(call synth_run,$(SYNTH),rtl/files.f)
+
+$(SYNTH)/cell_counts.txt: $(NETLIST) scripts/cell_counts.py
+	python3 scripts/cell_counts.py $(NETLIST) > $@
+	@head -n 2 $@
+
+# Equivalence of the synthesized netlist with the RTL
+eqcheck: $(BUILD)/eqcheck/synth/pass
+
+$(BUILD)/eqcheck/synth.sha256: FORCE
+	$(call content_stamp,$@,$(NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPT),$(TOOL_VERSIONS))
+
+$(BUILD)/eqcheck/synth/pass: $(BUILD)/eqcheck/synth.sha256 $(NETLIST)
+	$(call equivalence_run,$(SYNTH),$(NETLIST),$(BUILD)/eqcheck/synth)
+	@touch $@
+
+# Layout stages, each from the checkpoint of the one before
+floorplan_checkpoint := $(FLOW)/1_floorplan.odb
+floorplan_input := $(NETLIST)
+place_checkpoint := $(FLOW)/3_place.odb
+place_input := $(floorplan_checkpoint)
+
+# Flow files that a stage script sources, besides the script itself
+stage_files = flow/$(1).tcl $(filter-out flow/$(1).tcl,$(wildcard $(addprefix flow/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null))))
+
+define layout_stage
+$(1): $$($(1)_checkpoint)
+
+$(FLOW)/$(1).sha256: FORCE
+	$$(call content_stamp,$$@,$$(call stage_files,$(1)) $$($(1)_input) $(SDC_FILES),$$(TOOL_VERSIONS) $$(LAYOUT_THREADS))
+
+$$($(1)_checkpoint): $(FLOW)/$(1).sha256 $$($(1)_input)
+	$$(call layout_run,flow/$(1).tcl,$(NETLIST),$(FLOW),$(FLOW)/$(1).log)
+endef
+
+$(foreach stage,floorplan place,$(eval $(call layout_stage,$(stage))))
+
+# RTL lint
+lint: $(BUILD)/lint/clean
+
+CELL_MODELS := $(wildcard rtl/cells/*.sv rtl/macros/*.sv)
+
+$(BUILD)/lint/clean: rtl/files.f $(RTL_FILES) $(CELL_MODELS)
+	$(call lint_run,$(BUILD)/lint,$(RTL_FILES),$(CELL_MODELS))
+	@touch $@
+
+# Testbench on the RTL, through the sign-off command's own checks
+BENCH_CHECKS ?= lock,design,bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
+
+# Constraints and taps before routing, on the placed layout or the netlist
+early: $(FLOW)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.def --out $(BUILD)/signoff_early
+
+early-synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
+
+$(FLOW)/3_place.def: $(place_checkpoint)
+
+# Protocol models, outside CI
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing, so no model was checked"
+	@exit 1
+endif
+
+# What CI runs on every landing, in this order
+ci:
+	$(MAKE) lint
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) early-synth
+	$(MAKE) place
+	$(MAKE) early
+
+# Every level from a clean checkout, then the sign-off command
+signoff:
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(SYNTH) $(FLOW) $(BUILD)/eqcheck $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
+
+FORCE:
