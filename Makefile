@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck eqcheck-placed lint bench early early-synth model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place eqcheck eqcheck-selftest eqcheck-placed lint bench early early-synth model ci signoff clean FORCE
 
 all: place
 
@@ -49,11 +49,23 @@ $(BUILD)/eqcheck/synth/pass: $(BUILD)/eqcheck/synth.sha256 $(NETLIST)
 	$(call equivalence_run,$(SYNTH),$(NETLIST),$(BUILD)/eqcheck/synth)
 	@touch $@
 
+# Show that the equivalence job fails on a netlist with one gate swapped
+eqcheck-selftest: $(NETLIST)
+	@mkdir -p $(BUILD)/eqcheck/swapped
+	python3 tests/cases/equivalence/swap_gate.py $(NETLIST) $(BUILD)/eqcheck/swapped/kalymnos_sou.v
+	@if $(call equivalence_run,$(SYNTH),$(BUILD)/eqcheck/swapped/kalymnos_sou.v,$(BUILD)/eqcheck/swapped/work); then \
+	  echo "eqcheck-selftest: FAIL, a swapped gate passed"; exit 1; \
+	else \
+	  echo "eqcheck-selftest: PASS, the swapped gate was found"; \
+	fi
+
 # Layout stages, each from the checkpoint of the one before
 floorplan_checkpoint := $(FLOW)/1_floorplan.odb
 floorplan_input := $(NETLIST)
+pdn_checkpoint := $(FLOW)/2_pdn.odb
+pdn_input := $(floorplan_checkpoint)
 place_checkpoint := $(FLOW)/3_place.odb
-place_input := $(floorplan_checkpoint)
+place_input := $(pdn_checkpoint)
 
 # Flow files that a stage script sources, besides the script itself
 stage_files = flow/$(1).tcl $(filter-out flow/$(1).tcl,$(wildcard $(addprefix flow/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null))))
@@ -68,7 +80,7 @@ $$($(1)_checkpoint): $(FLOW)/$(1).sha256 $$($(1)_input)
 	$$(call layout_run,flow/$(1).tcl,$(NETLIST),$(FLOW),$(FLOW)/$(1).log)
 endef
 
-$(foreach stage,floorplan place,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan pdn place,$(eval $(call layout_stage,$(stage))))
 
 # RTL lint
 lint: $(BUILD)/lint/clean
