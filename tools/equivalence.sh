@@ -25,6 +25,19 @@ mapfile -t libraries < <(awk '$1 == "library" {print $2}' "$synth_dir/inputs.txt
 mapfile -t sources < <(awk '$1 == "source" {print $2}' "$synth_dir/inputs.txt")
 mapfile -t parameters < <(awk '$1 == "parameter" {print "-G"; print $2}' "$synth_dir/inputs.txt")
 
+# A placed netlist may hold flops that repair moved to another flavour
+if [ "$scan" = scan ]; then
+  for library in "${libraries[@]}"; do
+    case "$library" in
+      *_SEQ_LVT_*)
+        for flavour in SLVT RVT; do
+          libraries+=("${library/_SEQ_LVT_/_SEQ_${flavour}_}")
+        done
+        ;;
+    esac
+  done
+fi
+
 reference_options=()
 for library in "${libraries[@]}"; do
   reference_options+=(--lib "$library")
