@@ -42,7 +42,7 @@ $(SYNTH)/cell_counts.txt: $(NETLIST) scripts/cell_counts.py
 # Equivalence of the synthesized netlist with the RTL
 eqcheck: $(BUILD)/eqcheck/synth/pass
 
-$(BUILD)/eqcheck/synth.sha256: FORCE
+$(BUILD)/eqcheck/synth.sha256: FORCE $(NETLIST)
 	$(call content_stamp,$@,$(NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPT),$(TOOL_VERSIONS))
 
 $(BUILD)/eqcheck/synth/pass: $(BUILD)/eqcheck/synth.sha256 $(NETLIST)
@@ -73,7 +73,7 @@ stage_files = flow/$(1).tcl $(filter-out flow/$(1).tcl,$(wildcard $(addprefix fl
 define layout_stage
 $(1): $$($(1)_checkpoint)
 
-$(FLOW)/$(1).sha256: FORCE
+$(FLOW)/$(1).sha256: FORCE $$($(1)_input)
 	$$(call content_stamp,$$@,$$(call stage_files,$(1)) $$($(1)_input) $(SDC_FILES),$$(TOOL_VERSIONS) $$(LAYOUT_THREADS))
 
 $$($(1)_checkpoint): $(FLOW)/$(1).sha256 $$($(1)_input)
@@ -81,6 +81,20 @@ $$($(1)_checkpoint): $(FLOW)/$(1).sha256 $$($(1)_input)
 endef
 
 $(foreach stage,floorplan pdn place,$(eval $(call layout_stage,$(stage))))
+
+# Equivalence of the placed netlist, with its scan chains, with the RTL
+PLACED_NETLIST := $(FLOW)/3_place.v
+
+eqcheck-placed: $(BUILD)/eqcheck/placed/pass
+
+$(BUILD)/eqcheck/placed.sha256: FORCE $(PLACED_NETLIST)
+	$(call content_stamp,$@,$(PLACED_NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPT),$(TOOL_VERSIONS))
+
+$(BUILD)/eqcheck/placed/pass: $(BUILD)/eqcheck/placed.sha256 $(PLACED_NETLIST)
+	$(call equivalence_run,$(SYNTH),$(PLACED_NETLIST),$(BUILD)/eqcheck/placed,scan)
+	@touch $@
+
+$(PLACED_NETLIST) $(FLOW)/3_place.def: $(place_checkpoint)
 
 # RTL lint
 lint: $(BUILD)/lint/clean
@@ -103,8 +117,6 @@ early: $(FLOW)/3_place.def
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
 
-$(FLOW)/3_place.def: $(place_checkpoint)
-
 # Protocol models, outside CI
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -122,6 +134,7 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) early-synth
 	$(MAKE) place
+	$(MAKE) eqcheck-placed
 	$(MAKE) early
 
 # Every level from a clean checkout, then the sign-off command
