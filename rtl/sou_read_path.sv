@@ -319,10 +319,40 @@ module sou_read_path
   logic                 first_pending;
   logic                 second_pending;
 
+  pair_t                head_pair_q;
+  pair_t                after_head_pair;
+  logic [255:0]         head_first_data;
+  logic [255:0]         head_second_data;
+  logic [POINTER_W-1:0] after_head;
+
+  // Select the head entry's data; the pointer never passes the last entry
+  always_comb begin
+    head_first_data  = queue_first_data[0];
+    head_second_data = queue_second_data[0];
+    for (int e = 1; e < QUEUE_DEPTH; e++) begin
+      if (queue_head == POINTER_W'(e)) begin
+        head_first_data  = queue_first_data[e];
+        head_second_data = queue_second_data[e];
+      end
+    end
+  end
+
+  // The head's records are kept in a register of their own, so the step starts from flops
+  assign after_head = (queue_head == POINTER_W'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
+
+  always_comb begin
+    after_head_pair = queue_pair[0];
+    for (int e = 1; e < QUEUE_DEPTH; e++) begin
+      if (after_head == POINTER_W'(e)) begin
+        after_head_pair = queue_pair[e];
+      end
+    end
+  end
+
   assign from_queue     = queue_count != '0;
-  assign pair           = from_queue ? queue_pair[queue_head] : stage2_pair;
-  assign first_data     = from_queue ? queue_first_data[queue_head] : stage2_data[0];
-  assign second_data    = from_queue ? queue_second_data[queue_head] : stage2_data[1];
+  assign pair           = from_queue ? head_pair_q : stage2_pair;
+  assign first_data     = from_queue ? head_first_data : stage2_data[0];
+  assign second_data    = from_queue ? head_second_data : stage2_data[1];
   assign first_pending  = pair.first.valid & !(from_queue & head_first_done);
   assign second_pending = pair.second.valid;
 
@@ -741,13 +771,19 @@ module sou_read_path
       queue_tail      <= '0;
       queue_count     <= '0;
       head_first_done <= 1'b0;
+      head_pair_q     <= '0;
     end else begin
       queue_count <= queue_count_next;
       if (push) begin
         queue_tail <= (queue_tail == POINTER_W'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
       end
       if (pop) begin
-        queue_head <= (queue_head == POINTER_W'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
+        queue_head <= after_head;
+      end
+      if ((!from_queue && push) || (pop && queue_count == COUNT_W'(1))) begin
+        head_pair_q <= stage2_pair;
+      end else if (pop) begin
+        head_pair_q <= after_head_pair;
       end
       // The pair at the head keeps track of a first record already packed
       if (from_queue) begin
