@@ -667,18 +667,27 @@ module sou_preempt
   assign reading = (state == LOAD_BEAT) | (state == LOAD_STATE) | (state == LOAD_FLAGS)
                  | (state == LOAD_DATA) | (state == LOAD_TABLE);
 
+  position_t   issue_next;
+  logic [39:6] read_address_q;
+
+  assign issue_next = next_position(issue_position);
+
+  // The address of the next request is ready in a register before it is asked for
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_position <= '0;
+      read_address_q <= '0;
     end else if (state == DISCARD) begin
       issue_position <= '0;
+      read_address_q <= area_line(area, 16'h0000);
     end else if (rd_req_valid && rd_req_ready) begin
-      issue_position <= next_position(issue_position);
+      issue_position <= issue_next;
+      read_address_q <= area_line(area, position_offset(issue_next));
     end
   end
 
   assign rd_req_valid = reading & (issue_position.part != PART_END);
-  assign rd_req_addr  = area_line(area, position_offset(issue_position));
+  assign rd_req_addr  = read_address_q;
   assign rd_req_beats = 5'd1;
 
   //--------------------------------------------------------------------------
