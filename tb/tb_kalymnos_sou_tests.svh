@@ -1,0 +1,874 @@
+// Runs of the top-level testbench, selected with +test=NAME
+
+  function automatic logic [39:0] buffer_base(int s);
+    return {8'(s + 1), 32'(32'h0040_0000 * (s + 1))};
+  endfunction
+
+  function automatic logic [39:0] save_area(int index);
+    return 40'hF0_0000_0000 + 40'h10000 * 40'(index);
+  endfunction
+
+  task automatic program_all(logic [31:0] size, logic [31:0] stride);
+    set_phase("program the streams");
+    for (int s = 0; s < STREAMS; s++) begin
+      program_stream(s, buffer_base(s), size, stride);
+    end
+  endtask
+
+  function automatic void push_write(int s, int bytes, logic [4:0] context_id);
+    write_t w;
+    w = '{seq: generated_next[s], stream: 2'(s), context_id: context_id, bytes: 6'(bytes), data: rng.data256()};
+    generated_next[s]++;
+    u_producers.push(w);
+  endfunction
+
+  // The write with a given sequence number, from the front ends' lists or newly made
+  function automatic write_t head_write(int s, logic [15:0] seq);
+    write_t w;
+    if (!u_producers.take(s, seq, w)) begin
+      w = '{seq: seq, stream: 2'(s), context_id: model.job.context_id[s], bytes: 6'd32, data: rng.data256()};
+      if (seq == generated_next[s]) begin
+        generated_next[s]++;
+      end
+    end
+    return w;
+  endfunction
+
+  // Head writes of all four streams arriving together at two or three ports
+  task automatic head_burst(bit three_ports);
+    write_t heads [STREAMS];
+    set_phase($sformatf("head writes of four streams at %0d ports", three_ports ? 3 : 2));
+    quiesce();
+    for (int s = 0; s < STREAMS; s++) begin
+      heads[s] = head_write(s, model.job.head_seq[s]);
+    end
+    u_producers.push_directed(0, heads[0]);
+    u_producers.push_directed(0, heads[1]);
+    if (three_ports) begin
+      u_producers.push_directed(3, heads[2]);
+      u_producers.push_directed(5, heads[3]);
+    end else begin
+      u_producers.push_directed(5, heads[2]);
+      u_producers.push_directed(5, heads[3]);
+    end
+    cycles(40);
+    if (model.all_expected_bytes() != 0 || u_producers.presenting() != 0) begin
+      cycles(200);
+    end
+    u_producers.set_paused(1'b0);
+  endtask
+
+  task automatic wait_remaining(int count, int limit = 20000);
+    longint start;
+    start = core_cycle;
+    while (u_producers.remaining() > count && core_cycle - start < limit) begin
+      cycles(1);
+    end
+  endtask
+
+  // Wait until enough ports hold a write that is not taken
+  task automatic wait_busy_ports(int count, int limit = 3000);
+    longint start;
+    int waiting;
+    start = core_cycle;
+    forever begin
+      @(negedge core_clk);
+      waiting = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (prod_valid[p] && !prod_ready[p]) begin
+          waiting++;
+        end
+      end
+      if (waiting >= count || core_cycle - start > limit) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_stalled(int s, int limit = 5000);
+    longint start;
+    start = core_cycle;
+    while (!(model.job.stalled[s] && model.expected_bytes(s) == 0)) begin
+      cycles(1);
+      if (core_cycle - start > limit) begin
+        tb_error($sformatf("stream %0d not stalled with its bytes written after %0d cycles (model stalled %0d, %0d bytes expected)",
+                           s, limit, model.job.stalled[s], model.expected_bytes(s)));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_all_stream_registers();
+    for (int s = 0; s < STREAMS; s++) begin
+      check_stream_registers(s);
+    end
+  endtask
+
+  // smoke: bring-up and a few writes of every stream through every port
+  task automatic test_smoke();
+    workload_t work;
+    watchdog_limit = 8000;
+    start_up();
+    set_phase("registers after reset");
+    check_known(REG_CTRL);
+    check_all_stream_registers();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    restart_generation();
+    work = mixed(24, 0, 1, 1);
+    work.field_percent = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, work);
+    end
+    final_checks();
+  endtask
+
+  // sustained: the throughput workload of the interface specification
+  task automatic test_sustained();
+    longint figure;
+    watchdog_limit = 14000;
+    start_up();
+    program_all(32'h0010_0000, 32'h0);
+    u_axi.set_pressure(100, 100, 100, 100, 8, 8, 1'b0);
+    for (int p = 0; p < 8; p++) begin
+      u_producers.configure(p, 4'(1 << (p % 4)), 100, 0);
+    end
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, in_order(3300, 32, 0));
+    end
+    set_phase("sustained traffic");
+    write_ok(REG_CTRL, 32'h1);
+    while (window_start < 0 || core_cycle < window_start + 4000) begin
+      cycles(10);
+    end
+    figure = window_bytes * 1000 / 4000;
+    $display("FIGURE bytes_per_kcycle %0d", figure);
+    tb_note($sformatf("measurement window from cycle %0d, traffic from cycle %0d", window_start, traffic_start));
+    final_checks();
+  endtask
+
+  // random: random ports, byte counts, contexts and arrival order, and head bursts
+  task automatic test_random();
+    watchdog_limit = 30000;
+    start_up();
+    program_all(32'h0000_8000, 32'h0000_8000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(40, 4);
+    u_axi.set_pressure(75, 75, 100, 100, 1, 24, 1'b1);
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(420, 0, 7, 12));
+    end
+    set_phase("random traffic");
+    wait_remaining(1100);
+    head_burst(1'b0);
+    wait_remaining(500);
+    head_burst(1'b1);
+    final_checks();
+  endtask
+
+  // wrap: a resumed image near the end of the sequence range, run across the wrap
+  task automatic test_wrap();
+    sou_job j;
+    write_t w;
+    logic [15:0] head;
+    values_t v;
+    int distances [4] = '{1, 4, 5, WINDOW_DEPTH - 1};
+    watchdog_limit = 30000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(60, 2);
+    u_axi.set_pressure(90, 90, 80, 80, 1, 12, 1'b1);
+
+    set_phase("build an image near the sequence wrap");
+    j = new();
+    skip_seq.delete();
+    for (int s = 0; s < STREAMS; s++) begin
+      head = 16'(65536 - 120 - 40 * s);
+      j.head_seq[s] = head;
+      j.head_slot[s] = int'(head) % WINDOW_DEPTH;
+      j.context_id[s] = 5'(s + 1);
+      v = '{committed: 32'(32'h300 + 32'h40 * s), pending: 32'(32'h300 + 32'h40 * s),
+            written: 32'(24 + s), generated: 32'(30 + s)};
+      j.live[s][s + 1] = v;
+      j.stored[s][s + 1] = '{committed: 32'h100, pending: 32'h100, written: 32'd5, generated: 32'd6};
+      j.live[s][0] = '{committed: 32'h80, pending: 32'h80, written: 32'd2, generated: 32'd3};
+      j.stored[s][0] = j.live[s][0];
+      foreach (distances[i]) begin
+        w = '{seq: head + 16'(distances[i]), stream: 2'(s), context_id: 5'(s + 1),
+              bytes: 6'(4 * rng.range(1, 8)), data: rng.data256()};
+        j.entries[model.key(s, w.seq)] = w;
+        skip_seq[s * 65536 + int'(w.seq)] = 1'b1;
+      end
+    end
+    model.preload(memory, save_area(1), j, rng);
+    u_producers.set_paused(1'b1);
+    preempt(1'b1, save_area(1));
+    check_all_stream_registers();
+    for (int s = 0; s < STREAMS; s++) begin
+      check_table_word(1'b0, (s + 1) * 4 + s);
+      check_table_word(1'b1, ((s + 1) * 4 + s) * 2 + 1);
+    end
+
+    set_phase("traffic across the sequence wrap");
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(660, 1, 6, 10));
+    end
+    u_producers.set_paused(1'b0);
+    drain();
+    preempt(1'b0, save_area(2));
+    final_checks();
+  endtask
+
+  // contexts: context changes inside every stream, and the tables after swaps
+  task automatic test_contexts();
+    workload_t work;
+    int contexts [6];
+    watchdog_limit = 30000;
+    start_up();
+    program_all(32'h0000_1000, 32'h0000_1000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(50, 2);
+    u_axi.set_pressure(90, 90, 100, 100, 2, 10, 1'b1);
+    restart_generation();
+    work = mixed(400, 0, 31, 6);
+    work.run_min = 1;
+    work.run_max = 3;
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, work);
+    end
+    set_phase("traffic with context changes");
+    wait_remaining(800);
+
+    set_phase("tables in mid-run");
+    quiesce();
+    for (int s = 0; s < STREAMS; s++) begin
+      read_check(stream_register(s, CONTEXT), model.context_register(s), '1, $sformatf("CONTEXT of stream %0d", s));
+      check_table_word(1'b0, int'(model.job.context_id[s]) * 4 + s);
+      check_table_word(1'b0, rng.below(32) * 4 + s);
+      check_table_word(1'b1, (rng.below(32) * 4 + s) * 2 + rng.below(2));
+    end
+    u_producers.set_paused(1'b0);
+    final_checks();
+
+    set_phase("tables at the end");
+    for (int c = 0; c < 32; c++) begin
+      check_table_word(1'b0, c * 4 + 1);
+    end
+    for (int i = 0; i < 8; i++) begin
+      check_table_word(1'b1, rng.below(256));
+    end
+  endtask
+
+  // stall: one stream at its buffer end while the others run, then a resize
+  task automatic test_stall();
+    workload_t work;
+    logic [31:0] head_before;
+    watchdog_limit = 30000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    program_stream(1, buffer_base(1), 32'd1300, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(70, 4);
+    u_axi.set_pressure(85, 85, 100, 100, 1, 10, 1'b1);
+    restart_generation();
+    work = mixed(420, 0, 3, 8);
+    work.field_percent = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s != 1) begin
+        generate_stream(s, work);
+      end
+    end
+
+    // 1,280 bytes, a zero-byte write at the limit, then 12 bytes that leave a partial line
+    for (int i = 0; i < 40; i++) begin
+      push_write(1, 32, 5'd0);
+    end
+    push_write(1, 0, 5'd0);
+    push_write(1, 12, 5'd0);
+    for (int i = 0; i < 300; i++) begin
+      push_write(1, 4 * rng.range(1, 8), 5'd0);
+    end
+
+    set_phase("stream 1 stalls at its buffer end");
+    wait_stalled(1);
+    cycles(50);
+    head_before = model.head_register(1);
+    read_check(stream_register(1, STATUS), 32'h1, '1, "STATUS of the stalled stream");
+    read_check(stream_register(1, HEAD), head_before, '1, "HEAD of the stalled stream");
+    read_check(stream_register(1, CONTEXT), 32'h0, '1, "CONTEXT of the stalled stream");
+    read_check(stream_register(0, STATUS), 32'h0, 32'h1, "STATUS of a running stream");
+
+    set_phase("a SIZE write that does not release the stall");
+    write_ok(stream_register(1, SIZE), 32'd1310);
+    cycles(100);
+    read_check(stream_register(1, STATUS), 32'h1, '1, "STATUS after a SIZE too small");
+    read_check(stream_register(1, HEAD), head_before, '1, "HEAD after a SIZE too small");
+
+    set_phase("a SIZE write that releases it");
+    write_ok(stream_register(1, SIZE), 32'h0001_0000);
+    final_checks();
+  endtask
+
+  // preempt: save in mid-traffic, a new job, its save, resume of the first job, resume of the second
+  task automatic test_preempt();
+    int tag_table;
+    int tag_select_write;
+    int tag_select_read;
+    watchdog_limit = 45000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0000_0800);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(80, 2);
+    u_axi.set_pressure(90, 90, 90, 90, 1, 8, 1'b1);
+
+    set_phase("job A");
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(480, 0, 7, 10));
+    end
+    cycles(500);
+    wait_busy_ports(3);
+
+    // Save A with register accesses while it runs
+    set_phase("save job A in mid-traffic");
+    request_preempt(1'b0, save_area(1));
+    u_producers.set_paused(1'b1);
+    tag_table = u_ahb.post(1'b0, REG_TBL_LO, '0);
+    register_written(REG_TBL_SEL, 32'h1AB);
+    tag_select_write = u_ahb.post(1'b1, REG_TBL_SEL, 32'h1AB);
+    tag_select_read = u_ahb.post(1'b0, REG_TBL_SEL, '0);
+    wait_preempt();
+    wait_access(tag_select_read);
+    if (!u_ahb.response(tag_table)) begin
+      tb_error("TBL_DATA_LO read during a save returned OKAY");
+    end
+    if (u_ahb.response(tag_select_write) || u_ahb.read_data(tag_select_read) != 32'h1AB) begin
+      tb_error($sformatf("TBL_SEL write during a save: response %0d, reads %h",
+                         u_ahb.response(tag_select_write), u_ahb.read_data(tag_select_read)));
+    end
+    if (waiting_at_hold == 0) begin
+      tb_error("no write was waiting at a port when hold rose");
+    end
+    u_producers.stash(0);
+    check_all_stream_registers();
+    read_check(REG_GSTATUS, 32'h0, '1, "GSTATUS after the save");
+    check_table_word(1'b0, 4 * 3 + 2);
+    u_producers.set_paused(1'b0);
+
+    // Job B starts at sequence 0 with the base it sees when hold falls
+    set_phase("job B");
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(300, 16, 23, 10));
+    end
+    cycles(400);
+    wait_busy_ports(2);
+    set_phase("save job B in mid-traffic");
+    request_preempt(1'b0, save_area(2));
+    u_producers.set_paused(1'b1);
+    wait_preempt();
+    u_producers.stash(1);
+
+    set_phase("resume job A");
+    u_producers.set_paused(1'b1);
+    request_preempt(1'b1, save_area(1));
+    tag_table = u_ahb.post(1'b0, REG_TBL_HI, '0);
+    wait_preempt();
+    wait_access(tag_table);
+    if (!u_ahb.response(tag_table)) begin
+      tb_error("TBL_DATA_HI read during a resume returned OKAY");
+    end
+    check_all_stream_registers();
+    for (int s = 0; s < STREAMS; s++) begin
+      check_table_word(1'b0, rng.below(8) * 4 + s);
+    end
+    u_producers.unstash(0);
+    u_producers.set_paused(1'b0);
+    cycles(300);
+
+    // Resume B while A runs: what A can commit is written, the rest is dropped
+    set_phase("resume job B while job A runs");
+    request_preempt(1'b1, save_area(2));
+    @(negedge core_clk);
+    while (preempt_phase < 2) begin
+      @(negedge core_clk);
+    end
+    u_producers.set_paused(1'b1);
+    wait_preempt();
+    u_producers.clear();
+    u_producers.unstash(1);
+    check_all_stream_registers();
+    u_producers.set_paused(1'b0);
+    final_checks();
+  endtask
+
+  // preempt_stall: save while a stream is stalled at its buffer end, resume, resize
+  task automatic test_preempt_stall();
+    workload_t work;
+    watchdog_limit = 35000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    program_stream(2, buffer_base(2), 32'd700, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(80, 2);
+    u_axi.set_pressure(90, 90, 90, 90, 1, 8, 1'b1);
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      work = mixed(s == 2 ? 360 : 460, 0, (s == 2) ? 0 : 3, 8);
+      work.field_percent = 0;
+      generate_stream(s, work);
+    end
+
+    set_phase("stream 2 stalls with writes behind it");
+    wait_stalled(2);
+    while (model.waiting_entries() < 20) begin
+      cycles(1);
+    end
+    set_phase("save during the stall");
+    request_preempt(1'b0, save_area(3));
+    u_producers.set_paused(1'b1);
+    wait_preempt();
+    check_all_stream_registers();
+
+    set_phase("resume the stalled job");
+    preempt(1'b1, save_area(3));
+    read_check(stream_register(2, STATUS), 32'h1, 32'h1, "STATUS of the restored stall");
+    check_all_stream_registers();
+    u_producers.set_paused(1'b0);
+    cycles(300);
+    read_check(stream_register(2, STATUS), 32'h1, 32'h1, "STATUS of the restored stall in traffic");
+
+    set_phase("resize the stalled stream");
+    write_ok(stream_register(2, SIZE), 32'h0001_0000);
+    final_checks();
+  endtask
+
+  // axi_errors: back-pressure on every channel, error responses on commits, saves and resumes
+  task automatic test_axi_errors();
+    watchdog_limit = 45000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(70, 2);
+    u_axi.set_pressure(55, 55, 50, 60, 0, 30, 1'b1);
+    u_axi.inject_commit_error(20);
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(330, 0, 3, 8));
+    end
+    set_phase("traffic under back-pressure");
+    cycles(600);
+    u_axi.inject_commit_error(3);
+
+    set_phase("save with an error response");
+    u_axi.inject_save_error(30);
+    request_preempt(1'b0, save_area(1), 1'b1);
+    u_producers.set_paused(1'b1);
+    wait_preempt();
+
+    set_phase("resume with an error response");
+    u_axi.inject_read_error(40);
+    preempt(1'b1, save_area(1), 1'b1);
+    u_producers.set_paused(1'b0);
+    cycles(500);
+    u_axi.inject_commit_error(7);
+    drain();
+
+    set_phase("save without errors");
+    preempt(1'b0, save_area(2));
+    if (u_axi.data_before_address == 0 || u_axi.address_before_data == 0) begin
+      tb_error($sformatf("write data before its address %0d times, after it %0d times; both must occur",
+                         u_axi.data_before_address, u_axi.address_before_data));
+    end
+    final_checks();
+  endtask
+
+  // registers: reset values, access rules, errors, and access during a save and a resume
+  task automatic test_registers();
+    logic [11:0] addresses [$];
+    logic [11:0] read_only [$];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic resp;
+    int tags [$];
+    int gstatus_seen;
+    logic [31:0] sizes [6];
+    write_t w;
+    watchdog_limit = 40000;
+    start_up();
+
+    set_phase("reset values");
+    addresses = '{12'h000, 12'h004, 12'h00C, 12'h010, 12'h01C, 12'h020, 12'h0FC, 12'h200, 12'h400, 12'hFFC};
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int offset = 0; offset < 'h40; offset += 4) begin
+        addresses.push_back(stream_register(s, offset));
+      end
+    end
+    foreach (addresses[i]) begin
+      check_known(addresses[i]);
+    end
+    read_check(REG_GSTATUS, 32'h0, '1, "GSTATUS after reset");
+    read_check(REG_TBL_LO, 32'h0, '1, "TBL_DATA_LO after reset");
+    read_check(REG_TBL_HI, 32'h0, '1, "TBL_DATA_HI after reset");
+    check_all_stream_registers();
+
+    set_phase("read and write every register");
+    addresses = '{REG_CTRL, REG_TBL_SEL};
+    for (int s = 0; s < STREAMS; s++) begin
+      addresses.push_back(stream_register(s, BASE_LO));
+      addresses.push_back(stream_register(s, BASE_HI));
+      addresses.push_back(stream_register(s, SIZE));
+      addresses.push_back(stream_register(s, STRIDE));
+    end
+    foreach (addresses[i]) begin
+      write_ok(addresses[i], 32'hFFFF_FFFF);
+      check_known(addresses[i]);
+      value = 32'(rng.next());
+      write_ok(addresses[i], value);
+      check_known(addresses[i]);
+      write_ok(addresses[i], 32'h0);
+      check_known(addresses[i]);
+    end
+
+    set_phase("writes to read-only and unmapped addresses");
+    read_only = '{REG_ID, REG_GSTATUS, REG_OVERFLOW, REG_TBL_LO, REG_TBL_HI, 12'h01C, 12'h0FC, 12'h200, 12'hFFC};
+    for (int s = 0; s < STREAMS; s++) begin
+      read_only.push_back(stream_register(s, HEAD));
+      read_only.push_back(stream_register(s, CONTEXT));
+      read_only.push_back(stream_register(s, 'h1C));
+      read_only.push_back(stream_register(s, 'h3C));
+    end
+    foreach (read_only[i]) begin
+      write_ok(read_only[i], 32'hFFFF_FFFF);
+      check_known(read_only[i]);
+    end
+    read_check(REG_GSTATUS, 32'h0, '1, "GSTATUS after writes");
+    check_all_stream_registers();
+
+    set_phase("size and alignment errors, idle and foreign transfers");
+    tags.delete();
+    tags.push_back(u_ahb.post(1'b1, REG_CTRL, 32'h1, 3'd0));
+    tags.push_back(u_ahb.post(1'b1, REG_CTRL, 32'h1, 3'd1));
+    tags.push_back(u_ahb.post(1'b1, REG_TBL_SEL, 32'h55, 3'd3));
+    tags.push_back(u_ahb.post(1'b0, REG_ID, 32'h0, 3'd0));
+    tags.push_back(u_ahb.post(1'b1, 12'h005, 32'h1));
+    tags.push_back(u_ahb.post(1'b0, 12'h002, 32'h0));
+    tags.push_back(u_ahb.post(1'b1, stream_register(0, SIZE) + 12'h1, 32'h1234));
+    foreach (tags[i]) begin
+      wait_access(tags[i]);
+      if (!u_ahb.response(tags[i])) begin
+        tb_error($sformatf("transfer %0d with a bad size or alignment returned OKAY", i));
+      end
+    end
+    void'(u_ahb.post(1'b1, REG_CTRL, 32'h1, 3'd2, 0, 1'b1, 2'b00));
+    void'(u_ahb.post(1'b1, REG_CTRL, 32'h1, 3'd2, 0, 1'b1, 2'b01));
+    void'(u_ahb.post(1'b1, REG_CTRL, 32'h1, 3'd2, 0, 1'b0, 2'b10));
+    void'(u_ahb.post(1'b1, REG_TBL_SEL, 32'h77, 3'd2, 0, 1'b0, 2'b10));
+    hclk_cycles(20);
+    check_known(REG_CTRL);
+    check_known(REG_TBL_SEL);
+    check_known(stream_register(0, SIZE));
+
+    set_phase("back-to-back transfers");
+    tags.delete();
+    for (int i = 0; i < 6; i++) begin
+      value = 32'(rng.next());
+      sizes[i] = value;
+      register_written(stream_register(i % 4, SIZE), value);
+      tags.push_back(u_ahb.post(1'b1, stream_register(i % 4, SIZE), value));
+      tags.push_back(u_ahb.post(1'b0, stream_register(i % 4, SIZE), '0));
+      tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+    end
+    foreach (tags[i]) begin
+      wait_access(tags[i]);
+      if (u_ahb.response(tags[i])) begin
+        tb_error($sformatf("back-to-back transfer %0d returned ERROR", i));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (u_ahb.read_data(tags[3 * i + 2]) != ID_VALUE) begin
+        tb_error($sformatf("back-to-back ID read %0d returned %h", i, u_ahb.read_data(tags[3 * i + 2])));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (u_ahb.read_data(tags[3 * i + 1]) != sizes[i]) begin
+        tb_error($sformatf("back-to-back SIZE read %0d returned %h, expected %h", i, u_ahb.read_data(tags[3 * i + 1]),
+                           sizes[i]));
+      end
+    end
+
+    set_phase("field error and write-one-to-clear");
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    restart_generation();
+    w = '{seq: 16'd0, stream: 2'd2, context_id: 5'd0, bytes: 6'd5, data: rng.data256()};
+    generated_next[2]++;
+    u_producers.push_directed(6, w);
+    w = '{seq: 16'd0, stream: 2'd3, context_id: 5'd0, bytes: 6'd40, data: rng.data256()};
+    generated_next[3]++;
+    u_producers.push_directed(1, w);
+    push_write(2, 16, 5'd0);
+    cycles(60);
+    read_check(stream_register(2, STATUS), 32'h2, '1, "STATUS after a field error");
+    read_check(stream_register(3, STATUS), 32'h2, '1, "STATUS after a field error");
+    write_ok(stream_register(2, STATUS), 32'hFFFF_FFFD);
+    read_check(stream_register(2, STATUS), 32'h2, '1, "STATUS after writing 0 to FIELD_ERROR");
+    write_ok(stream_register(2, STATUS), 32'h2);
+    check_stream_registers(2);
+    write_ok(stream_register(3, STATUS), 32'hFFFF_FFFF);
+    check_all_stream_registers();
+
+    set_phase("save waits while ENABLE is 0");
+    write_ok(REG_CTRL, 32'h0);
+    push_write(0, 16, 5'd0);
+    cycles(30);
+    request_preempt(1'b0, save_area(1), 1'b0, 400);
+    cycles(300);
+    if (preempt_phase != 2) begin
+      tb_error($sformatf("save did not wait for ENABLE with a write presented (sideband phase %0d)", preempt_phase));
+    end
+    read_check(REG_GSTATUS, 32'h6, '1, "GSTATUS while the save waits");
+    read_error(REG_TBL_LO, "TBL_DATA_LO during a save");
+    write_ok(REG_TBL_SEL, 32'h0C5);
+    check_known(REG_TBL_SEL);
+    write_ok(REG_CTRL, 32'h1);
+
+    // Read GSTATUS through the drain, image and clear until the completion waits
+    gstatus_seen = 0;
+    while (preempt_phase != 3) begin
+      reg_read(REG_GSTATUS, data, resp);
+      if (resp || data[31:3] != 0) begin
+        tb_error($sformatf("GSTATUS during a save: response %0d, value %h", resp, data));
+      end
+      if (preempt_phase != 3 && !data[1]) begin
+        tb_error($sformatf("GSTATUS %h during a save without PREEMPT_BUSY", data));
+      end
+      gstatus_seen |= int'(data);
+    end
+    if (gstatus_seen != 7) begin
+      tb_error($sformatf("GSTATUS during the save showed bits %b, expected CLEARING, PREEMPT_BUSY and HOLD", gstatus_seen));
+    end
+    read_check(REG_GSTATUS, 32'h2, '1, "GSTATUS with the completion not taken");
+    wait_preempt();
+    read_check(REG_GSTATUS, 32'h0, '1, "GSTATUS after the completion");
+    check_all_stream_registers();
+
+    set_phase("resume with register access");
+    request_preempt(1'b1, save_area(1));
+    tags.delete();
+    tags.push_back(u_ahb.post(1'b0, REG_TBL_LO, '0));
+    register_written(stream_register(1, STRIDE), 32'h0001_0040);
+    tags.push_back(u_ahb.post(1'b1, stream_register(1, STRIDE), 32'h0001_0040));
+    tags.push_back(u_ahb.post(1'b0, REG_GSTATUS, '0));
+    wait_preempt();
+    foreach (tags[i]) begin
+      wait_access(tags[i]);
+    end
+    data = u_ahb.read_data(tags[2]);
+    if (!u_ahb.response(tags[0]) || u_ahb.response(tags[1]) || u_ahb.response(tags[2]) || !data[1]) begin
+      tb_error($sformatf("access during a resume: TBL_DATA_LO %0d, STRIDE write %0d, GSTATUS %0d %h",
+                         u_ahb.response(tags[0]), u_ahb.response(tags[1]), u_ahb.response(tags[2]), u_ahb.read_data(tags[2])));
+    end
+    check_known(stream_register(1, STRIDE));
+    write_ok(stream_register(1, STRIDE), 32'h0001_0000);
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(40, 0, 3, 4));
+    end
+    final_checks();
+  endtask
+
+  // core_reset: the core reset alone, in mid-traffic and during a save
+  task automatic test_core_reset();
+    int tag_pending;
+    int tag_during;
+    int tag_after;
+    write_t w;
+    watchdog_limit = 45000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(70, 2);
+    u_axi.set_pressure(80, 80, 100, 100, 1, 16, 1'b1);
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(400, 0, 5, 8));
+    end
+    set_phase("traffic before the first core reset");
+    cycles(600);
+
+    // An even number of accesses, then one left pending across the reset
+    if (u_ahb.completed_ours % 2 != 0) begin
+      check_known(REG_ID);
+    end
+    set_phase("core reset with an access pending");
+    tag_pending = u_ahb.post(1'b0, REG_ID, '0);
+    hclk_cycles(2);
+    core_reset_assert();
+    tag_during = u_ahb.post(1'b1, REG_TBL_SEL, 32'h33);
+    cycles(8);
+    core_reset_release();
+
+    // A register access, a producer write and a sideband request in the first cycle after it
+    tag_after = u_ahb.post(1'b0, REG_ID, '0);
+    restart_generation();
+    w = '{seq: 16'd0, stream: 2'd1, context_id: 5'd0, bytes: 6'd32, data: rng.data256()};
+    generated_next[1]++;
+    u_producers.push_directed(3, w);
+    request_preempt(1'b0, save_area(4));
+    wait_access(tag_after);
+    if (!u_ahb.response(tag_after)) begin
+      tb_error("register read in the first cycle after the core reset returned OKAY during the clear");
+    end
+    wait_access(tag_pending);
+    wait_access(tag_during);
+    if (!u_ahb.response(tag_pending) && u_ahb.read_data(tag_pending) != ID_VALUE) begin
+      tb_error($sformatf("ID read pending at the core reset returned %h", u_ahb.read_data(tag_pending)));
+    end
+    if (!u_ahb.response(tag_during)) begin
+      tb_error("register write during the core reset returned OKAY");
+    end
+    set_phase("table clear after the core reset");
+    wait_clear();
+    check_known(REG_TBL_SEL);
+    check_known(REG_CTRL);
+    check_known(stream_register(1, SIZE));
+
+    set_phase("save waits for ENABLE, then takes the first write");
+    program_all(32'h0001_0000, 32'h0001_0000);
+    cycles(50);
+    write_ok(REG_CTRL, 32'h1);
+    wait_preempt();
+
+    set_phase("second job");
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(300, 0, 5, 8));
+    end
+    cycles(500);
+
+    // An odd number of accesses, then a core reset while a save runs
+    if (u_ahb.completed_ours % 2 == 0) begin
+      check_known(REG_ID);
+    end
+    set_phase("core reset during a save");
+    request_preempt(1'b0, save_area(5));
+    while (preempt_phase < 2) begin
+      cycles(1);
+    end
+    cycles(30);
+    core_reset_assert();
+    cycles(6);
+    core_reset_release();
+    wait_clear();
+    read_check(REG_GSTATUS, 32'h0, '1, "GSTATUS after a core reset during a save");
+    check_all_stream_registers();
+
+    set_phase("third job");
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(200, 0, 5, 8));
+    end
+    final_checks();
+  endtask
+
+  // fabric_reset: the fabric reset alone, with core traffic running throughout
+  task automatic test_fabric_reset();
+    int tags [$];
+    logic [31:0] pending_value;
+    logic [31:0] value;
+    logic [31:0] first;
+    int gap;
+    bit read_first;
+    watchdog_limit = 45000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    random_ports(60, 2);
+    u_axi.set_pressure(85, 85, 100, 100, 1, 16, 1'b1);
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(520, 0, 3, 8));
+    end
+    cycles(300);
+
+    for (int trial = 0; trial < 6; trial++) begin
+      set_phase($sformatf("fabric reset %0d", trial));
+
+      // Accesses before the reset: an even or odd count, and maybe one pending
+      if (int'(u_ahb.completed_ours % 2) != trial % 2) begin
+        check_known(REG_ID);
+      end
+      pending_value = 32'h100 + 32'(trial);
+      if (trial >= 2) begin
+        void'(u_ahb.post(1'b1, REG_TBL_SEL, pending_value));
+        hclk_cycles(1 + trial % 3);
+      end
+      u_ahb.fabric_reset(3 + trial % 3);
+
+      // Accesses from the first, second or third cycle after hresetn rises
+      gap = trial % 3;
+      read_first = (trial % 2) == 0;
+      value = 32'(rng.next()) & 32'h1FF;
+      tags.delete();
+      if (read_first) begin
+        tags.push_back(u_ahb.post(1'b0, REG_TBL_SEL, '0, 3'd2, gap));
+        tags.push_back(u_ahb.post(1'b1, REG_TBL_SEL, value));
+      end else begin
+        tags.push_back(u_ahb.post(1'b1, REG_TBL_SEL, value, 3'd2, gap));
+        tags.push_back(u_ahb.post(1'b0, REG_TBL_SEL, '0));
+      end
+      tags.push_back(u_ahb.post(1'b0, REG_TBL_SEL, '0));
+      tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+      tags.push_back(u_ahb.post(1'b0, stream_register(trial % 4, SIZE), '0));
+      foreach (tags[i]) begin
+        wait_access(tags[i]);
+        if (u_ahb.response(tags[i])) begin
+          tb_error($sformatf("access %0d after fabric reset %0d returned ERROR", i, trial));
+        end
+      end
+      first = u_ahb.read_data(tags[read_first ? 0 : 1]);
+      if (read_first && first != 32'(tbl_sel_shadow) && !(trial >= 2 && first == pending_value)) begin
+        tb_error($sformatf("TBL_SEL read first after fabric reset %0d returned %h", trial, first));
+      end
+      if (!read_first && first != value) begin
+        tb_error($sformatf("TBL_SEL written first after fabric reset %0d reads %h, expected %h", trial, first, value));
+      end
+      if (u_ahb.read_data(tags[2]) != value || u_ahb.read_data(tags[3]) != ID_VALUE ||
+          u_ahb.read_data(tags[4]) != size_shadow[trial % 4]) begin
+        tb_error($sformatf("after fabric reset %0d: TBL_SEL %h (expected %h), ID %h, SIZE %h",
+                           trial, u_ahb.read_data(tags[2]), value, u_ahb.read_data(tags[3]), u_ahb.read_data(tags[4])));
+      end
+      tbl_sel_shadow = value[8:0];
+      cycles(100 + rng.below(200));
+    end
+    check_known(REG_CTRL);
+    final_checks();
+  endtask
+
+  // Run selection
+  initial begin
+    @(negedge core_clk);
+    tb_note($sformatf("run %s, seed %0d, window depth %0d", test_name, seed, WINDOW_DEPTH));
+    case (test_name)
+      "smoke": test_smoke();
+      "sustained": test_sustained();
+      "random": test_random();
+      "wrap": test_wrap();
+      "contexts": test_contexts();
+      "stall": test_stall();
+      "preempt": test_preempt();
+      "preempt_stall": test_preempt_stall();
+      "axi_errors": test_axi_errors();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      default: tb_error($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
