@@ -20,14 +20,14 @@ module sou_regs
   output logic [39:0]       cfg_base [STREAMS],
   output logic [31:0]       cfg_size [STREAMS],
   output logic [39:0]       cfg_stride [STREAMS],
-  output logic              cfg_size_written [STREAMS],
+  output logic [STREAMS-1:0] cfg_size_written,
 
   // status
-  input  logic              stalled [STREAMS],
+  input  logic [STREAMS-1:0] stalled,
   input  logic [CTX_W-1:0]  context_id [STREAMS],
   input  logic [SEQ_W-1:0]  head_seq [STREAMS],
   input  logic [SEQ_W-1:0]  read_seq [STREAMS],
-  input  logic              field_error_set [STREAMS],
+  input  logic [STREAMS-1:0] field_error_set,
   input  logic              clearing,
   input  logic              preempt_busy,
   input  logic              hold,
