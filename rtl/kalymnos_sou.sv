@@ -307,8 +307,6 @@ module kalymnos_sou
   // front-end outputs
   logic [63:0] window_base_west;
   logic [63:0] window_base_south;
-  logic        hold_west;
-  logic        hold_south;
 
   sou_reset_sync u_reset_sync (
     .clk         (core_clk),
@@ -948,25 +946,23 @@ module kalymnos_sou
     .core_error (core_error)
   );
 
-  // Drive the window bases and hold from flops at each edge
+  // Drive each edge's window bases from its own flops
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       window_base_west  <= '0;
       window_base_south <= '0;
-      hold_west         <= 1'b0;
-      hold_south        <= 1'b0;
     end else begin
       window_base_west  <= {read_seq[3], read_seq[2], read_seq[1], read_seq[0]};
       window_base_south <= {read_seq[3], read_seq[2], read_seq[1], read_seq[0]};
-      hold_west         <= hold;
-      hold_south        <= hold;
     end
   end
 
   assign prodw_window_base = window_base_west;
   assign prods_window_base = window_base_south;
-  assign prodw_hold = hold_west;
-  assign prods_hold = hold_south;
+
+  // Take hold straight from the sequencer's flop, because its port close counts cycles from the pin
+  assign prodw_hold = hold;
+  assign prods_hold = hold;
 
   // Leave the scan outputs low until the chains are stitched in the layout
   assign scan_out = '0;
