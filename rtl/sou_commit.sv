@@ -10,8 +10,7 @@ module sou_commit
   input  logic            scan_en,
 
   // Windows
-  output logic [7:0]      select_slot0 [4],
-  output logic [7:0]      select_slot1 [4],
+  output flag_select_t    flag_select [4],
   input  entry_flags_t    select_flags0 [4],
   input  entry_flags_t    select_flags1 [4],
   output logic [1:0]      clear_valid [4],
@@ -70,8 +69,7 @@ module sou_commit
   localparam logic [7:0] LAST_SLOT = 8'(WINDOW_DEPTH - 1);
 
   // Loop connections
-  logic [7:0]      head_slot [4];
-  logic [7:0]      head_slot_next [4];
+  flag_select_t    loop_select [4];
   logic [2:0]      queue_count [4];
   commit_record_t  queue_record0 [4];
   commit_record_t  queue_record1 [4];
@@ -83,7 +81,10 @@ module sou_commit
   logic [3:0]      quiet;
   logic [3:0]      stream_in_flight;
   logic            reads_idle;
-  logic [7:0]      walk_slot_next;
+  logic [6:0]      walk_even_index;
+  flag_select_t    walk_select;
+  logic [3:0]      walked_q;
+  logic            freeze_q;
 
   // Swap service
   logic            swap_busy_q;
@@ -98,21 +99,37 @@ module sou_commit
   entry_flags_t    walk_flags0_q;
   entry_flags_t    walk_flags1_q;
 
-  assign walk_slot_next = (walk_slot == LAST_SLOT) ? 8'd0 : walk_slot + 8'd1;
+  // Flag select of the walk, decoded as the loops keep theirs
+  assign walk_even_index        = !walk_slot[0] ? walk_slot[7:1] : ((walk_slot == LAST_SLOT) ? 7'd0 : walk_slot[7:1] + 7'd1);
+  assign walk_select.head_odd   = walk_slot[0];
+  assign walk_select.even_group = 8'd1 << walk_even_index[6:4];
+  assign walk_select.even_word  = 16'd1 << walk_even_index[3:0];
+  assign walk_select.odd_group  = 8'd1 << walk_slot[7:5];
+  assign walk_select.odd_word   = 16'd1 << walk_slot[4:1];
 
   // Stream loops
-  for (genvar s = 0; s < 4; s++) begin : g_stream
-    logic walked;
+  // Register the walk and freeze controls to keep them off the loop path; the walk
+  // stream is then taken one cycle before the walk slot, and it must not change
+  // between two consecutive walk slots
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walked_q <= 4'd0;
+      freeze_q <= 1'b0;
+    end else begin
+      walked_q <= {4{walk_enable}} & (4'd1 << walk_stream);
+      freeze_q <= walk_enable;
+    end
+  end
 
+  for (genvar s = 0; s < 4; s++) begin : g_stream
     sou_commit_loop #(
       .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_loop (
       .clk              (clk),
       .reset            (reset),
       .scan_en          (scan_en),
-      .freeze           (walk_enable),
-      .head_slot        (head_slot[s]),
-      .head_slot_next   (head_slot_next[s]),
+      .freeze           (freeze_q),
+      .flag_select      (loop_select[s]),
       .flags0           (select_flags0[s]),
       .flags1           (select_flags1[s]),
       .cfg_base         (cfg_base[s]),
@@ -136,9 +153,7 @@ module sou_commit
     );
 
     // Walk the window for a save
-    assign walked          = walk_enable & (walk_stream == 2'(s));
-    assign select_slot0[s] = walked ? walk_slot : head_slot[s];
-    assign select_slot1[s] = walked ? walk_slot_next : head_slot_next[s];
+    assign flag_select[s] = walked_q[s] ? walk_select : loop_select[s];
 
     assign head_seq[s]      = state_out[s].head_seq;
     assign read_seq[s]      = state_out[s].read_seq;

@@ -10,8 +10,7 @@ module sou_commit_loop
   input  logic            scan_en,
   input  logic            freeze,
 
-  output logic [7:0]      head_slot,
-  output logic [7:0]      head_slot_next,
+  output flag_select_t    flag_select,
   input  entry_flags_t    flags0,
   input  entry_flags_t    flags1,
 
@@ -38,16 +37,47 @@ module sou_commit_loop
   input  logic            state_reset
 );
 
-  localparam logic [7:0] LAST_SLOT = 8'(WINDOW_DEPTH - 1);
+  localparam logic [7:0] LAST_SLOT  = 8'(WINDOW_DEPTH - 1);
+  localparam int         LAST_INDEX = WINDOW_DEPTH / 2 - 1;
+  localparam int         LAST_GROUP = LAST_INDEX / 16;
+  localparam int         LAST_WORD  = LAST_INDEX % 16;
+
+  // One-hot index of an entry in one half: {group, word}
+  typedef struct packed {
+    logic [7:0]  group;
+    logic [15:0] word;
+  } index_hot_t;
 
   function automatic logic [7:0] slot_increment(input logic [7:0] slot);
     return (slot == LAST_SLOT) ? 8'd0 : slot + 8'd1;
+  endfunction
+
+  function automatic index_hot_t index_decode(input logic [6:0] index);
+    index_hot_t hot;
+    hot.group = 8'd1 << index[6:4];
+    hot.word  = 16'd1 << index[3:0];
+    return hot;
+  endfunction
+
+  function automatic index_hot_t index_step(input index_hot_t hot);
+    index_hot_t next;
+    if (hot.group[LAST_GROUP] & hot.word[LAST_WORD]) begin
+      next.group = 8'd1;
+      next.word  = 16'd1;
+    end else begin
+      next.group = hot.word[15] ? {hot.group[6:0], hot.group[7]} : hot.group;
+      next.word  = {hot.word[14:0], hot.word[15]};
+    end
+    return next;
   endfunction
 
   // Stream state
   logic [15:0]     head_seq_q;
   logic [7:0]      head_slot_q;
   logic [7:0]      head_slot_next_q;
+  logic            head_odd_q;
+  index_hot_t      even_q;
+  index_hot_t      odd_q;
   logic [15:0]     read_seq_q;
   logic [7:0]      read_slot_q;
   logic [4:0]      context_q;
@@ -81,39 +111,58 @@ module sou_commit_loop
   logic [4:0]      pair_size;
   logic            retire0;
   logic            retire1;
+  logic            retire_one;
   logic            swap_start;
   logic [5:0]      bytes0;
   logic [5:0]      bytes1;
-  logic [6:0]      advance;
-  logic [1:0]      retire_count;
-  logic [1:0]      written_count;
+  logic            written0;
+  logic            written1;
 
-  // Offset and space arithmetic
-  logic [7:0]      committed_low;
+  // Candidates for one and for two retired entries, built beside the decision
+  logic [7:0]      committed_low_one;
+  logic [7:0]      committed_low_two;
   logic [24:0]     committed_high_plus;
-  logic [7:0]      pending_low;
+  logic [31:0]     committed_one;
+  logic [31:0]     committed_two;
+  logic [7:0]      pending_low_one;
+  logic [7:0]      pending_low_two;
   logic [24:0]     pending_high_plus;
-  logic [7:0]      remaining_low;
+  logic [31:0]     pending_one;
+  logic [31:0]     pending_two;
+  logic [7:0]      remaining_low_one;
+  logic [7:0]      remaining_low_two;
   logic [24:0]     remaining_high_minus;
   logic            remaining_high_nonzero;
   logic            remaining_high_above_one;
-  logic [31:0]     committed_next;
-  logic [31:0]     pending_next;
-  logic [31:0]     remaining_next;
-  logic            remaining_large_next;
+  logic [31:0]     remaining_one;
+  logic [31:0]     remaining_two;
+  logic            remaining_large_one;
+  logic            remaining_large_two;
+  logic [31:0]     count_plus1 [2];
+  logic [31:0]     count_plus2 [2];
+  logic [15:0]     head_seq_plus1;
+  logic [15:0]     head_seq_plus2;
+  logic [7:0]      head_slot_plus2;
+  logic [7:0]      head_slot_plus3;
+  index_hot_t      even_step;
+  index_hot_t      odd_step;
+  logic            even_advance;
+  logic            odd_advance;
+  logic [6:0]      even_index;
+  index_hot_t      even_reload;
+  index_hot_t      odd_reload;
   logic [32:0]     size_difference;
   logic            recompute;
 
-  // Head advance
-  logic [15:0]     head_seq_next;
-  logic [7:0]      head_slot_advanced;
-  logic [7:0]      head_slot_next_advanced;
+  // Read pointer
   logic [7:0]      read_slot_plus1;
   logic [7:0]      read_slot_plus2;
   logic [7:0]      read_slot_next;
 
   // Queue records
   logic [39:0]     address0;
+  logic [33:0]     address0_high_plus;
+  logic [6:0]      address1_low;
   logic [39:0]     address1;
   commit_record_t  new_record0;
   commit_record_t  new_record1;
@@ -121,6 +170,7 @@ module sou_commit_loop
   logic [3:0]      record_load;
   commit_record_t  record_next [4];
   logic [3:0]      record_clk;
+  logic [1:0]      retire_count;
   logic [2:0]      queue_count_next;
 
   // Decide how many entries retire
@@ -136,39 +186,62 @@ module sou_commit_loop
 
   assign retire0    = active & match0 & fit0 & (queue_count_q != 3'd4);
   assign retire1    = retire0 & match1 & fit_pair & (queue_count_q <= 3'd2);
+  assign retire_one = retire0 & !retire1;
   assign swap_start = active & flags0.valid & (flags0.context_id != context_q);
 
-  assign bytes0  = {flags0.size, 2'b00};
-  assign bytes1  = {flags1.size, 2'b00};
-  assign advance = retire1 ? {pair_size, 2'b00} : (retire0 ? {1'b0, bytes0} : 7'd0);
+  assign bytes0   = {flags0.size, 2'b00};
+  assign bytes1   = {flags1.size, 2'b00};
+  assign written0 = flags0.size != 4'd0;
+  assign written1 = flags1.size != 4'd0;
 
-  assign retire_count  = {1'b0, retire0} + {1'b0, retire1};
-  assign written_count = {1'b0, retire0 & (flags0.size != 4'd0)} + {1'b0, retire1 & (flags1.size != 4'd0)};
-
-  // Add the advance below bit 7 and select the upper part by the carry
+  // Offsets: add below bit 7 and select the upper part by the carry
   assign committed_high_plus = committed_q[31:7] + 25'd1;
-  assign committed_low       = {1'b0, committed_q[6:0]} + {1'b0, advance};
-  assign committed_next      = {committed_low[7] ? committed_high_plus : committed_q[31:7], committed_low[6:0]};
+  assign committed_low_one   = {1'b0, committed_q[6:0]} + {2'b00, bytes0};
+  assign committed_low_two   = {1'b0, committed_q[6:0]} + {1'b0, pair_size, 2'b00};
+  assign committed_one       = {committed_low_one[7] ? committed_high_plus : committed_q[31:7], committed_low_one[6:0]};
+  assign committed_two       = {committed_low_two[7] ? committed_high_plus : committed_q[31:7], committed_low_two[6:0]};
 
   assign pending_high_plus = pending_q[31:7] + 25'd1;
-  assign pending_low       = {1'b0, pending_q[6:0]} + {1'b0, advance};
-  assign pending_next      = {pending_low[7] ? pending_high_plus : pending_q[31:7], pending_low[6:0]};
+  assign pending_low_one   = {1'b0, pending_q[6:0]} + {2'b00, bytes0};
+  assign pending_low_two   = {1'b0, pending_q[6:0]} + {1'b0, pair_size, 2'b00};
+  assign pending_one       = {pending_low_one[7] ? pending_high_plus : pending_q[31:7], pending_low_one[6:0]};
+  assign pending_two       = {pending_low_two[7] ? pending_high_plus : pending_q[31:7], pending_low_two[6:0]};
 
-  assign remaining_high_minus      = remaining_q[31:7] - 25'd1;
-  assign remaining_high_nonzero    = remaining_q[31:7] != 25'd0;
-  assign remaining_high_above_one  = remaining_q[31:8] != 24'd0;
-  assign remaining_low             = {1'b0, remaining_q[6:0]} - {1'b0, advance};
-  assign remaining_next            = {remaining_low[7] ? remaining_high_minus : remaining_q[31:7], remaining_low[6:0]};
-  assign remaining_large_next      = remaining_low[6] | (remaining_low[7] ? remaining_high_above_one : remaining_high_nonzero);
+  // Remaining space and its 64-byte flag
+  assign remaining_high_minus     = remaining_q[31:7] - 25'd1;
+  assign remaining_high_nonzero   = remaining_q[31:7] != 25'd0;
+  assign remaining_high_above_one = remaining_q[31:8] != 24'd0;
+  assign remaining_low_one        = {1'b0, remaining_q[6:0]} - {2'b00, bytes0};
+  assign remaining_low_two        = {1'b0, remaining_q[6:0]} - {1'b0, pair_size, 2'b00};
+  assign remaining_one            = {remaining_low_one[7] ? remaining_high_minus : remaining_q[31:7], remaining_low_one[6:0]};
+  assign remaining_two            = {remaining_low_two[7] ? remaining_high_minus : remaining_q[31:7], remaining_low_two[6:0]};
+  assign remaining_large_one      = remaining_low_one[6] | (remaining_low_one[7] ? remaining_high_above_one : remaining_high_nonzero);
+  assign remaining_large_two      = remaining_low_two[6] | (remaining_low_two[7] ? remaining_high_above_one : remaining_high_nonzero);
+
+  // Counters, head sequence and head slots
+  assign count_plus1[0]  = written_q + 32'd1;
+  assign count_plus2[0]  = written_q + 32'd2;
+  assign count_plus1[1]  = generated_q + 32'd1;
+  assign count_plus2[1]  = generated_q + 32'd2;
+  assign head_seq_plus1  = head_seq_q + 16'd1;
+  assign head_seq_plus2  = head_seq_q + 16'd2;
+  assign head_slot_plus2 = slot_increment(head_slot_next_q);
+  assign head_slot_plus3 = slot_increment(head_slot_plus2);
+
+  // Flag select: one retire steps the head's half, two step both halves
+  assign even_step    = index_step(even_q);
+  assign odd_step     = index_step(odd_q);
+  assign even_advance = retire1 | (retire0 & !head_odd_q);
+  assign odd_advance  = retire1 | (retire0 & head_odd_q);
+
+  // Flag select rebuilt from the head slot after a load or reset
+  assign even_index  = head_slot_q[0] ? head_slot_next_q[7:1] : head_slot_q[7:1];
+  assign even_reload = index_decode(even_index);
+  assign odd_reload  = index_decode(head_slot_q[7:1]);
 
   // Recompute the space after a swap, a load or a SIZE write
   assign recompute       = (settle_q != 2'd0) | size_written_q;
   assign size_difference = {1'b0, cfg_size} - {1'b0, committed_q};
-
-  // Advance the head
-  assign head_seq_next           = head_seq_q + {14'd0, retire_count};
-  assign head_slot_advanced      = retire1 ? slot_increment(head_slot_next_q) : (retire0 ? head_slot_next_q : head_slot_q);
-  assign head_slot_next_advanced = retire1 ? slot_increment(slot_increment(head_slot_next_q)) : (retire0 ? slot_increment(head_slot_next_q) : head_slot_next_q);
 
   // Advance the read pointer by the reads performed
   assign read_slot_plus1 = slot_increment(read_slot_q);
@@ -216,7 +289,7 @@ module sou_commit_loop
       flush_next_q     <= 1'b1;
       settle_q         <= 2'd2;
     end else begin
-      // Settle: the new slot, offsets and region base take two cycles
+      // Settle: the next slot, offsets and region base take two cycles
       if (settle_q != 2'd0) begin
         settle_q         <= settle_q - 2'd1;
         head_slot_next_q <= slot_increment(head_slot_q);
@@ -231,14 +304,23 @@ module sou_commit_loop
         stalled_q <= match0 & !fit0;
       end
 
-      if (retire0) begin
-        head_seq_q       <= head_seq_next;
-        head_slot_q      <= head_slot_advanced;
-        head_slot_next_q <= head_slot_next_advanced;
-        committed_q      <= committed_next;
-        pending_q        <= pending_next;
-        written_q        <= written_q + {30'd0, written_count};
-        generated_q      <= generated_q + {30'd0, retire_count};
+      if (retire1) begin
+        head_seq_q       <= head_seq_plus2;
+        head_slot_q      <= head_slot_plus2;
+        head_slot_next_q <= head_slot_plus3;
+        committed_q      <= committed_two;
+        pending_q        <= pending_two;
+        written_q        <= (written0 & written1) ? count_plus2[0] : ((written0 | written1) ? count_plus1[0] : written_q);
+        generated_q      <= count_plus2[1];
+        flush_next_q     <= 1'b0;
+      end else if (retire0) begin
+        head_seq_q       <= head_seq_plus1;
+        head_slot_q      <= head_slot_next_q;
+        head_slot_next_q <= head_slot_plus2;
+        committed_q      <= committed_one;
+        pending_q        <= pending_one;
+        written_q        <= written0 ? count_plus1[0] : written_q;
+        generated_q      <= count_plus1[1];
         flush_next_q     <= 1'b0;
       end
 
@@ -247,7 +329,30 @@ module sou_commit_loop
     end
   end
 
-  // Remaining space, exact from a recompute and decremented by each retire
+  // Flag select registers, rebuilt while the loop settles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_odd_q <= 1'b0;
+      even_q     <= index_decode(7'd0);
+      odd_q      <= index_decode(7'd0);
+    end else if (settle_q != 2'd0) begin
+      head_odd_q <= head_slot_q[0];
+      even_q     <= even_reload;
+      odd_q      <= odd_reload;
+    end else begin
+      if (retire_one) begin
+        head_odd_q <= !head_odd_q;
+      end
+      if (even_advance) begin
+        even_q <= even_step;
+      end
+      if (odd_advance) begin
+        odd_q <= odd_step;
+      end
+    end
+  end
+
+  // Remaining space, exact after a recompute and stepped down at each retire
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining_q       <= 32'd0;
@@ -258,9 +363,12 @@ module sou_commit_loop
       if (recompute) begin
         remaining_q       <= size_difference[32] ? 32'd0 : size_difference[31:0];
         remaining_large_q <= !size_difference[32] & (size_difference[31:6] != 26'd0);
+      end else if (retire1) begin
+        remaining_q       <= remaining_two;
+        remaining_large_q <= remaining_large_two;
       end else if (retire0) begin
-        remaining_q       <= remaining_next;
-        remaining_large_q <= remaining_large_next;
+        remaining_q       <= remaining_one;
+        remaining_large_q <= remaining_large_one;
       end
     end
   end
@@ -276,9 +384,11 @@ module sou_commit_loop
     end
   end
 
-  // Build the records
-  assign address0 = region_base_q + {8'd0, committed_q};
-  assign address1 = address0 + {34'd0, bytes0};
+  // Build the records; the second adds at most 32 bytes, so only the low six bits carry
+  assign address0           = region_base_q + {8'd0, committed_q};
+  assign address0_high_plus = address0[39:6] + 34'd1;
+  assign address1_low       = {1'b0, address0[5:0]} + {1'b0, bytes0};
+  assign address1           = {address1_low[6] ? address0_high_plus : address0[39:6], address1_low[5:0]};
 
   assign new_record0.slot    = head_slot_q;
   assign new_record0.address = address0;
@@ -291,6 +401,7 @@ module sou_commit_loop
   assign new_record1.flush   = 1'b0;
 
   // Write the queue
+  assign retire_count      = {retire1, retire_one};
   assign queue_write_plus1 = queue_write_q + 2'd1;
   assign queue_count_next  = queue_count_q + {1'b0, retire_count} - {1'b0, queue_pop};
 
@@ -329,13 +440,17 @@ module sou_commit_loop
   end
 
   // Outputs
-  assign head_slot      = head_slot_q;
-  assign head_slot_next = head_slot_next_q;
-  assign queue_count    = queue_count_q;
-  assign queue_record0  = record[queue_read_q];
-  assign queue_record1  = record[queue_read_q + 2'd1];
-  assign swap_wanted    = swap_wanted_q;
-  assign swap_context   = swap_context_q;
+  assign flag_select.head_odd   = head_odd_q;
+  assign flag_select.even_group = even_q.group;
+  assign flag_select.even_word  = even_q.word;
+  assign flag_select.odd_group  = odd_q.group;
+  assign flag_select.odd_word   = odd_q.word;
+
+  assign queue_count   = queue_count_q;
+  assign queue_record0 = record[queue_read_q];
+  assign queue_record1 = record[queue_read_q + 2'd1];
+  assign swap_wanted   = swap_wanted_q;
+  assign swap_context  = swap_context_q;
 
   assign state.head_seq   = head_seq_q;
   assign state.read_seq   = read_seq_q;
@@ -356,5 +471,8 @@ module sou_commit_loop
 
   assert property (@(posedge clk) disable iff (reset) queue_count_q <= 3'd4)
     else $error("commit queue over four records");
+
+  assert property (@(posedge clk) disable iff (reset) (settle_q == 2'd0) |-> (head_odd_q == head_slot_q[0]))
+    else $error("flag select out of step with the head slot");
 
 endmodule

@@ -35,7 +35,6 @@ module sou_ingress_arbiter
 );
 
   localparam logic [7:0]  LAST_SLOT  = 8'(WINDOW_DEPTH - 1);
-  localparam logic [16:0] DEPTH_WIDE = 17'(WINDOW_DEPTH);
 
   function automatic logic [7:0] slot_wrap(input logic [8:0] sum);
     return (sum >= 9'(WINDOW_DEPTH)) ? 8'(sum - 9'(WINDOW_DEPTH)) : sum[7:0];
@@ -46,10 +45,16 @@ module sou_ingress_arbiter
   logic [15:0]  read_seq_q [4];
   logic [7:0]   read_slot_q [4];
   logic [7:0]   head_slot_q [4];
+  logic [15:0]  window_end_q [4];
+  logic [1:0]   bank_offset_q [4];
+  logic [3:0]   window_wraps_q;
 
   // Per port state
   logic [2:0]   wait_q [8];
-  logic [2:0]   pointer_q;
+  logic [3:0]   score_q [8];
+  logic [7:0]   entry0_new_q;
+  logic [7:0]   pointer_q;
+  logic [7:0]   earlier [8];
 
   // Entry attributes, entry index 2p + k
   write_req_t   entry [16];
@@ -58,11 +63,11 @@ module sou_ingress_arbiter
   logic [1:0]   entry_bank [16];
   logic [7:0]   entry_slot [16];
   logic [15:0]  entry_busy;
+  logic [3:0]   busy_by_seq [4];
 
   // Ordinary candidates (entry 0 of each port)
   logic [7:0]   candidate;
   logic [3:0]   score [8];
-  logic [2:0]   rank [8];
   logic         beats [8][8];
   logic         same_class [8][8];
 
@@ -88,8 +93,10 @@ module sou_ingress_arbiter
   logic [15:0]  select1;
   logic         grant0;
   logic         grant1;
-  logic [2:0]   grant0_port;
-  logic [2:0]   grant1_port;
+  logic [7:0]   grant0_port;
+  logic [7:0]   grant1_port;
+  logic [7:0]   pointer_next;
+  logic         lane_load;
 
   // Resume writes
   logic [7:0]   resume_slot_next;
@@ -101,20 +108,34 @@ module sou_ingress_arbiter
   logic [1:0]   lane_valid_q;
   logic         lane_recent_q;
 
-  // Copy the commit pointers and derive each head's slot
+  // Copy the commit pointers and derive each head's slot and the window end
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (reset) begin
-        head_q[s]      <= 16'd0;
-        read_seq_q[s]  <= 16'd0;
-        read_slot_q[s] <= 8'd0;
-        head_slot_q[s] <= 8'd0;
+        head_q[s]         <= 16'd0;
+        read_seq_q[s]     <= 16'd0;
+        read_slot_q[s]    <= 8'd0;
+        head_slot_q[s]    <= 8'd0;
+        window_end_q[s]   <= 16'(WINDOW_DEPTH);
+        window_wraps_q[s] <= 1'b0;
+        bank_offset_q[s]  <= 2'd0;
       end else begin
-        head_q[s]      <= head_seq[s];
-        read_seq_q[s]  <= read_seq[s];
-        read_slot_q[s] <= read_slot[s];
-        head_slot_q[s] <= slot_wrap({1'b0, read_slot[s]} + {1'b0, 8'(head_seq[s] - read_seq[s])});
+        head_q[s]         <= head_seq[s];
+        read_seq_q[s]     <= read_seq[s];
+        read_slot_q[s]    <= read_slot[s];
+        head_slot_q[s]    <= slot_wrap({1'b0, read_slot[s]} + {1'b0, 8'(head_seq[s] - read_seq[s])});
+        window_end_q[s]   <= read_seq[s] + 16'(WINDOW_DEPTH);
+        window_wraps_q[s] <= read_seq[s] >= 16'(17'h10000 - 17'(WINDOW_DEPTH));
+        bank_offset_q[s]  <= read_slot[s][1:0] - read_seq[s][1:0];
       end
+    end
+  end
+
+  // Bank of a write is its sequence number plus the stream's bank offset, so index
+  // the busy mask by the low sequence bits directly
+  for (genvar s = 0; s < 4; s++) begin : g_busy
+    for (genvar v = 0; v < 4; v++) begin : g_low
+      assign busy_by_seq[s][v] = read_busy_mask[{2'(s), 2'(v) + bank_offset_q[s]}];
     end
   end
 
@@ -122,7 +143,9 @@ module sou_ingress_arbiter
   for (genvar p = 0; p < 8; p++) begin : g_entry
     logic [1:0]  stream0;
     logic [1:0]  stream1;
-    logic [15:0] distance;
+    logic [7:0]  distance;
+    logic        above_start;
+    logic        below_end;
     logic        in_range;
 
     assign entry[2 * p]           = port_entry0[p];
@@ -133,24 +156,36 @@ module sou_ingress_arbiter
     assign stream0 = port_entry0[p].stream;
     assign stream1 = port_entry1[p].stream;
 
-    // Head writes match the registered head copy
-    assign entry_head[2 * p]     = port_entry0_valid[p] & (port_entry0[p].seq == head_q[stream0]);
-    assign entry_head[2 * p + 1] = port_entry1_valid[p] & (port_entry1[p].seq == head_q[stream1]);
+    // Head writes match the registered head copy; compare with all four heads, then pick
+    logic [3:0] head_match0;
+    logic [3:0] head_match1;
+
+    for (genvar h = 0; h < 4; h++) begin : g_head
+      assign head_match0[h] = port_entry0[p].seq == head_q[h];
+      assign head_match1[h] = port_entry1[p].seq == head_q[h];
+    end
+
+    assign entry_head[2 * p]     = port_entry0_valid[p] & head_match0[stream0];
+    assign entry_head[2 * p + 1] = port_entry1_valid[p] & head_match1[stream1];
+
+    // Range check by two compares against the window's start and end
+    assign above_start = port_entry0[p].seq >= read_seq_q[stream0];
+    assign below_end   = port_entry0[p].seq < window_end_q[stream0];
+    assign in_range    = window_wraps_q[stream0] ? (above_start | below_end) : (above_start & below_end);
 
     // Entry 0 takes its slot from the read pointer, entry 1 is used only as a head write
-    assign distance                = port_entry0[p].seq - read_seq_q[stream0];
-    assign in_range                = {1'b0, distance} < DEPTH_WIDE;
-    assign entry_slot[2 * p]       = slot_wrap({1'b0, read_slot_q[stream0]} + {1'b0, distance[7:0]});
+    assign distance                = port_entry0[p].seq[7:0] - read_seq_q[stream0][7:0];
+    assign entry_slot[2 * p]       = slot_wrap({1'b0, read_slot_q[stream0]} + {1'b0, distance});
     assign entry_slot[2 * p + 1]   = head_slot_q[stream1];
-    assign entry_bank[2 * p]       = read_slot_q[stream0][1:0] + distance[1:0];
+    assign entry_bank[2 * p]       = port_entry0[p].seq[1:0] + bank_offset_q[stream0];
     assign entry_bank[2 * p + 1]   = head_slot_q[stream1][1:0];
-    assign entry_busy[2 * p]       = read_busy_mask[{stream0, entry_bank[2 * p]}];
+    assign entry_busy[2 * p]       = busy_by_seq[stream0][port_entry0[p].seq[1:0]];
     assign entry_busy[2 * p + 1]   = read_busy_mask[{stream1, entry_bank[2 * p + 1]}];
 
     // Ordinary candidate and its score
     assign candidate[p] = port_entry0_valid[p] & !entry_head[2 * p] & in_range & !entry_busy[2 * p];
-    assign score[p]     = {1'b0, wait_q[p]} + ((4'd8 - port_entry0[p].size) >> 1);
-    assign rank[p]      = 3'(p) - pointer_q;
+    // The score is kept registered while entry 0 stays, so only a new entry adds its length term
+    assign score[p]     = entry0_new_q[p] ? ((4'd8 - port_entry0[p].size) >> 1) : score_q[p];
 
     // Pairs and single heads
     assign pair_port[p] = entry_head[2 * p] & entry_head[2 * p + 1];
@@ -160,7 +195,7 @@ module sou_ingress_arbiter
   // Compare every two candidates: higher score, then nearer the pointer
   for (genvar p = 0; p < 8; p++) begin : g_row
     for (genvar q = 0; q < 8; q++) begin : g_column
-      assign beats[p][q]      = (score[p] > score[q]) | ((score[p] == score[q]) & (rank[p] < rank[q]));
+      assign beats[p][q]      = (score[p] > score[q]) | ((score[p] == score[q]) & earlier[q][p]);
       assign same_class[p][q] = (port_entry0[p].stream == port_entry0[q].stream) & (entry_bank[2 * p] == entry_bank[2 * q]);
     end
   end
@@ -170,7 +205,7 @@ module sou_ingress_arbiter
     for (int p = 0; p < 8; p++) begin
       pair_first[p] = pair_port[p];
       for (int q = 0; q < 8; q++) begin
-        if (rank[q] < rank[p]) begin
+        if (earlier[p][q]) begin
           pair_first[p] = pair_first[p] & !pair_port[q];
         end
       end
@@ -185,7 +220,7 @@ module sou_ingress_arbiter
       head_first[p]  = head_port[p];
       head_second[p] = head_port[p];
       for (int q = 0; q < 8; q++) begin
-        if (rank[q] < rank[p]) begin
+        if (earlier[p][q]) begin
           head_first[p] = head_first[p] & !head_port[q];
         end
       end
@@ -193,7 +228,7 @@ module sou_ingress_arbiter
     for (int p = 0; p < 8; p++) begin
       head_second[p] = head_second[p] & !head_first[p];
       for (int q = 0; q < 8; q++) begin
-        if (rank[q] < rank[p]) begin
+        if (earlier[p][q]) begin
           head_second[p] = head_second[p] & (!head_port[q] | head_first[q]);
         end
       end
@@ -304,39 +339,75 @@ module sou_ingress_arbiter
   end
 
   // A granted head write on a bank read in its write cycle displaces that read
-  assign read_displace = ((select0 | select1) & entry_head & entry_busy) != 16'd0;
-
-  // Move the pointer one past the last grant
   always_comb begin
-    grant0_port = 3'd0;
-    grant1_port = 3'd0;
-    for (int e = 0; e < 16; e++) begin
-      if (select0[e]) begin
-        grant0_port = grant0_port | 3'(e / 2);
-      end
-      if (select1[e]) begin
-        grant1_port = grant1_port | 3'(e / 2);
-      end
+    logic pair_busy;
+    logic heads_busy;
+    pair_busy  = 1'b0;
+    heads_busy = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      pair_busy  = pair_busy | (pair_first[p] & (entry_busy[2 * p] | entry_busy[2 * p + 1]));
+      heads_busy = heads_busy | ((head_first_entry[2 * p] | head_second_entry[2 * p]) & entry_busy[2 * p]);
+      heads_busy = heads_busy | ((head_first_entry[2 * p + 1] | head_second_entry[2 * p + 1]) & entry_busy[2 * p + 1]);
+    end
+    read_displace = pair_any ? pair_busy : heads_busy;
+  end
+
+  // Move the pointer one past the last grant, kept one-hot
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      grant0_port[p] = select0[2 * p] | select0[2 * p + 1];
+      grant1_port[p] = select1[2 * p] | select1[2 * p + 1];
+    end
+    if (grant1) begin
+      pointer_next = {grant1_port[6:0], grant1_port[7]};
+    end else if (grant0) begin
+      pointer_next = {grant0_port[6:0], grant0_port[7]};
+    end else begin
+      pointer_next = pointer_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pointer_q <= 3'd0;
-    end else if (grant1) begin
-      pointer_q <= grant1_port + 3'd1;
-    end else if (grant0) begin
-      pointer_q <= grant0_port + 3'd1;
+      pointer_q <= 8'd1;
+    end else begin
+      pointer_q <= pointer_next;
     end
   end
 
-  // Count refused cycles of each port's entry 0
+  // Port precedence from the pointer: earlier[p][q] is set when port q comes before port p
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int q = 0; q < 8; q++) begin
+        earlier[p][q] = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          if (((q - k + 8) % 8) < ((p - k + 8) % 8)) begin
+            earlier[p][q] = earlier[p][q] | pointer_q[k];
+          end
+        end
+      end
+    end
+  end
+
+  // Count refused cycles of each port's entry 0 and step its score with them
   for (genvar p = 0; p < 8; p++) begin : g_wait
     always_ff @(posedge clk) begin
+      if (reset) begin
+        entry0_new_q[p] <= 1'b1;
+      end else begin
+        entry0_new_q[p] <= !port_entry0_valid[p] | port_take0[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (reset | !port_entry0_valid[p] | port_take0[p]) begin
-        wait_q[p] <= 3'd0;
+        wait_q[p]  <= 3'd0;
+        score_q[p] <= 4'd0;
       end else if (wait_q[p] != 3'd7) begin
-        wait_q[p] <= wait_q[p] + 3'd1;
+        wait_q[p]  <= wait_q[p] + 3'd1;
+        score_q[p] <= score[p] + 4'd1;
+      end else begin
+        score_q[p] <= score[p];
       end
     end
   end
@@ -389,7 +460,9 @@ module sou_ingress_arbiter
     end
   end
 
-  // Lane registers (cycle 2)
+  // Lane registers (cycle 2); the payload may load without a grant, as valid guards it
+  assign lane_load = (entry_valid != 16'd0) | resume_valid;
+
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [1:0]   stream_q;
     logic [7:0]   slot_q;
@@ -399,7 +472,7 @@ module sou_ingress_arbiter
 
     sou_clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      (lane_next[l].valid),
+      .enable      (lane_load),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[l])
     );

@@ -63,8 +63,9 @@ module sou_ingress_port
   assign entry0_valid_next = keep0 | keep1 | capture;
   assign entry1_valid_next = (keep0 & keep1) | (keep0 & capture);
 
+  // Entry 1 loads on any capture behind a held entry, taken or not, to keep the pops off its gate
   assign entry0_load = (!entry0_valid_q | take0) & (entry1_valid_q | capture);
-  assign entry1_load = capture & keep0;
+  assign entry1_load = capture & entry0_valid_q;
   assign entry0_next = entry1_valid_q ? entry1_q : incoming;
 
   always_ff @(posedge clk) begin

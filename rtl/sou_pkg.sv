@@ -82,4 +82,14 @@ package sou_pkg;
     logic flush;
   } commit_record_t;
 
+  // Predecoded flag select of one window: the head's half and, for the even and odd
+  // halves, the entry index as a one-hot group of 16 and a one-hot word within it
+  typedef struct packed {
+    logic        head_odd;
+    logic [7:0]  even_group;
+    logic [15:0] even_word;
+    logic [7:0]  odd_group;
+    logic [15:0] odd_word;
+  } flag_select_t;
+
 endpackage

@@ -12,8 +12,7 @@ module sou_window
 
   input  lane_write_t  lane [2],
 
-  input  logic [7:0]   select_slot0,
-  input  logic [7:0]   select_slot1,
+  input  flag_select_t flag_select,
   output entry_flags_t select_flags0,
   output entry_flags_t select_flags1,
 
@@ -26,6 +25,7 @@ module sou_window
 );
 
   localparam int HALF_DEPTH = WINDOW_DEPTH / 2;
+  localparam int GROUPS     = (HALF_DEPTH + 15) / 16;
 
   // Write stage registers (cycle 3)
   logic [1:0]   write_valid_q;
@@ -55,8 +55,6 @@ module sou_window
   entry_flags_t flags [WINDOW_DEPTH];
   entry_flags_t even_flags [HALF_DEPTH];
   entry_flags_t odd_flags [HALF_DEPTH];
-  logic [6:0]   even_index;
-  logic [6:0]   odd_index;
   entry_flags_t even_selected;
   entry_flags_t odd_selected;
 
@@ -191,18 +189,40 @@ module sou_window
     assign odd_flags[j]  = flags[2 * j + 1];
   end
 
-  assign even_index = select_slot0[0] ? select_slot1[7:1] : select_slot0[7:1];
-  assign odd_index  = select_slot0[0] ? select_slot0[7:1] : select_slot1[7:1];
+  // Select by the one-hot word within each group, then by the one-hot group
+  always_comb begin
+    even_selected = '0;
+    odd_selected  = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      entry_flags_t even_part;
+      entry_flags_t odd_part;
+      even_part = '0;
+      odd_part  = '0;
+      for (int w = 0; w < 16; w++) begin
+        if (g * 16 + w < HALF_DEPTH) begin
+          if (flag_select.even_word[w]) begin
+            even_part = even_part | even_flags[g * 16 + w];
+          end
+          if (flag_select.odd_word[w]) begin
+            odd_part = odd_part | odd_flags[g * 16 + w];
+          end
+        end
+      end
+      if (flag_select.even_group[g]) begin
+        even_selected = even_selected | even_part;
+      end
+      if (flag_select.odd_group[g]) begin
+        odd_selected = odd_selected | odd_part;
+      end
+    end
+  end
 
-  assign even_selected = even_flags[even_index];
-  assign odd_selected  = odd_flags[odd_index];
-
-  assign select_flags0 = select_slot0[0] ? odd_selected : even_selected;
-  assign select_flags1 = select_slot0[0] ? even_selected : odd_selected;
+  assign select_flags0 = flag_select.head_odd ? odd_selected : even_selected;
+  assign select_flags1 = flag_select.head_odd ? even_selected : odd_selected;
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) select_slot1[0] != select_slot0[0])
-    else $error("window %0d selects two slots of one half", STREAM);
+  assert property (@(posedge clk) disable iff (reset) $onehot(flag_select.even_group) & $onehot(flag_select.even_word) & $onehot(flag_select.odd_group) & $onehot(flag_select.odd_word))
+    else $error("window %0d flag select is not one-hot", STREAM);
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
     assert property (@(posedge clk) disable iff (reset) $onehot0({bank_write_lane0[b], bank_write_lane1[b], bank_read_lane0[b], bank_read_lane1[b]}))
