@@ -46,12 +46,12 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The register handshake crosses between the asynchronous core and fabric
-# clocks through two-flop synchronizers. Bound each crossing to one core
-# period, the shorter one, so that the held address and data settle before the
-# toggle can leave the second stage. Hold between the clocks has no meaning.
+# clocks through two-flop synchronizers. Bound each crossing to one period of
+# the receiving clock, so that the held address, data and answer settle before
+# the toggle can leave the second stage. Hold between the clocks has no meaning.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # The core sees the fabric reset through a synchronizer. Its path starts after
