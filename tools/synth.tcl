@@ -10,11 +10,13 @@ set parameters [lrange $argv 3 end]
 file mkdir $out_dir
 set_thread_count $threads
 
-# Read the slow corner, LVT first because the first library sets the units
+# Read the slow corner, LVT first because the first library sets the units.
+# RVT is left out: with it the leakage price turned two thirds of the cells
+# RVT, and RVT is kept for leakage recovery on slack after routing instead.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set libraries {}
-foreach flavour {LVT SLVT RVT} {
+foreach flavour {LVT SLVT} {
   lappend libraries $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
   lappend libraries $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
   lappend libraries $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
