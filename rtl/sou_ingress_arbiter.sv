@@ -13,6 +13,7 @@ module sou_ingress_arbiter
   input  write_req_t    port_entry0 [8],
   input  logic [7:0]    port_entry1_valid,
   input  write_req_t    port_entry1 [8],
+  input  logic [7:0]    port_entry1_older,
   output logic [7:0]    port_take0,
   output logic [7:0]    port_take1,
 
@@ -60,12 +61,16 @@ module sou_ingress_arbiter
   write_req_t   entry [16];
   logic [15:0]  entry_valid;
   logic [15:0]  entry_head;
-  logic [1:0]   entry_bank [16];
+  logic [1:0]   head_bank [16];
   logic [7:0]   entry_slot [16];
-  logic [15:0]  entry_busy;
+  logic [15:0]  head_busy;
   logic [3:0]   busy_by_seq [4];
 
-  // Ordinary candidates (entry 0 of each port)
+  // Ordinary candidates (the older entry of each port)
+  write_req_t   oldest [8];
+  logic [7:0]   oldest_valid;
+  logic [7:0]   oldest_taken;
+  logic [1:0]   oldest_bank [8];
   logic [7:0]   candidate;
   logic [3:0]   score [8];
   logic         beats [8][8];
@@ -87,7 +92,7 @@ module sou_ingress_arbiter
   logic [7:0]   ordinary_first;
   logic [7:0]   after_head;
   logic [7:0]   ordinary_after_head;
-  logic [7:0]   after_first;
+  logic [7:0]   class_best;
   logic [7:0]   ordinary_second;
   logic [15:0]  select0;
   logic [15:0]  select1;
@@ -143,10 +148,16 @@ module sou_ingress_arbiter
   for (genvar p = 0; p < 8; p++) begin : g_entry
     logic [1:0]  stream0;
     logic [1:0]  stream1;
+    logic [1:0]  oldest_stream;
+    logic        oldest_head;
+    logic        oldest_busy;
+    logic [7:0]  oldest_slot;
     logic [7:0]  distance;
     logic        above_start;
     logic        below_end;
     logic        in_range;
+    logic [3:0]  head_match0;
+    logic [3:0]  head_match1;
 
     assign entry[2 * p]           = port_entry0[p];
     assign entry[2 * p + 1]       = port_entry1[p];
@@ -157,9 +168,6 @@ module sou_ingress_arbiter
     assign stream1 = port_entry1[p].stream;
 
     // Head writes match the registered head copy; compare with all four heads, then pick
-    logic [3:0] head_match0;
-    logic [3:0] head_match1;
-
     for (genvar h = 0; h < 4; h++) begin : g_head
       assign head_match0[h] = port_entry0[p].seq == head_q[h];
       assign head_match1[h] = port_entry1[p].seq == head_q[h];
@@ -168,24 +176,37 @@ module sou_ingress_arbiter
     assign entry_head[2 * p]     = port_entry0_valid[p] & head_match0[stream0];
     assign entry_head[2 * p + 1] = port_entry1_valid[p] & head_match1[stream1];
 
-    // Range check by two compares against the window's start and end
-    assign above_start = port_entry0[p].seq >= read_seq_q[stream0];
-    assign below_end   = port_entry0[p].seq < window_end_q[stream0];
-    assign in_range    = window_wraps_q[stream0] ? (above_start | below_end) : (above_start & below_end);
+    // A head write's slot and bank come from the registered head slot
+    assign head_bank[2 * p]     = head_slot_q[stream0][1:0];
+    assign head_bank[2 * p + 1] = head_slot_q[stream1][1:0];
+    assign head_busy[2 * p]     = read_busy_mask[{stream0, head_bank[2 * p]}];
+    assign head_busy[2 * p + 1] = read_busy_mask[{stream1, head_bank[2 * p + 1]}];
 
-    // Entry 0 takes its slot from the read pointer, entry 1 is used only as a head write
-    assign distance                = port_entry0[p].seq[7:0] - read_seq_q[stream0][7:0];
-    assign entry_slot[2 * p]       = slot_wrap({1'b0, read_slot_q[stream0]} + {1'b0, distance});
-    assign entry_slot[2 * p + 1]   = head_slot_q[stream1];
-    assign entry_bank[2 * p]       = port_entry0[p].seq[1:0] + bank_offset_q[stream0];
-    assign entry_bank[2 * p + 1]   = head_slot_q[stream1][1:0];
-    assign entry_busy[2 * p]       = busy_by_seq[stream0][port_entry0[p].seq[1:0]];
-    assign entry_busy[2 * p + 1]   = read_busy_mask[{stream1, entry_bank[2 * p + 1]}];
+    // The older entry is the port's only ordinary candidate
+    assign oldest[p]       = port_entry1_older[p] ? port_entry1[p] : port_entry0[p];
+    assign oldest_valid[p] = port_entry0_valid[p] | port_entry1_valid[p];
+    assign oldest_head     = port_entry1_older[p] ? entry_head[2 * p + 1] : entry_head[2 * p];
+    assign oldest_taken[p] = port_entry1_older[p] ? port_take1[p] : port_take0[p];
+    assign oldest_stream   = oldest[p].stream;
+
+    // Range check by two compares against the window's start and end
+    assign above_start = oldest[p].seq >= read_seq_q[oldest_stream];
+    assign below_end   = oldest[p].seq < window_end_q[oldest_stream];
+    assign in_range    = window_wraps_q[oldest_stream] ? (above_start | below_end) : (above_start & below_end);
+
+    // Slot from the read pointer, bank from the low sequence bits
+    assign distance       = oldest[p].seq[7:0] - read_seq_q[oldest_stream][7:0];
+    assign oldest_slot    = slot_wrap({1'b0, read_slot_q[oldest_stream]} + {1'b0, distance});
+    assign oldest_bank[p] = oldest[p].seq[1:0] + bank_offset_q[oldest_stream];
+    assign oldest_busy    = busy_by_seq[oldest_stream][oldest[p].seq[1:0]];
+
+    assign entry_slot[2 * p]     = entry_head[2 * p] ? head_slot_q[stream0] : oldest_slot;
+    assign entry_slot[2 * p + 1] = entry_head[2 * p + 1] ? head_slot_q[stream1] : oldest_slot;
 
     // Ordinary candidate and its score
-    assign candidate[p] = port_entry0_valid[p] & !entry_head[2 * p] & in_range & !entry_busy[2 * p];
-    // The score is kept registered while entry 0 stays, so only a new entry adds its length term
-    assign score[p]     = entry0_new_q[p] ? ((4'd8 - port_entry0[p].size) >> 1) : score_q[p];
+    assign candidate[p] = oldest_valid[p] & !oldest_head & in_range & !oldest_busy;
+    // The score is kept registered while the older entry stays, so only a new one adds its length term
+    assign score[p]     = entry0_new_q[p] ? ((4'd8 - oldest[p].size) >> 1) : score_q[p];
 
     // Pairs and single heads
     assign pair_port[p] = entry_head[2 * p] & entry_head[2 * p + 1];
@@ -196,7 +217,7 @@ module sou_ingress_arbiter
   for (genvar p = 0; p < 8; p++) begin : g_row
     for (genvar q = 0; q < 8; q++) begin : g_column
       assign beats[p][q]      = (score[p] > score[q]) | ((score[p] == score[q]) & earlier[q][p]);
-      assign same_class[p][q] = (port_entry0[p].stream == port_entry0[q].stream) & (entry_bank[2 * p] == entry_bank[2 * q]);
+      assign same_class[p][q] = (oldest[p].stream == oldest[q].stream) & (oldest_bank[p] == oldest_bank[q]);
     end
   end
 
@@ -253,7 +274,7 @@ module sou_ingress_arbiter
     for (int e = 0; e < 16; e++) begin
       if (head_first_entry[e]) begin
         head_first_stream = head_first_stream | entry[e].stream;
-        head_first_bank   = head_first_bank | entry_bank[e];
+        head_first_bank   = head_first_bank | head_bank[e];
       end
     end
   end
@@ -273,7 +294,7 @@ module sou_ingress_arbiter
   // Beside one head write, the best candidate off that head's bank
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      after_head[p] = candidate[p] & !((port_entry0[p].stream == head_first_stream) & (entry_bank[2 * p] == head_first_bank));
+      after_head[p] = candidate[p] & !((oldest[p].stream == head_first_stream) & (oldest_bank[p] == head_first_bank));
     end
     for (int p = 0; p < 8; p++) begin
       ordinary_after_head[p] = after_head[p];
@@ -285,23 +306,30 @@ module sou_ingress_arbiter
     end
   end
 
-  // Second ordinary grant off the first one's bank
+  // Second ordinary grant off the first one's bank: the best candidate of its own
+  // bank that exactly one other such candidate (the first grant) beats, which needs
+  // no wait for the first grant
   always_comb begin
+    logic beaten_once;
+    logic beaten_twice;
     for (int p = 0; p < 8; p++) begin
-      after_first[p] = candidate[p] & !ordinary_first[p];
+      class_best[p] = candidate[p];
       for (int q = 0; q < 8; q++) begin
         if (q != p) begin
-          after_first[p] = after_first[p] & !(ordinary_first[q] & same_class[p][q]);
+          class_best[p] = class_best[p] & !(candidate[q] & same_class[p][q] & beats[q][p]);
         end
       end
     end
     for (int p = 0; p < 8; p++) begin
-      ordinary_second[p] = after_first[p];
+      beaten_once  = 1'b0;
+      beaten_twice = 1'b0;
       for (int q = 0; q < 8; q++) begin
         if (q != p) begin
-          ordinary_second[p] = ordinary_second[p] & (!after_first[q] | beats[p][q]);
+          beaten_twice = beaten_twice | (beaten_once & class_best[q] & beats[q][p]);
+          beaten_once  = beaten_once | (class_best[q] & beats[q][p]);
         end
       end
+      ordinary_second[p] = class_best[p] & beaten_once & !beaten_twice;
     end
   end
 
@@ -321,10 +349,13 @@ module sou_ingress_arbiter
       end else if (head_first_any) begin
         select0[2 * p]     = head_first_entry[2 * p];
         select0[2 * p + 1] = head_first_entry[2 * p + 1];
-        select1[2 * p]     = ordinary_after_head[p];
+        select1[2 * p]     = ordinary_after_head[p] & !port_entry1_older[p];
+        select1[2 * p + 1] = ordinary_after_head[p] & port_entry1_older[p];
       end else begin
-        select0[2 * p]     = ordinary_first[p];
-        select1[2 * p]     = ordinary_second[p];
+        select0[2 * p]     = ordinary_first[p] & !port_entry1_older[p];
+        select0[2 * p + 1] = ordinary_first[p] & port_entry1_older[p];
+        select1[2 * p]     = ordinary_second[p] & !port_entry1_older[p];
+        select1[2 * p + 1] = ordinary_second[p] & port_entry1_older[p];
       end
     end
   end
@@ -345,9 +376,9 @@ module sou_ingress_arbiter
     pair_busy  = 1'b0;
     heads_busy = 1'b0;
     for (int p = 0; p < 8; p++) begin
-      pair_busy  = pair_busy | (pair_first[p] & (entry_busy[2 * p] | entry_busy[2 * p + 1]));
-      heads_busy = heads_busy | ((head_first_entry[2 * p] | head_second_entry[2 * p]) & entry_busy[2 * p]);
-      heads_busy = heads_busy | ((head_first_entry[2 * p + 1] | head_second_entry[2 * p + 1]) & entry_busy[2 * p + 1]);
+      pair_busy  = pair_busy | (pair_first[p] & (head_busy[2 * p] | head_busy[2 * p + 1]));
+      heads_busy = heads_busy | ((head_first_entry[2 * p] | head_second_entry[2 * p]) & head_busy[2 * p]);
+      heads_busy = heads_busy | ((head_first_entry[2 * p + 1] | head_second_entry[2 * p + 1]) & head_busy[2 * p + 1]);
     end
     read_displace = pair_any ? pair_busy : heads_busy;
   end
@@ -395,12 +426,12 @@ module sou_ingress_arbiter
       if (reset) begin
         entry0_new_q[p] <= 1'b1;
       end else begin
-        entry0_new_q[p] <= !port_entry0_valid[p] | port_take0[p];
+        entry0_new_q[p] <= !oldest_valid[p] | oldest_taken[p];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reset | !port_entry0_valid[p] | port_take0[p]) begin
+      if (reset | !oldest_valid[p] | oldest_taken[p]) begin
         wait_q[p]  <= 3'd0;
         score_q[p] <= 4'd0;
       end else if (wait_q[p] != 3'd7) begin

@@ -20,23 +20,24 @@ module sou_ingress_port
   output write_req_t   entry0,
   output logic         entry1_valid,
   output write_req_t   entry1,
+  output logic         entry1_older,
   input  logic         take0,
   input  logic         take1,
   output logic         empty
 );
 
+  // The two entries stay where they were captured, and a flag tells which is
+  // older, so a pop never moves a payload and no pop reaches a payload gate
   logic       ready_q;
   logic       entry0_valid_q;
   logic       entry1_valid_q;
+  logic       entry1_older_q;
   write_req_t entry0_q;
   write_req_t entry1_q;
 
   logic       capture;
-  logic       keep0;
-  logic       keep1;
   logic       field_error;
   write_req_t incoming;
-  write_req_t entry0_next;
   logic       entry0_load;
   logic       entry1_load;
   logic       entry0_valid_next;
@@ -54,29 +55,30 @@ module sou_ingress_port
   assign incoming.field_error = field_error;
   assign incoming.data        = in_data;
 
-  // Entry moves
-  assign capture = in_valid & ready_q;
-  assign keep0   = entry0_valid_q & !take0;
-  assign keep1   = entry1_valid_q & !take1;
-
-  // Ready is registered, so a capture never meets two held entries
-  assign entry0_valid_next = keep0 | keep1 | capture;
-  assign entry1_valid_next = (keep0 & keep1) | (keep0 & capture);
-
-  // Entry 1 loads on any capture behind a held entry, taken or not, to keep the pops off its gate
-  assign entry0_load = (!entry0_valid_q | take0) & (entry1_valid_q | capture);
+  // Capture into entry 0 when it is free at the start of the cycle, else into entry 1;
+  // ready is registered, so a capture never meets two held entries
+  assign capture     = in_valid & ready_q;
+  assign entry0_load = capture & !entry0_valid_q;
   assign entry1_load = capture & entry0_valid_q;
-  assign entry0_next = entry1_valid_q ? entry1_q : incoming;
+
+  assign entry0_valid_next = (entry0_valid_q & !take0) | entry0_load;
+  assign entry1_valid_next = (entry1_valid_q & !take1) | entry1_load;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry0_valid_q <= 1'b0;
       entry1_valid_q <= 1'b0;
+      entry1_older_q <= 1'b0;
       ready_q        <= 1'b0;
     end else begin
       entry0_valid_q <= entry0_valid_next;
       entry1_valid_q <= entry1_valid_next;
-      ready_q        <= accept_enable & !entry1_valid_next;
+      ready_q        <= accept_enable & !(entry0_valid_next & entry1_valid_next);
+      if (entry0_load) begin
+        entry1_older_q <= 1'b1;
+      end else if (entry1_load) begin
+        entry1_older_q <= 1'b0;
+      end
     end
   end
 
@@ -96,7 +98,7 @@ module sou_ingress_port
   );
 
   always_ff @(posedge entry0_clk) begin
-    entry0_q <= entry0_next;
+    entry0_q <= incoming;
   end
 
   always_ff @(posedge entry1_clk) begin
@@ -109,14 +111,12 @@ module sou_ingress_port
   assign entry0       = entry0_q;
   assign entry1_valid = entry1_valid_q;
   assign entry1       = entry1_q;
-  assign empty        = !entry0_valid_q;
+  assign entry1_older = entry1_valid_q & (entry1_older_q | !entry0_valid_q);
+  assign empty        = !entry0_valid_q & !entry1_valid_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) capture |-> !entry1_valid_q)
+  assert property (@(posedge clk) disable iff (reset) capture |-> !(entry0_valid_q & entry1_valid_q))
     else $error("port captured a write with both entries full");
-
-  assert property (@(posedge clk) disable iff (reset) entry1_valid_q |-> entry0_valid_q)
-    else $error("port holds a newer entry without an older one");
 
   assert property (@(posedge clk) disable iff (reset) take0 |-> entry0_valid_q)
     else $error("port entry 0 taken while empty");
