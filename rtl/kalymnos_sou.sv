@@ -160,6 +160,7 @@ module kalymnos_sou
   logic [PORTS-1:0] port_entry0_valid;
   write_req_t       port_entry0 [PORTS];
   logic [PORTS-1:0] port_entry1_valid;
+  logic [PORTS-1:0] port_entry1_older;
   write_req_t       port_entry1 [PORTS];
   logic [PORTS-1:0] port_take0;
   logic [PORTS-1:0] port_take1;
@@ -334,6 +335,7 @@ module kalymnos_sou
     .entry0        (port_entry0[0]),
     .entry1_valid  (port_entry1_valid[0]),
     .entry1        (port_entry1[0]),
+    .entry1_older  (port_entry1_older[0]),
     .take0         (port_take0[0]),
     .take1         (port_take1[0]),
     .empty         (port_empty[0])
@@ -355,6 +357,7 @@ module kalymnos_sou
     .entry0        (port_entry0[1]),
     .entry1_valid  (port_entry1_valid[1]),
     .entry1        (port_entry1[1]),
+    .entry1_older  (port_entry1_older[1]),
     .take0         (port_take0[1]),
     .take1         (port_take1[1]),
     .empty         (port_empty[1])
@@ -376,6 +379,7 @@ module kalymnos_sou
     .entry0        (port_entry0[2]),
     .entry1_valid  (port_entry1_valid[2]),
     .entry1        (port_entry1[2]),
+    .entry1_older  (port_entry1_older[2]),
     .take0         (port_take0[2]),
     .take1         (port_take1[2]),
     .empty         (port_empty[2])
@@ -397,6 +401,7 @@ module kalymnos_sou
     .entry0        (port_entry0[3]),
     .entry1_valid  (port_entry1_valid[3]),
     .entry1        (port_entry1[3]),
+    .entry1_older  (port_entry1_older[3]),
     .take0         (port_take0[3]),
     .take1         (port_take1[3]),
     .empty         (port_empty[3])
@@ -418,6 +423,7 @@ module kalymnos_sou
     .entry0        (port_entry0[4]),
     .entry1_valid  (port_entry1_valid[4]),
     .entry1        (port_entry1[4]),
+    .entry1_older  (port_entry1_older[4]),
     .take0         (port_take0[4]),
     .take1         (port_take1[4]),
     .empty         (port_empty[4])
@@ -439,6 +445,7 @@ module kalymnos_sou
     .entry0        (port_entry0[5]),
     .entry1_valid  (port_entry1_valid[5]),
     .entry1        (port_entry1[5]),
+    .entry1_older  (port_entry1_older[5]),
     .take0         (port_take0[5]),
     .take1         (port_take1[5]),
     .empty         (port_empty[5])
@@ -460,6 +467,7 @@ module kalymnos_sou
     .entry0        (port_entry0[6]),
     .entry1_valid  (port_entry1_valid[6]),
     .entry1        (port_entry1[6]),
+    .entry1_older  (port_entry1_older[6]),
     .take0         (port_take0[6]),
     .take1         (port_take1[6]),
     .empty         (port_empty[6])
@@ -481,6 +489,7 @@ module kalymnos_sou
     .entry0        (port_entry0[7]),
     .entry1_valid  (port_entry1_valid[7]),
     .entry1        (port_entry1[7]),
+    .entry1_older  (port_entry1_older[7]),
     .take0         (port_take0[7]),
     .take1         (port_take1[7]),
     .empty         (port_empty[7])
@@ -509,6 +518,7 @@ module kalymnos_sou
     .port_entry0       (port_entry0),
     .port_entry1_valid (port_entry1_valid),
     .port_entry1       (port_entry1),
+    .port_entry1_older (port_entry1_older),
     .port_take0        (port_take0),
     .port_take1        (port_take1),
     .head_seq          (head_seq),
