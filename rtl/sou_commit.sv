@@ -74,6 +74,7 @@ module sou_commit
   commit_record_t  queue_record0 [4];
   commit_record_t  queue_record1 [4];
   logic [1:0]      queue_pop [4];
+  logic            queue_pop_enable;
   logic [1:0]      read_done [4];
   logic [3:0]      swap_wanted;
   logic [4:0]      swap_context [4];
@@ -140,6 +141,7 @@ module sou_commit
       .queue_record0    (queue_record0[s]),
       .queue_record1    (queue_record1[s]),
       .queue_pop        (queue_pop[s]),
+      .queue_pop_enable (queue_pop_enable),
       .read_done        (read_done[s]),
       .swap_wanted      (swap_wanted[s]),
       .swap_context     (swap_context[s]),
@@ -174,6 +176,7 @@ module sou_commit
     .queue_record0     (queue_record0),
     .queue_record1     (queue_record1),
     .queue_pop         (queue_pop),
+    .queue_pop_enable  (queue_pop_enable),
     .read_credit       (read_credit),
     .read_displace     (read_displace),
     .read_busy_mask    (read_busy_mask),

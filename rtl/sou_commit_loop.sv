@@ -23,6 +23,7 @@ module sou_commit_loop
   output commit_record_t  queue_record0,
   output commit_record_t  queue_record1,
   input  logic [1:0]      queue_pop,
+  input  logic            queue_pop_enable,
   input  logic [1:0]      read_done,
 
   output logic            swap_wanted,
@@ -93,6 +94,8 @@ module sou_commit_loop
   logic            flush_next_q;
   logic [1:0]      settle_q;
   logic            size_written_q;
+  logic            size_written_late_q;
+  logic [32:0]     size_difference_q;
   logic [39:0]     region_product_q;
   logic [39:0]     region_base_q;
 
@@ -171,10 +174,11 @@ module sou_commit_loop
   commit_record_t  record_next [4];
   logic [3:0]      record_clk;
   logic [1:0]      retire_count;
-  logic [2:0]      queue_count_next;
+  logic [2:0]      queue_count_kept;
+  logic [2:0]      queue_count_popped;
 
   // Decide how many entries retire
-  assign active = !freeze & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q;
+  assign active = !freeze & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & !size_written_late_q;
 
   assign match0 = flags0.valid & (flags0.context_id == context_q);
   assign match1 = flags1.valid & (flags1.context_id == context_q);
@@ -239,8 +243,9 @@ module sou_commit_loop
   assign even_reload = index_decode(even_index);
   assign odd_reload  = index_decode(head_slot_q[7:1]);
 
-  // Recompute the space after a swap, a load or a SIZE write
-  assign recompute       = (settle_q != 2'd0) | size_written_q;
+  // Recompute the space after a swap, a load or a SIZE write: the difference is
+  // registered first and loaded in the next cycle, with the loop held in both
+  assign recompute       = (settle_q == 2'd1) | size_written_late_q;
   assign size_difference = {1'b0, cfg_size} - {1'b0, committed_q};
 
   // Advance the read pointer by the reads performed
@@ -355,14 +360,18 @@ module sou_commit_loop
   // Remaining space, exact after a recompute and stepped down at each retire
   always_ff @(posedge clk) begin
     if (reset) begin
-      remaining_q       <= 32'd0;
-      remaining_large_q <= 1'b0;
-      size_written_q    <= 1'b0;
+      remaining_q         <= 32'd0;
+      remaining_large_q   <= 1'b0;
+      size_written_q      <= 1'b0;
+      size_written_late_q <= 1'b0;
+      size_difference_q   <= 33'd0;
     end else begin
-      size_written_q <= cfg_size_written;
+      size_written_q      <= cfg_size_written;
+      size_written_late_q <= size_written_q;
+      size_difference_q   <= size_difference;
       if (recompute) begin
-        remaining_q       <= size_difference[32] ? 32'd0 : size_difference[31:0];
-        remaining_large_q <= !size_difference[32] & (size_difference[31:6] != 26'd0);
+        remaining_q       <= size_difference_q[32] ? 32'd0 : size_difference_q[31:0];
+        remaining_large_q <= !size_difference_q[32] & (size_difference_q[31:6] != 26'd0);
       end else if (retire1) begin
         remaining_q       <= remaining_two;
         remaining_large_q <= remaining_large_two;
@@ -403,7 +412,8 @@ module sou_commit_loop
   // Write the queue
   assign retire_count      = {retire1, retire_one};
   assign queue_write_plus1 = queue_write_q + 2'd1;
-  assign queue_count_next  = queue_count_q + {1'b0, retire_count} - {1'b0, queue_pop};
+  assign queue_count_kept   = queue_count_q + {1'b0, retire_count};
+  assign queue_count_popped = queue_count_kept - {1'b0, queue_pop};
 
   for (genvar k = 0; k < 4; k++) begin : g_record
     logic second;
@@ -433,9 +443,9 @@ module sou_commit_loop
       queue_write_q <= 2'd0;
       queue_count_q <= 3'd0;
     end else begin
-      queue_read_q  <= queue_read_q + queue_pop;
+      queue_read_q  <= queue_pop_enable ? queue_read_q + queue_pop : queue_read_q;
       queue_write_q <= queue_write_q + retire_count;
-      queue_count_q <= queue_count_next;
+      queue_count_q <= queue_pop_enable ? queue_count_popped : queue_count_kept;
     end
   end
 
@@ -463,10 +473,10 @@ module sou_commit_loop
   assign state.written    = written_q;
   assign state.generated  = generated_q;
 
-  assign quiet = (!flags0.valid | stalled_q) & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & (queue_count_q == 3'd0);
+  assign quiet = (!flags0.valid | stalled_q) & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & !size_written_late_q & (queue_count_q == 3'd0);
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) {1'b0, queue_pop} <= queue_count_q)
+  assert property (@(posedge clk) disable iff (reset) queue_pop_enable |-> ({1'b0, queue_pop} <= queue_count_q))
     else $error("commit queue popped below empty");
 
   assert property (@(posedge clk) disable iff (reset) queue_count_q <= 3'd4)

@@ -12,6 +12,7 @@ module sou_retire_scheduler
   input  commit_record_t queue_record0 [4],
   input  commit_record_t queue_record1 [4],
   output logic [1:0]     queue_pop [4],
+  output logic           queue_pop_enable,
 
   input  logic           read_credit,
   input  logic           read_displace,
@@ -149,7 +150,9 @@ module sou_retire_scheduler
     end
   end
 
-  // Pop the records that issue
+  // Pop the records that issue; the enable comes last, as a displacement arrives late
+  assign queue_pop_enable = records_issue;
+
   for (genvar s = 0; s < 4; s++) begin : g_pop
     logic pop_pair;
     logic pop_first;
@@ -158,7 +161,7 @@ module sou_retire_scheduler
     assign pop_pair     = pair_found & (pair_stream == 2'(s));
     assign pop_first    = !pair_found & (first_stream == 2'(s));
     assign pop_second   = !pair_found & second_found & (second_stream == 2'(s));
-    assign queue_pop[s] = !records_issue ? 2'd0 : (pop_pair ? 2'd2 : {1'b0, pop_first | pop_second});
+    assign queue_pop[s] = pop_pair ? 2'd2 : {1'b0, pop_first | pop_second};
   end
 
   // Move the pointer one past the last stream served
