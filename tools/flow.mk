@@ -34,6 +34,12 @@ mkdir -p $(3)
 FLOW_NETLIST=$(2) FLOW_RESULTS=$(3) FLOW_THREADS=$(LAYOUT_THREADS) laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(4) $(1) > /dev/null || (tail -n 30 $(4); exit 1)
 endef
 
+# A layout check script that prints PASS and FAIL lines: script, results folder, log
+define layout_check
+FLOW_RESULTS=$(2) laypnr -no_init -no_splash -exit $(1) > $(3) 2>&1 || (grep -E '^(PASS|FAIL)' $(3); tail -n 5 $(3); exit 1)
+grep -E '^(PASS|FAIL)' $(3)
+endef
+
 # Layout picture, through OpenROAD's image writer
 define picture_run
 QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) openroad -no_init -no_splash -gui flow/picture.tcl > $(3) 2>&1
