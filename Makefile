@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place eqcheck eqcheck-selftest eqcheck-placed lint bench early early-synth model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place eqcheck eqcheck-selftest eqcheck-placed check-floorplan lint bench early early-synth model ci signoff clean FORCE
 
 all: place
 
@@ -96,6 +96,10 @@ $(BUILD)/eqcheck/placed/pass: $(BUILD)/eqcheck/placed.sha256 $(PLACED_NETLIST)
 
 $(PLACED_NETLIST) $(FLOW)/3_place.def: $(place_checkpoint)
 
+# Placed design against the floorplan and scan targets
+check-floorplan: $(FLOW)/3_place.def
+	$(call layout_check,flow/check_floorplan.tcl,$(FLOW),$(FLOW)/check_floorplan.log)
+
 # RTL lint
 lint: $(BUILD)/lint/clean
 
@@ -134,6 +138,7 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) early-synth
 	$(MAKE) place
+	$(MAKE) check-floorplan
 	$(MAKE) eqcheck-placed
 	$(MAKE) early
 

@@ -53,10 +53,13 @@ def main():
     by_kind = collections.Counter()
     by_flavour = collections.Counter()
     unit_kind = collections.defaultdict(collections.Counter)
+    unit_copies = collections.defaultdict(set)
     for master, instance in INSTANCE.findall(body):
         if master in KEYWORDS or master.startswith(PHYSICAL):
             continue
-        unit = re.sub(r"\d+$", "", unit_of(instance))
+        instance_name = unit_of(instance)
+        unit = re.sub(r"\d+$", "", instance_name)
+        unit_copies[unit].add(instance_name)
         kind = kind_of(master)
         by_unit[unit] += 1
         by_kind[kind] += 1
@@ -71,9 +74,10 @@ def main():
     print("netlist %s" % arguments.netlist)
     print("cells %d (macros %d, standard cells %d)" % (cells, macros, cells - macros))
     print()
-    print("%-24s %8s %10s %12s" % ("unit", "cells", "registers", "clock gates"))
+    print("%-24s %7s %8s %10s %10s %12s" % ("unit", "copies", "cells", "per copy", "registers", "clock gates"))
     for unit, count in sorted(by_unit.items(), key=lambda item: -item[1]):
-        print("%-24s %8d %10d %12d" % (unit, count, unit_kind[unit]["register"], unit_kind[unit]["clock gate"]))
+        copies = len(unit_copies[unit])
+        print("%-24s %7d %8d %10d %10d %12d" % (unit, copies, count, count // copies, unit_kind[unit]["register"], unit_kind[unit]["clock gate"]))
     print()
     print("%-24s %8s" % ("kind", "cells"))
     for kind, count in sorted(by_kind.items(), key=lambda item: -item[1]):
