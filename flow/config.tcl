@@ -122,6 +122,7 @@ set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
 # Placement
-set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+# Repairs keep to LVT and SLVT, as synthesis does, and add no flop without a scan twin
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R}
 set place(density) 0.62
 set place(seed) 1
