@@ -78,4 +78,4 @@ write_verilog $results_dir/3_place.v
 write_sdc $results_dir/3_place.sdc
 
 # Estimate routing overflow, without keeping the routes
-global_route -allow_congestion -congestion_report_file $reports_dir/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports_dir/place_congestion.rpt
