@@ -17,19 +17,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
-# Draw cells, macros and pins without the grid
+# Draw macros and the placement density
+# Standard cells are below a pixel at this scale, so their density stands in for them.
 proc draw_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  foreach layer {M1 M2 M3 M4} {
-    gui::set_display_controls "Layers/$layer" visible false
-  }
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 900.0}] $::image_file
