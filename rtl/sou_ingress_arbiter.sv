@@ -42,7 +42,7 @@ module sou_ingress_arbiter
   endfunction
 
   // Registered copies of the commit pointers
-  logic [15:0]  head_q [4];
+  logic [15:0]  head_q [2][4];
   logic [15:0]  read_seq_q [4];
   logic [7:0]   read_slot_q [4];
   logic [7:0]   head_slot_q [4];
@@ -90,7 +90,9 @@ module sou_ingress_arbiter
   logic [1:0]   head_first_stream;
   logic [1:0]   head_first_bank;
   logic [7:0]   ordinary_first;
-  logic [7:0]   after_head;
+  logic [1:0]   first_stream;
+  logic [1:0]   first_bank;
+  logic         first_meets_head;
   logic [7:0]   ordinary_after_head;
   logic [7:0]   class_best;
   logic [7:0]   ordinary_second;
@@ -113,11 +115,13 @@ module sou_ingress_arbiter
   logic [1:0]   lane_valid_q;
   logic         lane_recent_q;
 
-  // Copy the commit pointers and derive each head's slot and the window end
+  // Copy the commit pointers and derive each head's slot and the window end; the
+  // heads are kept twice, once for the ports of each edge, to halve their load
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (reset) begin
-        head_q[s]         <= 16'd0;
+        head_q[0][s]      <= 16'd0;
+        head_q[1][s]      <= 16'd0;
         read_seq_q[s]     <= 16'd0;
         read_slot_q[s]    <= 8'd0;
         head_slot_q[s]    <= 8'd0;
@@ -125,7 +129,8 @@ module sou_ingress_arbiter
         window_wraps_q[s] <= 1'b0;
         bank_offset_q[s]  <= 2'd0;
       end else begin
-        head_q[s]         <= head_seq[s];
+        head_q[0][s]      <= head_seq[s];
+        head_q[1][s]      <= head_seq[s];
         read_seq_q[s]     <= read_seq[s];
         read_slot_q[s]    <= read_slot[s];
         head_slot_q[s]    <= slot_wrap({1'b0, read_slot[s]} + {1'b0, 8'(head_seq[s] - read_seq[s])});
@@ -169,8 +174,8 @@ module sou_ingress_arbiter
 
     // Head writes match the registered head copy; compare with all four heads, then pick
     for (genvar h = 0; h < 4; h++) begin : g_head
-      assign head_match0[h] = port_entry0[p].seq == head_q[h];
-      assign head_match1[h] = port_entry1[p].seq == head_q[h];
+      assign head_match0[h] = port_entry0[p].seq == head_q[p / 4][h];
+      assign head_match1[h] = port_entry1[p].seq == head_q[p / 4][h];
     end
 
     assign entry_head[2 * p]     = port_entry0_valid[p] & head_match0[stream0];
@@ -291,18 +296,20 @@ module sou_ingress_arbiter
     end
   end
 
-  // Beside one head write, the best candidate off that head's bank
+  // Beside one head write, the best candidate off that head's bank: the first
+  // ordinary grant, or the second when the first shares the head's bank
   always_comb begin
+    first_stream = 2'd0;
+    first_bank   = 2'd0;
     for (int p = 0; p < 8; p++) begin
-      after_head[p] = candidate[p] & !((oldest[p].stream == head_first_stream) & (oldest_bank[p] == head_first_bank));
-    end
-    for (int p = 0; p < 8; p++) begin
-      ordinary_after_head[p] = after_head[p];
-      for (int q = 0; q < 8; q++) begin
-        if (q != p) begin
-          ordinary_after_head[p] = ordinary_after_head[p] & (!after_head[q] | beats[p][q]);
-        end
+      if (ordinary_first[p]) begin
+        first_stream = first_stream | oldest[p].stream;
+        first_bank   = first_bank | oldest_bank[p];
       end
+    end
+    first_meets_head = (first_stream == head_first_stream) & (first_bank == head_first_bank);
+    for (int p = 0; p < 8; p++) begin
+      ordinary_after_head[p] = first_meets_head ? ordinary_second[p] : ordinary_first[p];
     end
   end
 
@@ -462,7 +469,6 @@ module sou_ingress_arbiter
         lane_next[0].flags.size       = lane_next[0].flags.size | entry[e].size;
         lane_next[0].flags.context_id = lane_next[0].flags.context_id | entry[e].context_id;
         lane_next[0].field_error      = lane_next[0].field_error | entry[e].field_error;
-        lane_next[0].data             = lane_next[0].data | entry[e].data;
       end
       if (select1[e]) begin
         lane_next[1].valid            = 1'b1;
@@ -472,7 +478,6 @@ module sou_ingress_arbiter
         lane_next[1].flags.size       = lane_next[1].flags.size | entry[e].size;
         lane_next[1].flags.context_id = lane_next[1].flags.context_id | entry[e].context_id;
         lane_next[1].field_error      = lane_next[1].field_error | entry[e].field_error;
-        lane_next[1].data             = lane_next[1].data | entry[e].data;
       end
     end
     if (resume_ready) begin
@@ -481,17 +486,19 @@ module sou_ingress_arbiter
       lane_next[0].slot        = resume_slot;
       lane_next[0].flags       = resume_flags0;
       lane_next[0].field_error = 1'b0;
-      lane_next[0].data        = resume_data[255:0];
       lane_next[1].valid       = 1'b1;
       lane_next[1].stream      = resume_stream;
       lane_next[1].slot        = resume_slot_next;
       lane_next[1].flags       = resume_flags1;
       lane_next[1].field_error = 1'b0;
-      lane_next[1].data        = resume_data[511:256];
     end
   end
 
-  // Lane registers (cycle 2); the payload may load without a grant, as valid guards it
+  // Lane registers (cycle 2). The data is not registered here: a granted entry
+  // keeps its place in its port through cycle 2, because a port refills a freed
+  // entry one cycle after the pop at the earliest, and resume data is held by the
+  // sequencer in the cycle after its handshake. Only the selects are registered,
+  // so the wide multiplexer runs in cycle 2 from flops, outside the grant path.
   assign lane_load = (entry_valid != 16'd0) | resume_valid;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
@@ -499,7 +506,9 @@ module sou_ingress_arbiter
     logic [7:0]   slot_q;
     entry_flags_t flags_q;
     logic         field_error_q;
-    logic [255:0] data_q;
+    logic [15:0]  select_q;
+    logic         resume_q;
+    logic [255:0] data;
 
     sou_clock_gate u_lane_gate (
       .clk         (clk),
@@ -513,14 +522,27 @@ module sou_ingress_arbiter
       slot_q        <= lane_next[l].slot;
       flags_q       <= lane_next[l].flags;
       field_error_q <= lane_next[l].field_error;
-      data_q        <= lane_next[l].data;
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         lane_valid_q[l] <= 1'b0;
+        select_q        <= 16'd0;
+        resume_q        <= 1'b0;
       end else begin
         lane_valid_q[l] <= lane_next[l].valid;
+        select_q        <= (l == 0) ? select0 : select1;
+        resume_q        <= resume_ready;
+      end
+    end
+
+    // Select the data of the granted entry or of the resume write
+    always_comb begin
+      data = resume_q ? resume_data[256 * l +: 256] : 256'd0;
+      for (int e = 0; e < 16; e++) begin
+        if (select_q[e]) begin
+          data = data | entry[e].data;
+        end
       end
     end
 
@@ -529,7 +551,7 @@ module sou_ingress_arbiter
     assign lane[l].slot        = slot_q;
     assign lane[l].flags       = flags_q;
     assign lane[l].field_error = field_error_q;
-    assign lane[l].data        = data_q;
+    assign lane[l].data        = data;
   end
 
   // The window writes one cycle after the lanes, so idle waits for that too
