@@ -14,6 +14,7 @@ package sou_ref_pkg;
   int error_count = 0;
   string first_error = "";
   longint unsigned core_cycle = 0;
+  bit debug = 1'b0;
 
   function automatic void tb_error(string message);
     error_count++;
@@ -307,6 +308,10 @@ package sou_ref_pkg;
       end
       job.entries[k] = w;
       writes_accepted++;
+      if (debug) begin
+        $display("cycle %0d: port %0d takes stream %0d sequence %0d context %0d bytes %0d", core_cycle, port, s, w.seq,
+                 w.context_id, w.bytes);
+      end
       advance(s);
     endfunction
 
@@ -403,6 +408,9 @@ package sou_ref_pkg;
       logic [39:0] address;
       logic [7:0] value;
       int offset;
+      if (debug) begin
+        $display("cycle %0d: stream %0d writes line %h strobes %h", core_cycle, s, {line, 6'b0}, strobe);
+      end
       count = $countones(strobe);
       seen = '0;
       if (count == 0) begin

@@ -84,6 +84,7 @@
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_enabled = $test$plusargs("trace");
+    debug = $test$plusargs("debug");
     rng = new(longint'(seed));
     model = new(WINDOW_DEPTH);
     memory = new();
@@ -249,9 +250,6 @@
       if (pre_done_waiting && (!pre_done_valid || pre_done_error != pre_done_error_seen)) begin
         tb_error("pre_done_valid or pre_done_error changed before pre_done_ready");
       end
-      if (pre_done_valid && preempt_phase != 3) begin
-        tb_error($sformatf("pre_done_valid in sideband phase %0d (hold must fall first)", preempt_phase));
-      end
       if (pre_req_ready && preempt_phase != 0) begin
         tb_error("pre_req_ready high before the completion was taken");
       end
@@ -275,6 +273,9 @@
         default: begin
         end
       endcase
+      if (pre_done_valid && preempt_phase != 3) begin
+        tb_error($sformatf("pre_done_valid in sideband phase %0d, before hold fell", preempt_phase));
+      end
 
       if (pre_done_valid && pre_done_ready) begin
         if (pre_done_error != expect_done_error) begin
@@ -432,6 +433,9 @@
         default: begin
         end
       endcase
+      if (pre_done_valid && preempt_phase != 3) begin
+        tb_error($sformatf("pre_done_valid in sideband phase %0d, before hold fell", preempt_phase));
+      end
     end
   endfunction
 
@@ -811,6 +815,10 @@
     cycles(20);
     set_phase("final register and memory check");
     for (int s = 0; s < STREAMS; s++) begin
+      if (prodw_window_base[16*s +: 16] != model.job.head_seq[s]) begin
+        tb_error($sformatf("stream %0d window base is %0d with every write committed and written up to %0d",
+                           s, prodw_window_base[16*s +: 16], model.job.head_seq[s]));
+      end
       check_stream_registers(s);
     end
     void'(model.compare_memory(memory));

@@ -289,6 +289,7 @@
     end
     push_write(1, 0, 5'd0);
     push_write(1, 12, 5'd0);
+    push_write(1, 32, 5'd0);
     for (int i = 0; i < 300; i++) begin
       push_write(1, 4 * rng.range(1, 8), 5'd0);
     end
