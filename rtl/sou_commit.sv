@@ -167,9 +167,7 @@ module sou_commit
   end
 
   // Read schedule
-  sou_retire_scheduler #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_scheduler (
+  sou_retire_scheduler u_scheduler (
     .clk               (clk),
     .reset             (reset),
     .queue_count       (queue_count),

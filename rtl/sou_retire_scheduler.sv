@@ -2,9 +2,7 @@
 
 module sou_retire_scheduler
   import sou_pkg::*;
-#(
-  parameter int WINDOW_DEPTH = 256
-) (
+(
   input  logic           clk,
   input  logic           reset,
 
@@ -34,8 +32,6 @@ module sou_retire_scheduler
   output logic [3:0]     stream_in_flight,
   output logic           reads_idle
 );
-
-  localparam logic [7:0] LAST_SLOT = 8'(WINDOW_DEPTH - 1);
 
   // One scheduled read with its packer flags
   typedef struct packed {
@@ -102,8 +98,8 @@ module sou_retire_scheduler
   assign issue_enable  = read_credit & !read_displace;
   assign records_issue = issue_enable & !save_read_valid & first_found;
 
-  // Build the two reads
-  assign save_slot_next = (save_read_slot == LAST_SLOT) ? 8'd0 : save_read_slot + 8'd1;
+  // Build the two reads; a save pair is line aligned, so the second address only sets bit 5
+  assign save_slot_next = {save_read_slot[7:1], 1'b1};
 
   always_comb begin
     decided[0] = '0;
@@ -118,7 +114,7 @@ module sou_retire_scheduler
       decided[1].issue.valid   = 1'b1;
       decided[1].issue.stream  = save_read_stream;
       decided[1].issue.slot    = save_slot_next;
-      decided[1].issue.address = save_read_address + 40'd32;
+      decided[1].issue.address = {save_read_address[39:6], 1'b1, save_read_address[4:0]};
       decided[1].issue.bytes   = 6'd32;
       decided[1].save          = 1'b1;
     end else if (pair_found) begin
@@ -249,6 +245,9 @@ module sou_retire_scheduler
   assign reads_idle      = !(stage_a_q[0].issue.valid | stage_a_q[1].issue.valid | stage_b_q[0].issue.valid | stage_b_q[1].issue.valid | stage_r0_q[0].issue.valid | stage_r0_q[1].issue.valid);
 
   // Checks
+  assert property (@(posedge clk) disable iff (reset) save_read_valid |-> ((save_read_address[5:0] == 6'd0) & !save_read_slot[0]))
+    else $error("save read of a slot pair that is not line aligned");
+
   assert property (@(posedge clk) disable iff (reset) read_displace |-> (busy_mask_q != 16'd0))
     else $error("read displaced with no read scheduled");
 
