@@ -258,8 +258,6 @@ module sou_commit_loop
       head_seq_q       <= 16'd0;
       head_slot_q      <= 8'd0;
       head_slot_next_q <= 8'd1;
-      read_seq_q       <= 16'd0;
-      read_slot_q      <= 8'd0;
       context_q        <= 5'd0;
       committed_q      <= 32'd0;
       pending_q        <= 32'd0;
@@ -273,8 +271,6 @@ module sou_commit_loop
     end else if (state_load) begin
       head_seq_q       <= state_value.head_seq;
       head_slot_q      <= state_value.head_slot;
-      read_seq_q       <= state_value.read_seq;
-      read_slot_q      <= state_value.read_slot;
       context_q        <= state_value.context_id;
       committed_q      <= state_value.committed;
       pending_q        <= state_value.pending;
@@ -328,7 +324,18 @@ module sou_commit_loop
         generated_q      <= count_plus1[1];
         flush_next_q     <= 1'b0;
       end
+    end
+  end
 
+  // Read pointer, advanced by the reads performed in every cycle, swaps included
+  always_ff @(posedge clk) begin
+    if (reset | state_reset) begin
+      read_seq_q  <= 16'd0;
+      read_slot_q <= 8'd0;
+    end else if (state_load) begin
+      read_seq_q  <= state_value.read_seq;
+      read_slot_q <= state_value.read_slot;
+    end else begin
       read_seq_q  <= read_seq_q + {14'd0, read_done};
       read_slot_q <= read_slot_next;
     end
