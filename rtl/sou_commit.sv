@@ -84,7 +84,6 @@ module sou_commit
   logic            reads_idle;
   logic [6:0]      walk_even_index;
   flag_select_t    walk_select;
-  logic [3:0]      walked_q;
   logic            freeze_q;
 
   // Swap service
@@ -109,15 +108,12 @@ module sou_commit
   assign walk_select.odd_word   = 16'd1 << walk_slot[4:1];
 
   // Stream loops
-  // Register the walk and freeze controls to keep them off the loop path; the walk
-  // stream is then taken one cycle before the walk slot, and it must not change
-  // between two consecutive walk slots
+  // Register the freeze to keep it off the loop path. While frozen, every window
+  // shows the walk slots, so the walk stream only picks the flags to return.
   always_ff @(posedge clk) begin
     if (reset) begin
-      walked_q <= 4'd0;
       freeze_q <= 1'b0;
     end else begin
-      walked_q <= {4{walk_enable}} & (4'd1 << walk_stream);
       freeze_q <= walk_enable;
     end
   end
@@ -154,8 +150,8 @@ module sou_commit
       .state_reset      (state_reset)
     );
 
-    // Walk the window for a save
-    assign flag_select[s] = walked_q[s] ? walk_select : loop_select[s];
+    // Walk the windows for a save
+    assign flag_select[s] = freeze_q ? walk_select : loop_select[s];
 
     assign head_seq[s]      = state_out[s].head_seq;
     assign read_seq[s]      = state_out[s].read_seq;
