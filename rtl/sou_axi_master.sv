@@ -220,7 +220,16 @@ module sou_axi_master #(
   );
 
   always_ff @(posedge w_clk) begin
-    w_q <= w_skid_valid_q ? w_skid_q : incoming_data;
+    w_q.data <= w_skid_valid_q ? w_skid_q.data : incoming_data.data;
+  end
+
+  // Strobes reach the pins, so they start from a known value
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      w_q.strobe <= '0;
+    end else if (w_load) begin
+      w_q.strobe <= w_skid_valid_q ? w_skid_q.strobe : incoming_data.strobe;
+    end
   end
 
   always_ff @(posedge w_skid_clk) begin
