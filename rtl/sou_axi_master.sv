@@ -87,7 +87,7 @@ module sou_axi_master #(
   localparam int READ_POINTER_W = (READ_DEPTH > 1) ? $clog2(READ_DEPTH) : 1;
   localparam logic [3:0] SAVE_ID = 4'd4;
 
-  // One write as it leaves: address channel and data channel parts
+  // Address and data parts of one write
   typedef struct packed {
     logic [3:0]  id;
     logic [39:6] address;
@@ -98,9 +98,7 @@ module sou_axi_master #(
     logic [63:0]  strobe;
   } data_t;
 
-  //--------------------------------------------------------------------------
   // Write source
-  //--------------------------------------------------------------------------
 
   // The read path goes first, and save lines fill its gaps
   logic     write_room_q;
@@ -119,9 +117,7 @@ module sou_axi_master #(
   assign incoming_data.data       = line_valid ? line_data : save_line_data;
   assign incoming_data.strobe     = line_valid ? line_strb : 64'hffff_ffff_ffff_ffff;
 
-  //--------------------------------------------------------------------------
-  // Write address channel: output register and skid entry
-  //--------------------------------------------------------------------------
+  // Write address register and skid entry
 
   logic     aw_valid_q;
   logic     aw_skid_valid_q;
@@ -163,9 +159,7 @@ module sou_axi_master #(
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Write data channel: output register and skid entry
-  //--------------------------------------------------------------------------
+  // Write data register and skid entry
 
   logic  w_valid_q;
   logic  w_skid_valid_q;
@@ -236,9 +230,7 @@ module sou_axi_master #(
     w_skid_q <= incoming_data;
   end
 
-  //--------------------------------------------------------------------------
   // Outstanding writes and responses
-  //--------------------------------------------------------------------------
 
   // Writes count from their acceptance here, which is never later than the address handshake
   logic [COUNT_W-1:0] outstanding;
@@ -268,9 +260,7 @@ module sou_axi_master #(
   assign writes_idle = outstanding == '0;
   assign write_error = write_error_q;
 
-  //--------------------------------------------------------------------------
   // Read address channel
-  //--------------------------------------------------------------------------
 
   // A burst is asked for only when every beat has a place, so rready can stay high
   logic                    ar_valid_q;
@@ -310,9 +300,7 @@ module sou_axi_master #(
     end
   end
 
-  //--------------------------------------------------------------------------
   // Read data buffer
-  //--------------------------------------------------------------------------
 
   logic                      rready_q;
   logic                      beat;
@@ -377,9 +365,7 @@ module sou_axi_master #(
   assign rd_data_error = read_fault[read_head];
   assign read_error    = read_error_q;
 
-  //--------------------------------------------------------------------------
   // Pins
-  //--------------------------------------------------------------------------
 
   assign axi_awvalid = aw_valid_q;
   assign axi_awid    = aw_q.id;
@@ -408,9 +394,7 @@ module sou_axi_master #(
 
   assign axi_rready = rready_q;
 
-  //--------------------------------------------------------------------------
   // Checks
-  //--------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (reset) response |-> outstanding != '0)
     else $error("write response without an outstanding write");

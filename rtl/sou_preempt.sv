@@ -145,7 +145,7 @@ module sou_preempt
     logic [4:0] line;
   } position_t;
 
-  // Lines of a 32-slot group: the flags line, then one line per two slots
+  // Count the lines of a 32-slot group, the flags line and one line per two slots
   function automatic logic [4:0] group_lines(input logic [2:0] group);
     return (group == LAST_GROUP) ? 5'(LAST_GROUP_LINES) : 5'd16;
   endfunction
@@ -219,7 +219,7 @@ module sou_preempt
     return offset;
   endfunction
 
-  // Line number of a save area offset; every offset given is line aligned
+  // Line number of a save area offset, which is always line aligned
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [33:0] area_line(input logic [39:12] area, input logic [15:0] offset);
     return {area, 6'b0} + {24'b0, offset[15:6]};
@@ -239,9 +239,7 @@ module sou_preempt
     return flags;
   endfunction
 
-  //--------------------------------------------------------------------------
   // State
-  //--------------------------------------------------------------------------
 
   state_t       state;
   state_t       after_send;
@@ -291,9 +289,7 @@ module sou_preempt
   assign load_phase = (state == LOAD_BEAT) | (state == LOAD_STATE) | (state == LOAD_FLAGS)
                     | (state == LOAD_DATA) | (state == LOAD_TABLE) | (state == LOAD_FINISH);
 
-  //--------------------------------------------------------------------------
-  // Line register: loads a whole line, or shifts 32 or 64 bits in at the top
-  //--------------------------------------------------------------------------
+  // Load a whole line, or shift 32 or 64 bits in at the top
 
   logic         line_load;
   logic [511:0] line_value;
@@ -336,9 +332,7 @@ module sou_preempt
     end
   end
 
-  //--------------------------------------------------------------------------
   // Sequencer
-  //--------------------------------------------------------------------------
 
   assign walk_position  = {1'b0, group, 5'b0} + {3'b0, step - 5'd1, 1'b0};
   assign walk_in_window = walk_position < DEPTH;
@@ -483,7 +477,7 @@ module sou_preempt
           end
         end
 
-        // Walk two slots per cycle; the flags come back a cycle later
+        // Walk two slots per cycle, the flags coming back a cycle later
         FLAGS_WALK: begin
           step <= step + 5'd1;
           if (step == 5'd16) begin
@@ -658,9 +652,7 @@ module sou_preempt
     end
   end
 
-  //--------------------------------------------------------------------------
   // Resume reads run ahead of their use, one line per request
-  //--------------------------------------------------------------------------
 
   logic reading;
 
@@ -690,9 +682,7 @@ module sou_preempt
   assign rd_req_addr  = read_address_q;
   assign rd_req_beats = 5'd1;
 
-  //--------------------------------------------------------------------------
   // Outputs
-  //--------------------------------------------------------------------------
 
   // Sideband
   assign pre_req_ready  = ready_q;
@@ -780,9 +770,7 @@ module sou_preempt
   assign clear_all   = (state == CLEAR) | (state == DISCARD);
   assign state_reset = (state == CLEAR) | (state == DISCARD);
 
-  //--------------------------------------------------------------------------
   // Checks
-  //--------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (reset) rd_data_ready & rd_data_valid |-> rd_data_last)
     else $error("resume read returned more than one beat");

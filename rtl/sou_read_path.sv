@@ -137,9 +137,7 @@ module sou_read_path
     return (16'h1 << position) - 16'h1;
   endfunction
 
-  //--------------------------------------------------------------------------
-  // R0: take the records and the bank selects
-  //--------------------------------------------------------------------------
+  // Take the records and bank selects at R0
 
   record_t    stage1_record [2];
   logic       stage1_channel [2];
@@ -176,9 +174,7 @@ module sou_read_path
     end
   end
 
-  //--------------------------------------------------------------------------
-  // R1: first mux level in each channel, registered at its north end
-  //--------------------------------------------------------------------------
+  // Register the first mux level of each channel at R1
 
   // Channel A holds banks 0 and 1 of every stream, channel B banks 2 and 3
   logic [255:0] channel_data [2][2];
@@ -292,9 +288,7 @@ module sou_read_path
     end
   end
 
-  //--------------------------------------------------------------------------
-  // R2: last mux level, then the pair queue or straight to the packer
-  //--------------------------------------------------------------------------
+  // Take the last mux level at R2, into the pair queue or straight to the packer
 
   logic [255:0] stage2_data [2];
   logic         stage2_valid;
@@ -325,7 +319,7 @@ module sou_read_path
   logic [255:0]         head_second_data;
   logic [POINTER_W-1:0] after_head;
 
-  // Select the head entry's data; the pointer never passes the last entry
+  // Select the head entry's data, the pointer never passing the last entry
   always_comb begin
     head_first_data  = queue_first_data[0];
     head_second_data = queue_second_data[0];
@@ -356,9 +350,7 @@ module sou_read_path
   assign first_pending  = pair.first.valid & !(from_queue & head_first_done);
   assign second_pending = pair.second.valid;
 
-  //--------------------------------------------------------------------------
-  // Packer step: one flush, or the pending records of the pair
-  //--------------------------------------------------------------------------
+  // Take one step, a flush or the pending records of the pair
 
   logic         open [STREAMS];
   logic [39:6]  open_address [STREAMS];
@@ -467,9 +459,7 @@ module sou_read_path
   assign first_go  = step & want_first;
   assign second_go = step & want_second;
 
-  //--------------------------------------------------------------------------
   // Place the records' words in the line
-  //--------------------------------------------------------------------------
 
   logic [3:0]   first_position;
   logic [3:0]   second_position;
@@ -515,9 +505,7 @@ module sou_read_path
   assign first_sent  = first_words & expand_words(first_send);
   assign second_sent = second_words & expand_words(second_send);
 
-  //--------------------------------------------------------------------------
   // Per-stream lines
-  //--------------------------------------------------------------------------
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_line
     logic        first_here;
@@ -588,7 +576,7 @@ module sou_read_path
       end
     end
 
-    // Load only the words that change; a sent or flushed line leaves zeros
+    // Load only the words that change, leaving zeros after a sent or flushed line
     assign word_enable = (flushed | (taken & ends) | reset) ? 16'hffff : current;
 
     for (genvar j = 0; j < 16; j++) begin : g_word
@@ -629,9 +617,7 @@ module sou_read_path
     end
   end
 
-  //--------------------------------------------------------------------------
   // Lines sent by the step
-  //--------------------------------------------------------------------------
 
   // Output A carries the flush or the line of the step's first stream, B the second stream's
   logic  out_a_valid;
@@ -673,9 +659,7 @@ module sou_read_path
     end
   end
 
-  //--------------------------------------------------------------------------
   // Line FIFO, two entries, up to two writes per cycle
-  //--------------------------------------------------------------------------
 
   line_t fifo_entry [2];
   logic  fifo_read;
@@ -722,9 +706,7 @@ module sou_read_path
   assign line_data  = fifo_entry[fifo_read].data;
   assign line_strb  = expand_strobes(fifo_entry[fifo_read].strobe);
 
-  //--------------------------------------------------------------------------
   // Pair queue
-  //--------------------------------------------------------------------------
 
   logic                 first_done;
   logic                 second_done;
@@ -794,9 +776,7 @@ module sou_read_path
     end
   end
 
-  //--------------------------------------------------------------------------
   // Credit and idle
-  //--------------------------------------------------------------------------
 
   // Room for every pair read or still to be read, with the scheduler's fixed pairs counted in
   logic               read_credit_q;
@@ -834,9 +814,7 @@ module sou_read_path
   assign read_credit = read_credit_q;
   assign idle        = idle_q;
 
-  //--------------------------------------------------------------------------
   // Checks
-  //--------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (reset) push |-> (queue_count != DEPTH_COUNT) || pop)
     else $error("read path pair queue overflow");

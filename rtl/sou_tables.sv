@@ -79,9 +79,7 @@ module sou_tables
   assign access_table  = (state == HOST) ? host_table : pre_table;
   assign access_index  = (state == HOST) ? host_index : pre_index;
 
-  //--------------------------------------------------------------------------
-  // Sequencer: one access or swap at a time, clear first
-  //--------------------------------------------------------------------------
+  // Run one access or swap at a time, the clear first
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -148,11 +146,9 @@ module sou_tables
     end
   end
 
-  //--------------------------------------------------------------------------
   // Macro ports
-  //--------------------------------------------------------------------------
 
-  // Swap: read the new context at step 0 and 1, write the old one back behind the reads
+  // Read the new context of a swap in steps 0 and 1, and write the old one back behind the reads
   always_comb begin
     offset_ce     = 1'b0;
     offset_we     = 1'b0;
@@ -244,9 +240,7 @@ module sou_tables
     .rdata   (counter_rdata)
   );
 
-  //--------------------------------------------------------------------------
   // Read data
-  //--------------------------------------------------------------------------
 
   // Each read is taken one cycle after its access, when the macro output holds it
   always_ff @(posedge clk) begin
@@ -277,9 +271,7 @@ module sou_tables
   assign pre_ack    = pre_ack_q;
   assign pre_rdata  = read_data_q;
 
-  //--------------------------------------------------------------------------
   // Checks
-  //--------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (reset)
                    (state == SWAP) |-> swap_old_context != swap_new_context)
