@@ -268,6 +268,7 @@ module sou_preempt
 
   logic         quiet;
   logic         drained;
+  logic         image_written;
   logic         any_valid;
   logic [39:0]  area_base;
   logic [8:0]   walk_position;
@@ -277,6 +278,10 @@ module sou_preempt
   assign area_base = {area, 12'b0};
   assign any_valid = |prod_valid;
   assign drained   = ports_empty & arbiter_idle & commit_idle & read_path_idle & writes_idle;
+
+  // The loops are frozen after the drain and report the walk, so the save's last reads are
+  // followed through the read path alone; nothing else can hold them back once ports are closed
+  assign image_written = ports_empty & arbiter_idle & read_path_idle & writes_idle;
   assign quiet     = quiet_count == QUIET_CYCLES;
 
   // Errors count only for the image's own writes and reads
@@ -550,10 +555,10 @@ module sou_preempt
         end
 
         SAVE_FINISH: begin
-          if (drained) begin
+          if (image_written) begin
             quiet_count <= quiet ? quiet_count : quiet_count + 3'd1;
           end
-          if (drained && quiet) begin
+          if (image_written && quiet) begin
             state <= CLEAR;
           end
         end
