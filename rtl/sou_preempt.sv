@@ -260,6 +260,7 @@ module sou_preempt
   logic         sending;
   logic         table_req_q;
   logic [39:6]  line_address_q;
+  logic [39:0]  data_address;
   position_t    issue_position;
   position_t    use_position;
 
@@ -398,6 +399,7 @@ module sou_preempt
       sending        <= 1'b0;
       table_req_q    <= 1'b0;
       line_address_q <= '0;
+      data_address   <= '0;
       use_position   <= '0;
       flags_q        <= '0;
     end else begin
@@ -527,9 +529,10 @@ module sou_preempt
               end
               after_send <= TABLE_READ;
               if (counters && word == 9'd255) begin
-                after_send <= DATA_READ;
-                stream     <= '0;
-                slot       <= '0;
+                after_send   <= DATA_READ;
+                stream       <= '0;
+                slot         <= '0;
+                data_address <= area_base + {24'b0, AREA_DATA};
               end
               if (!counters && word == 9'd127) begin
                 word     <= '0;
@@ -542,9 +545,11 @@ module sou_preempt
         // Window data goes through the read schedule, two slots per request
         DATA_READ: begin
           if (save_read_ready) begin
+            data_address <= data_address + 40'd64;
             if (slot + 9'd2 >= DEPTH) begin
-              slot   <= '0;
-              stream <= stream + 2'd1;
+              slot         <= '0;
+              stream       <= stream + 2'd1;
+              data_address <= area_base + {24'b0, AREA_DATA + {1'b0, stream + 2'd1, 13'b0}};
               if (stream == 2'd3) begin
                 state <= SAVE_FINISH;
               end
@@ -726,7 +731,7 @@ module sou_preempt
   assign save_read_valid   = state == DATA_READ;
   assign save_read_stream  = stream;
   assign save_read_slot    = slot[7:0];
-  assign save_read_address = area_base + {24'b0, AREA_DATA + {1'b0, stream, slot[7:0], 5'b0}};
+  assign save_read_address = data_address;
 
   // Table accesses
   always_comb begin
