@@ -62,7 +62,6 @@ module sou_ingress_arbiter
   logic [15:0]  entry_valid;
   logic [15:0]  entry_head;
   logic [1:0]   head_bank [16];
-  logic [7:0]   entry_slot [16];
   logic [15:0]  head_busy;
   logic [3:0]   busy_by_seq [4];
 
@@ -103,15 +102,12 @@ module sou_ingress_arbiter
   logic [7:0]   grant0_port;
   logic [7:0]   grant1_port;
   logic [7:0]   pointer_next;
-  logic         lane_load;
 
   // Resume writes
   logic [7:0]   resume_slot_next;
   logic         resume_banks_free;
 
   // Lanes
-  lane_write_t  lane_next [2];
-  logic [1:0]   lane_clk;
   logic [1:0]   lane_valid_q;
   logic         lane_recent_q;
 
@@ -156,8 +152,6 @@ module sou_ingress_arbiter
     logic [1:0]  oldest_stream;
     logic        oldest_head;
     logic        oldest_busy;
-    logic [7:0]  oldest_slot;
-    logic [7:0]  distance;
     logic        above_start;
     logic        below_end;
     logic        in_range;
@@ -199,14 +193,10 @@ module sou_ingress_arbiter
     assign below_end   = oldest[p].seq < window_end_q[oldest_stream];
     assign in_range    = window_wraps_q[oldest_stream] ? (above_start | below_end) : (above_start & below_end);
 
-    // Slot from the read pointer, bank from the low sequence bits
-    assign distance       = oldest[p].seq[7:0] - read_seq_q[oldest_stream][7:0];
-    assign oldest_slot    = slot_wrap({1'b0, read_slot_q[oldest_stream]} + {1'b0, distance});
+    // Bank from the low sequence bits
     assign oldest_bank[p] = oldest[p].seq[1:0] + bank_offset_q[oldest_stream];
     assign oldest_busy    = busy_by_seq[oldest_stream][oldest[p].seq[1:0]];
 
-    assign entry_slot[2 * p]     = entry_head[2 * p] ? head_slot_q[stream0] : oldest_slot;
-    assign entry_slot[2 * p + 1] = entry_head[2 * p + 1] ? head_slot_q[stream1] : oldest_slot;
 
     // Ordinary candidate and its score
     assign candidate[p] = oldest_valid[p] & !oldest_head & in_range & !oldest_busy;
@@ -455,74 +445,23 @@ module sou_ingress_arbiter
   assign resume_banks_free = !read_busy_mask[{resume_stream, resume_slot[1:0]}] & !read_busy_mask[{resume_stream, resume_slot_next[1:0]}];
   assign resume_ready      = resume_valid & (entry_valid == 16'd0) & resume_banks_free;
 
-  // Lane multiplexers
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      lane_next[l] = '0;
-    end
-    for (int e = 0; e < 16; e++) begin
-      if (select0[e]) begin
-        lane_next[0].valid            = 1'b1;
-        lane_next[0].stream           = lane_next[0].stream | entry[e].stream;
-        lane_next[0].slot             = lane_next[0].slot | entry_slot[e];
-        lane_next[0].flags.valid      = 1'b1;
-        lane_next[0].flags.size       = lane_next[0].flags.size | entry[e].size;
-        lane_next[0].flags.context_id = lane_next[0].flags.context_id | entry[e].context_id;
-        lane_next[0].field_error      = lane_next[0].field_error | entry[e].field_error;
-      end
-      if (select1[e]) begin
-        lane_next[1].valid            = 1'b1;
-        lane_next[1].stream           = lane_next[1].stream | entry[e].stream;
-        lane_next[1].slot             = lane_next[1].slot | entry_slot[e];
-        lane_next[1].flags.valid      = 1'b1;
-        lane_next[1].flags.size       = lane_next[1].flags.size | entry[e].size;
-        lane_next[1].flags.context_id = lane_next[1].flags.context_id | entry[e].context_id;
-        lane_next[1].field_error      = lane_next[1].field_error | entry[e].field_error;
-      end
-    end
-    if (resume_ready) begin
-      lane_next[0].valid       = 1'b1;
-      lane_next[0].stream      = resume_stream;
-      lane_next[0].slot        = resume_slot;
-      lane_next[0].flags       = resume_flags0;
-      lane_next[0].field_error = 1'b0;
-      lane_next[1].valid       = 1'b1;
-      lane_next[1].stream      = resume_stream;
-      lane_next[1].slot        = resume_slot_next;
-      lane_next[1].flags       = resume_flags1;
-      lane_next[1].field_error = 1'b0;
-    end
-  end
-
-  // Lane registers (cycle 2). The data is not registered here: a granted entry
+  // Lane registers (cycle 2). Only the grants are registered: a granted entry
   // keeps its place in its port through cycle 2, because a port refills a freed
-  // entry one cycle after the pop at the earliest, and resume data is held by the
-  // sequencer in the cycle after its handshake. Only the selects are registered,
-  // so the wide multiplexer runs in cycle 2 from flops, outside the grant path.
-  assign lane_load = (entry_valid != 16'd0) | resume_valid;
-
+  // entry one cycle after the pop at the earliest, so the lane multiplexers run
+  // in cycle 2 from flops and stay off the grant path. The slot is recomputed
+  // there from the read pointer, which gives a write in range the same slot in
+  // every cycle. Resume data is held by the sequencer in the cycle after its
+  // handshake, while its slot, stream and flags are registered here.
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic [1:0]   stream_q;
-    logic [7:0]   slot_q;
-    entry_flags_t flags_q;
-    logic         field_error_q;
     logic [15:0]  select_q;
     logic         resume_q;
-    logic [255:0] data;
-
-    sou_clock_gate u_lane_gate (
-      .clk         (clk),
-      .enable      (lane_load),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk[l])
-    );
-
-    always_ff @(posedge lane_clk[l]) begin
-      stream_q      <= lane_next[l].stream;
-      slot_q        <= lane_next[l].slot;
-      flags_q       <= lane_next[l].flags;
-      field_error_q <= lane_next[l].field_error;
-    end
+    logic [1:0]   resume_stream_q;
+    logic [7:0]   resume_slot_q;
+    entry_flags_t resume_flags_q;
+    logic         resume_clk;
+    write_req_t   granted;
+    logic [7:0]   granted_distance;
+    logic [7:0]   granted_slot;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -530,28 +469,46 @@ module sou_ingress_arbiter
         select_q        <= 16'd0;
         resume_q        <= 1'b0;
       end else begin
-        lane_valid_q[l] <= lane_next[l].valid;
+        lane_valid_q[l] <= (l == 0) ? (grant0 | resume_ready) : (grant1 | resume_ready);
         select_q        <= (l == 0) ? select0 : select1;
         resume_q        <= resume_ready;
       end
     end
 
-    // Select the data of the granted entry or of the resume write
+    sou_clock_gate u_resume_gate (
+      .clk         (clk),
+      .enable      (resume_ready),
+      .test_enable (scan_en),
+      .gated_clk   (resume_clk)
+    );
+
+    always_ff @(posedge resume_clk) begin
+      resume_stream_q <= resume_stream;
+      resume_slot_q   <= (l == 0) ? resume_slot : resume_slot_next;
+      resume_flags_q  <= (l == 0) ? resume_flags0 : resume_flags1;
+    end
+
+    // Take the granted entry as it still stands in its port
     always_comb begin
-      data = resume_q ? resume_data[256 * l +: 256] : 256'd0;
+      granted = '0;
       for (int e = 0; e < 16; e++) begin
         if (select_q[e]) begin
-          data = data | entry[e].data;
+          granted = granted | entry[e];
         end
       end
     end
 
-    assign lane[l].valid       = lane_valid_q[l];
-    assign lane[l].stream      = stream_q;
-    assign lane[l].slot        = slot_q;
-    assign lane[l].flags       = flags_q;
-    assign lane[l].field_error = field_error_q;
-    assign lane[l].data        = data;
+    assign granted_distance = granted.seq[7:0] - read_seq_q[granted.stream][7:0];
+    assign granted_slot     = slot_wrap({1'b0, read_slot_q[granted.stream]} + {1'b0, granted_distance});
+
+    assign lane[l].valid            = lane_valid_q[l];
+    assign lane[l].stream           = resume_q ? resume_stream_q : granted.stream;
+    assign lane[l].slot             = resume_q ? resume_slot_q : granted_slot;
+    assign lane[l].flags.valid      = resume_q ? resume_flags_q.valid : 1'b1;
+    assign lane[l].flags.size       = resume_q ? resume_flags_q.size : granted.size;
+    assign lane[l].flags.context_id = resume_q ? resume_flags_q.context_id : granted.context_id;
+    assign lane[l].field_error      = !resume_q & granted.field_error;
+    assign lane[l].data             = resume_q ? resume_data[256 * l +: 256] : granted.data;
   end
 
   // The window writes one cycle after the lanes, so idle waits for that too
@@ -566,8 +523,8 @@ module sou_ingress_arbiter
   assign idle = (lane_valid_q == 2'd0) & !lane_recent_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) !(lane_next[0].valid & lane_next[1].valid & (lane_next[0].stream == lane_next[1].stream) & (lane_next[0].slot[1:0] == lane_next[1].slot[1:0])))
-    else $error("two grants on one bank");
+  assert property (@(posedge clk) disable iff (reset) !(lane[0].valid & lane[1].valid & (lane[0].stream == lane[1].stream) & (lane[0].slot[1:0] == lane[1].slot[1:0])))
+    else $error("two lane writes on one bank");
 
   assert property (@(posedge clk) disable iff (reset) $onehot0(select0) & $onehot0(select1) & ((select0 & select1) == 16'd0))
     else $error("lane select is not one-hot");
