@@ -3,7 +3,7 @@
 module kalymnos_sou
   import sou_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 256
+  parameter int WINDOW_DEPTH = 192
 ) (
   // clocks, resets and test
   input  logic           core_clk,

@@ -7,7 +7,7 @@ module tb_kalymnos_sou;
   import sou_ref_pkg::*;
 
   // The design is built with its default depth, and the front ends must match it
-  localparam int WINDOW_DEPTH = 256;
+  localparam int WINDOW_DEPTH = 192;
 
   localparam logic [31:0] ID_VALUE = 32'h5055_0001;
   localparam logic [11:0] REG_ID = 12'h000;
