@@ -52,13 +52,31 @@
   "bench": {
     "top": "tb_kalymnos_sou",
     "files": [
+      "tb/sou_ref_model.sv",
+      "tb/sou_tb_producers.sv",
+      "tb/sou_tb_axi_slave.sv",
+      "tb/sou_tb_ahb_master.sv",
       "tb/tb_kalymnos_sou.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 30,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=sustained",
+      "+test=random",
+      "+test=wrap",
+      "+test=contexts",
+      "+test=stall",
+      "+test=preempt",
+      "+test=preempt_stall",
+      "+test=axi_errors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -109,7 +109,10 @@ package sou_ref_pkg;
     endfunction
 
     function logic [511:0] data512();
-      return {data256(), data256()};
+      logic [511:0] value;
+      value[255:0] = data256();
+      value[511:256] = data256();
+      return value;
     endfunction
   endclass
 

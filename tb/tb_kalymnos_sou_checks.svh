@@ -729,6 +729,7 @@
     logic [15:0] seq;
     int slot_of_zero;
     int index;
+    logic [5:0] bytes;
     logic [4:0] previous_context;
     slot_of_zero = (WINDOW_DEPTH - model.job.head_slot[s]) % WINDOW_DEPTH;
     for (int i = 0; i < work.count; i++) begin
@@ -750,8 +751,8 @@
         generated_context[s] = (previous_context >= 5'(work.context_high)) ? 5'(work.context_low)
                                                                            : previous_context + 5'd1;
       end
-      w = '{seq: seq, stream: 2'(s), context_id: generated_context[s], bytes: pick_bytes(work),
-            data: rng.data256()};
+      bytes = pick_bytes(work);
+      w = '{seq: seq, stream: 2'(s), context_id: generated_context[s], bytes: bytes, data: rng.data256()};
       block.push_back(w);
       if (block.size() == work.shuffle || i == work.count - 1) begin
         while (block.size() != 0) begin
@@ -766,6 +767,8 @@
   // Every port serves a random set of streams, and every stream has at least two ports
   function automatic void random_ports(int percent_low, int lag_high);
     logic [3:0] serves [8];
+    int percent;
+    int lag;
     for (int p = 0; p < 8; p++) begin
       serves[p] = 4'(rng.range(1, 15));
     end
@@ -774,7 +777,9 @@
       serves[s + 4][s] = 1'b1;
     end
     for (int p = 0; p < 8; p++) begin
-      u_producers.configure(p, serves[p], rng.range(percent_low, 100), rng.range(0, lag_high));
+      percent = rng.range(percent_low, 100);
+      lag = rng.range(0, lag_high);
+      u_producers.configure(p, serves[p], percent, lag);
     end
   endfunction
 

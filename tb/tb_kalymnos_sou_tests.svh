@@ -175,6 +175,7 @@
     logic [15:0] head;
     values_t v;
     int distances [4] = '{1, 4, 5, WINDOW_DEPTH - 1};
+    int bytes;
     watchdog_limit = 30000;
     start_up();
     program_all(32'h0001_0000, 32'h0001_0000);
@@ -197,8 +198,9 @@
       j.live[s][0] = '{committed: 32'h80, pending: 32'h80, written: 32'd2, generated: 32'd3};
       j.stored[s][0] = j.live[s][0];
       foreach (distances[i]) begin
-        w = '{seq: head + 16'(distances[i]), stream: 2'(s), context_id: 5'(s + 1),
-              bytes: 6'(4 * rng.range(1, 8)), data: rng.data256()};
+        bytes = 4 * rng.range(1, 8);
+        w = '{seq: head + 16'(distances[i]), stream: 2'(s), context_id: 5'(s + 1), bytes: 6'(bytes),
+              data: rng.data256()};
         j.entries[model.key(s, w.seq)] = w;
         skip_seq[s * 65536 + int'(w.seq)] = 1'b1;
       end
@@ -226,7 +228,7 @@
   // contexts: context changes inside every stream, and the tables after swaps
   task automatic test_contexts();
     workload_t work;
-    int contexts [6];
+    int index;
     watchdog_limit = 30000;
     start_up();
     program_all(32'h0000_1000, 32'h0000_1000);
@@ -249,7 +251,8 @@
       read_check(stream_register(s, CONTEXT), model.context_register(s), '1, $sformatf("CONTEXT of stream %0d", s));
       check_table_word(1'b0, int'(model.job.context_id[s]) * 4 + s);
       check_table_word(1'b0, rng.below(32) * 4 + s);
-      check_table_word(1'b1, (rng.below(32) * 4 + s) * 2 + rng.below(2));
+      index = rng.below(32) * 4 + s;
+      check_table_word(1'b1, index * 2 + rng.below(2));
     end
     u_producers.set_paused(1'b0);
     final_checks();
