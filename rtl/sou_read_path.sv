@@ -67,21 +67,18 @@ module sou_read_path
     logic [511:0] data;
   } line_t;
 
-  // Rotate a line left by whole 32-bit words
-  function automatic logic [511:0] rotate_data(input logic [511:0] value, input logic [3:0] amount);
-    logic [511:0] result;
+  // Rotate a record left by whole 32-bit words within its eight words
+  function automatic logic [255:0] rotate_record(input logic [255:0] value, input logic [2:0] amount);
+    logic [255:0] result;
     result = value;
     if (amount[0]) begin
-      result = {result[479:0], result[511:480]};
+      result = {result[223:0], result[255:224]};
     end
     if (amount[1]) begin
-      result = {result[447:0], result[511:448]};
+      result = {result[191:0], result[255:192]};
     end
     if (amount[2]) begin
-      result = {result[383:0], result[511:384]};
-    end
-    if (amount[3]) begin
-      result = {result[255:0], result[511:256]};
+      result = {result[127:0], result[255:128]};
     end
     return result;
   endfunction
@@ -101,24 +98,6 @@ module sou_read_path
     end
     if (amount[3]) begin
       result = {result[7:0], result[15:8]};
-    end
-    return result;
-  endfunction
-
-  // Keep the first words of a record
-  function automatic logic [255:0] record_words(input logic [255:0] value, input logic [3:0] words);
-    logic [255:0] result;
-    for (int k = 0; k < 8; k++) begin
-      result[32*k +: 32] = (k < int'(words)) ? value[32*k +: 32] : 32'b0;
-    end
-    return result;
-  endfunction
-
-  // Widen a word mask to bits
-  function automatic logic [511:0] expand_words(input logic [15:0] mask);
-    logic [511:0] result;
-    for (int j = 0; j < 16; j++) begin
-      result[32*j +: 32] = {32{mask[j]}};
     end
     return result;
   endfunction
@@ -293,8 +272,14 @@ module sou_read_path
   logic [255:0] stage2_data [2];
   logic         stage2_valid;
 
-  assign stage2_data[0] = stage2_channel[0] ? channel_data[1][0] : channel_data[0][0];
-  assign stage2_data[1] = stage2_channel[1] ? channel_data[1][1] : channel_data[0][1];
+  logic [255:0] stage2_raw [2];
+
+  assign stage2_raw[0] = stage2_channel[0] ? channel_data[1][0] : channel_data[0][0];
+  assign stage2_raw[1] = stage2_channel[1] ? channel_data[1][1] : channel_data[0][1];
+
+  // Rotate each record to its word position in the line, once for every stream
+  assign stage2_data[0] = rotate_record(stage2_raw[0], stage2_pair.first.address[4:2]);
+  assign stage2_data[1] = rotate_record(stage2_raw[1], stage2_pair.second.address[4:2]);
   assign stage2_valid = stage2_pair.first.valid | stage2_pair.second.valid;
 
   // Pairs wait here only while the packer cannot take them
@@ -465,29 +450,21 @@ module sou_read_path
   logic [3:0]   second_position;
   logic [15:0]  first_mask;
   logic [15:0]  second_mask;
-  logic [511:0] first_words;
-  logic [511:0] second_words;
   logic         first_step_ends;
   logic         second_step_ends;
   logic [15:0]  first_wrap;
   logic [15:0]  second_wrap;
-  logic [15:0]  first_keep;
-  logic [15:0]  second_keep;
+  logic [14:0]  first_keep;
+  logic [14:0]  second_keep;
   logic [15:0]  first_send;
   logic [15:0]  second_send;
-  logic [511:0] first_kept;
-  logic [511:0] second_kept;
-  logic [511:0] first_sent;
-  logic [511:0] second_sent;
 
   assign first_position  = pair.first.address[5:2];
   assign second_position = pair.second.address[5:2];
 
-  // Drop the bytes past each record's count, then rotate to the line position
-  assign first_mask   = rotate_mask(below(pair.first.words), first_position);
-  assign second_mask  = rotate_mask(below(pair.second.words), second_position);
-  assign first_words  = rotate_data({256'b0, record_words(first_data, pair.first.words)}, first_position);
-  assign second_words = rotate_data({256'b0, record_words(second_data, pair.second.words)}, second_position);
+  // Word j of the line takes word j mod 8 of a rotated record, inside the record's mask
+  assign first_mask  = rotate_mask(below(pair.first.words), first_position);
+  assign second_mask = rotate_mask(below(pair.second.words), second_position);
 
   // Words below the step's first position belong to the next line
   assign first_step_ends  = joined ? pair.both_end : pair.first_ends;
@@ -496,14 +473,11 @@ module sou_read_path
   assign second_wrap      = joined ? below(first_position) : below(second_position);
 
   // Keep what stays in the buffer, send what completes a line
-  assign first_keep  = first_go ? (first_mask & (first_step_ends ? first_wrap : 16'hffff)) : 16'h0;
-  assign second_keep = second_go ? (second_mask & (second_step_ends ? second_wrap : 16'hffff)) : 16'h0;
+  // A kept word is never the last of its line
+  assign first_keep  = first_go ? 15'(first_mask & (first_step_ends ? first_wrap : 16'hffff)) : 15'h0;
+  assign second_keep = second_go ? 15'(second_mask & (second_step_ends ? second_wrap : 16'hffff)) : 15'h0;
   assign first_send  = first_go ? (first_mask & ~first_wrap) : 16'h0;
   assign second_send = second_go ? (second_mask & ~second_wrap) : 16'h0;
-  assign first_kept  = first_words & expand_words(first_keep);
-  assign second_kept = second_words & expand_words(second_keep);
-  assign first_sent  = first_words & expand_words(first_send);
-  assign second_sent = second_words & expand_words(second_send);
 
   // Per-stream lines
 
@@ -516,7 +490,6 @@ module sou_read_path
     logic [39:6] start_address;
     logic        start_save;
     logic [15:0] current;
-    logic [15:0] word_enable;
     logic [15:0] keep_next;
     logic [15:0] mask_here;
     logic [15:0] wrap_here;
@@ -576,34 +549,32 @@ module sou_read_path
       end
     end
 
-    // Load only the words that change, leaving zeros after a sent or flushed line
-    assign word_enable = (flushed | (taken & ends) | reset) ? 16'hffff : current;
-
-    for (genvar j = 0; j < 16; j++) begin : g_word
+    // Load only the words that a record writes; the strobes tell which words hold data
+    for (genvar j = 0; j < 15; j++) begin : g_word
+      logic        from_first;
+      logic        from_second;
       logic        gated_clk;
-      logic [31:0] word_next;
       logic [31:0] word_q;
 
-      assign word_next = (first_stream == s ? first_kept[32*j +: 32] : 32'b0)
-                       | (second_stream == s ? second_kept[32*j +: 32] : 32'b0);
+      assign from_first  = first_keep[j] & (first_stream == s);
+      assign from_second = second_keep[j] & (second_stream == s);
 
       sou_clock_gate u_gate (
         .clk         (clk),
-        .enable      (word_enable[j]),
+        .enable      (from_first | from_second),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        if (reset) begin
-          word_q <= '0;
-        end else begin
-          word_q <= word_next;
-        end
+        word_q <= from_first ? first_data[32*(j%8) +: 32] : second_data[32*(j%8) +: 32];
       end
 
       assign buffer_data[s][32*j +: 32] = word_q;
     end
+
+    // A line never stays open with its last word written
+    assign buffer_data[s][511:480] = 32'b0;
   end
 
   // Register the flush requests, which come from far across the block
@@ -632,9 +603,27 @@ module sou_read_path
   assign out_a_valid  = flush_go | (first_go & first_step_ends) | (second_on_a & second_step_ends);
   assign out_b_valid  = second_go & first_go & !joined & pair.second_ends;
 
+  logic [15:0] out_a_buffered;
+  logic [15:0] out_a_second;
+  logic [15:0] out_b_buffered;
+
+  assign out_a_buffered = buffer_strobe[out_a_stream];
+  assign out_a_second   = second_on_a ? second_send : 16'h0;
+  assign out_b_buffered = buffer_strobe[second_stream];
+
+  // Take each word from the buffer, the first record or the second, as the strobes show
   always_comb begin
-    out_a.data    = buffer_data[out_a_stream] | first_sent | (second_on_a ? second_sent : 512'b0);
-    out_a.strobe  = buffer_strobe[out_a_stream] | first_send | (second_on_a ? second_send : 16'h0);
+    for (int j = 0; j < 16; j++) begin
+      out_a.data[32*j +: 32] = (out_a_buffered[j] ? buffer_data[out_a_stream][32*j +: 32] : 32'b0)
+                             | (first_send[j] ? first_data[32*(j%8) +: 32] : 32'b0)
+                             | (out_a_second[j] ? second_data[32*(j%8) +: 32] : 32'b0);
+      out_b.data[32*j +: 32] = (out_b_buffered[j] ? buffer_data[second_stream][32*j +: 32] : 32'b0)
+                             | (second_send[j] ? second_data[32*(j%8) +: 32] : 32'b0);
+    end
+  end
+
+  always_comb begin
+    out_a.strobe  = out_a_buffered | first_send | out_a_second;
     if (open[out_a_stream] || flush_go) begin
       out_a.address = open_address[out_a_stream];
       out_a.id      = open_save[out_a_stream] ? SAVE_ID : {1'b0, out_a_stream};
@@ -648,8 +637,7 @@ module sou_read_path
   end
 
   always_comb begin
-    out_b.data   = buffer_data[second_stream] | second_sent;
-    out_b.strobe = buffer_strobe[second_stream] | second_send;
+    out_b.strobe = out_b_buffered | second_send;
     if (open[second_stream]) begin
       out_b.address = open_address[second_stream];
       out_b.id      = open_save[second_stream] ? SAVE_ID : {1'b0, second_stream};
@@ -818,6 +806,11 @@ module sou_read_path
 
   assert property (@(posedge clk) disable iff (reset) push |-> (queue_count != DEPTH_COUNT) || pop)
     else $error("read path pair queue overflow");
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (reset) !buffer_strobe[s][15])
+      else $error("read path line buffer holds its last word");
+  end
 
   assert property (@(posedge clk) disable iff (reset) fifo_count <= 2'd2)
     else $error("read path line FIFO overflow");
