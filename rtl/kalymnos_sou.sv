@@ -158,10 +158,10 @@ module kalymnos_sou
   // producer ports
   logic [PORTS-1:0] port_ready;
   logic [PORTS-1:0] port_entry0_valid;
-  write_req_t       port_entry0 [PORTS];
+  write_req_t       port_entry0_n [PORTS];
   logic [PORTS-1:0] port_entry1_valid;
   logic [PORTS-1:0] port_entry1_older;
-  write_req_t       port_entry1 [PORTS];
+  write_req_t       port_entry1_n [PORTS];
   logic [PORTS-1:0] port_take0;
   logic [PORTS-1:0] port_take1;
   logic [PORTS-1:0] port_empty;
@@ -171,6 +171,7 @@ module kalymnos_sou
 
   // arbiter and lanes
   lane_write_t lane [2];
+  lane_write_t lane_write [2];
   logic        arbiter_idle;
   logic [15:0] read_busy_mask;
   logic        read_displace;
@@ -332,9 +333,9 @@ module kalymnos_sou
     .in_seq        (prod0_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[0]),
-    .entry0        (port_entry0[0]),
+    .entry0_n      (port_entry0_n[0]),
     .entry1_valid  (port_entry1_valid[0]),
-    .entry1        (port_entry1[0]),
+    .entry1_n      (port_entry1_n[0]),
     .entry1_older  (port_entry1_older[0]),
     .take0         (port_take0[0]),
     .take1         (port_take1[0]),
@@ -354,9 +355,9 @@ module kalymnos_sou
     .in_seq        (prod1_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[1]),
-    .entry0        (port_entry0[1]),
+    .entry0_n      (port_entry0_n[1]),
     .entry1_valid  (port_entry1_valid[1]),
-    .entry1        (port_entry1[1]),
+    .entry1_n      (port_entry1_n[1]),
     .entry1_older  (port_entry1_older[1]),
     .take0         (port_take0[1]),
     .take1         (port_take1[1]),
@@ -376,9 +377,9 @@ module kalymnos_sou
     .in_seq        (prod2_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[2]),
-    .entry0        (port_entry0[2]),
+    .entry0_n      (port_entry0_n[2]),
     .entry1_valid  (port_entry1_valid[2]),
-    .entry1        (port_entry1[2]),
+    .entry1_n      (port_entry1_n[2]),
     .entry1_older  (port_entry1_older[2]),
     .take0         (port_take0[2]),
     .take1         (port_take1[2]),
@@ -398,9 +399,9 @@ module kalymnos_sou
     .in_seq        (prod3_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[3]),
-    .entry0        (port_entry0[3]),
+    .entry0_n      (port_entry0_n[3]),
     .entry1_valid  (port_entry1_valid[3]),
-    .entry1        (port_entry1[3]),
+    .entry1_n      (port_entry1_n[3]),
     .entry1_older  (port_entry1_older[3]),
     .take0         (port_take0[3]),
     .take1         (port_take1[3]),
@@ -420,9 +421,9 @@ module kalymnos_sou
     .in_seq        (prod4_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[4]),
-    .entry0        (port_entry0[4]),
+    .entry0_n      (port_entry0_n[4]),
     .entry1_valid  (port_entry1_valid[4]),
-    .entry1        (port_entry1[4]),
+    .entry1_n      (port_entry1_n[4]),
     .entry1_older  (port_entry1_older[4]),
     .take0         (port_take0[4]),
     .take1         (port_take1[4]),
@@ -442,9 +443,9 @@ module kalymnos_sou
     .in_seq        (prod5_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[5]),
-    .entry0        (port_entry0[5]),
+    .entry0_n      (port_entry0_n[5]),
     .entry1_valid  (port_entry1_valid[5]),
-    .entry1        (port_entry1[5]),
+    .entry1_n      (port_entry1_n[5]),
     .entry1_older  (port_entry1_older[5]),
     .take0         (port_take0[5]),
     .take1         (port_take1[5]),
@@ -464,9 +465,9 @@ module kalymnos_sou
     .in_seq        (prod6_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[6]),
-    .entry0        (port_entry0[6]),
+    .entry0_n      (port_entry0_n[6]),
     .entry1_valid  (port_entry1_valid[6]),
-    .entry1        (port_entry1[6]),
+    .entry1_n      (port_entry1_n[6]),
     .entry1_older  (port_entry1_older[6]),
     .take0         (port_take0[6]),
     .take1         (port_take1[6]),
@@ -486,9 +487,9 @@ module kalymnos_sou
     .in_seq        (prod7_seq),
     .accept_enable (accept_enable),
     .entry0_valid  (port_entry0_valid[7]),
-    .entry0        (port_entry0[7]),
+    .entry0_n      (port_entry0_n[7]),
     .entry1_valid  (port_entry1_valid[7]),
-    .entry1        (port_entry1[7]),
+    .entry1_n      (port_entry1_n[7]),
     .entry1_older  (port_entry1_older[7]),
     .take0         (port_take0[7]),
     .take1         (port_take1[7]),
@@ -515,9 +516,9 @@ module kalymnos_sou
     .reset             (core_reset),
     .scan_en           (scan_en),
     .port_entry0_valid (port_entry0_valid),
-    .port_entry0       (port_entry0),
+    .port_entry0_n     (port_entry0_n),
     .port_entry1_valid (port_entry1_valid),
-    .port_entry1       (port_entry1),
+    .port_entry1_n     (port_entry1_n),
     .port_entry1_older (port_entry1_older),
     .port_take0        (port_take0),
     .port_take1        (port_take1),
@@ -534,6 +535,7 @@ module kalymnos_sou
     .resume_flags1     (resume_flags1),
     .resume_data       (resume_data),
     .lane              (lane),
+    .write             (lane_write),
     .idle              (arbiter_idle)
   );
 
@@ -556,7 +558,7 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .lane          (lane),
+    .write         (lane_write),
     .flag_select   (flag_select[0]),
     .select_flags0 (select_flags0[0]),
     .select_flags1 (select_flags1[0]),
@@ -574,7 +576,7 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .lane          (lane),
+    .write         (lane_write),
     .flag_select   (flag_select[1]),
     .select_flags0 (select_flags0[1]),
     .select_flags1 (select_flags1[1]),
@@ -592,7 +594,7 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .lane          (lane),
+    .write         (lane_write),
     .flag_select   (flag_select[2]),
     .select_flags0 (select_flags0[2]),
     .select_flags1 (select_flags1[2]),
@@ -610,7 +612,7 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .lane          (lane),
+    .write         (lane_write),
     .flag_select   (flag_select[3]),
     .select_flags0 (select_flags0[3]),
     .select_flags1 (select_flags1[3]),
@@ -678,9 +680,9 @@ module kalymnos_sou
     .clk               (core_clk),
     .reset             (core_reset),
     .port_entry0_valid (port_entry0_valid),
-    .port_entry0       (port_entry0),
+    .port_entry0_n     (port_entry0_n),
     .port_entry1_valid (port_entry1_valid),
-    .port_entry1       (port_entry1),
+    .port_entry1_n     (port_entry1_n),
     .lane              (lane),
     .stream_state      (state_out),
     .head_flags        (select_flags0),

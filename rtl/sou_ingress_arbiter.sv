@@ -10,9 +10,9 @@ module sou_ingress_arbiter
   input  logic          scan_en,
 
   input  logic [7:0]    port_entry0_valid,
-  input  write_req_t    port_entry0 [8],
+  input  write_req_t    port_entry0_n [8],
   input  logic [7:0]    port_entry1_valid,
-  input  write_req_t    port_entry1 [8],
+  input  write_req_t    port_entry1_n [8],
   input  logic [7:0]    port_entry1_older,
   output logic [7:0]    port_take0,
   output logic [7:0]    port_take1,
@@ -32,6 +32,7 @@ module sou_ingress_arbiter
   output logic          resume_ready,
 
   output lane_write_t   lane [2],
+  output lane_write_t   write [2],
   output logic          idle
 );
 
@@ -58,6 +59,7 @@ module sou_ingress_arbiter
   logic [7:0]   earlier [8];
 
   // Entry attributes, entry index 2p + k
+  write_req_t   entry_n [16];
   write_req_t   entry [16];
   logic [15:0]  entry_valid;
   logic [15:0]  entry_head;
@@ -158,18 +160,20 @@ module sou_ingress_arbiter
     logic [3:0]  head_match0;
     logic [3:0]  head_match1;
 
-    assign entry[2 * p]           = port_entry0[p];
-    assign entry[2 * p + 1]       = port_entry1[p];
+    assign entry_n[2 * p]         = port_entry0_n[p];
+    assign entry_n[2 * p + 1]     = port_entry1_n[p];
+    assign entry[2 * p]           = ~port_entry0_n[p];
+    assign entry[2 * p + 1]       = ~port_entry1_n[p];
     assign entry_valid[2 * p]     = port_entry0_valid[p];
     assign entry_valid[2 * p + 1] = port_entry1_valid[p];
 
-    assign stream0 = port_entry0[p].stream;
-    assign stream1 = port_entry1[p].stream;
+    assign stream0 = entry[2 * p].stream;
+    assign stream1 = entry[2 * p + 1].stream;
 
     // Head writes match the registered head copy; compare with all four heads, then pick
     for (genvar h = 0; h < 4; h++) begin : g_head
-      assign head_match0[h] = port_entry0[p].seq == head_q[p / 4][h];
-      assign head_match1[h] = port_entry1[p].seq == head_q[p / 4][h];
+      assign head_match0[h] = entry[2 * p].seq == head_q[p / 4][h];
+      assign head_match1[h] = entry[2 * p + 1].seq == head_q[p / 4][h];
     end
 
     assign entry_head[2 * p]     = port_entry0_valid[p] & head_match0[stream0];
@@ -182,7 +186,7 @@ module sou_ingress_arbiter
     assign head_busy[2 * p + 1] = read_busy_mask[{stream1, head_bank[2 * p + 1]}];
 
     // The older entry is the port's only ordinary candidate
-    assign oldest[p]       = port_entry1_older[p] ? port_entry1[p] : port_entry0[p];
+    assign oldest[p]       = port_entry1_older[p] ? entry[2 * p + 1] : entry[2 * p];
     assign oldest_valid[p] = port_entry0_valid[p] | port_entry1_valid[p];
     assign oldest_head     = port_entry1_older[p] ? entry_head[2 * p + 1] : entry_head[2 * p];
     assign oldest_taken[p] = port_entry1_older[p] ? port_take1[p] : port_take0[p];
@@ -445,13 +449,18 @@ module sou_ingress_arbiter
   assign resume_banks_free = !read_busy_mask[{resume_stream, resume_slot[1:0]}] & !read_busy_mask[{resume_stream, resume_slot_next[1:0]}];
   assign resume_ready      = resume_valid & (entry_valid == 16'd0) & resume_banks_free;
 
-  // Lane registers (cycle 2). Only the grants are registered: a granted entry
-  // keeps its place in its port through cycle 2, because a port refills a freed
-  // entry one cycle after the pop at the earliest, so the lane multiplexers run
-  // in cycle 2 from flops and stay off the grant path. The slot is recomputed
-  // there from the read pointer, which gives a write in range the same slot in
-  // every cycle. Resume data is held by the sequencer in the cycle after its
+  // Lanes (cycle 2). Only the grants are registered: a granted entry keeps its
+  // place in its port through cycle 2, because a port refills a freed entry one
+  // cycle after the pop at the earliest, so the lane multiplexers run in cycle 2
+  // from flops and stay off the grant path. The slot is recomputed there from
+  // the read pointer, which gives a write in range the same slot in every
+  // cycle. Resume data is held by the sequencer in the cycle after its
   // handshake, while its slot, stream and flags are registered here.
+  //
+  // The lane data goes only into the write stage below, one register pair that
+  // all four windows share, so the lane data field stays zero. The stage keeps
+  // the data inverted: the skid entries arrive inverted, and the flop's
+  // inverting output then gives the true data without an inverter.
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [15:0]  select_q;
     logic         resume_q;
@@ -459,9 +468,21 @@ module sou_ingress_arbiter
     logic [7:0]   resume_slot_q;
     entry_flags_t resume_flags_q;
     logic         resume_clk;
-    write_req_t   granted;
+    write_req_t   granted_n;
+    logic [7:0]   granted_seq;
+    logic [1:0]   granted_stream;
+    logic [3:0]   granted_size;
+    logic [4:0]   granted_context;
+    logic         granted_field_error;
     logic [7:0]   granted_distance;
     logic [7:0]   granted_slot;
+    logic         write_valid_q;
+    logic [1:0]   write_stream_q;
+    logic [7:0]   write_slot_q;
+    entry_flags_t write_flags_q;
+    logic         write_field_error_q;
+    logic [255:0] write_data_n_q;
+    logic         write_clk;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -490,25 +511,61 @@ module sou_ingress_arbiter
 
     // Take the granted entry as it still stands in its port
     always_comb begin
-      granted = '0;
+      granted_n = '0;
       for (int e = 0; e < 16; e++) begin
         if (select_q[e]) begin
-          granted = granted | entry[e];
+          granted_n = granted_n | entry_n[e];
         end
       end
     end
 
-    assign granted_distance = granted.seq[7:0] - read_seq_q[granted.stream][7:0];
-    assign granted_slot     = slot_wrap({1'b0, read_slot_q[granted.stream]} + {1'b0, granted_distance});
+    assign granted_seq         = ~granted_n.seq[7:0];
+    assign granted_stream      = ~granted_n.stream;
+    assign granted_size        = ~granted_n.size;
+    assign granted_context     = ~granted_n.context_id;
+    assign granted_field_error = ~granted_n.field_error;
+    assign granted_distance    = granted_seq - read_seq_q[granted_stream][7:0];
+    assign granted_slot        = slot_wrap({1'b0, read_slot_q[granted_stream]} + {1'b0, granted_distance});
 
     assign lane[l].valid            = lane_valid_q[l];
-    assign lane[l].stream           = resume_q ? resume_stream_q : granted.stream;
+    assign lane[l].stream           = resume_q ? resume_stream_q : granted_stream;
     assign lane[l].slot             = resume_q ? resume_slot_q : granted_slot;
     assign lane[l].flags.valid      = resume_q ? resume_flags_q.valid : 1'b1;
-    assign lane[l].flags.size       = resume_q ? resume_flags_q.size : granted.size;
-    assign lane[l].flags.context_id = resume_q ? resume_flags_q.context_id : granted.context_id;
-    assign lane[l].field_error      = !resume_q & granted.field_error;
-    assign lane[l].data             = resume_q ? resume_data[256 * l +: 256] : granted.data;
+    assign lane[l].flags.size       = resume_q ? resume_flags_q.size : granted_size;
+    assign lane[l].flags.context_id = resume_q ? resume_flags_q.context_id : granted_context;
+    assign lane[l].field_error      = !resume_q & granted_field_error;
+    assign lane[l].data             = '0;
+
+    // Write stage (cycle 3), shared by the windows
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_valid_q <= 1'b0;
+      end else begin
+        write_valid_q <= lane_valid_q[l];
+      end
+    end
+
+    sou_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (lane_valid_q[l]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_stream_q      <= lane[l].stream;
+      write_slot_q        <= lane[l].slot;
+      write_flags_q       <= lane[l].flags;
+      write_field_error_q <= lane[l].field_error;
+      write_data_n_q      <= resume_q ? ~resume_data[256 * l +: 256] : granted_n.data;
+    end
+
+    assign write[l].valid       = write_valid_q;
+    assign write[l].stream      = write_stream_q;
+    assign write[l].slot        = write_slot_q;
+    assign write[l].flags       = write_flags_q;
+    assign write[l].field_error = write_field_error_q;
+    assign write[l].data        = ~write_data_n_q;
   end
 
   // The window writes one cycle after the lanes, so idle waits for that too

@@ -17,9 +17,9 @@ module sou_ingress_port
   input  logic         accept_enable,
 
   output logic         entry0_valid,
-  output write_req_t   entry0,
+  output write_req_t   entry0_n,
   output logic         entry1_valid,
-  output write_req_t   entry1,
+  output write_req_t   entry1_n,
   output logic         entry1_older,
   input  logic         take0,
   input  logic         take1,
@@ -105,12 +105,13 @@ module sou_ingress_port
     entry1_q <= incoming;
   end
 
-  // Outputs
+  // Outputs. The entries leave inverted because every flop has only an
+  // inverting output, which then drives the arbiter without an inverter.
   assign in_ready     = ready_q;
   assign entry0_valid = entry0_valid_q;
-  assign entry0       = entry0_q;
+  assign entry0_n     = ~entry0_q;
   assign entry1_valid = entry1_valid_q;
-  assign entry1       = entry1_q;
+  assign entry1_n     = ~entry1_q;
   assign entry1_older = entry1_valid_q & (entry1_older_q | !entry0_valid_q);
   assign empty        = !entry0_valid_q & !entry1_valid_q;
 

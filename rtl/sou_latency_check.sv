@@ -7,9 +7,9 @@ module sou_latency_check
   input  logic          reset,
 
   input  logic [7:0]    port_entry0_valid,
-  input  write_req_t    port_entry0 [8],
+  input  write_req_t    port_entry0_n [8],
   input  logic [7:0]    port_entry1_valid,
-  input  write_req_t    port_entry1 [8],
+  input  write_req_t    port_entry1_n [8],
   input  lane_write_t   lane [2],
 
   input  stream_state_t stream_state [4],
@@ -37,7 +37,7 @@ module sou_latency_check
 
     // Find the head write in a skid entry or a lane
     for (genvar p = 0; p < 8; p++) begin : g_port
-      assign held[p] = (port_entry0_valid[p] & (port_entry0[p].stream == 2'(s)) & (port_entry0[p].seq == head_seq)) | (port_entry1_valid[p] & (port_entry1[p].stream == 2'(s)) & (port_entry1[p].seq == head_seq));
+      assign held[p] = (port_entry0_valid[p] & (~port_entry0_n[p].stream == 2'(s)) & (~port_entry0_n[p].seq == head_seq)) | (port_entry1_valid[p] & (~port_entry1_n[p].stream == 2'(s)) & (~port_entry1_n[p].seq == head_seq));
     end
 
     for (genvar l = 0; l < 2; l++) begin : g_lane

@@ -10,7 +10,7 @@ module sou_window
   input  logic         reset,
   input  logic         scan_en,
 
-  input  lane_write_t  lane [2],
+  input  lane_write_t  write [2],
 
   input  flag_select_t flag_select,
   output entry_flags_t select_flags0,
@@ -27,13 +27,11 @@ module sou_window
   localparam int HALF_DEPTH = WINDOW_DEPTH / 2;
   localparam int GROUPS     = (HALF_DEPTH + 15) / 16;
 
-  // Write stage registers (cycle 3)
-  logic [1:0]   write_valid_q;
+  // Write stage (cycle 3), this stream's part of the shared lane registers
+  logic [1:0]   write_valid;
   logic [7:0]   write_slot [2];
   entry_flags_t write_flags [2];
   logic [255:0] write_data [2];
-  logic [1:0]   write_take;
-  logic [1:0]   write_clk;
 
   // Bank controls
   logic [3:0]   bank_write_lane0;
@@ -58,44 +56,18 @@ module sou_window
   entry_flags_t even_selected;
   entry_flags_t odd_selected;
 
-  // Capture this stream's lane writes
+  // Take this stream's writes
   for (genvar k = 0; k < 2; k++) begin : g_write_stage
-    assign write_take[k] = lane[k].valid & (lane[k].stream == 2'(STREAM));
-
-    sou_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (write_take[k]),
-      .test_enable (scan_en),
-      .gated_clk   (write_clk[k])
-    );
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        write_valid_q[k] <= 1'b0;
-      end else begin
-        write_valid_q[k] <= write_take[k];
-      end
-    end
-
-    logic [7:0]   slot_q;
-    entry_flags_t flags_q;
-    logic [255:0] data_q;
-
-    always_ff @(posedge write_clk[k]) begin
-      slot_q  <= lane[k].slot;
-      flags_q <= lane[k].flags;
-      data_q  <= lane[k].data;
-    end
-
-    assign write_slot[k]  = slot_q;
-    assign write_flags[k] = flags_q;
-    assign write_data[k]  = data_q;
+    assign write_valid[k] = write[k].valid & (write[k].stream == 2'(STREAM));
+    assign write_slot[k]    = write[k].slot;
+    assign write_flags[k]   = write[k].flags;
+    assign write_data[k]    = write[k].data;
   end
 
   // Steer writes, reads and clears to banks
   for (genvar b = 0; b < 4; b++) begin : g_bank_control
-    assign bank_write_lane0[b] = write_valid_q[0] & (write_slot[0][1:0] == 2'(b));
-    assign bank_write_lane1[b] = write_valid_q[1] & (write_slot[1][1:0] == 2'(b));
+    assign bank_write_lane0[b] = write_valid[0] & (write_slot[0][1:0] == 2'(b));
+    assign bank_write_lane1[b] = write_valid[1] & (write_slot[1][1:0] == 2'(b));
     assign bank_write[b]       = bank_write_lane0[b] | bank_write_lane1[b];
     assign bank_write_word[b]  = bank_write_lane1[b] ? write_slot[1][7:2] : write_slot[0][7:2];
     assign bank_write_flags[b] = bank_write_lane1[b] ? write_flags[1] : write_flags[0];
