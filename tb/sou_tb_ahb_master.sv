@@ -58,12 +58,12 @@ module sou_tb_ahb_master (
   int data_cycles;
   int gap_left;
   logic error_first_seen;
-  logic hresetn_q;
+  int reset_edges;
   longint unsigned completed_ours;
 
   initial begin
     hresetn = 1'b0;
-    hresetn_q = 1'b0;
+    reset_edges = 0;
     hsel = 1'b0;
     haddr = '0;
     htrans = IDLE;
@@ -97,6 +97,16 @@ module sou_tb_ahb_master (
     results[item.tag] = '{state: state, resp: resp, rdata: rdata, cycles: cycles};
   endfunction
 
+  // The slave is idle from the first edge in reset on
+  function automatic void check_reset_response();
+    if (!hresetn) begin
+      if (reset_edges > 0 && (!hreadyout || hresp)) begin
+        tb_error("ahb_hreadyout low or ahb_hresp high while hresetn is low");
+      end
+      reset_edges++;
+    end
+  endfunction
+
   always @(posedge hclk) begin
     request_t item;
     logic accept;
@@ -104,7 +114,6 @@ module sou_tb_ahb_master (
     if (reset_cycles > 0) begin
       reset_cycles--;
       hresetn <= 1'b0;
-      hresetn_q = 1'b0;
       if (address_valid) begin
         finish_item(address_item, 2, 1'b0, '0, 0);
       end
@@ -117,14 +126,10 @@ module sou_tb_ahb_master (
       gap_left = -1;
       hsel <= 1'b0;
       htrans <= IDLE;
-      if (!hresetn && (!hreadyout || hresp)) begin
-        tb_error("ahb_hreadyout low or ahb_hresp high while hresetn is low");
-      end
+      check_reset_response();
     end else begin
       if (!hresetn) begin
-        if (!hreadyout || hresp) begin
-          tb_error("ahb_hreadyout low or ahb_hresp high while hresetn is low");
-        end
+        check_reset_response();
       end else if (data_valid && data_item.select) begin
 
         // Check the slave's response for the transfer in its data phase
@@ -149,7 +154,7 @@ module sou_tb_ahb_master (
       end
       data_first = 1'b0;
       hresetn <= 1'b1;
-      hresetn_q = 1'b1;
+      reset_edges = 0;
 
       if (hready) begin
         if (data_valid) begin
