@@ -479,6 +479,13 @@ module sou_read_path
   assign first_send  = first_go ? (first_mask & ~first_wrap) : 16'h0;
   assign second_send = second_go ? (second_mask & ~second_wrap) : 16'h0;
 
+  // Count the next line address ahead of the step, off its select path
+  logic [39:6] first_after;
+  logic [39:6] second_after;
+
+  assign first_after  = pair.first.address[39:6] + 34'd1;
+  assign second_after = pair.second.address[39:6] + 34'd1;
+
   // Per-stream lines
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_line
@@ -488,6 +495,7 @@ module sou_read_path
     logic        flushed;
     logic        ends;
     logic [39:6] start_address;
+    logic [39:6] after_address;
     logic        start_save;
     logic [15:0] current;
     logic [15:0] keep_next;
@@ -508,12 +516,15 @@ module sou_read_path
     always_comb begin
       if (open[s]) begin
         start_address = open_address[s];
+        after_address = open_address[s] + 34'd1;
         start_save    = open_save[s];
-      end else if (first_here) begin
+      end else if (want_first && first_stream == s) begin
         start_address = pair.first.address[39:6];
+        after_address = first_after;
         start_save    = pair.first.save;
       end else begin
         start_address = pair.second.address[39:6];
+        after_address = second_after;
         start_save    = pair.second.save;
       end
     end
@@ -532,7 +543,7 @@ module sou_read_path
           buffer_strobe[s] <= '0;
         end else if (taken && ends) begin
           open[s]          <= keep_next != 16'h0;
-          open_address[s]  <= start_address + 34'd1;
+          open_address[s]  <= after_address;
           open_save[s]     <= start_save;
           buffer_strobe[s] <= keep_next;
         end else if (taken) begin
