@@ -171,7 +171,11 @@ module kalymnos_sou
 
   // arbiter and lanes
   lane_write_t lane [2];
-  lane_write_t lane_write [2];
+  logic [1:0]   write_valid;
+  logic [1:0]   write_stream [2];
+  logic [7:0]   write_slot [2];
+  entry_flags_t write_flags [2];
+  logic [255:0] write_data [2];
   logic        arbiter_idle;
   logic [15:0] read_busy_mask;
   logic        read_displace;
@@ -535,7 +539,11 @@ module kalymnos_sou
     .resume_flags1     (resume_flags1),
     .resume_data       (resume_data),
     .lane              (lane),
-    .write             (lane_write),
+    .write_valid       (write_valid),
+    .write_stream      (write_stream),
+    .write_slot        (write_slot),
+    .write_flags       (write_flags),
+    .write_data        (write_data),
     .idle              (arbiter_idle)
   );
 
@@ -558,7 +566,11 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .write         (lane_write),
+    .write_valid   (write_valid),
+    .write_stream  (write_stream),
+    .write_slot    (write_slot),
+    .write_flags   (write_flags),
+    .write_data    (write_data),
     .flag_select   (flag_select[0]),
     .select_flags0 (select_flags0[0]),
     .select_flags1 (select_flags1[0]),
@@ -576,7 +588,11 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .write         (lane_write),
+    .write_valid   (write_valid),
+    .write_stream  (write_stream),
+    .write_slot    (write_slot),
+    .write_flags   (write_flags),
+    .write_data    (write_data),
     .flag_select   (flag_select[1]),
     .select_flags0 (select_flags0[1]),
     .select_flags1 (select_flags1[1]),
@@ -594,7 +610,11 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .write         (lane_write),
+    .write_valid   (write_valid),
+    .write_stream  (write_stream),
+    .write_slot    (write_slot),
+    .write_flags   (write_flags),
+    .write_data    (write_data),
     .flag_select   (flag_select[2]),
     .select_flags0 (select_flags0[2]),
     .select_flags1 (select_flags1[2]),
@@ -612,7 +632,11 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .write         (lane_write),
+    .write_valid   (write_valid),
+    .write_stream  (write_stream),
+    .write_slot    (write_slot),
+    .write_flags   (write_flags),
+    .write_data    (write_data),
     .flag_select   (flag_select[3]),
     .select_flags0 (select_flags0[3]),
     .select_flags1 (select_flags1[3]),

@@ -166,6 +166,7 @@ module sou_commit
   sou_retire_scheduler u_scheduler (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .queue_count       (queue_count),
     .queue_record0     (queue_record0),
     .queue_record1     (queue_record1),

@@ -96,8 +96,8 @@ module sou_commit_loop
   logic            size_written_q;
   logic            size_written_late_q;
   logic [32:0]     size_difference_q;
-  logic [39:0]     region_product_q;
-  logic [39:0]     region_base_q;
+  logic [30:0]     region_product_q;
+  logic [33:0]     region_base_q;
 
   // Commit queue
   commit_record_t  record [4];
@@ -389,19 +389,20 @@ module sou_commit_loop
     end
   end
 
-  // Region base of the current context
+  // Region base of the current context, in 64-byte lines: the base is line
+  // aligned and the stride is a 32-bit multiple of 64, as the registers hold them
   always_ff @(posedge clk) begin
     if (reset) begin
-      region_product_q <= 40'd0;
-      region_base_q    <= 40'd0;
+      region_product_q <= 31'd0;
+      region_base_q    <= 34'd0;
     end else begin
-      region_product_q <= cfg_stride * {35'd0, context_q};
-      region_base_q    <= cfg_base + region_product_q;
+      region_product_q <= cfg_stride[31:6] * context_q;
+      region_base_q    <= cfg_base[39:6] + {3'd0, region_product_q};
     end
   end
 
   // Build the records; the second adds at most 32 bytes, so only the low six bits carry
-  assign address0           = region_base_q + {8'd0, committed_q};
+  assign address0           = {region_base_q + {8'd0, committed_q[31:6]}, committed_q[5:0]};
   assign address0_high_plus = address0[39:6] + 34'd1;
   assign address1_low       = {1'b0, address0[5:0]} + {1'b0, bytes0};
   assign address1           = {address1_low[6] ? address0_high_plus : address0[39:6], address1_low[5:0]};
@@ -491,5 +492,8 @@ module sou_commit_loop
 
   assert property (@(posedge clk) disable iff (reset) (settle_q == 2'd0) |-> (head_odd_q == head_slot_q[0]))
     else $error("flag select out of step with the head slot");
+
+  assert property (@(posedge clk) disable iff (reset) (cfg_base[5:0] == 6'd0) & (cfg_stride[39:32] == 8'd0) & (cfg_stride[5:0] == 6'd0))
+    else $error("region base not line aligned or stride beyond 32 bits");
 
 endmodule

@@ -32,7 +32,11 @@ module sou_ingress_arbiter
   output logic          resume_ready,
 
   output lane_write_t   lane [2],
-  output lane_write_t   write [2],
+  output logic [1:0]    write_valid,
+  output logic [1:0]    write_stream [2],
+  output logic [7:0]    write_slot [2],
+  output entry_flags_t  write_flags [2],
+  output logic [255:0]  write_data [2],
   output logic          idle
 );
 
@@ -480,7 +484,6 @@ module sou_ingress_arbiter
     logic [1:0]   write_stream_q;
     logic [7:0]   write_slot_q;
     entry_flags_t write_flags_q;
-    logic         write_field_error_q;
     logic [255:0] write_data_n_q;
     logic         write_clk;
 
@@ -553,19 +556,17 @@ module sou_ingress_arbiter
     );
 
     always_ff @(posedge write_clk) begin
-      write_stream_q      <= lane[l].stream;
-      write_slot_q        <= lane[l].slot;
-      write_flags_q       <= lane[l].flags;
-      write_field_error_q <= lane[l].field_error;
-      write_data_n_q      <= resume_q ? ~resume_data[256 * l +: 256] : granted_n.data;
+      write_stream_q <= lane[l].stream;
+      write_slot_q   <= lane[l].slot;
+      write_flags_q  <= lane[l].flags;
+      write_data_n_q <= resume_q ? ~resume_data[256 * l +: 256] : granted_n.data;
     end
 
-    assign write[l].valid       = write_valid_q;
-    assign write[l].stream      = write_stream_q;
-    assign write[l].slot        = write_slot_q;
-    assign write[l].flags       = write_flags_q;
-    assign write[l].field_error = write_field_error_q;
-    assign write[l].data        = ~write_data_n_q;
+    assign write_valid[l]  = write_valid_q;
+    assign write_stream[l] = write_stream_q;
+    assign write_slot[l]   = write_slot_q;
+    assign write_flags[l]  = write_flags_q;
+    assign write_data[l]   = ~write_data_n_q;
   end
 
   // The window writes one cycle after the lanes, so idle waits for that too

@@ -5,6 +5,7 @@ module sou_retire_scheduler
 (
   input  logic           clk,
   input  logic           reset,
+  input  logic           scan_en,
 
   input  logic [2:0]     queue_count [4],
   input  commit_record_t queue_record0 [4],
@@ -40,10 +41,31 @@ module sou_retire_scheduler
     logic        flush;
   } scheduled_read_t;
 
+  // One read without its valid bit
+  typedef struct packed {
+    logic [1:0]  stream;
+    logic [7:0]  slot;
+    logic [39:0] address;
+    logic [5:0]  bytes;
+  } read_fields_t;
+
   // Stage registers: A is read in R0 - 2, B in R0 - 1
   scheduled_read_t stage_a_q [2];
   scheduled_read_t stage_b_q [2];
   scheduled_read_t stage_r0_q [2];
+  logic [1:0]      valid_a_q;
+  logic [1:0]      valid_b_q;
+  logic [1:0]      valid_r0_q;
+  logic [1:0]      save_a_q;
+  logic [1:0]      save_b_q;
+  logic [1:0]      save_r0_q;
+  logic [1:0]      flush_a_q;
+  logic [1:0]      flush_b_q;
+  logic [1:0]      flush_r0_q;
+  read_fields_t    fields_a_n_q [2];
+  read_fields_t    fields_b_q [2];
+  read_fields_t    fields_r0_n_q [2];
+  logic            advance_clk;
   logic [15:0]     busy_mask_q;
   logic [1:0]      pointer_q;
 
@@ -184,37 +206,76 @@ module sou_retire_scheduler
   // Schedule stages; a displaced read holds stage A and leaves a bubble in B
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_a_q[0]  <= '0;
-      stage_a_q[1]  <= '0;
-      stage_b_q[0]  <= '0;
-      stage_b_q[1]  <= '0;
-      stage_r0_q[0] <= '0;
-      stage_r0_q[1] <= '0;
-      busy_mask_q   <= 16'd0;
-      pointer_q     <= 2'd0;
+      valid_a_q   <= 2'd0;
+      valid_b_q   <= 2'd0;
+      valid_r0_q  <= 2'd0;
+      save_a_q    <= 2'd0;
+      save_b_q    <= 2'd0;
+      save_r0_q   <= 2'd0;
+      flush_a_q   <= 2'd0;
+      flush_b_q   <= 2'd0;
+      flush_r0_q  <= 2'd0;
+      busy_mask_q <= 16'd0;
+      pointer_q   <= 2'd0;
     end else begin
-      stage_r0_q[0] <= stage_b_q[0];
-      stage_r0_q[1] <= stage_b_q[1];
+      valid_r0_q <= valid_b_q;
+      save_r0_q  <= save_b_q;
+      flush_r0_q <= flush_b_q;
       if (read_displace) begin
-        stage_b_q[0] <= '0;
-        stage_b_q[1] <= '0;
+        valid_b_q <= 2'd0;
+        save_b_q  <= 2'd0;
+        flush_b_q <= 2'd0;
       end else begin
-        stage_b_q[0] <= stage_a_q[0];
-        stage_b_q[1] <= stage_a_q[1];
+        valid_b_q <= valid_a_q;
+        save_b_q  <= save_a_q;
+        flush_b_q <= flush_a_q;
         if (issue_enable & (save_read_valid | first_found)) begin
-          stage_a_q[0] <= decided[0];
-          stage_a_q[1] <= decided[1];
-          busy_mask_q  <= decided_mask;
+          valid_a_q   <= {decided[1].issue.valid, decided[0].issue.valid};
+          save_a_q    <= {decided[1].save, decided[0].save};
+          flush_a_q   <= {decided[1].flush, decided[0].flush};
+          busy_mask_q <= decided_mask;
         end else begin
-          stage_a_q[0] <= '0;
-          stage_a_q[1] <= '0;
-          busy_mask_q  <= 16'd0;
+          valid_a_q   <= 2'd0;
+          save_a_q    <= 2'd0;
+          flush_a_q   <= 2'd0;
+          busy_mask_q <= 16'd0;
         end
       end
       if (records_issue) begin
         pointer_q <= pointer_next;
       end
     end
+  end
+
+  // Read fields need no reset, valid guards them. They alternate in polarity
+  // from stage to stage, so every flop's inverting output drives the next one.
+  sou_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (!read_displace),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
+  for (genvar k = 0; k < 2; k++) begin : g_fields
+    read_fields_t decided_fields;
+
+    assign decided_fields.stream  = decided[k].issue.stream;
+    assign decided_fields.slot    = decided[k].issue.slot;
+    assign decided_fields.address = decided[k].issue.address;
+    assign decided_fields.bytes   = decided[k].issue.bytes;
+
+    always_ff @(posedge advance_clk) begin
+      fields_a_n_q[k] <= ~decided_fields;
+      fields_b_q[k]   <= ~fields_a_n_q[k];
+    end
+
+    always_ff @(posedge clk) begin
+      fields_r0_n_q[k] <= ~fields_b_q[k];
+    end
+
+    assign stage_a_q[k]  = '{issue: '{valid: valid_a_q[k], stream: ~fields_a_n_q[k].stream, slot: ~fields_a_n_q[k].slot, address: ~fields_a_n_q[k].address, bytes: ~fields_a_n_q[k].bytes}, save: save_a_q[k], flush: flush_a_q[k]};
+    assign stage_b_q[k]  = '{issue: '{valid: valid_b_q[k], stream: fields_b_q[k].stream, slot: fields_b_q[k].slot, address: fields_b_q[k].address, bytes: fields_b_q[k].bytes}, save: save_b_q[k], flush: flush_b_q[k]};
+    assign stage_r0_q[k] = '{issue: '{valid: valid_r0_q[k], stream: ~fields_r0_n_q[k].stream, slot: ~fields_r0_n_q[k].slot, address: ~fields_r0_n_q[k].address, bytes: ~fields_r0_n_q[k].bytes}, save: save_r0_q[k], flush: flush_r0_q[k]};
   end
 
   // Reads of this cycle

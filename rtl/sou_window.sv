@@ -10,7 +10,11 @@ module sou_window
   input  logic         reset,
   input  logic         scan_en,
 
-  input  lane_write_t  write [2],
+  input  logic [1:0]   write_valid,
+  input  logic [1:0]   write_stream [2],
+  input  logic [7:0]   write_slot [2],
+  input  entry_flags_t write_flags [2],
+  input  logic [255:0] write_data [2],
 
   input  flag_select_t flag_select,
   output entry_flags_t select_flags0,
@@ -28,10 +32,7 @@ module sou_window
   localparam int GROUPS     = (HALF_DEPTH + 15) / 16;
 
   // Write stage (cycle 3), this stream's part of the shared lane registers
-  logic [1:0]   write_valid;
-  logic [7:0]   write_slot [2];
-  entry_flags_t write_flags [2];
-  logic [255:0] write_data [2];
+  logic [1:0]   write_take;
 
   // Bank controls
   logic [3:0]   bank_write_lane0;
@@ -48,6 +49,9 @@ module sou_window
   logic [5:0]   bank_addr [4];
   logic [3:0]   bank_clear;
   logic [5:0]   bank_clear_word [4];
+  logic [3:0]   bank_touch;
+  logic [5:0]   bank_touch_word [4];
+  logic [3:0]   bank_set_valid;
 
   // Entry flags
   entry_flags_t flags [WINDOW_DEPTH];
@@ -58,16 +62,13 @@ module sou_window
 
   // Take this stream's writes
   for (genvar k = 0; k < 2; k++) begin : g_write_stage
-    assign write_valid[k] = write[k].valid & (write[k].stream == 2'(STREAM));
-    assign write_slot[k]    = write[k].slot;
-    assign write_flags[k]   = write[k].flags;
-    assign write_data[k]    = write[k].data;
+    assign write_take[k] = write_valid[k] & (write_stream[k] == 2'(STREAM));
   end
 
   // Steer writes, reads and clears to banks
   for (genvar b = 0; b < 4; b++) begin : g_bank_control
-    assign bank_write_lane0[b] = write_valid[0] & (write_slot[0][1:0] == 2'(b));
-    assign bank_write_lane1[b] = write_valid[1] & (write_slot[1][1:0] == 2'(b));
+    assign bank_write_lane0[b] = write_take[0] & (write_slot[0][1:0] == 2'(b));
+    assign bank_write_lane1[b] = write_take[1] & (write_slot[1][1:0] == 2'(b));
     assign bank_write[b]       = bank_write_lane0[b] | bank_write_lane1[b];
     assign bank_write_word[b]  = bank_write_lane1[b] ? write_slot[1][7:2] : write_slot[0][7:2];
     assign bank_write_flags[b] = bank_write_lane1[b] ? write_flags[1] : write_flags[0];
@@ -83,6 +84,12 @@ module sou_window
 
     assign bank_clear[b]      = (clear_valid[0] & (clear_slot[0][1:0] == 2'(b))) | (clear_valid[1] & (clear_slot[1][1:0] == 2'(b)));
     assign bank_clear_word[b] = (clear_valid[1] & (clear_slot[1][1:0] == 2'(b))) ? clear_slot[1][7:2] : clear_slot[0][7:2];
+
+    // A clear is the bank's read, so a bank writes or clears one word at most
+    // and the flags decode that one word
+    assign bank_touch[b]      = bank_write[b] | bank_clear[b];
+    assign bank_touch_word[b] = bank_write[b] ? bank_write_word[b] : bank_clear_word[b];
+    assign bank_set_valid[b]  = bank_write[b] & bank_write_flags[b].valid & !clear_all & !reset;
   end
 
   // Data banks
@@ -128,15 +135,11 @@ module sou_window
 
   // Entry flag registers, one clock gate per slot
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_slot
-    logic write_hit;
-    logic clear_hit;
     logic slot_enable;
     logic slot_clk;
     entry_flags_t slot_flags_q;
 
-    assign write_hit   = bank_write[i % 4] & (bank_write_word[i % 4] == 6'(i / 4));
-    assign clear_hit   = bank_clear[i % 4] & (bank_clear_word[i % 4] == 6'(i / 4));
-    assign slot_enable = write_hit | clear_hit | clear_all | reset;
+    assign slot_enable = (bank_touch[i % 4] & (bank_touch_word[i % 4] == 6'(i / 4))) | clear_all | reset;
 
     sou_clock_gate u_slot_gate (
       .clk         (clk),
@@ -147,7 +150,7 @@ module sou_window
 
     // Size and context need no reset, since valid guards them
     always_ff @(posedge slot_clk) begin
-      slot_flags_q.valid      <= write_hit & bank_write_flags[i % 4].valid & !clear_all & !reset;
+      slot_flags_q.valid      <= bank_set_valid[i % 4];
       slot_flags_q.size       <= bank_write_flags[i % 4].size;
       slot_flags_q.context_id <= bank_write_flags[i % 4].context_id;
     end
@@ -202,6 +205,9 @@ module sou_window
 
     assert property (@(posedge clk) disable iff (reset) !(clear_valid[0] & clear_valid[1] & (clear_slot[0][1:0] == 2'(b)) & (clear_slot[1][1:0] == 2'(b))))
       else $error("window %0d bank %0d has two clears in one cycle", STREAM, b);
+
+    assert property (@(posedge clk) disable iff (reset) bank_clear[b] |-> (bank_read[b] & !bank_write[b] & (bank_read_word[b] == bank_clear_word[b])))
+      else $error("window %0d bank %0d clears a word that it does not read", STREAM, b);
   end
 
 endmodule
