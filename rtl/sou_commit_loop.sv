@@ -99,8 +99,14 @@ module sou_commit_loop
   logic [30:0]     region_product_q;
   logic [33:0]     region_base_q;
 
-  // Commit queue
-  commit_record_t  record [4];
+  // Commit queue, the slot and byte count kept as they are formed
+  typedef struct packed {
+    logic [39:0] address;
+    logic [3:0]  size;
+    logic        flush;
+  } queued_t;
+
+  queued_t         record [4];
   logic [1:0]      queue_read_q;
   logic [1:0]      queue_write_q;
   logic [2:0]      queue_count_q;
@@ -117,7 +123,6 @@ module sou_commit_loop
   logic            retire_one;
   logic            swap_start;
   logic [5:0]      bytes0;
-  logic [5:0]      bytes1;
   logic            written0;
   logic            written1;
 
@@ -167,11 +172,16 @@ module sou_commit_loop
   logic [33:0]     address0_high_plus;
   logic [6:0]      address1_low;
   logic [39:0]     address1;
-  commit_record_t  new_record0;
-  commit_record_t  new_record1;
+  queued_t         new_record0;
+  queued_t         new_record1;
+  queued_t         even_record;
+  queued_t         odd_record;
   logic [1:0]      queue_write_plus1;
   logic [3:0]      record_load;
-  commit_record_t  record_next [4];
+  logic [8:0]      first_slot_difference;
+  logic [7:0]      first_slot;
+  queued_t         first_record;
+  queued_t         second_record;
   logic [3:0]      record_clk;
   logic [1:0]      retire_count;
   logic [2:0]      queue_count_kept;
@@ -194,7 +204,6 @@ module sou_commit_loop
   assign swap_start = active & flags0.valid & (flags0.context_id != context_q);
 
   assign bytes0   = {flags0.size, 2'b00};
-  assign bytes1   = {flags1.size, 2'b00};
   assign written0 = flags0.size != 4'd0;
   assign written1 = flags1.size != 4'd0;
 
@@ -407,15 +416,18 @@ module sou_commit_loop
   assign address1_low       = {1'b0, address0[5:0]} + {1'b0, bytes0};
   assign address1           = {address1_low[6] ? address0_high_plus : address0[39:6], address1_low[5:0]};
 
-  assign new_record0.slot    = head_slot_q;
   assign new_record0.address = address0;
-  assign new_record0.bytes   = bytes0;
+  assign new_record0.size    = flags0.size;
   assign new_record0.flush   = flush_next_q;
 
-  assign new_record1.slot    = head_slot_next_q;
   assign new_record1.address = address1;
-  assign new_record1.bytes   = bytes1;
+  assign new_record1.size    = flags1.size;
   assign new_record1.flush   = 1'b0;
+
+  // Order the new records by queue position parity, so that each position
+  // loads from one source
+  assign even_record = queue_write_q[0] ? new_record1 : new_record0;
+  assign odd_record  = queue_write_q[0] ? new_record0 : new_record1;
 
   // Write the queue
   assign retire_count      = {retire1, retire_one};
@@ -425,11 +437,10 @@ module sou_commit_loop
 
   for (genvar k = 0; k < 4; k++) begin : g_record
     logic second;
-    commit_record_t record_q;
+    queued_t record_q;
 
     assign second         = retire1 & (queue_write_plus1 == 2'(k));
     assign record_load[k] = (retire0 & (queue_write_q == 2'(k))) | second;
-    assign record_next[k] = second ? new_record1 : new_record0;
 
     sou_clock_gate u_record_gate (
       .clk         (clk),
@@ -439,7 +450,7 @@ module sou_commit_loop
     );
 
     always_ff @(posedge record_clk[k]) begin
-      record_q <= record_next[k];
+      record_q <= (k % 2 == 0) ? even_record : odd_record;
     end
 
     assign record[k] = record_q;
@@ -464,9 +475,21 @@ module sou_commit_loop
   assign flag_select.odd_group  = odd_q.group;
   assign flag_select.odd_word   = odd_q.word;
 
-  assign queue_count   = queue_count_q;
-  assign queue_record0 = record[queue_read_q];
-  assign queue_record1 = record[queue_read_q + 2'd1];
+  // The queue holds the slots just behind the head, oldest first
+  assign first_slot_difference = {1'b0, head_slot_q} - {6'd0, queue_count_q};
+  assign first_slot            = first_slot_difference[8] ? 8'(first_slot_difference + 9'(WINDOW_DEPTH)) : first_slot_difference[7:0];
+  assign first_record          = record[queue_read_q];
+  assign second_record         = record[queue_read_q + 2'd1];
+
+  assign queue_count           = queue_count_q;
+  assign queue_record0.slot    = first_slot;
+  assign queue_record0.address = first_record.address;
+  assign queue_record0.bytes   = {first_record.size, 2'b00};
+  assign queue_record0.flush   = first_record.flush;
+  assign queue_record1.slot    = slot_increment(first_slot);
+  assign queue_record1.address = second_record.address;
+  assign queue_record1.bytes   = {second_record.size, 2'b00};
+  assign queue_record1.flush   = second_record.flush;
   assign swap_wanted   = swap_wanted_q;
   assign swap_context  = swap_context_q;
 
