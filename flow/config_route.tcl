@@ -1,0 +1,57 @@
+# Layout settings after placement
+
+# Fast corner Liberty, for hold
+set fast_corner_tag FF
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_${fast_corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${fast_corner_tag}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_${fast_corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${fast_corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_${fast_corner_tag}_nldm_220123.lib
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Clock tree
+# SLVT buffers give the shortest insertion delay, so the 5% derate costs the least skew.
+set cts(clocks) {core_clk hclk}
+set cts(wire_layer) M5
+set cts(max_skew) 30
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(root_buffer) BUFx16f_ASAP7_75t_SL
+set cts(sink_cluster_size) 24
+set cts(sink_cluster_diameter) 40
+set cts(gate_master) ICGx1_ASAP7_75t_L
+set cts(gate_pattern) {*_gate.u_icg}
+set cts(macro_clock_pin) clk
+set cts(macro_lead_levels) 2
+set cts(report_corners) {SS FF}
+
+# Timing repair after the tree
+# Hold repair may also use the delay cells that placement bars. The SRAM
+# inputs need 50 ps of hold, and the port and scan inputs a few tens of ps each.
+set repair(setup_margin) 5
+set repair(hold_margin) 5
+set repair(max_utilization) 70
+set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global routing
+# Adjustments follow the placement's congestion report: M4 and M6 carry the
+# macro pins and the horizontal straps, M2 the rails' neighbours.
+set groute(adjustments) [setting_from_env FLOW_LAYER_ADJUSTMENTS {M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.15 M7 0.10}]
+set groute(congestion_iterations) 100
+
+# Detailed routing
+set droute(end_iteration) 64
+set droute(time_limit) 5400
+
+# Fillers, widest first
+set finish(fillers) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# GDS merge
+set finish(lyt) $platform_dir/KLayout/asap7.lyt
+set finish(cell_gds) {}
+foreach vt {L R SL} {
+  lappend finish(cell_gds) $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}

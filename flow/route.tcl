@@ -1,0 +1,79 @@
+# Global and detailed routing
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] config_route.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+set_thread_count $thread_count
+file mkdir $reports_dir
+
+# Read the clock tree stage
+read_stage $results_dir/4_cts.odb
+set_extraction_rules_file $extraction_rules
+
+# Keep capacity in hand on each layer for detailed routing
+foreach {layer share} $groute(adjustments) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route globally
+# An overflow stops the stage here, unless FLOW_ALLOW_CONGESTION is set to judge a setting.
+set global_args [list -congestion_iterations $groute(congestion_iterations) \
+  -congestion_report_file $reports_dir/route_congestion.rpt -verbose]
+if {[setting_from_env FLOW_ALLOW_CONGESTION 0]} {
+  lappend global_args -allow_congestion
+}
+global_route {*}$global_args
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+puts "Global route, before repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Stop here to judge layer settings
+if {[setting_from_env FLOW_STOP_AFTER_GLOBAL_ROUTE 0]} {
+  puts "Stopped after global routing"
+  exit 0
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
+unset_dont_use $repair(hold_cells)
+repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
+set_dont_use $repair(hold_cells)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage_timing $reports_dir global_route
+write_db $results_dir/5_1_grt.odb
+
+
+# Check antennas
+# The kit's LEF has no antenna rules, so this is expected to find nothing.
+set antenna_count [check_antennas -report_file $reports_dir/route_antenna.rpt]
+puts "Antennas: $antenna_count nets over the rules"
+
+# Route in detail
+detailed_route -droute_end_iter $droute(end_iteration) \
+  -droute_time_limit $droute(time_limit) \
+  -output_drc $reports_dir/route_drc.rpt -verbose 1
+
+# Repair timing on extracted wires where setup or hold still misses
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
+    -setup_margin 0 -hold_margin 0 \
+    -route_args [list -output_drc $reports_dir/route_drc.rpt]
+}
+
+# Save the checkpoint before extraction, which drops the router's patches
+write_db $results_dir/5_route.odb
+write_sdc $results_dir/5_route.sdc
+
+# Report routing and timing
+detailed_route -check_only -output_drc $reports_dir/route_drc_check.rpt
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set clock_report_file $reports_dir/route_clock.rpt
+source [file join [file dirname [info script]] report_clock.tcl]
+report_stage_timing $reports_dir route
+report_design_area
