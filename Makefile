@@ -66,6 +66,12 @@ pdn_checkpoint := $(FLOW)/2_pdn.odb
 pdn_input := $(floorplan_checkpoint)
 place_checkpoint := $(FLOW)/3_place.odb
 place_input := $(pdn_checkpoint)
+cts_checkpoint := $(FLOW)/4_cts.odb
+cts_input := $(place_checkpoint)
+route_checkpoint := $(FLOW)/5_route.odb
+route_input := $(cts_checkpoint)
+finish_checkpoint := $(FLOW)/6_final.odb
+finish_input := $(route_checkpoint)
 
 # Flow files that a stage script sources, besides the script itself
 stage_files = flow/$(1).tcl $(filter-out flow/$(1).tcl,$(wildcard $(addprefix flow/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null))))
@@ -80,7 +86,7 @@ $$($(1)_checkpoint): $(FLOW)/$(1).sha256 $$($(1)_input)
 	$$(call layout_run,flow/$(1).tcl,$(NETLIST),$(FLOW),$(FLOW)/$(1).log)
 endef
 
-$(foreach stage,floorplan pdn place,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan pdn place cts route finish,$(eval $(call layout_stage,$(stage))))
 
 # Equivalence of the placed netlist, with its scan chains, with the RTL
 PLACED_NETLIST := $(FLOW)/3_place.v
