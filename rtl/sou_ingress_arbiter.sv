@@ -51,9 +51,7 @@ module sou_ingress_arbiter
   logic [15:0]  read_seq_q [4];
   logic [7:0]   read_slot_q [4];
   logic [7:0]   head_slot_q [4];
-  logic [15:0]  window_end_q [4];
   logic [1:0]   bank_offset_q [4];
-  logic [3:0]   window_wraps_q;
 
   // Per port state
   logic [2:0]   wait_q [8];
@@ -117,8 +115,8 @@ module sou_ingress_arbiter
   logic [1:0]   lane_valid_q;
   logic         lane_recent_q;
 
-  // Copy the commit pointers and derive each head's slot and the window end; the
-  // heads are kept twice, once for the ports of each edge, to halve their load
+  // Copy the commit pointers and derive each head's slot; the heads are kept
+  // twice, once for the ports of each edge, to halve their load
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (reset) begin
@@ -127,8 +125,6 @@ module sou_ingress_arbiter
         read_seq_q[s]     <= 16'd0;
         read_slot_q[s]    <= 8'd0;
         head_slot_q[s]    <= 8'd0;
-        window_end_q[s]   <= 16'(WINDOW_DEPTH);
-        window_wraps_q[s] <= 1'b0;
         bank_offset_q[s]  <= 2'd0;
       end else begin
         head_q[0][s]      <= head_seq[s];
@@ -136,8 +132,6 @@ module sou_ingress_arbiter
         read_seq_q[s]     <= read_seq[s];
         read_slot_q[s]    <= read_slot[s];
         head_slot_q[s]    <= slot_wrap({1'b0, read_slot[s]} + {1'b0, 8'(head_seq[s] - read_seq[s])});
-        window_end_q[s]   <= read_seq[s] + 16'(WINDOW_DEPTH);
-        window_wraps_q[s] <= read_seq[s] >= 16'(17'h10000 - 17'(WINDOW_DEPTH));
         bank_offset_q[s]  <= read_slot[s][1:0] - read_seq[s][1:0];
       end
     end
@@ -158,8 +152,7 @@ module sou_ingress_arbiter
     logic [1:0]  oldest_stream;
     logic        oldest_head;
     logic        oldest_busy;
-    logic        above_start;
-    logic        below_end;
+    logic [15:0] distance;
     logic        in_range;
     logic [3:0]  head_match0;
     logic [3:0]  head_match1;
@@ -196,10 +189,9 @@ module sou_ingress_arbiter
     assign oldest_taken[p] = port_entry1_older[p] ? port_take1[p] : port_take0[p];
     assign oldest_stream   = oldest[p].stream;
 
-    // Range check by two compares against the window's start and end
-    assign above_start = oldest[p].seq >= read_seq_q[oldest_stream];
-    assign below_end   = oldest[p].seq < window_end_q[oldest_stream];
-    assign in_range    = window_wraps_q[oldest_stream] ? (above_start | below_end) : (above_start & below_end);
+    // Range check by the distance from the window's start
+    assign distance = oldest[p].seq - read_seq_q[oldest_stream];
+    assign in_range = distance < 16'(WINDOW_DEPTH);
 
     // Bank from the low sequence bits
     assign oldest_bank[p] = oldest[p].seq[1:0] + bank_offset_q[oldest_stream];
@@ -539,7 +531,8 @@ module sou_ingress_arbiter
     assign lane[l].field_error      = !resume_q & granted_field_error;
     assign lane[l].data             = '0;
 
-    // Write stage (cycle 3), shared by the windows
+    // Write stage (cycle 3), shared by the windows. No entry is selected in a
+    // resume cycle, so the resume data joins the granted data by an OR.
     always_ff @(posedge clk) begin
       if (reset) begin
         write_valid_q <= 1'b0;
@@ -559,7 +552,7 @@ module sou_ingress_arbiter
       write_stream_q <= lane[l].stream;
       write_slot_q   <= lane[l].slot;
       write_flags_q  <= lane[l].flags;
-      write_data_n_q <= resume_q ? ~resume_data[256 * l +: 256] : granted_n.data;
+      write_data_n_q <= granted_n.data | ({256{resume_q}} & ~resume_data[256 * l +: 256]);
     end
 
     assign write_valid[l]  = write_valid_q;
@@ -589,5 +582,8 @@ module sou_ingress_arbiter
 
   assert property (@(posedge clk) disable iff (reset) !(resume_valid & (entry_valid != 16'd0)))
     else $error("resume write while a port holds a write");
+
+  assert property (@(posedge clk) disable iff (reset) resume_ready |-> !grant0 & !grant1)
+    else $error("resume write granted beside a port write");
 
 endmodule
