@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place eqcheck eqcheck-selftest eqcheck-placed check-floorplan lint bench early early-synth model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan lint bench early early-synth model ci signoff clean FORCE
 
 all: place
 
@@ -150,7 +150,7 @@ ci:
 
 # Every level from a clean checkout, then the sign-off command
 signoff:
-	$(MAKE) place
+	$(MAKE) finish
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
