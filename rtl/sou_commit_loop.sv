@@ -132,11 +132,6 @@ module sou_commit_loop
   logic [24:0]     committed_high_plus;
   logic [31:0]     committed_one;
   logic [31:0]     committed_two;
-  logic [7:0]      pending_low_one;
-  logic [7:0]      pending_low_two;
-  logic [24:0]     pending_high_plus;
-  logic [31:0]     pending_one;
-  logic [31:0]     pending_two;
   logic [7:0]      remaining_low_one;
   logic [7:0]      remaining_low_two;
   logic [24:0]     remaining_high_minus;
@@ -146,8 +141,12 @@ module sou_commit_loop
   logic [31:0]     remaining_two;
   logic            remaining_large_one;
   logic            remaining_large_two;
-  logic [31:0]     count_plus1 [2];
-  logic [31:0]     count_plus2 [2];
+  logic [6:0]      retired_bytes;
+  logic [1:0]      retired_written;
+  logic [1:0]      retired_generated;
+  logic [6:0]      retired_bytes_q;
+  logic [1:0]      retired_written_q;
+  logic [1:0]      retired_generated_q;
   logic [15:0]     head_seq_plus1;
   logic [15:0]     head_seq_plus2;
   logic [7:0]      head_slot_plus2;
@@ -214,11 +213,6 @@ module sou_commit_loop
   assign committed_one       = {committed_low_one[7] ? committed_high_plus : committed_q[31:7], committed_low_one[6:0]};
   assign committed_two       = {committed_low_two[7] ? committed_high_plus : committed_q[31:7], committed_low_two[6:0]};
 
-  assign pending_high_plus = pending_q[31:7] + 25'd1;
-  assign pending_low_one   = {1'b0, pending_q[6:0]} + {2'b00, bytes0};
-  assign pending_low_two   = {1'b0, pending_q[6:0]} + {1'b0, pair_size, 2'b00};
-  assign pending_one       = {pending_low_one[7] ? pending_high_plus : pending_q[31:7], pending_low_one[6:0]};
-  assign pending_two       = {pending_low_two[7] ? pending_high_plus : pending_q[31:7], pending_low_two[6:0]};
 
   // Remaining space and its 64-byte flag
   assign remaining_high_minus     = remaining_q[31:7] - 25'd1;
@@ -232,10 +226,12 @@ module sou_commit_loop
   assign remaining_large_two      = remaining_low_two[6] | (remaining_low_two[7] ? remaining_high_above_one : remaining_high_nonzero);
 
   // Counters, head sequence and head slots
-  assign count_plus1[0]  = written_q + 32'd1;
-  assign count_plus2[0]  = written_q + 32'd2;
-  assign count_plus1[1]  = generated_q + 32'd1;
-  assign count_plus2[1]  = generated_q + 32'd2;
+  // Bytes and entries retired, added to the pending offset and the counts one
+  // cycle later: the loop never reads them, and a swap or a save reads them
+  // only after the loop has stood still for more than a cycle
+  assign retired_bytes     = retire1 ? {pair_size, 2'b00} : (retire0 ? {1'b0, bytes0} : 7'd0);
+  assign retired_written   = {1'b0, retire0 & written0} + {1'b0, retire1 & written1};
+  assign retired_generated = {1'b0, retire0} + {1'b0, retire1};
   assign head_seq_plus1  = head_seq_q + 16'd1;
   assign head_seq_plus2  = head_seq_q + 16'd2;
   assign head_slot_plus2 = slot_increment(head_slot_next_q);
@@ -269,9 +265,6 @@ module sou_commit_loop
       head_slot_next_q <= 8'd1;
       context_q        <= 5'd0;
       committed_q      <= 32'd0;
-      pending_q        <= 32'd0;
-      written_q        <= 32'd0;
-      generated_q      <= 32'd0;
       stalled_q        <= 1'b0;
       swap_wanted_q    <= 1'b0;
       swap_context_q   <= 5'd0;
@@ -282,9 +275,6 @@ module sou_commit_loop
       head_slot_q      <= state_value.head_slot;
       context_q        <= state_value.context_id;
       committed_q      <= state_value.committed;
-      pending_q        <= state_value.pending;
-      written_q        <= state_value.written;
-      generated_q      <= state_value.generated;
       stalled_q        <= state_value.stalled;
       swap_wanted_q    <= 1'b0;
       flush_next_q     <= 1'b0;
@@ -292,9 +282,6 @@ module sou_commit_loop
     end else if (swap_load) begin
       context_q        <= swap_context_q;
       committed_q      <= swap_values.committed;
-      pending_q        <= swap_values.pending;
-      written_q        <= swap_values.written;
-      generated_q      <= swap_values.generated;
       swap_wanted_q    <= 1'b0;
       flush_next_q     <= 1'b1;
       settle_q         <= 2'd2;
@@ -319,19 +306,42 @@ module sou_commit_loop
         head_slot_q      <= head_slot_plus2;
         head_slot_next_q <= head_slot_plus3;
         committed_q      <= committed_two;
-        pending_q        <= pending_two;
-        written_q        <= (written0 & written1) ? count_plus2[0] : ((written0 | written1) ? count_plus1[0] : written_q);
-        generated_q      <= count_plus2[1];
         flush_next_q     <= 1'b0;
       end else if (retire0) begin
         head_seq_q       <= head_seq_plus1;
         head_slot_q      <= head_slot_next_q;
         head_slot_next_q <= head_slot_plus2;
         committed_q      <= committed_one;
-        pending_q        <= pending_one;
-        written_q        <= written0 ? count_plus1[0] : written_q;
-        generated_q      <= count_plus1[1];
         flush_next_q     <= 1'b0;
+      end
+    end
+  end
+
+  // Pending offset and counts
+  always_ff @(posedge clk) begin
+    if (reset | state_reset) begin
+      pending_q           <= 32'd0;
+      written_q           <= 32'd0;
+      generated_q         <= 32'd0;
+      retired_bytes_q     <= 7'd0;
+      retired_written_q   <= 2'd0;
+      retired_generated_q <= 2'd0;
+    end else begin
+      retired_bytes_q     <= retired_bytes;
+      retired_written_q   <= retired_written;
+      retired_generated_q <= retired_generated;
+      if (state_load) begin
+        pending_q   <= state_value.pending;
+        written_q   <= state_value.written;
+        generated_q <= state_value.generated;
+      end else if (swap_load) begin
+        pending_q   <= swap_values.pending;
+        written_q   <= swap_values.written;
+        generated_q <= swap_values.generated;
+      end else begin
+        pending_q   <= pending_q + {25'd0, retired_bytes_q};
+        written_q   <= written_q + {30'd0, retired_written_q};
+        generated_q <= generated_q + {30'd0, retired_generated_q};
       end
     end
   end
@@ -509,6 +519,9 @@ module sou_commit_loop
   // Checks
   assert property (@(posedge clk) disable iff (reset) queue_pop_enable |-> ({1'b0, queue_pop} <= queue_count_q))
     else $error("commit queue popped below empty");
+
+  assert property (@(posedge clk) disable iff (reset) (state_load | swap_load | swap_wanted_q | freeze) |-> (retired_generated_q == 2'd0))
+    else $error("stream state read or loaded one cycle after a retire");
 
   assert property (@(posedge clk) disable iff (reset) queue_count_q <= 3'd4)
     else $error("commit queue over four records");
