@@ -33,6 +33,8 @@
   logic pre_done_waiting;
   logic pre_done_error_seen;
   int waiting_at_hold;
+  int presented_in_hold;
+  logic [7:0] ready_previous;
   int closed_edges;
 
   // monitors
@@ -113,6 +115,8 @@
     pre_done_waiting = 1'b0;
     pre_done_error_seen = 1'b0;
     waiting_at_hold = 0;
+    presented_in_hold = 0;
+    ready_previous = '0;
     closed_edges = -1;
     pre_req_valid = 1'b0;
     pre_req_op = 1'b0;
@@ -190,8 +194,13 @@
             waiting_at_hold++;
           end
         end
-        tb_note($sformatf("hold rises with %0d writes presented and %0d of them waiting",
-                          $countones(prod_valid), waiting_at_hold));
+        for (int p = 0; p < 8; p++) begin
+          if (prod_valid[p] && (!valid_previous[p] || ready_previous[p])) begin
+            presented_in_hold++;
+          end
+        end
+        tb_note($sformatf("hold rises with %0d writes presented, %0d of them waiting, %0d new in its first cycle",
+                          $countones(prod_valid), waiting_at_hold, presented_in_hold));
       end
       if (closed_edges >= 2 && prodw_hold && prod_ready != '0) begin
         tb_error($sformatf("producer ready %b after the ports closed for hold", prod_ready));
@@ -231,6 +240,7 @@
     base_previous = prodw_window_base;
     hold_previous = prodw_hold;
     valid_previous = prod_valid;
+    ready_previous = prod_ready;
   end
 
   // Sideband: requests, hold timing and completions

@@ -98,6 +98,14 @@
     end
   endtask
 
+  // Stop the front ends once hold is up, so that a write can still be presented in its first cycle
+  task automatic pause_after_hold();
+    while (preempt_phase < 2) begin
+      @(negedge core_clk);
+    end
+    u_producers.set_paused(1'b1);
+  endtask
+
   task automatic check_all_stream_registers();
     for (int s = 0; s < STREAMS; s++) begin
       check_stream_registers(s);
@@ -144,6 +152,9 @@
     end
     figure = window_bytes * 1000 / 4000;
     $display("FIGURE bytes_per_kcycle %0d", figure);
+    if (figure < 64000) begin
+      tb_error($sformatf("sustained rate %0d bytes per 1,000 cycles, below the 64,000 of the specification", figure));
+    end
     tb_note($sformatf("measurement window from cycle %0d, traffic from cycle %0d", window_start, traffic_start));
     final_checks();
   endtask
@@ -281,9 +292,22 @@
     work = mixed(420, 0, 3, 8);
     work.field_percent = 0;
     for (int s = 0; s < STREAMS; s++) begin
-      if (s != 1) begin
+      if (s == 0 || s == 2) begin
         generate_stream(s, work);
       end
+    end
+
+    // Stream 3 fills context 0, moves to context 1, and stalls on its return to context 0
+    program_stream(3, buffer_base(3), 32'd200, 32'h0001_0000);
+    for (int i = 0; i < 6; i++) begin
+      push_write(3, 32, 5'd0);
+    end
+    for (int i = 0; i < 6; i++) begin
+      push_write(3, 32, 5'd1);
+    end
+    push_write(3, 32, 5'd0);
+    for (int i = 0; i < 40; i++) begin
+      push_write(3, 4 * rng.range(0, 8), 5'd2);
     end
 
     // 1,280 bytes, a zero-byte write at the limit, then 12 bytes that leave a partial line
@@ -314,6 +338,13 @@
 
     set_phase("a SIZE write that releases it");
     write_ok(stream_register(1, SIZE), 32'h0001_0000);
+
+    set_phase("stream 3 stalls after a context change");
+    wait_stalled(3);
+    read_check(stream_register(3, STATUS), 32'h1, '1, "STATUS after a stall on a context change");
+    read_check(stream_register(3, CONTEXT), 32'h0, '1, "CONTEXT after a stall on a context change");
+    check_table_word(1'b0, 1 * 4 + 3);
+    write_ok(stream_register(3, SIZE), 32'h0001_0000);
     final_checks();
   endtask
 
@@ -340,11 +371,11 @@
     // Save A with register accesses while it runs
     set_phase("save job A in mid-traffic");
     request_preempt(1'b0, save_area(1));
-    u_producers.set_paused(1'b1);
     tag_table = u_ahb.post(1'b0, REG_TBL_LO, '0);
     register_written(REG_TBL_SEL, 32'h1AB);
     tag_select_write = u_ahb.post(1'b1, REG_TBL_SEL, 32'h1AB);
     tag_select_read = u_ahb.post(1'b0, REG_TBL_SEL, '0);
+    pause_after_hold();
     wait_preempt();
     wait_access(tag_select_read);
     if (!u_ahb.response(tag_table)) begin
@@ -356,6 +387,9 @@
     end
     if (waiting_at_hold == 0) begin
       tb_error("no write was waiting at a port when hold rose");
+    end
+    if (presented_in_hold == 0) begin
+      tb_error("no write was presented in the cycle hold rose");
     end
     u_producers.stash(0);
     check_all_stream_registers();
@@ -373,7 +407,7 @@
     wait_busy_ports(2);
     set_phase("save job B in mid-traffic");
     request_preempt(1'b0, save_area(2));
-    u_producers.set_paused(1'b1);
+    pause_after_hold();
     wait_preempt();
     u_producers.stash(1);
 
@@ -397,11 +431,7 @@
     // Resume B while A runs: what A can commit is written, the rest is dropped
     set_phase("resume job B while job A runs");
     request_preempt(1'b1, save_area(2));
-    @(negedge core_clk);
-    while (preempt_phase < 2) begin
-      @(negedge core_clk);
-    end
-    u_producers.set_paused(1'b1);
+    pause_after_hold();
     wait_preempt();
     u_producers.clear();
     u_producers.unstash(1);
@@ -434,7 +464,7 @@
     end
     set_phase("save during the stall");
     request_preempt(1'b0, save_area(3));
-    u_producers.set_paused(1'b1);
+    pause_after_hold();
     wait_preempt();
     check_all_stream_registers();
 
@@ -471,7 +501,7 @@
     set_phase("save with an error response");
     u_axi.inject_save_error(30);
     request_preempt(1'b0, save_area(1), 1'b1);
-    u_producers.set_paused(1'b1);
+    pause_after_hold();
     wait_preempt();
 
     set_phase("resume with an error response");
@@ -777,6 +807,31 @@
     restart_generation();
     for (int s = 0; s < STREAMS; s++) begin
       generate_stream(s, mixed(200, 0, 5, 8));
+    end
+    drain();
+
+    // Both resets together after an odd number of accesses, with one pending
+    if (u_ahb.completed_ours % 2 == 0) begin
+      check_known(REG_ID);
+    end
+    set_phase("both resets together");
+    tag_pending = u_ahb.post(1'b1, REG_TBL_SEL, 32'h0AA);
+    hclk_cycles(2);
+    core_reset_assert();
+    u_ahb.fabric_reset(6);
+    hclk_cycles(10);
+    core_reset_release();
+    wait_access(tag_pending);
+    wait_clear();
+    check_known(REG_TBL_SEL);
+    check_known(REG_CTRL);
+
+    set_phase("fourth job");
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    restart_generation();
+    for (int s = 0; s < STREAMS; s++) begin
+      generate_stream(s, mixed(60, 0, 5, 8));
     end
     final_checks();
   endtask
