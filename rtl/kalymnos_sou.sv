@@ -170,11 +170,13 @@ module kalymnos_sou
   logic             ports_empty;
 
   // arbiter and lanes
-  lane_write_t lane [2];
+  lane_write_t  lane [2];
+  logic [1:0]   lane_valid;
+  logic [1:0]   lane_stream [2];
+  entry_flags_t lane_flags [2];
   logic [1:0]   write_valid;
   logic [1:0]   write_stream [2];
   logic [7:0]   write_slot [2];
-  entry_flags_t write_flags [2];
   logic [255:0] write_data [2];
   logic        arbiter_idle;
   logic [15:0] read_busy_mask;
@@ -542,10 +544,16 @@ module kalymnos_sou
     .write_valid       (write_valid),
     .write_stream      (write_stream),
     .write_slot        (write_slot),
-    .write_flags       (write_flags),
     .write_data        (write_data),
     .idle              (arbiter_idle)
   );
+
+  // Lane fields that every window keeps a copy of
+  for (genvar index = 0; index < 2; index++) begin : g_lane
+    assign lane_valid[index]  = lane[index].valid;
+    assign lane_stream[index] = lane[index].stream;
+    assign lane_flags[index]  = lane[index].flags;
+  end
 
   // Flag field errors per stream as the lanes carry them
   always_comb begin
@@ -566,10 +574,12 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
+    .lane_valid    (lane_valid),
+    .lane_stream   (lane_stream),
+    .lane_flags    (lane_flags),
     .write_valid   (write_valid),
     .write_stream  (write_stream),
     .write_slot    (write_slot),
-    .write_flags   (write_flags),
     .write_data    (write_data),
     .flag_select   (flag_select[0]),
     .select_flags0 (select_flags0[0]),
@@ -588,10 +598,12 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
+    .lane_valid    (lane_valid),
+    .lane_stream   (lane_stream),
+    .lane_flags    (lane_flags),
     .write_valid   (write_valid),
     .write_stream  (write_stream),
     .write_slot    (write_slot),
-    .write_flags   (write_flags),
     .write_data    (write_data),
     .flag_select   (flag_select[1]),
     .select_flags0 (select_flags0[1]),
@@ -610,10 +622,12 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
+    .lane_valid    (lane_valid),
+    .lane_stream   (lane_stream),
+    .lane_flags    (lane_flags),
     .write_valid   (write_valid),
     .write_stream  (write_stream),
     .write_slot    (write_slot),
-    .write_flags   (write_flags),
     .write_data    (write_data),
     .flag_select   (flag_select[2]),
     .select_flags0 (select_flags0[2]),
@@ -632,10 +646,12 @@ module kalymnos_sou
     .clk           (core_clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
+    .lane_valid    (lane_valid),
+    .lane_stream   (lane_stream),
+    .lane_flags    (lane_flags),
     .write_valid   (write_valid),
     .write_stream  (write_stream),
     .write_slot    (write_slot),
-    .write_flags   (write_flags),
     .write_data    (write_data),
     .flag_select   (flag_select[3]),
     .select_flags0 (select_flags0[3]),

@@ -35,7 +35,6 @@ module sou_ingress_arbiter
   output logic [1:0]    write_valid,
   output logic [1:0]    write_stream [2],
   output logic [7:0]    write_slot [2],
-  output entry_flags_t  write_flags [2],
   output logic [255:0]  write_data [2],
   output logic          idle
 );
@@ -475,7 +474,6 @@ module sou_ingress_arbiter
     logic         write_valid_q;
     logic [1:0]   write_stream_q;
     logic [7:0]   write_slot_q;
-    entry_flags_t write_flags_q;
     logic [255:0] write_data_n_q;
     logic         write_clk;
 
@@ -551,14 +549,12 @@ module sou_ingress_arbiter
     always_ff @(posedge write_clk) begin
       write_stream_q <= lane[l].stream;
       write_slot_q   <= lane[l].slot;
-      write_flags_q  <= lane[l].flags;
       write_data_n_q <= granted_n.data | ({256{resume_q}} & ~resume_data[256 * l +: 256]);
     end
 
     assign write_valid[l]  = write_valid_q;
     assign write_stream[l] = write_stream_q;
     assign write_slot[l]   = write_slot_q;
-    assign write_flags[l]  = write_flags_q;
     assign write_data[l]   = ~write_data_n_q;
   end
 

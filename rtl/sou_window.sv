@@ -10,10 +10,13 @@ module sou_window
   input  logic         reset,
   input  logic         scan_en,
 
+  input  logic [1:0]   lane_valid,
+  input  logic [1:0]   lane_stream [2],
+  input  entry_flags_t lane_flags [2],
+
   input  logic [1:0]   write_valid,
   input  logic [1:0]   write_stream [2],
   input  logic [7:0]   write_slot [2],
-  input  entry_flags_t write_flags [2],
   input  logic [255:0] write_data [2],
 
   input  flag_select_t flag_select,
@@ -33,6 +36,8 @@ module sou_window
 
   // Write stage (cycle 3), this stream's part of the shared lane registers
   logic [1:0]   write_take;
+  logic [1:0]   lane_take;
+  entry_flags_t write_flags [2];
 
   // Bank controls
   logic [3:0]   bank_write_lane0;
@@ -63,6 +68,29 @@ module sou_window
   // Take this stream's writes
   for (genvar k = 0; k < 2; k++) begin : g_write_stage
     assign write_take[k] = write_valid[k] & (write_stream[k] == 2'(STREAM));
+  end
+
+  // Keep this stream's own copy of the lane flags, taken from the lanes in
+  // cycle 2. A clear loads the size and context held there into its slot,
+  // and the save image shows them.
+  for (genvar k = 0; k < 2; k++) begin : g_lane_flags
+    logic         flags_clk;
+    entry_flags_t flags_q;
+
+    assign lane_take[k] = lane_valid[k] & (lane_stream[k] == 2'(STREAM));
+
+    sou_clock_gate u_flags_gate (
+      .clk         (clk),
+      .enable      (lane_take[k]),
+      .test_enable (scan_en),
+      .gated_clk   (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      flags_q <= lane_flags[k];
+    end
+
+    assign write_flags[k] = flags_q;
   end
 
   // Steer writes, reads and clears to banks
