@@ -44,10 +44,16 @@ set groute(congestion_iterations) 100
 
 # Detailed routing
 set droute(end_iteration) 64
-set droute(time_limit) 5400
+set droute(time_limit) [setting_from_env FLOW_ROUTE_TIME_LIMIT 5400]
 
-# Fillers, widest first
-set finish(fillers) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers, widest first, in every flavour
+# Each gap takes the flavour of its neighbours, and the taps are RVT.
+set finish(fillers) {}
+foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {L R SL} {
+    lappend finish(fillers) ${filler}_ASAP7_75t_$vt
+  }
+}
 
 # GDS merge
 set finish(lyt) $platform_dir/KLayout/asap7.lyt

@@ -20,6 +20,7 @@ check_placement -verbose
 
 # Check that the fillers left the routing clean
 detailed_route -check_only -output_drc $reports_dir/final_drc.rpt
+count_drc_markers $reports_dir/final_drc.rpt
 
 # Write the final views before extraction, which drops the router's patches
 write_db $results_dir/6_final.odb

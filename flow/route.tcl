@@ -57,22 +57,27 @@ puts "Antennas: $antenna_count nets over the rules"
 detailed_route -droute_end_iter $droute(end_iteration) \
   -droute_time_limit $droute(time_limit) \
   -output_drc $reports_dir/route_drc.rpt -verbose 1
-
-# Repair timing on extracted wires where setup or hold still misses
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
-    -setup_margin 0 -hold_margin 0 \
-    -route_args [list -output_drc $reports_dir/route_drc.rpt]
-}
+set drc_count [count_drc_markers $reports_dir/route_drc.rpt]
 
 # Save the checkpoint before extraction, which drops the router's patches
 write_db $results_dir/5_route.odb
 write_sdc $results_dir/5_route.sdc
 
-# Report routing and timing
-detailed_route -check_only -output_drc $reports_dir/route_drc_check.rpt
+# Repair timing on extracted wires where setup or hold still misses on a clean route
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$drc_count == 0 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
+  repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
+    -setup_margin 0 -hold_margin 0 \
+    -route_args [list -output_drc $reports_dir/route_drc.rpt]
+  set drc_count [count_drc_markers $reports_dir/route_drc.rpt]
+  write_db $results_dir/5_route.odb
+  write_sdc $results_dir/5_route.sdc
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+}
+
+# Report routing and timing
 set clock_report_file $reports_dir/route_clock.rpt
 source [file join [file dirname [info script]] report_clock.tcl]
 report_stage_timing $reports_dir route

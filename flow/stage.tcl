@@ -52,3 +52,22 @@ proc report_stage_timing {reports stage} {
     }
   }
 }
+
+# Count the markers of a router report by type
+proc count_drc_markers {report} {
+  set counts [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      dict incr counts [string trim $type]
+    }
+  }
+  close $channel
+  set total 0
+  dict for {type count} $counts {
+    puts "DRC: $count $type"
+    incr total $count
+  }
+  puts "DRC: $total markers in $report"
+  return $total
+}
