@@ -1,0 +1,95 @@
+Layout runs
+===========
+
+Each row is one run of the layout stages after placement. Slack is in ps at
+the worst corner (setup at SS, hold at SS or FF), overflow is the global
+router's count of overflowing tracks, and DRC is the router's marker count.
+Cells count standard cells without taps and fillers, and area is the design
+area with macros and taps. A dash marks a figure that the run did not reach.
+The development placement is the 117,135-cell netlist at a window depth of
+256, which was placed before the depth was set to 192.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 9 14 8 9 8 9 7 9 9
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - cts-1
+     - 2026-12-20
+     - before 907f103
+     - tree, hold repair stopped
+     - -6.5
+     - -
+     - -74.6
+     - -
+     - -
+     - -
+     - -
+   * - cts-2
+     - 2026-12-20
+     - 907f103
+     - 4_cts
+     - +30.6
+     - 0
+     - +5.0
+     - -
+     - -
+     - 166,778
+     - 51,537
+   * - grt-1
+     - 2026-12-20
+     - 907f103
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 122,503
+     - -
+     - 166,778
+     - 51,537
+   * - grt-2
+     - 2026-12-20
+     - 907f103
+     - global route
+     - -1,318.8
+     - -
+     - -30.2
+     - 27,690
+     - -
+     - 166,778
+     - 51,537
+   * - grt-3
+     - 2026-12-20
+     - 907f103
+     - global route
+     - -713.7
+     - -
+     - -101.1
+     - 2,574
+     - -
+     - 166,778
+     - 51,537
+   * - grt-4
+     - 2026-12-20
+     - 907f103
+     - global route
+     - -537.7
+     - -
+     - -131.3
+     - -
+     - -
+     - 166,778
+     - 51,537
+
+Records: ``cts_sram_clock.rst`` (cts-1, cts-2) and ``global_route_layers.rst``
+(grt-1 to grt-4).
