@@ -50,10 +50,11 @@ Worst setup at SS (ps)         -6.5              +30.6
 Worst hold (ps)                -74.6             +5.0
 =============================  ================  ================
 
-The hold buffers of ``cts-2`` are mostly on inputs that sign-off times from
-the mean clock arrival (about 4,700 register D pins, the producer ports among
-them) and on scan inputs (about 6,400 SI pins), not on the SRAMs (1,750 write
-data pins before repair).
+A trial between the two runs fed each macro buffer from the parent of its
+leaf net, with no lead. Before repair it missed hold on 6,423 scan SI pins,
+4,680 register D pins (the producer port registers first, which sign-off
+times from the mean clock arrival) and 1,744 SRAM write data pins, so most
+hold buffers of ``cts-2`` serve the scan chains and the ports.
 
 Open
 ----
