@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Trace comparison of the current RTL against the trace reference
+#
+# Rebuilds the RTL of the reference commit (named in tests/trace_reference) from git, runs
+# every testbench workload of design.json with +trace on both designs and compares every
+# output port in every core cycle. Exit 0 only when every workload matches.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+ref_file=tests/trace_reference
+out=build/trace
+if [ ! -s "$ref_file" ]; then
+  echo "trace: FAIL no reference commit in $ref_file"
+  exit 1
+fi
+ref=$(awk '!/^#/ && NF {print $1; exit}' "$ref_file")
+git cat-file -e "$ref^{commit}" || { echo "trace: FAIL reference commit $ref not in history"; exit 1; }
+
+rm -rf "$out"
+mkdir -p "$out/ref" "$out/cur"
+
+# take the reference RTL from git, the current from the work tree
+git archive "$ref" rtl | tar -x -C "$out/ref"
+cp -r rtl "$out/cur/"
+
+bench_files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+bench_top=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["bench"]["top"])')
+mapfile -t runs < <(python3 -c 'import json; d=json.load(open("design.json")); [print(p) for p in d["bench"]["plusargs"]]')
+period=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
+
+# build one simulator per design, the bench taken from the work tree
+build() {
+  local side=$1
+  local files
+  files=$(python3 - "$side" <<'PY'
+import json, sys
+side = sys.argv[1]
+d = json.load(open("design.json"))
+print(" ".join(f"build/trace/{side}/{f}" if f.startswith("rtl/") else f for f in d["files"]))
+PY
+)
+  echo "trace: building $side"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench_top" \
+    -j 4 --Mdir "$out/$side/obj" $files $bench_files >"$out/$side/build.log" 2>&1 \
+    || { echo "trace: FAIL build of $side, see $out/$side/build.log"; exit 1; }
+}
+build ref
+build cur
+
+fails=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  for side in ref cur; do
+    # shellcheck disable=SC2086
+    "$out/$side/obj/V$bench_top" $run +trace +period_ns=$period \
+      | grep '^TRACE ' >"$out/$side/$name.trace" || true
+  done
+  lines=$(wc -l <"$out/cur/$name.trace")
+  if [ "$lines" -eq 0 ]; then
+    echo "trace: FAIL $name printed no trace"
+    fails=$((fails + 1))
+  elif cmp -s "$out/ref/$name.trace" "$out/cur/$name.trace"; then
+    echo "trace: match $name ($lines cycles)"
+  else
+    first=$(diff "$out/ref/$name.trace" "$out/cur/$name.trace" | head -3 | tr '\n' ' ')
+    echo "trace: MISMATCH $name: $first"
+    fails=$((fails + 1))
+  fi
+done
+
+echo "trace: reference $ref, ${#runs[@]} workloads, $fails failed"
+[ "$fails" -eq 0 ]
