@@ -25,8 +25,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Set the input and output delays of one group of ports against a clock
 proc set_port_budget {clock_words names delay} {
-  set inputs [get_ports -filter "direction == input" $names]
-  set outputs [get_ports -filter "direction == output" $names]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $names] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
   if {[llength $inputs]} {
     set_input_delay {*}$clock_words -max $delay $inputs
     set_input_delay {*}$clock_words -min 0 $inputs
