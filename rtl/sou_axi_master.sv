@@ -1,7 +1,8 @@
 // AXI4 memory master
 
 module sou_axi_master #(
-  parameter int MAX_OUTSTANDING = 32
+  parameter int MAX_OUTSTANDING = 32,
+  parameter int READ_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -81,6 +82,9 @@ module sou_axi_master #(
 );
 
   localparam int COUNT_W = $clog2(MAX_OUTSTANDING + 1);
+  localparam int READ_COUNT_W = $clog2(READ_DEPTH + 1);
+  localparam int RESERVE_W = $clog2(READ_DEPTH + 32);
+  localparam int READ_POINTER_W = (READ_DEPTH > 1) ? $clog2(READ_DEPTH) : 1;
   localparam logic [3:0] SAVE_ID = 4'd4;
 
   // Address and data parts of one write
@@ -108,10 +112,9 @@ module sou_axi_master #(
   assign accept_save     = save_line_valid & save_line_ready;
   assign accept          = (line_valid & write_room_q) | accept_save;
 
-  // Resume data shares the data path's last input, as no write is offered during a resume
   assign incoming_address.id      = line_valid ? line_id : SAVE_ID;
   assign incoming_address.address = line_valid ? line_addr : save_line_addr;
-  assign incoming_data.data       = line_valid ? line_data : (save_line_valid ? save_line_data : axi_rdata);
+  assign incoming_data.data       = line_valid ? line_data : save_line_data;
   assign incoming_data.strobe     = line_valid ? line_strb : 64'hffff_ffff_ffff_ffff;
 
   // Write address register and skid entry
@@ -169,8 +172,6 @@ module sou_axi_master #(
   logic  w_skid_load;
   logic  w_clk;
   logic  w_skid_clk;
-  logic  beat;
-  logic  read_full_q;
 
   assign w_move      = !w_valid_q | axi_wready;
   assign w_load      = w_move & (w_skid_valid_q | accept);
@@ -207,7 +208,7 @@ module sou_axi_master #(
 
   sou_clock_gate u_w_skid_gate (
     .clk         (clk),
-    .enable      (w_skid_load | beat),
+    .enable      (w_skid_load),
     .test_enable (scan_en),
     .gated_clk   (w_skid_clk)
   );
@@ -261,64 +262,107 @@ module sou_axi_master #(
 
   // Read address channel
 
-  // One read at a time, so that its beat always has a place and rready can stay high
-  logic        ar_valid_q;
-  logic [39:6] ar_address_q;
-  logic        read_reserved;
-  logic        read_accept;
-  logic        read_taken;
+  // A burst is asked for only when every beat has a place, so rready can stay high
+  logic                    ar_valid_q;
+  logic [39:6]             ar_address_q;
+  logic [3:0]              ar_length_q;
+  logic [RESERVE_W-1:0]    read_reserved;
+  logic                    read_accept;
+  logic                    read_taken;
 
-  assign rd_req_ready = !ar_valid_q & !read_reserved;
+  assign rd_req_ready = !ar_valid_q
+                      & (read_reserved + RESERVE_W'(rd_req_beats) <= RESERVE_W'(READ_DEPTH));
   assign read_accept  = rd_req_valid & rd_req_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ar_valid_q   <= 1'b0;
       ar_address_q <= '0;
+      ar_length_q  <= '0;
     end else begin
       if (read_accept) begin
         ar_valid_q   <= 1'b1;
         ar_address_q <= rd_req_addr;
+        ar_length_q  <= 4'(rd_req_beats - 5'd1);
       end else if (axi_arready) begin
         ar_valid_q <= 1'b0;
       end
     end
   end
 
-  // Read data, held in the write skid register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_reserved <= '0;
+    end else begin
+      read_reserved <= read_reserved
+                     + (read_accept ? RESERVE_W'(rd_req_beats) : '0)
+                     - RESERVE_W'(read_taken);
+    end
+  end
 
-  logic rready_q;
-  logic read_last_q;
-  logic read_fault_q;
-  logic read_error_q;
+  // Read data buffer
+
+  logic                      rready_q;
+  logic                      beat;
+  logic [READ_POINTER_W-1:0] read_head;
+  logic [READ_POINTER_W-1:0] read_tail;
+  logic [READ_COUNT_W-1:0]   read_count;
+  logic [511:0]              read_data [READ_DEPTH];
+  logic                      read_last [READ_DEPTH];
+  logic                      read_fault [READ_DEPTH];
+  logic                      read_error_q;
 
   assign beat       = axi_rvalid & rready_q;
-  assign read_taken = read_full_q & rd_data_ready;
+  assign read_taken = rd_data_valid & rd_data_ready;
+
+  for (genvar e = 0; e < READ_DEPTH; e++) begin : g_read
+    logic         gated_clk;
+    logic [511:0] data_q;
+    logic         last_q;
+    logic         fault_q;
+
+    sou_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat & (read_tail == READ_POINTER_W'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q  <= axi_rdata;
+      last_q  <= axi_rlast;
+      fault_q <= axi_rresp != 2'b00;
+    end
+
+    assign read_data[e]  = data_q;
+    assign read_last[e]  = last_q;
+    assign read_fault[e] = fault_q;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rready_q      <= 1'b0;
-      read_reserved <= 1'b0;
-      read_full_q   <= 1'b0;
-      read_last_q   <= 1'b0;
-      read_fault_q  <= 1'b0;
-      read_error_q  <= 1'b0;
+      rready_q     <= 1'b0;
+      read_head    <= '0;
+      read_tail    <= '0;
+      read_count   <= '0;
+      read_error_q <= 1'b0;
     end else begin
-      rready_q      <= 1'b1;
-      read_error_q  <= beat & (axi_rresp != 2'b00);
-      read_reserved <= read_accept | (read_reserved & !read_taken);
-      read_full_q   <= beat | (read_full_q & !read_taken);
+      rready_q     <= 1'b1;
+      read_error_q <= beat & (axi_rresp != 2'b00);
+      read_count   <= read_count + READ_COUNT_W'(beat) - READ_COUNT_W'(read_taken);
       if (beat) begin
-        read_last_q  <= axi_rlast;
-        read_fault_q <= axi_rresp != 2'b00;
+        read_tail <= (read_tail == READ_POINTER_W'(READ_DEPTH - 1)) ? '0 : read_tail + 1'b1;
+      end
+      if (read_taken) begin
+        read_head <= (read_head == READ_POINTER_W'(READ_DEPTH - 1)) ? '0 : read_head + 1'b1;
       end
     end
   end
 
-  assign rd_data_valid = read_full_q;
-  assign rd_data       = w_skid_q.data;
-  assign rd_data_last  = read_last_q;
-  assign rd_data_error = read_fault_q;
+  assign rd_data_valid = read_count != '0;
+  assign rd_data       = read_data[read_head];
+  assign rd_data_last  = read_last[read_head];
+  assign rd_data_error = read_fault[read_head];
   assign read_error    = read_error_q;
 
   // Pins
@@ -342,7 +386,7 @@ module sou_axi_master #(
   assign axi_arvalid = ar_valid_q;
   assign axi_arid    = SAVE_ID;
   assign axi_araddr  = {ar_address_q, 6'b0};
-  assign axi_arlen   = 8'd0;
+  assign axi_arlen   = {4'b0, ar_length_q};
   assign axi_arsize  = 3'd6;
   assign axi_arburst = 2'b01;
   assign axi_arcache = 4'b0011;
@@ -355,14 +399,8 @@ module sou_axi_master #(
   assert property (@(posedge clk) disable iff (reset) response |-> outstanding != '0)
     else $error("write response without an outstanding write");
 
-  assert property (@(posedge clk) disable iff (reset) beat |-> !read_full_q & !w_skid_valid_q & !w_skid_load)
+  assert property (@(posedge clk) disable iff (reset) beat |-> read_count != READ_COUNT_W'(READ_DEPTH))
     else $error("read data beat without room");
-
-  assert property (@(posedge clk) disable iff (reset) beat |-> !line_valid & !save_line_valid)
-    else $error("read data beat while a write is offered");
-
-  assert property (@(posedge clk) disable iff (reset) w_skid_load |-> !read_full_q)
-    else $error("write skid load over held read data");
 
   assert property (@(posedge clk) disable iff (reset) beat |-> axi_rid == SAVE_ID)
     else $error("read data beat with a foreign ID");
@@ -370,7 +408,7 @@ module sou_axi_master #(
   assert property (@(posedge clk) disable iff (reset) response |-> axi_bid <= SAVE_ID)
     else $error("write response with a foreign ID");
 
-  assert property (@(posedge clk) disable iff (reset) rd_req_valid |-> rd_req_beats == 5'd1)
-    else $error("resume read of other than one beat");
+  assert property (@(posedge clk) disable iff (reset) rd_req_valid |-> rd_req_beats != 5'd0)
+    else $error("resume read of zero beats");
 
 endmodule
