@@ -87,6 +87,8 @@ fi
   printf "'%s', " "${libraries[@]}" | sed 's/, $//'
   echo "]"
   echo "mode: replace"
+  echo "reset: {core_rst_n: 0, hresetn: 0}"
+  echo "reset_cycles: 4"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['core_clk', 'hclk']"

@@ -97,8 +97,8 @@ if {[llength $units]} {
 # Time against the functional mode
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Keep every instantiated clock gate, enabled or not
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+# Keep every clock gate cell of the wrapper, enabled or not
+set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -stages $out_dir/stages -removed $out_dir/removed_registers.txt
 
