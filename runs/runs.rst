@@ -6,8 +6,9 @@ the worst corner (setup at SS, hold at SS or FF), overflow is the global
 router's count of overflowing tracks, and DRC is the router's marker count.
 Cells count standard cells without taps and fillers, and area is the design
 area with macros and taps. A dash marks a figure that the run did not reach.
-The development placement is the 117,135-cell netlist at a window depth of
-256, which was placed before the depth was set to 192.
+Runs cts-1 to grt-4 used the development placement, the 117,135-cell netlist
+at a window depth of 256, which was placed before the depth was set to 192.
+Runs from flow-1 on use the 90,320-cell netlist at depth 192.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,17 @@ The development placement is the 117,135-cell netlist at a window depth of
      - -
      - 166,778
      - 51,537
+   * - flow-1
+     - 2026-12-20
+     - 45fbcb5
+     - 6_final, GDS
+     - +17.4
+     - 0
+     - +2.9
+     - 1,567
+     - 0
+     - 130,441
+     - 46,597
 
-Records: ``cts_sram_clock.rst`` (cts-1, cts-2) and ``global_route_layers.rst``
-(grt-1 to grt-4).
+Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
+(grt-1 to grt-4) and ``route_first_real.rst`` (flow-1).
