@@ -83,10 +83,6 @@ module sou_commit
   logic [3:0]      stream_in_flight;
   logic            reads_idle;
   logic [6:0]      walk_even_index;
-  logic [3:0]      context_changed_q;
-  logic [1:0]      product_turn_q;
-  logic [1:0]      product_stream;
-  logic [30:0]     region_product;
   flag_select_t    walk_select;
   logic            freeze_q;
 
@@ -135,8 +131,7 @@ module sou_commit
       .flags1           (select_flags1[s]),
       .cfg_base         (cfg_base[s]),
       .cfg_size         (cfg_size[s]),
-      .product          (region_product),
-      .product_load     (product_stream == 2'(s)),
+      .cfg_stride       (cfg_stride[s]),
       .cfg_size_written (cfg_size_written[s]),
       .queue_count      (queue_count[s]),
       .queue_record0    (queue_record0[s]),
@@ -166,31 +161,6 @@ module sou_commit
     assign swap_load[s]     = swap_ack & swap_busy_q & (swap_stream_q == 2'(s));
     assign flush_request[s] = state_out[s].stalled & (queue_count[s] == 3'd0) & !stream_in_flight[s];
   end
-
-  // Share one multiplier for the region offsets. A stream whose context has
-  // just changed takes it in the next cycle, as with a multiplier of its own,
-  // and otherwise the streams take turns, so a STRIDE write reaches the
-  // region base within six cycles instead of two.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      context_changed_q <= 4'd0;
-      product_turn_q    <= 2'd0;
-    end else begin
-      context_changed_q <= swap_load | ({3'd0, state_load} << state_load_stream);
-      product_turn_q    <= product_turn_q + 2'd1;
-    end
-  end
-
-  always_comb begin
-    product_stream = product_turn_q;
-    for (int s = 0; s < 4; s++) begin
-      if (context_changed_q[s]) begin
-        product_stream = 2'(s);
-      end
-    end
-  end
-
-  assign region_product = cfg_stride[product_stream][31:6] * state_out[product_stream].context_id;
 
   // Read schedule
   sou_retire_scheduler u_scheduler (
@@ -277,14 +247,6 @@ module sou_commit
   assign walk_flags1     = walk_flags1_q;
 
   // Checks
-  for (genvar s = 0; s < 4; s++) begin : g_stride_check
-    assert property (@(posedge clk) disable iff (reset) (cfg_stride[s][39:32] == 8'd0) & (cfg_stride[s][5:0] == 6'd0))
-      else $error("stream %0d stride beyond 32 bits or not line aligned", s);
-  end
-
-  assert property (@(posedge clk) disable iff (reset) $onehot0(context_changed_q))
-    else $error("two stream contexts changed in one cycle");
-
   assert property (@(posedge clk) disable iff (reset) swap_ack |-> swap_busy_q)
     else $error("swap acknowledged with no swap requested");
 

@@ -16,8 +16,7 @@ module sou_commit_loop
 
   input  logic [39:0]     cfg_base,
   input  logic [31:0]     cfg_size,
-  input  logic [30:0]     product,
-  input  logic            product_load,
+  input  logic [39:0]     cfg_stride,
   input  logic            cfg_size_written,
 
   output logic [2:0]      queue_count,
@@ -410,22 +409,14 @@ module sou_commit_loop
   end
 
   // Region base of the current context, in 64-byte lines: the base is line
-  // aligned and the stride is a 32-bit multiple of 64, as the registers hold
-  // them. The product of stride and context comes from a multiplier that the
-  // loops share.
-  always_ff @(posedge clk) begin
-    if (reset | state_reset) begin
-      region_product_q <= 31'd0;
-    end else if (product_load) begin
-      region_product_q <= product;
-    end
-  end
-
+  // aligned and the stride is a 32-bit multiple of 64, as the registers hold them
   always_ff @(posedge clk) begin
     if (reset) begin
-      region_base_q <= 34'd0;
+      region_product_q <= 31'd0;
+      region_base_q    <= 34'd0;
     end else begin
-      region_base_q <= cfg_base[39:6] + {3'd0, region_product_q};
+      region_product_q <= cfg_stride[31:6] * context_q;
+      region_base_q    <= cfg_base[39:6] + {3'd0, region_product_q};
     end
   end
 
@@ -538,7 +529,7 @@ module sou_commit_loop
   assert property (@(posedge clk) disable iff (reset) (settle_q == 2'd0) |-> (head_odd_q == head_slot_q[0]))
     else $error("flag select out of step with the head slot");
 
-  assert property (@(posedge clk) disable iff (reset) cfg_base[5:0] == 6'd0)
-    else $error("region base not line aligned");
+  assert property (@(posedge clk) disable iff (reset) (cfg_base[5:0] == 6'd0) & (cfg_stride[39:32] == 8'd0) & (cfg_stride[5:0] == 6'd0))
+    else $error("region base not line aligned or stride beyond 32 bits");
 
 endmodule
