@@ -24,6 +24,7 @@ git archive "$ref" rtl | tar -x -C "$out/ref"
 cp -r rtl "$out/cur/"
 
 bench_files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+bench_inc=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join("-I" + i for i in d["bench"].get("inc", [])))')
 bench_top=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["bench"]["top"])')
 mapfile -t runs < <(python3 -c 'import json; d=json.load(open("design.json")); [print(p) for p in d["bench"]["plusargs"]]')
 period=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
@@ -33,28 +34,35 @@ build() {
   local side=$1
   local files
   files=$(python3 - "$side" <<'PY'
-import json, sys
+import glob, json, sys
 side = sys.argv[1]
 d = json.load(open("design.json"))
-print(" ".join(f"build/trace/{side}/{f}" if f.startswith("rtl/") else f for f in d["files"]))
+models = sorted(glob.glob(f"build/trace/{side}/rtl/macros/*.sv") + glob.glob(f"build/trace/{side}/rtl/cells/*.sv"))
+print(" ".join(models + [f"build/trace/{side}/{f}" if f.startswith("rtl/") else f for f in d["files"]]))
 PY
 )
   echo "trace: building $side"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench_top" \
-    -j 4 --Mdir "$out/$side/obj" $files $bench_files >"$out/$side/build.log" 2>&1 \
+    -j 4 --Mdir "$out/$side/obj" $bench_inc $files $bench_files >"$out/$side/build.log" 2>&1 \
     || { echo "trace: FAIL build of $side, see $out/$side/build.log"; exit 1; }
 }
 build ref
 build cur
 
 fails=0
+compared=0
 for run in "${runs[@]}"; do
+  # TRACE_ONLY narrows the comparison to the runs whose plusargs contain it
+  if [ -n "${TRACE_ONLY:-}" ] && [[ "$run" != *"$TRACE_ONLY"* ]]; then
+    continue
+  fi
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   for side in ref cur; do
     # shellcheck disable=SC2086
     "$out/$side/obj/V$bench_top" $run +trace +period_ns=$period \
       | grep '^TRACE ' >"$out/$side/$name.trace" || true
   done
+  compared=$((compared + 1))
   lines=$(wc -l <"$out/cur/$name.trace")
   if [ "$lines" -eq 0 ]; then
     echo "trace: FAIL $name printed no trace"
@@ -62,11 +70,12 @@ for run in "${runs[@]}"; do
   elif cmp -s "$out/ref/$name.trace" "$out/cur/$name.trace"; then
     echo "trace: match $name ($lines cycles)"
   else
-    first=$(diff "$out/ref/$name.trace" "$out/cur/$name.trace" | head -3 | tr '\n' ' ')
+    first=$(diff "$out/ref/$name.trace" "$out/cur/$name.trace" | head -2 | cut -c1-120 | tr '\n' ' ' || true)
     echo "trace: MISMATCH $name: $first"
     fails=$((fails + 1))
   fi
 done
 
-echo "trace: reference $ref, ${#runs[@]} workloads, $fails failed"
-[ "$fails" -eq 0 ]
+echo "trace: reference $ref, $compared of ${#runs[@]} workloads compared"
+echo "trace: $((compared - fails)) passed, $fails failed"
+[ "$fails" -eq 0 ] && [ "$compared" -gt 0 ]
