@@ -27,17 +27,15 @@ define content_stamp
 endef
 
 # Synthesis
-synth: $(NETLIST) $(SYNTH)/cell_counts.txt
+synth: $(NETLIST)
 
 $(SYNTH)/inputs.sha256: FORCE
 	$(call content_stamp,$@,rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 $(NETLIST): $(SYNTH)/inputs.sha256
 	$(call synth_run,$(SYNTH),rtl/files.f)
-
-$(SYNTH)/cell_counts.txt: $(NETLIST) scripts/cell_counts.py
-	python3 scripts/cell_counts.py $(NETLIST) > $@
-	@head -n 2 $@
+	python3 scripts/cell_counts.py $@ > $(SYNTH)/cell_counts.txt
+	@head -n 2 $(SYNTH)/cell_counts.txt
 
 # Equivalence of the synthesized netlist with the RTL
 eqcheck: $(BUILD)/eqcheck/synth/pass
