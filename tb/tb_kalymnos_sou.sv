@@ -105,6 +105,7 @@ module tb_kalymnos_sou;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
 
+  logic test_mode;
   logic [15:0] scan_out;
 
   kalymnos_sou dut (
@@ -112,7 +113,7 @@ module tb_kalymnos_sou;
     .core_rst_n        (core_rst_n),
     .hclk              (hclk),
     .hresetn           (hresetn),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_en           (1'b0),
     .scan_in           (16'h0),
     .scan_out          (scan_out),

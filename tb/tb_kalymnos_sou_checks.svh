@@ -81,6 +81,7 @@
 
   initial begin
     core_rst_n = 1'b0;
+    test_mode = 1'b0;
     test_name = "smoke";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));

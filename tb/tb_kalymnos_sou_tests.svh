@@ -243,6 +243,10 @@
     watchdog_limit = 30000;
     start_up();
     program_all(32'h0000_1000, 32'h0000_1000);
+
+    // Streams 2 and 3 have every context region on the same bytes
+    write_ok(stream_register(2, STRIDE), 32'h0);
+    write_ok(stream_register(3, STRIDE), 32'h0);
     write_ok(REG_CTRL, 32'h1);
     random_ports(50, 2);
     u_axi.set_pressure(90, 90, 100, 100, 2, 10, 1'b1);
@@ -302,7 +306,7 @@
     for (int i = 0; i < 6; i++) begin
       push_write(3, 32, 5'd0);
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 2; i++) begin
       push_write(3, 32, 5'd1);
     end
     push_write(3, 32, 5'd0);
@@ -310,12 +314,15 @@
       push_write(3, 4 * rng.range(0, 8), 5'd2);
     end
 
-    // 1,280 bytes, a zero-byte write at the limit, then 12 bytes that leave a partial line
+    // 1,280 bytes, a zero-byte write at the limit, 12 bytes that leave a partial line, a visit to
+    // context 1 with room to spare, and a return to context 0 that cannot fit
     for (int i = 0; i < 40; i++) begin
       push_write(1, 32, 5'd0);
     end
     push_write(1, 0, 5'd0);
     push_write(1, 12, 5'd0);
+    push_write(1, 32, 5'd1);
+    push_write(1, 32, 5'd1);
     push_write(1, 32, 5'd0);
     for (int i = 0; i < 300; i++) begin
       push_write(1, 4 * rng.range(1, 8), 5'd0);
@@ -496,7 +503,15 @@
     end
     set_phase("traffic under back-pressure");
     cycles(600);
-    u_axi.inject_commit_error(3);
+
+    set_phase("save with an error response to a commit write in its drain");
+    request_preempt(1'b0, save_area(3));
+    pause_after_hold();
+    u_axi.inject_commit_error(0);
+    wait_preempt();
+    preempt(1'b1, save_area(3));
+    u_producers.set_paused(1'b0);
+    cycles(400);
 
     set_phase("save with an error response");
     u_axi.inject_save_error(30);
@@ -734,13 +749,13 @@
     set_phase("traffic before the first core reset");
     cycles(600);
 
-    // An even number of accesses, then one left pending across the reset
-    if (u_ahb.completed_ours % 2 != 0) begin
+    // An odd number of accesses, then one left pending across the reset
+    if (u_ahb.completed_ours % 2 == 0) begin
       check_known(REG_ID);
     end
     set_phase("core reset with an access pending");
-    tag_pending = u_ahb.post(1'b0, REG_ID, '0);
-    hclk_cycles(2);
+    tag_pending = u_ahb.post(1'b0, stream_register(1, SIZE), '0);
+    hclk_cycles(1);
     core_reset_assert();
     tag_during = u_ahb.post(1'b1, REG_TBL_SEL, 32'h33);
     cycles(8);
@@ -759,8 +774,8 @@
     end
     wait_access(tag_pending);
     wait_access(tag_during);
-    if (!u_ahb.response(tag_pending) && u_ahb.read_data(tag_pending) != ID_VALUE) begin
-      tb_error($sformatf("ID read pending at the core reset returned %h", u_ahb.read_data(tag_pending)));
+    if (!u_ahb.response(tag_pending) && u_ahb.read_data(tag_pending) != 32'h0001_0000) begin
+      tb_error($sformatf("SIZE read pending at the core reset returned %h", u_ahb.read_data(tag_pending)));
     end
     if (!u_ahb.response(tag_during)) begin
       tb_error("register write during the core reset returned OKAY");
@@ -784,8 +799,8 @@
     end
     cycles(500);
 
-    // An odd number of accesses, then a core reset while a save runs
-    if (u_ahb.completed_ours % 2 == 0) begin
+    // An even number of accesses, then a core reset while a save runs, with an access pending
+    if (u_ahb.completed_ours % 2 != 0) begin
       check_known(REG_ID);
     end
     set_phase("core reset during a save");
@@ -794,9 +809,15 @@
       cycles(1);
     end
     cycles(30);
+    tag_pending = u_ahb.post(1'b0, stream_register(2, SIZE), '0);
+    hclk_cycles(3);
     core_reset_assert();
     cycles(6);
     core_reset_release();
+    wait_access(tag_pending);
+    if (!u_ahb.response(tag_pending) && u_ahb.read_data(tag_pending) != 32'h0001_0000) begin
+      tb_error($sformatf("SIZE read pending at the core reset returned %h", u_ahb.read_data(tag_pending)));
+    end
     wait_clear();
     read_check(REG_GSTATUS, 32'h0, '1, "GSTATUS after a core reset during a save");
     check_all_stream_registers();
@@ -809,6 +830,18 @@
       generate_stream(s, mixed(200, 0, 5, 8));
     end
     drain();
+
+    // In scan mode the core reset bypasses its synchronizer; it must still reset the unit
+    set_phase("core reset with test_mode high");
+    test_mode = 1'b1;
+    core_reset_assert();
+    cycles(6);
+    core_reset_release();
+    cycles(4);
+    test_mode = 1'b0;
+    wait_clear();
+    check_known(REG_CTRL);
+    check_all_stream_registers();
 
     // Both resets together after an odd number of accesses, with one pending
     if (u_ahb.completed_ours % 2 == 0) begin
