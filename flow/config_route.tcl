@@ -18,6 +18,9 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set cts(clocks) {core_clk hclk}
 set cts(wire_layer) M5
 set cts(max_skew) 30
+# The tree is built to half the target, because the timer reads the trunks
+# slower than the tree builder does: built to 30 ps, it was timed at 49.6 ps.
+set cts(build_skew) 15
 set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(sink_cluster_size) 24
@@ -37,9 +40,10 @@ set repair(max_utilization) 70
 set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global routing
-# Adjustments follow the placement's congestion report: M4 and M6 carry the
-# macro pins and the horizontal straps, M2 the rails' neighbours.
-set groute(adjustments) [setting_from_env FLOW_LAYER_ADJUSTMENTS {M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.15 M7 0.10}]
+# M6 is the only horizontal layer over the bank array and carries straps, so it
+# keeps the least in hand. With 0.15 on M6 it held 1,302 of 1,567 overflowing
+# edges; with 0.05 there and 0.10 on the others 197 were left, none short of tracks.
+set groute(adjustments) [setting_from_env FLOW_LAYER_ADJUSTMENTS {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.05 M7 0.10}]
 set groute(congestion_iterations) 100
 
 # Detailed routing

@@ -112,7 +112,7 @@ puts "Macros: [llength $macro_clocks] clock pins taken off the clock nets"
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_size $cts(sink_cluster_size) \
   -sink_clustering_max_diameter $cts(sink_cluster_diameter) \
-  -max_skew $cts(max_skew) -no_gate_clones -no_inverters
+  -max_skew $cts(build_skew) -no_gate_clones -no_inverters
 
 # List the ungated leaf nets with the places of their register clock pins
 set leaf_nets [dict create]
