@@ -102,6 +102,17 @@ Runs from flow-1 on use the 90,320-cell netlist at depth 192.
      - 0
      - 130,441
      - 46,597
+   * - flow-2
+     - 2026-12-20
+     - 13ea9c6
+     - 6_final, GDS
+     - +34.1
+     - 0
+     - +4.0
+     - 165
+     - 0
+     - 130,788
+     - 46,612
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
-(grt-1 to grt-4) and ``route_first_real.rst`` (flow-1).
+(grt-1 to grt-4), ``route_first_real.rst`` (flow-1) and ``clock_skew_build.rst`` (flow-2).
