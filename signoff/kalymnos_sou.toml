@@ -69,8 +69,12 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan ports keep 40% of their chain's period in the functional mode too, since the
+# stitched chains leave paths through them there
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
