@@ -35,6 +35,9 @@ FLOW_NETLIST=$(2) FLOW_RESULTS=$(3) FLOW_THREADS=$(LAYOUT_THREADS) laypnr -no_in
 endef
 
 # A layout check script that prints PASS and FAIL lines: script, results folder, log
+# One layout check session as a single command line: script, results folder
+layout_check_command = FLOW_RESULTS=$(2) laypnr -no_init -no_splash -exit $(1)
+
 define layout_check
 FLOW_RESULTS=$(2) laypnr -no_init -no_splash -exit $(1) > $(3) 2>&1 || (grep -E '^(PASS|FAIL)' $(3); tail -n 5 $(3); exit 1)
 grep -E '^(PASS|FAIL)' $(3)
