@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan lint bench early early-synth model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan check-floorplan-selftest lint bench early early-synth model ci signoff clean FORCE
 
 all: place
 
@@ -104,6 +104,14 @@ $(PLACED_NETLIST) $(FLOW)/3_place.def: $(place_checkpoint)
 check-floorplan: $(FLOW)/3_place.def
 	$(call layout_check,flow/check_floorplan.tcl,$(FLOW),$(FLOW)/check_floorplan.log)
 
+# Show that the check fails on settings that let signals onto M8
+check-floorplan-selftest: $(FLOW)/3_place.def
+	@if CHECK_CONFIG=tests/cases/check_floorplan_wrong_layer.tcl $(call layout_check_command,flow/check_floorplan.tcl,$(FLOW)) > $(FLOW)/check_floorplan_selftest.log 2>&1; then \
+	  echo "check-floorplan-selftest: FAIL, the wrong layer setting passed"; exit 1; \
+	else \
+	  echo "check-floorplan-selftest: PASS, the wrong layer setting was refused"; \
+	fi
+
 # RTL lint
 lint: $(BUILD)/lint/clean
 
@@ -114,7 +122,7 @@ $(BUILD)/lint/clean: rtl/files.f $(RTL_FILES) $(CELL_MODELS)
 	@touch $@
 
 # Testbench on the RTL, through the sign-off command's own checks
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
@@ -136,15 +144,7 @@ endif
 
 # What CI runs on every landing, in this order
 ci:
-	$(MAKE) lint
-	$(MAKE) bench
-	$(MAKE) synth
-	$(MAKE) eqcheck
-	$(MAKE) early-synth
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) eqcheck-placed
-	$(MAKE) early
+	scripts/ci.sh
 
 # Every level from a clean checkout, then the sign-off command
 signoff:
