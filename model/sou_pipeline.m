@@ -9,6 +9,7 @@ const
   SEQ_RANGE: 32;
   COMMIT_RECORDS: 2;
   LIMIT: 5;
+  NORMALIZE: true;
   FAULT: 0;
 
   IDLE_INPUT: 2 * STREAMS * PORTS;
@@ -609,8 +610,10 @@ begin
   end;
 
   -- Store the state in its shifted form
-  for s: stream_t do
-    normalize(s);
-  end;
+  if NORMALIZE then
+    for s: stream_t do
+      normalize(s);
+    end;
+  endif;
 end;
 endruleset;
