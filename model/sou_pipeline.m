@@ -46,7 +46,7 @@ type
   grant_map_t: array [port_t] of array [skid_index_t] of boolean;
 
 var
-  -- writes accepted and not yet read, by slot
+  -- writes accepted and not yet issued for reading, by slot
   accepted: array [stream_t] of array [slot_t] of boolean;
 
   -- window
@@ -66,7 +66,7 @@ var
   lane: pair_t;
   write_stage: pair_t;
 
-  -- six-cycle limit
+  -- cycles towards the eligibility limit
   timer: array [stream_t] of timer_t;
 
 function distance(origin: seq_t; target: seq_t): seq_t;
