@@ -37,6 +37,7 @@ if {[setting_from_env FLOW_STOP_AFTER_GLOBAL_ROUTE 0]} {
 }
 
 global_route -start_incremental
+repair_design -case_ports
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
@@ -63,11 +64,13 @@ set drc_count [count_drc_markers $reports_dir/route_drc.rpt]
 write_db $results_dir/5_route.odb
 write_sdc $results_dir/5_route.sdc
 
-# Repair timing on extracted wires where setup or hold still misses on a clean route
+# Repair timing and limits on extracted wires where they still miss on a clean route
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-if {$drc_count == 0 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
+set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "Limits: $limit_count pins over a slew or capacitance limit"
+if {$drc_count == 0 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $limit_count > 0)} {
   repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
     -setup_margin 0 -hold_margin 0 \
     -route_args [list -output_drc $reports_dir/route_drc.rpt]
