@@ -113,6 +113,18 @@ Runs from flow-1 on use the 90,320-cell netlist at depth 192.
      - 0
      - 130,788
      - 46,612
+   * - flow-3
+     - 2026-12-20
+     - 226929b
+     - 6_final, GDS
+     - +14.6
+     - 0
+     - +4.8
+     - 128
+     - 0
+     - 131,066
+     - 46,645
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
-(grt-1 to grt-4), ``route_first_real.rst`` (flow-1) and ``clock_skew_build.rst`` (flow-2).
+(grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
+of flow-1, and flow-3) and ``clock_skew_build.rst`` (flow-2).
