@@ -36,8 +36,8 @@ constant, showed nothing. ``flow/cts.tcl`` and ``flow/route.tcl`` now call
 ``repair_routed_timing`` also runs for pins over a limit. Run ``flow-3``
 ended with setup +14.6 ps at SS, hold +4.8 ps at FF, no router marker and no
 pin over a limit by the flow's report, but with the register skew at SS on
-extracted wires at 60.6 ps (47.1 ps in ``flow-2``), since the global routes
-of this run cost more setup (-419.6 ps before repair). It was not given to
+extracted wires at 60.6 ps (47.1 ps in ``flow-2``), and its global routes
+cost more setup (-419.6 ps before repair). It was not given to
 sign-off.
 
 The port buffers belong to placement, and the removal check on the reset
