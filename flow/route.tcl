@@ -16,7 +16,8 @@ foreach {layer share} $groute(adjustments) {
 }
 
 # Route globally
-# An overflow stops the stage here, unless FLOW_ALLOW_CONGESTION is set to judge a setting.
+# Overflow beyond the real tracks stops the stage here, unless FLOW_ALLOW_CONGESTION
+# is set to judge a setting. Overflow within the capacity kept in hand goes on.
 set global_args [list -congestion_iterations $groute(congestion_iterations) \
   -congestion_report_file $reports_dir/route_congestion.rpt -verbose]
 if {[setting_from_env FLOW_ALLOW_CONGESTION 0]} {
