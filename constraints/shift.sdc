@@ -8,6 +8,11 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the core reset released while it shifts, since a reset in
+# mid-shift would clear the chains; its removal timing belongs to the
+# functional mode, where the reset synchronizer releases it
+set_case_analysis 1 [get_ports core_rst_n]
+
 source [file join [file dirname [info script]] common.sdc]
 
 # Count port budgets from the mean clock arrival at the registers
