@@ -45,7 +45,7 @@ endef
 
 # Layout picture, through OpenROAD's image writer
 define picture_run
-QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) openroad -no_init -no_splash -gui flow/picture.tcl > $(3) 2>&1
+QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) openroad -no_init -no_splash -exit flow/picture.tcl > $(3) 2>&1
 endef
 
 # Four-state simulation: file list, top, log
