@@ -28,6 +28,9 @@ module sou_tb_producers #(
   write_t lists [STREAMS][$];
   write_t stash_lists [2][STREAMS][$];
   write_t directed [8][$];
+  write_t one_shot [8];
+  logic [7:0] one_shot_valid;
+  logic [7:0] one_shot_taken;
 
   // front-end settings
   logic [3:0] serves [8];
@@ -54,6 +57,8 @@ module sou_tb_producers #(
     presented_total = 0;
     waiting_at_hold = 0;
     valid_q = '0;
+    one_shot_valid = '0;
+    one_shot_taken = '0;
     for (int p = 0; p < 8; p++) begin
       serves[p] = 4'b1111;
       offer_percent[p] = 100;
@@ -88,6 +93,11 @@ module sou_tb_producers #(
   // Present the next write of a port
   function automatic bit pick(int p, output write_t w);
     int s;
+    if (one_shot_valid[p]) begin
+      w = one_shot[p];
+      one_shot_taken[p] = 1'b1;
+      return 1'b1;
+    end
     if (directed[p].size() != 0) begin
       w = directed[p].pop_front();
       return 1'b1;
@@ -148,6 +158,7 @@ module sou_tb_producers #(
         end
       end
     end
+    one_shot_valid = '0;
     valid_q <= next_valid;
   end
 
@@ -158,6 +169,17 @@ module sou_tb_producers #(
 
   function automatic void push_directed(int p, write_t w);
     directed[p].push_back(w);
+  endfunction
+
+  // Offer a write at the next edge only, and forget it if the port cannot present it then
+  function automatic void offer_once(int p, write_t w);
+    one_shot[p] = w;
+    one_shot_valid[p] = 1'b1;
+    one_shot_taken[p] = 1'b0;
+  endfunction
+
+  function automatic bit offer_taken(int p);
+    return one_shot_taken[p];
   endfunction
 
   function automatic void configure(int p, logic [3:0] streams, int percent, int base_lag);

@@ -450,6 +450,7 @@
   // preempt_stall: save while a stream is stalled at its buffer end, resume, resize
   task automatic test_preempt_stall();
     workload_t work;
+    write_t w;
     watchdog_limit = 35000;
     start_up();
     program_all(32'h0001_0000, 32'h0001_0000);
@@ -485,6 +486,54 @@
 
     set_phase("resize the stalled stream");
     write_ok(stream_register(2, SIZE), 32'h0001_0000);
+    drain();
+
+    // Quiet saves with writes presented at the edge that takes the request, the first cycle of hold
+    for (int k = 0; k < 2; k++) begin
+      set_phase($sformatf("quiet save with %0d writes presented as hold rises", k == 0 ? 1 : 8));
+      cycles(30);
+      request_preempt(1'b0, save_area(6 + k));
+      @(negedge core_clk);
+      for (int p = 0; p < 8; p++) begin
+        if (k == 1 || p == 3) begin
+          w = '{seq: generated_next[p % 4] + 16'(p / 4), stream: 2'(p % 4), context_id: 5'd0, bytes: 6'd24,
+                data: rng.data256()};
+          u_producers.offer_once(p, w);
+        end
+      end
+      @(negedge core_clk);
+      for (int p = 0; p < 8; p++) begin
+        if ((k == 1 || p == 3) && u_producers.offer_taken(p)) begin
+          generated_next[p % 4]++;
+        end
+      end
+      wait_preempt();
+      restart_generation();
+    end
+
+    // Full port buffers and no write presented just before the request, then a write that must wait in hold
+    set_phase("save with a write waiting behind full port buffers as hold rises");
+    cycles(30);
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        w = '{seq: generated_next[s] + 16'(i), stream: 2'(s), context_id: 5'd0, bytes: 6'd32, data: rng.data256()};
+        u_producers.push_directed(i < 2 ? s + 4 : s, w);
+      end
+      generated_next[s] += 4;
+    end
+    @(negedge core_clk);
+    @(negedge core_clk);
+    request_preempt(1'b0, save_area(8));
+    @(negedge core_clk);
+    w = '{seq: generated_next[3], stream: 2'd3, context_id: 5'd0, bytes: 6'd20, data: rng.data256()};
+    u_producers.offer_once(3, w);
+    @(negedge core_clk);
+    if (u_producers.offer_taken(3)) begin
+      generated_next[3]++;
+      tb_note($sformatf("write presented at the request edge %0d, port 3 ready %0d", preempt_request_cycle, prod_ready[3]));
+    end
+    wait_preempt();
+    preempt(1'b1, save_area(8));
     final_checks();
   endtask
 
