@@ -10,10 +10,11 @@ the bytes to memory over a 512-bit AXI4 master at 64 bytes per cycle. On
 request from the command processor it drains, saves its whole state to
 memory, and later reloads it.
 
-The unit is built in ASAP7 at 900 MHz as one flat level with 18 SRAM macros
-and about 50,000 standard cells. What you can see at its ports and registers
-is specified in ``doc/interface.rst``. This page gives the design behind
-them, its floorplan and clocking, and its budgets.
+The unit is built in ASAP7 at 900 MHz as one flat level with 18 SRAM macros.
+The plan's figure of about 50,000 standard cells could not be met, and `Size`_
+gives the measured counts that replace it. What you can see at its ports and
+registers is specified in ``doc/interface.rst``. This page gives the design
+behind them, its floorplan and clocking, and its budgets.
 
 Names
 -----
@@ -37,7 +38,7 @@ Names
    * - Module prefix
      - ``sou_``
    * - Sizing parameter
-     - ``WINDOW_DEPTH``, a multiple of 4 from 192 to 256, planned at 256
+     - ``WINDOW_DEPTH``, a multiple of 4 from 192 to 256, default 192
 
 The block is not partitioned. At this size a flat run is well within the
 tools' range, and a partition edge would cut through the commit loop or the
@@ -58,12 +59,26 @@ at FF.
 flops outside the scan chains, and ``test_mode`` selects the raw reset pin in
 their place. Every other core flop has a synchronous active-high reset from
 the synchronizer, because no ASAP7 scan flop has an asynchronous reset.
+Only control flops take this reset. Payload registers have none, because a
+valid bit or a state flop beside them always says whether they hold anything.
+They are:
+
+* the skid buffer payloads of the ingress ports,
+* the arbiter's write stage and each window's copy of the lane flags,
+* the size code and context of each window slot,
+* the read fields of the retire scheduler's stages and the read path's data,
+* the AXI write data (the write strobes are reset, because they reach the
+  pins before the first write).
+
 ``hresetn`` follows the AMBA convention. The system releases it synchronously
 to ``hclk``, so the fabric logic uses it directly and captures an address
 phase in the first cycle after it rises.
 
 Outputs that offer or accept a transfer are held at their idle value while
-their domain is in reset. After the core reset is released, ``sou_tables``
+their domain is in reset. In the core domain each such output is gated with
+the synchronizer's output, which is asserted at once with ``core_rst_n``, so
+the output is idle from the first moment of the reset. ``core_rst_n`` must be
+held low for at least 4 ``core_clk`` cycles. After the core reset is released, ``sou_tables``
 clears both table SRAMs (128 plus 256 words, 384 cycles) before any port
 opens.
 
@@ -71,8 +86,11 @@ The register path crosses between the domains through a toggle handshake
 (``sou_cdc_handshake``), whose synchronizers are ``sou_sync`` instances. Both
 ends of the handshake are reset only when both domains are in reset, and each
 end sees the other domain's reset through a synchronizer. One reset alone
-therefore cannot leave the request and acknowledge toggles out of step. The
-core end answers every request that arrives during core reset or the clear
+therefore cannot leave the request and acknowledge toggles out of step.
+Because each end learns of the other reset through a two-flop synchronizer,
+the two resets count as together only when they overlap for at least 4
+``hclk`` cycles. A shorter overlap acts as two resets alone. The core end
+answers every request that arrives during core reset or the clear
 after it with an error flag, and the fabric side returns ERROR. What each
 reset alone does at the ports is listed in ``doc/interface.rst``, Resets.
 
@@ -88,21 +106,32 @@ Units
      - Contents
    * - Ingress port, 8 copies
      - ``sou_ingress_port``
-     - Two-entry skid buffer at the pin edge, registered ready, field checks
+     - Two-entry skid buffer at the pin edge, registered ready, field check.
+       The entries stay where they were captured and an age flag
+       (``entry1_older``) tells which is older. Each payload register has its
+       own clock gate.
    * - Ingress arbiter
      - ``sou_ingress_arbiter``
-     - Two grants per cycle, window-range and bank-busy checks, head-write
-       detection, 8-to-2 lane mux
+     - Head-write detection, window-range and bank-busy checks, two grants
+       per cycle, registered grants, lane multiplexers in cycle 2, the write
+       stage register pair that all four windows share, resume writes
    * - Window, 4 copies
      - ``sou_window``
-     - Valid bit, 4-bit size code and 5-bit context per slot in flops, four
-       ``sou_sram_64x256`` banks
+     - Valid bit, 4-bit size code and 5-bit context per slot in flops, one
+       clock gate per slot, its own copy of the lane flags, flag select for
+       the commit loop, four ``sou_sram_64x256`` banks
    * - Commit engine
-     - ``sou_commit``
-     - One commit loop per stream, commit queues, retire scheduler
+     - ``sou_commit``, ``sou_commit_loop`` (4 copies),
+       ``sou_retire_scheduler``
+     - One commit loop per stream with its four-record commit queue, swap
+       service, save walk, retire scheduler and bank read schedule
+   * - Six-cycle check
+     - ``sou_latency_check``
+     - Assertions only, no outputs (see `Write pipeline`_)
    * - Read path
      - ``sou_read_path``
-     - Two read lanes, 16-bank read mux, per-stream line packer, line FIFO
+     - Two read lanes, 16-bank read mux, pair queue, per-stream line packer,
+       line FIFO
    * - AXI master
      - ``sou_axi_master``
      - AW, W and B for commits and saves, AR and R for resumes, outstanding
@@ -118,8 +147,10 @@ Units
      - ``sou_regs``, ``sou_ahb_slave``, ``sou_cdc_handshake``
      - Core-side register file, AHB-Lite slave on ``hclk``, toggle handshake
    * - Library
-     - ``sou_clock_gate``, ``sou_sync``, ``sou_reset_sync``
-     - Clock gate with test enable, two-flop synchronizer, reset synchronizer
+     - ``sou_clock_gate``, ``sou_sync``, ``sou_reset_sync``,
+       ``sou_sram_64x256``, ``sou_sram_128x64``, ``sou_sram_256x32``
+     - Clock gate with test enable, two-flop synchronizer, reset synchronizer,
+       SRAM wrappers
 
 Write pipeline
 --------------
@@ -135,14 +166,27 @@ Cycle numbers are core cycles after the producer handshake.
    * - 0
      - Handshake. The write is captured in the port's skid buffer.
    * - 1
-     - The arbiter grants up to two writes.
+     - The arbiter decides up to two grants and registers only the grants
+       (the entry selects) and the pops.
    * - 2
-     - Lane registers carry data, stream, slot, size code and context toward
-       the macro channels.
+     - The lane multiplexers take stream, slot, size code, context and data
+       from the granted skid entry. The write stage register pair, shared by
+       the four windows, takes the data at the end of the cycle, and each
+       window takes its own copy of the lane flags.
    * - 3
-     - SRAM write. The slot's valid bit, size code and context are set.
+     - SRAM write from the write stage. The slot's valid bit, size code and
+       context are set at the end of the cycle.
    * - 4
      - The entry is eligible for commit.
+
+A granted entry is still in its port in cycle 2, because a port refills a
+freed entry one cycle after the pop at the earliest, so the lane multiplexers
+run from flops and stay off the grant path. The slot is recomputed in cycle 2
+from the arbiter's registered copy of the read pointer, which gives a write in
+range the same slot in every cycle. The skid entries reach the arbiter
+inverted, straight from the flops' inverting outputs, and the write stage
+keeps the data inverted for the same reason. Only the lane valid bits are
+registered outputs of the arbiter.
 
 A write of stream s with sequence number q goes to slot (read slot +
 ((q - read sequence) mod 2^16)) mod ``WINDOW_DEPTH``, where the read slot and
@@ -155,14 +199,25 @@ different banks across the window wrap.
 
 The six-cycle limit says that a write is eligible no later than 6 cycles after
 the later of its handshake and the commit of its predecessor. It must hold
-under full contention, and two RTL assertions check it in every run (see
-``doc/verification.rst``). A write whose sequence number equals its stream's
+under full contention. A write whose sequence number equals its stream's
 commit head is a head write. The arbiter compares against a registered copy
 of the four heads, so when the predecessor commits in cycle c the head write
 is seen in cycle c + 2, is granted at the earliest in c + 2 and is eligible
 in c + 5. Four head writes take two grant cycles, which brings the last to
 c + 6. The registered head copy is therefore the one spare stage on this
-path, and no wire stage may be added to it.
+path, and no wire stage may be added to it. The arbiter keeps this copy
+twice, once for the ports of each edge, to halve the load on each. Both
+copies are the same stage.
+
+The module ``sou_latency_check`` checks the limit in every simulation. The
+top instantiates it with the skid entries, the lanes, the loops' stream state
+and each window's head flags. For each stream it starts counting in the first
+cycle in which the write named by the head sequence number sits in a skid
+entry or a lane, which is one cycle after the later of its handshake and its
+predecessor's commit. The assertion fails when the slot's valid bit is not set
+5 cycles later. The check is off while the save walk runs. A second
+assertion, in ``sou_window``, allows each bank at most one access, read or
+write, per cycle.
 
 Arbitration
 -----------
@@ -178,10 +233,12 @@ same bank. It grants in this order:
 #. Ordinary writes, by score.
 
 A head write takes its bank even when a read is scheduled there in its write
-cycle (see `Read path`_). An ordinary write is a candidate only when it sits
-in skid entry 0 (the older entry) of its port, is in range, and its bank is
+cycle (see `Read path`_). An ordinary write is a candidate only when it is the
+older of the two skid entries of its port, is in range, and its bank is
 neither read in its write cycle nor used by the other grant. Head writes also
-need to be in range, which the window-base rule guarantees.
+need to be in range, which the window-base rule guarantees. The range check
+is one distance from the registered read pointer, and the bank is taken from
+the low sequence bits plus the stream's bank offset.
 
 The priority of ordinary writes follows the reference paper on dynamic
 priority arbitration for wireless NoC routers, section 3.2, which weighs a
@@ -194,8 +251,9 @@ writes:
 
 ``size`` is the size code (bytes / 4, 0 to 8) after the field check, so the
 score ranges from 0 to 11. ``wait`` belongs to the port. It counts the cycles
-in which the port's entry 0 was valid and not granted, for any reason,
-saturates at 7, and returns to 0 when entry 0 changes. The highest score
+in which the port's older entry was valid and not taken, for any reason,
+saturates at 7, and returns to 0 when that entry is taken or the port is
+empty. The score is kept in a register beside the count. The highest score
 wins. A tie goes to the first port at or after the rotating pointer. After a
 cycle with at least one grant, the pointer moves to one past the port of the
 last grant made in that cycle, in the order above. It stays where it is in a
@@ -221,15 +279,37 @@ address (region base + committed offset) and the byte count.
 The loop runs from the head slot through the window select of valid bits,
 size codes and contexts, the run of up to two ready entries, the space check
 and the advance of the head and offsets. It must close in one cycle because
-the next head depends on it. All its inputs are flops beside it, and the
-space check compares against the registered remaining space, so no
-subtraction lies on the loop.
+the next head depends on it. All its inputs are flops beside it. The loop
+keeps a predecoded one-hot select of the head and the next slot
+(``flag_select``) in its own flops, so the window multiplexer starts from
+registers. The candidates for one and for two retired entries are built
+beside the decision, and the space check compares against the registered
+remaining space, so no subtraction lies on the loop.
+
+Only the committed offset and the remaining space are stepped in the retire
+cycle. The pending offset and both counts are added one cycle later from
+registered amounts, because the loop never reads them. A swap or a save reads
+them only after the loop has stood still for more than a cycle, which an
+assertion checks. After a swap, a state load or a ``SIZE`` write the
+remaining space is recomputed over two cycles (the difference is registered
+first), and the loop retires nothing in either. The region base is formed in
+64-byte lines, because the base is line aligned and the stride is a multiple
+of 64 below 2^32.
+
+Each queued record's slot is derived from the head slot and the queue count,
+and its byte count is kept as a size code. The read pointer advances by the
+reads performed in every cycle, swap cycles included.
 
 A head entry of another context starts a swap. The stream writes its current
 offsets and counts back to the tables and reads those of the new context
 through ``sou_tables``, which serves one swap at a time with the priority
-clear, preemption, swap, host. The stream waits during the swap and then goes
-on. A context change also flushes the stream's partial line.
+clear, preemption, swap, host. ``sou_commit`` picks the stream to swap in
+round-robin order and holds ``swap_req`` with every field stable until the
+one-cycle ``swap_ack``. The tables read the new context in the first two of
+four steps and write the old one back behind the reads. The stream waits
+during the swap and then goes on. The first record after a swap is marked
+(``read_issue_flush``), and the read path flushes the stream's partial line
+before it packs that record.
 
 In the base stepping, a head entry whose bytes exceed the remaining space
 stalls its stream. The stream sets its stalled flag, flushes its partial line
@@ -243,10 +323,14 @@ two offsets differ only in the ECO stepping.
 Read path
 ---------
 
-The retire scheduler passes up to two records per cycle, over all streams, to
-the read path. It prefers two records of one stream, so that two 32-byte
-entries fill one line, and it takes streams in round-robin order. It issues
-only when the read path reports room for everything in flight.
+The retire scheduler (``sou_retire_scheduler``) passes up to two records per
+cycle, over all streams, to the read path. It prefers two records of one
+stream, so that two 32-byte entries fill one line, and it takes streams in
+round-robin order. The records that appear together on ``read_issue`` in one
+R0 cycle are a read pair. The scheduler fixes a pair at R-3 only in a cycle in
+which the registered ``read_credit`` from the read path is high, so at the end
+of any cycle at most three fixed pairs have not yet reached R0. The read path
+gives credit only when it has room for all of them.
 
 Each bank is a single-port SRAM, so the scheduler fixes every bank read three
 cycles before the access. The arbiter sees this as a registered mask of the
@@ -259,19 +343,26 @@ banks read in the cycle that its grants will write.
    * - Cycle
      - Read stage
    * - R-3
-     - The scheduler picks the records and fixes their bank reads.
+     - The scheduler picks the records, pops them from the commit queues and
+       fixes their bank reads.
    * - R-2
-     - The mask of banks read in R0 is registered. The arbiter uses it for
-       the grants that write in R0.
+     - Schedule stage A. The mask of banks read in R0 is registered. The
+       arbiter uses it for the grants that write in R0.
+   * - R-1
+     - Schedule stage B.
    * - R0
      - SRAM read. The read pointer advances and the slots' valid bits are
-       cleared.
+       cleared. A save read leaves both alone.
    * - R1
      - Read data leaves the macros. The first level of the read mux in each
-       channel is registered at the channel's north end.
+       channel is registered at the channel's north end (channel A holds banks
+       0 and 1 of every stream, channel B banks 2 and 3).
    * - R2 on
-     - The last mux level and the line packer, then the line FIFO and the AXI
-       output registers.
+     - The last mux level. Each record is rotated to its word position in the
+       line and goes to the packer, or waits in the pair queue (six pairs)
+       while the packer cannot take it. The packer merges by word strobes and
+       sends lines to a two-entry line FIFO, then to the AXI output
+       registers.
 
 A slot is free for a new write once its SRAM read has been performed, so
 the window range check uses the read pointer and not the commit head. The
@@ -281,11 +372,13 @@ a head write of the next pass could be granted into it while its old read
 waits, and would overwrite the data before that read.
 
 When a head write takes a bank that the mask shows as read in its write
-cycle, the arbiter reports the displacement. The displaced read and every
-stage of the read schedule behind it hold for one cycle, and the scheduler
-issues nothing in that cycle. The mask for the next cycle then shows the
-delayed read, so no later grant can meet it. Reads already past the displaced
-one are not affected.
+cycle, the arbiter reports the displacement (``read_displace``). The displaced
+read holds stage A for one cycle and leaves a bubble in stage B, and the
+scheduler fixes and pops nothing in that cycle. The mask for the next cycle
+then shows the delayed read, so no later grant can meet it. Reads already
+past the displaced one are not affected. Holding them as well would put a
+read on a bank that a grant was already given (see ``doc/verification.rst``,
+Findings).
 
 The packer keeps one 64-byte line per stream with its address and strobes. A
 record's bytes are placed at their address, so a 32-byte record can end one
@@ -297,8 +390,8 @@ line is flushed when:
 * its stream stalls at its buffer end,
 * a save or resume drains the unit.
 
-A later record for the same line starts a new partial line that carries only
-strobes for its bytes only.
+A later record for the same line starts a new partial line that carries
+strobes for its own bytes only. A save read is packed with ID 4.
 
 AXI use
 -------
@@ -307,8 +400,12 @@ Every write is one aligned 64-byte line, with ``awlen`` 0, ``awsize`` 6 and
 an INCR burst. Commit writes use the stream as ``awid``, so each stream's
 writes reach memory in commit order. Save writes use ID 4. The address and
 data of a write are offered in the same cycle from registered outputs. At
-most 32 writes are outstanding. A resume reads with ID 4 in INCR bursts of up
-to 16 beats that do not cross 4 KB. With eight ports offering 32-byte writes
+most 32 writes are outstanding, counted from their acceptance by the AXI
+master to the response. Lines from the read path go first, and save lines
+fill the gaps. A resume reads with ID 4. The interface allows INCR bursts of
+up to 16 beats within 4 KB, and the unit as built asks for one beat per
+request, one line ahead of its use. A request is made only when the read
+buffer (two beats) has room for it, so ``axi_rready`` stays high. With eight ports offering 32-byte writes
 and memory always ready, the W channel carries 64 bytes in every cycle of the
 steady state. ``doc/interface.rst`` gives the measurement.
 
@@ -318,9 +415,12 @@ Preemption
 A request on the sideband is accepted only when no save or resume is in
 progress and the tables are not clearing. A save runs as follows:
 
-#. ``sou_preempt`` raises hold (``prodw_hold``, ``prods_hold``). The ports
-   keep accepting until every ``prodN_valid`` is low, and then close. A write
-   presented before hold was seen therefore belongs to the saved job.
+#. ``sou_preempt`` raises hold. Both hold outputs (``prodw_hold``,
+   ``prods_hold``) come straight from its flop, because the port close counts
+   cycles from the pins. The ports keep accepting until every
+   ``prodN_valid`` is low in a cycle after the first cycle of hold, and then
+   close. A write presented before hold was seen therefore belongs to the
+   saved job.
 #. The unit drains. Skid buffers and lanes empty into the windows, which the
    window-base rule guarantees is possible. Each loop retires until it is
    idle (its head entry is not valid) or stalled at its buffer end. The
@@ -328,20 +428,30 @@ progress and the tables are not clearing. A save runs as follows:
    every write response is received.
 #. Each stream's current context is written back to the tables.
 #. The image is written to the save area: the stream state lines, the entry
-   flags (read by walking each window two slots per cycle with the loop
-   committing nothing), both tables, and the window data. Window data is read
-   through the normal read schedule, two slots per request, so bank reads
-   cannot collide with anything.
-#. After the last write response, windows, stream state and both tables
-   return to their reset state through the 384-cycle clear.
-#. Hold falls, the ports reopen and ``pre_done_valid`` rises.
+   flags, both tables, and the window data. The flags are read by walking
+   each window two slots per cycle. The loops freeze one cycle after
+   ``walk_enable`` rises, and while they are frozen every window shows the
+   walk slots and ``walk_stream`` only picks the flags that come back.
+   Window data is read through the normal read schedule, an even slot and
+   the next one per request to a line-aligned address, so bank reads cannot
+   collide with anything.
+#. The frozen loops report the walk and not their own idle state, so the end
+   of the image waits for the read path and the AXI master alone, quiet for
+   8 cycles in a row. Windows, stream state and both tables then return to
+   their reset state through the 384-cycle clear.
+#. Hold falls and ``pre_done_valid`` rises in the same cycle, and the ports
+   reopen.
 
 A resume runs the same first two steps, so the running job's retirable writes
-reach memory and the rest are discarded. It then reads the image, writes the
-window data and flags back through both arbiter lanes (two consecutive slots
-per cycle, while the ports are closed), loads each stream's state, and writes
-both tables. Hold then falls, the ports reopen and ``pre_done_valid`` rises.
-The save area layout is in ``doc/interface.rst``.
+reach memory and the rest are discarded. It then reads the image one line per
+request, ahead of its use, and writes the window data and flags back through
+both arbiter lanes, two consecutive slots per cycle while the ports are
+closed. The arbiter multiplexes the resume data in cycle 2, so the sequencer
+holds it for one cycle after each handshake. It then loads each stream's
+state and writes both tables. ``walk_enable`` stays high until the state is
+loaded, or a loop could retire restored entries early. Hold then falls with
+``pre_done_valid``, and the ports reopen. The save area layout is in
+``doc/interface.rst``.
 
 While hold is high the window bases can move back, which they never do
 otherwise. The front ends drop their copies of the base while hold is high
@@ -420,7 +530,13 @@ clock tree. At 46% this needs a core of 81,760 to 83,940 um2, so H is 243 to
 The final outline numbers are fixed at RTL freeze from the measured area,
 with the same ratios and utilization. The scripts place macros by query and
 derive every coordinate from the outline, so the floorplan follows when the
-outline changes.
+outline changes. With the measured cell count (see `Size`_) the outline is
+larger than this first estimate. For run flow-1 (the netlist of commit
+07e48d8 at depth 192) the floorplan stage took 15,295 um2 of cells, 2,023 um2
+of scan growth and the macros, and derived a core of 421.20 x 263.52 um with a
+notch of 140.40 x 105.84 um (96,135 um2). Placement then covered 46.2% of
+the L-shaped core. The outline is not frozen yet. ``flow/README.rst`` gives
+the derivation.
 
 The sixteen window banks form a 4 x 4 array in the west part. Row r holds
 stream r and column b holds bank b. Columns 0 and 1 face each other across
@@ -489,15 +605,20 @@ each rail. The block is one level, so no share of the 3% goes to a parent.
 Clock tree and scan
 -------------------
 
-``core_clk`` enters at the east edge and drives one tree for about 15,000
-flops and the 18 macros, with a skew target of 30 ps at SS. ``hclk`` drives
+``core_clk`` enters at the east edge and drives one tree for the flops, the
+clock gates and the 18 macros, with a skew target of 30 ps at SS. In run
+flow-1 the tree reached 27,617 registers and 888 clock gates. The macros are
+fed from the register tree a little ahead of their registers, as
+``flow/README.rst`` describes. ``hclk`` drives
 the AHB-Lite slave and the fabric end of the handshake. Register banks that
 load under an enable, such as the skid payload registers (one gate per
 entry), sit behind ``sou_clock_gate``, a clock gate with a test enable for
 scan shift.
 
-Scan uses 16 chains. Chains 0 to 14 are on ``core_clk`` with about 1,000
-flops each, and chain 15 is on ``hclk``. They are stitched by location after
+Scan uses 16 chains. Chains 0 to 14 are on ``core_clk`` with equal lengths
+(1,841 flops each in run flow-1), and chain 15 is on ``hclk`` (134 flops).
+The plan's figure of about 1,000 flops per chain rested on the planned cell
+count. They are stitched by location after
 the first global placement. No chain ends on the first stage of a
 synchronizer. Scan flops are ASAP7 SDFH cells, whose inverting output the
 stitching accounts for. LVT is the main flavour, SLVT may be up to 32% of
@@ -551,8 +672,9 @@ of the clock insertion delay) and a 5% derate on data paths, all at SS.
    * - Cells, estimate
      - 12,000 to 13,000
 
-The synthesized estimate by unit is given below. The count as placed adds
-about 3,700 port buffers, the clock tree and hold buffers on the SRAM inputs.
+The plan's synthesized estimate by unit is given below. It is kept to
+compare against the measured counts in `Size`_. The count as placed adds
+port buffers, the clock tree and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -581,11 +703,86 @@ about 3,700 port buffers, the clock tree and hold buffers on the SRAM inputs.
    * - Total
      - about 58,000
 
-Cells are counted at the first synthesis and at the first placement.
-``WINDOW_DEPTH`` is then set within its range to bring the placed count
-nearest 50,000. If 192 still leaves it well above, the planned size is
-corrected with the measured figure, and no function is cut. Depth does not
-change throughput.
+Size
+----
+
+Cells were counted at the first synthesis, with ``WINDOW_DEPTH`` then to be set
+within its range to bring the count nearest 50,000. The first synthesis
+counted 117,135 cells at depth 256 and 108,279 at depth 192 (commit 67679d9),
+both far above the plan. Depth alone could not bring the count near 50,000,
+so ``WINDOW_DEPTH`` was set to 192, the end of the range nearest the target,
+and the planned size is corrected with the measured figures below. No
+function was cut. Depth does not change throughput.
+
+An area pass then restructured the RTL at the same cycle behaviour, which the
+trace comparison confirms (``runs/trace_comparison.rst``). The main savings
+came from skid entries handed to the arbiter inverted, straight from the
+flops' inverting outputs, one write stage shared by the four windows, records rotated once per lane
+before the packer, and one flag word decoded per bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Unit
+     - Plan
+     - First synthesis, depth 192 (67679d9)
+     - After the area pass, depth 192 (f1fee22)
+   * - Ingress ports, 8 copies
+     - 6,000
+     - 9,339
+     - 4,790
+   * - Arbiter and lane mux
+     - 5,000
+     - 11,002
+     - 11,339
+   * - Windows, 4 copies
+     - 22,000
+     - 25,327
+     - 19,181
+   * - Commit engine
+     - 3,500
+     - 16,021
+     - 13,750
+   * - Read path (read mux and packer)
+     - 15,000
+     - 32,511
+     - 29,236
+   * - AXI master
+     - 2,500
+     - 5,615
+     - 5,616
+   * - Preemption and tables
+     - 2,500
+     - 5,410
+     - 5,463
+   * - Registers, handshake and AHB-Lite slave
+     - 1,500
+     - 2,603
+     - 2,621
+   * - Top and reset synchronizer
+     -
+     - 451
+     - 453
+   * - Total, with the 18 macros
+     - about 58,000
+     - 108,279
+     - 92,449
+
+The counts are those of ``scripts/cell_counts.py`` on the synthesized
+netlist. The unit split of the first synthesis at depth 256 was not kept. The
+RTL of commit f1fee22 gives 92,449 cells, 28,781 of them registers and 890
+clock gates, against about 15,000 flops in the plan. The netlist of commit
+07e48d8, which the layout runs below use, counted 90,320. It still shared one
+multiplier for the four region offsets (commit b4b8f00), which commit f1fee22
+reverted.
+
+As placed and routed, the count grows by port buffers, the clock tree and
+hold buffers (about 21,500 in run flow-1). The routed layout of run flow-3 (netlist of commit
+07e48d8, flow of commit 226929b) holds 131,066 standard cells besides taps
+and fillers, in a design area of 46,645 um2. The corrected planned size is
+therefore about 92,000 cells in synthesis and about 131,000 as routed, with
+18 macros.
 
 ECO provision
 -------------
@@ -613,5 +810,13 @@ Model checking
 --------------
 
 The ordering protocol and the commit pipeline are checked with two Murphi
-models before the RTL. Their findings, and the choices that their writer had
-to make, are recorded in ``doc/verification.rst``, Findings.
+models (``model/``). Their findings, and the choices that their writer had to
+make, are recorded in ``doc/verification.rst``, Findings. Three of those
+choices bind the design:
+
+* A front end keeps sequence order within a stream only, and can pass a write
+  of another stream.
+* A front end presents no new write from the cycle after hold reaches it.
+* The window base sent to the front ends is never newer than the arbiter's
+  copy of the read pointer. Both are one register stage behind the loop's
+  read pointer.
