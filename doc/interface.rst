@@ -9,7 +9,7 @@ reloads it. Software programs it over AHB-Lite.
 
 This page gives what you can see at the ports and registers. It is written so
 that you can build a testbench and a reference model from it alone. The
-parameter ``WINDOW_DEPTH`` (a multiple of 4 from 192 to 256, default 256) sets
+parameter ``WINDOW_DEPTH`` (a multiple of 4 from 192 to 256, default 192) sets
 the number of slots in each stream's reorder window. Where a rule below
 depends on it, the rule names it.
 
