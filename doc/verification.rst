@@ -4,53 +4,66 @@ Verification plan
 Kalymnos-SOU is verified against its specification (``doc/specification.rst``
 and ``doc/interface.rst``) with a reference model, a self-checking top-level
 testbench, RTL assertions and two Murphi models of its ordering protocol and
-commit pipeline. Once the RTL first passes, a trace comparison holds every
-later timing restructuring to the same cycle behaviour at every port. Scan,
+commit pipeline. A trace comparison holds every timing or area
+restructuring to the cycle behaviour of the first RTL that passed. Scan,
 four-state, coverage and mutant checks complete the plan.
 
-The specification and the reference model come before the RTL. The testbench
-is written from ``doc/interface.rst`` by someone other than the author of the
-RTL.
+The testbench is written from ``doc/interface.rst`` by someone other than the
+author of the RTL. ``tb/README.rst`` is its user guide, and
+``model/README.rst`` is the guide to the models.
 
 Reference model
 ---------------
 
-The reference model is written in SystemVerilog and runs inside the
-testbench. It follows the port-level rules of ``doc/interface.rst`` and no
-internal timing. For each stream it keeps the next sequence number to commit,
-the current context, the offsets and counts of all 32 contexts, the stall
-state and the configuration. For each accepted write it records the stream,
-sequence number, context, byte count and payload.
+The reference model (package ``sou_ref_pkg`` in ``tb/sou_ref_model.sv``) is
+written in SystemVerilog and runs inside the testbench. It follows the
+port-level rules of ``doc/interface.rst`` and no internal timing. It follows
+every accepted producer write, every register write and every save and
+resume. For each stream it keeps the next sequence number to commit, the
+current context, the offsets and counts of all 32 contexts, the stall state
+and the configuration.
 
 When the head write of a stream is present, the model commits it as the
 interface specification describes, with the context change, the space check
-against ``SIZE``, the address and the offset and count updates. It then
-expects the write's bytes in memory at their addresses. The testbench's
-memory model applies each AXI write in the order of its AW handshakes per ID,
-and the comparison is made on bytes and per-stream order, so the split of
-bytes into lines is free. A byte that is written twice, a strobe set outside
-a committed write, or a stream whose bytes arrive out of commit order is an
-error.
-
-The model also predicts the register contents (``HEAD``, ``CONTEXT``,
-``STATUS``, and table words after swaps), the save image for every save, and
-the state after each reset.
+against ``SIZE``, the address and the offset and count updates. Every AXI
+write with ID s below 4 must carry, in its strobed bytes, exactly the next
+bytes of stream s in commit order, at their addresses and with their values.
+The split of bytes into lines and the order between streams are free. A save
+write (ID 4) must fall in the save area of the save in progress, with every
+strobe set, after every commit write has its response. At the end of each
+run the memory must equal the model's image line by line, and the window
+bases, ``HEAD``, ``STATUS`` and ``CONTEXT`` must match the model.
 
 Testbench runs
 --------------
 
-The testbench has twelve runs, selected with ``+test=NAME``, which together
-take less than 40 seconds. Each run prints its progress and ends with a pass
-or fail line. Every run checks the following, in addition to its aim:
+The testbench (``tb/``) has twelve runs, selected with ``+test=NAME``. Each
+prints its phases and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the
+first error. ``make bench`` runs all twelve through the sign-off command's
+bench check. The testbench sets its own ``WINDOW_DEPTH`` to 192, the
+design's default, because the front ends and the save image depend on it.
+Change both together.
 
-* memory contents and per-stream order against the reference model,
-* the fixed AXI fields (``awlen``, ``awsize``, ``awburst``, ``awcache``,
-  ``awprot``, ``wlast``, IDs) and at most 32 outstanding writes,
-* no port accepting a transfer while the logic behind it is in reset,
-* the hold protocol, with front ends that follow the window-base rule,
-* the AHB-Lite response protocol, with a hang reported after 1,000 ``hclk``
-  cycles,
-* at the end, every committable write committed and the unit idle.
+Besides the model, every run checks these rules in every cycle:
+
+* AXI: valid held until ready with a stable payload on AW, W and AR, the
+  fixed fields, one-beat aligned writes, reads of up to 16 beats within 4 KB,
+  at most 32 writes outstanding, ``axi_rready`` high while a read is
+  outstanding.
+* Resets: from the first core edge after ``core_rst_n`` falls, every producer
+  ready, AXI valid and ready, sideband output, hold and window base is 0. No
+  port or sideband is ready during the 384-cycle clear, and no register
+  access completes with OKAY before it ends. ``ahb_hreadyout`` is 1 with OKAY
+  while ``hresetn`` is low, judged from the second fabric edge in reset.
+* Producer ports: no ready while ``CTRL.ENABLE`` is 0, and none once the ports
+  have closed for hold. The two copies of the window base and of hold are
+  equal, and a base never moves back while hold is low and never passes the
+  commit head.
+* Sideband: hold rises within two cycles of a request, the completion follows
+  hold and is held with a stable error flag until taken, and
+  ``pre_req_ready`` stays low until then.
+* AHB-Lite: every transfer has wait states, ERROR takes two cycles, and a
+  transfer that takes 1,000 ``hclk`` cycles is a hang.
 
 .. list-table::
    :header-rows: 1
@@ -59,152 +72,340 @@ or fail line. Every run checks the following, in addition to its aim:
    * - Run
      - What it checks
    * - ``smoke``
-     - Reset, the table clear, programming of all four streams, and a few
-       in-order writes of each stream through every port. The first register
-       access after the clear.
+     - Both resets, the table clear, register reset values, and a few writes
+       of every stream through every port.
    * - ``sustained``
      - The throughput workload of ``doc/interface.rst``. Prints
-       ``FIGURE bytes_per_kcycle N`` and writes the switching activity used
-       for power analysis. The six-cycle limit under full contention.
+       ``FIGURE bytes_per_kcycle N`` and fails below 64,000. The six-cycle
+       limit under full contention.
    * - ``random``
-     - Random ports, streams, byte counts (including zero and field errors)
-       and arrival order within the window. Front ends that lag the window
-       base. Random AXI backpressure on AW and W separately, and random
-       response latency. Head writes of four streams arriving together at
-       two and at three ports.
+     - Random ports, byte counts, zero-byte writes, field errors, contexts and
+       arrival order, with front ends that lag the base and random AXI
+       back-pressure and response latency. Head writes of four streams
+       arriving together at two and at three ports.
    * - ``wrap``
-     - Every stream crosses the 16-bit sequence wrap and the window wrap
-       several times.
+     - A resume of an image near the end of the sequence range, with entries
+       already in the window at distances 1, 4, 5 and ``WINDOW_DEPTH`` - 1 from
+       the head. Traffic across the 16-bit wrap and the window wrap on every
+       stream, then a save.
    * - ``contexts``
-     - Context changes inside each stream, including adjacent entries of
-       different contexts and a change at the window wrap. Addresses per
-       context, ``CONTEXT``, and table words read through ``TBL_SEL`` and
-       ``TBL_DATA_LO``/``TBL_DATA_HI`` after swaps.
+     - Context changes in every stream, adjacent and at the window wrap,
+       overlapping context regions, and ``CONTEXT`` and table words read
+       through ``TBL_SEL`` and ``TBL_DATA_LO``/``TBL_DATA_HI`` after swaps.
    * - ``stall``
-     - One stream stalled at its buffer end while the others run, with
-       producers that lag the base. The partial line flushed at the stall,
-       ``STATUS.STALLED``, a ``SIZE`` write that does not release the stall
-       and one that does.
+     - One stream at its buffer end while the others run, a ``SIZE`` write
+       that does not release it and one that does, a stall right after a
+       context change, and a stall on the return to a full context.
    * - ``preempt``
-     - A save in mid-traffic with writes waiting at the ports when hold
-       rises. A new job after the save, starting at sequence 0 with the base
-       taken when hold falls. A save of that job, a resume of the first job,
-       and its completion. The image layout against the model. Register
-       writes and ``TBL_DATA`` reads during the save and resume.
+     - A save in mid-traffic with writes waiting at the ports, a new job
+       from sequence 0 with the base taken when hold falls, its save, a
+       resume of the first job, and a resume of the second while the first
+       runs. Register accesses meanwhile.
    * - ``preempt_stall``
-     - A save during a buffer-end stall with writes in flight, a resume, a
-       ``SIZE`` write that releases the stall, and a check of every write.
+     - A save during a buffer-end stall with writes in flight, the resume and
+       the resize. Then saves whose request edge brings new writes, one of
+       them waiting behind full port buffers, each with its resume.
    * - ``axi_errors``
-     - Error responses on commit writes (no effect), on save writes and on
-       resume reads (``pre_done_error`` set). Write data accepted before and
-       after its address.
+     - Back-pressure on every channel, reordered responses, write data before
+       and after its address. Error responses on commit writes (also during a
+       save's drain), on save writes and on resume reads, with
+       ``pre_done_error``.
    * - ``registers``
-     - Reset values, read and write access, write-one-to-clear, reserved and
-       unmapped addresses, ``ahb_hsize`` and alignment errors, and ``ID``.
+     - Reset values, every register, reserved bits, unmapped addresses,
+       ``ahb_hsize`` and alignment errors, idle and foreign transfers,
+       write-one-to-clear, access during a save and a resume, and a save that
+       waits for ``ENABLE``.
    * - ``core_reset``
-     - A core reset alone in mid-traffic, with the memory model and the
-       producers reset with the core. Register accesses pending at the reset,
-       after odd and even numbers of accesses. A register access, a producer
-       write and a sideband request in the first cycle after the reset. The
-       first writes after the reset.
+     - The core reset alone in mid-traffic and during a save, with the memory
+       model and the producers reset with the core, and register accesses
+       pending after odd and even access counts. A register access, a
+       producer write and a sideband request in the first cycle after the
+       reset. A core reset with ``test_mode`` high. Both resets together after
+       an odd access count.
    * - ``fabric_reset``
-     - A fabric reset alone in mid-traffic, with core traffic unaffected. An
-       access pending at the reset, after odd and even numbers of accesses. A
-       read and a write in each of the first three cycles after the reset.
+     - The fabric reset alone, six times in mid-traffic, after odd and even
+       access counts and with an access pending, with transfers in the first,
+       second and third cycle after it. Core traffic goes on.
 
-The testbench is built at the default ``WINDOW_DEPTH`` of 256. A build at
-192 runs the same twelve runs outside CI.
+At commit 2522db1 the sign-off bench check passed all twelve runs, and the
+``sustained`` run printed ``FIGURE bytes_per_kcycle 64000``. The runs'
+lengths in core cycles are listed in ``runs/trace_comparison.rst``.
 
 Assertions
 ----------
 
-Two assertions in the RTL are active in every run, in the simulator and in
-Verilator:
+The RTL assertions are active in every run, and a failed assertion fails the
+run. Two of them carry rules of the specification:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 22 54
 
    * - Assertion
      - Module
      - Rule
    * - Six-cycle limit
-     - ``sou_commit``, ``sou_window``
-     - Every write is eligible for commit no later than 6 cycles after the
-       later of its handshake and the commit of its predecessor.
+     - ``sou_latency_check``, one check per stream
+     - A head write is eligible no later than 6 cycles after the later of
+       its handshake and the commit of its predecessor. The count starts in
+       the first cycle in which the write named by the head sequence number
+       sits in a skid entry or a lane, and the slot's valid bit must be set
+       5 cycles later. The check is off during the save walk.
    * - One access per bank
-     - ``sou_window``
+     - ``sou_window``, every bank
      - Each window bank has at most one access, read or write, per cycle.
 
-A failed assertion fails the run.
+The others check each unit's own contract. A port never captures into two
+full entries or pops an empty one. The two lanes never write one bank of one
+stream, and a resume never meets a granted entry. A displacement happens only
+with a read in the mask. Save reads are line aligned with an even slot. A
+commit queue holds at most four records and pops no more than it holds. The
+pending offset and the counts have no update outstanding when a swap, a load
+or a save reads them. A swap is acknowledged only while one is requested. The
+read path's queues and line FIFO never overflow. The AXI master gets no
+response or read beat that it did not ask for.
 
 Murphi models
 -------------
 
-Two Murphi models check the ordering rules before the RTL is written.
-``make model`` runs them outside CI. It compiles each model with rumur and
-the generated C with ``-O2 -mcx16``. Fields of idle records are left
-undefined to keep the state count down. A model that runs past five minutes
-is cut down, and Findings says what it leaves out.
+Two Murphi models check the ordering rules: ``model/sou_protocol.m`` and
+``model/sou_pipeline.m``. ``make model`` runs every configuration and
+``make model-faults`` runs every planted fault, outside CI. Each
+configuration is compiled with rumur and the generated C with ``-O2
+-mcx16``, and run on 4 threads. Fields of idle records are left undefined to
+keep the state count down. A run fails on an error, an unreached cover, a
+deadlock, or a time past 900 s, and both targets fail when rumur is not
+installed.
 
-The protocol model covers the messages between producers, windows, the
-commit engine, memory and the preemption sequencer, at the smallest sizes at
-which requests collide. A message that a state does not expect is an error.
-It checks the window-base rule and hold for deadlock freedom, including a
-stream stalled at its buffer end, and checks that every write reaches memory
-once, at its address, in order.
+The protocol model covers the messages between the front ends, the ports,
+the windows, the commit loops, the memory and the command processor,
+including save and resume with hold. A message that a state does not expect
+is an error. It checks commit order, data, slot reuse, that every write is in
+exactly one place, deadlock freedom, and liveness without preemption.
 
-The pipeline model follows the commit pipeline cycle by cycle, with the entry
-flags, pointers, commit queues and bank reservations, and only the stalls and
-bypasses that the specification states (head-write grants and the one-cycle
-hold of the read schedule). It checks that each bank has at most one access
-per cycle, that a slot is not written before its previous entry is read, the
-six-cycle limit, and commit order. It runs at a depth that does not divide
-the sequence range.
+The pipeline model follows the write and retire pipeline cycle by cycle,
+with the port buffers, the arbiter, the lanes, the banks, the entry flags,
+the commit loops, the retire scheduler and the bank mask, and only the stalls
+and bypasses that the specification states. It checks at most one access per
+bank per cycle, that a write lands only on a free entry, that a read returns
+its own write, and a head-write bound of five cycles from the cycle in which
+the write is seen.
 
-Each counterexample becomes a testbench case.
+The models run at the smallest sizes at which requests collide, not at the
+design's depth. The table gives the configurations and the figures that
+``model/README.rst`` records (on a shared machine under load).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 10
+
+   * - Configuration
+     - Sizes
+     - States
+     - Time
+   * - ``protocol_preempt``
+     - 2 streams, 2 front ends, depth 2, sequence modulo 4, 3 writes in
+       flight per stream, save and resume
+     - 5,714,560
+     - 54 s
+   * - ``protocol_run``
+     - as above, no preemption, liveness checked
+     - 606,592
+     - 18 s
+   * - ``protocol_run_depth3``
+     - depth 3 (not a divisor of the sequence range), 2 writes in flight, no
+       preemption, liveness checked
+     - 1,048,320
+     - 30 s
+   * - ``pipeline_one_stream``
+     - 1 stream, 2 ports, 4 banks, depth 8, 4 commit records
+     - 263,452
+     - 58 s
+   * - ``pipeline_two_streams``
+     - 2 streams, 1 port, 2 banks, depth 4, 2 commit records
+     - 1,439,572
+     - 202 s
 
 Findings
 ~~~~~~~~
 
-Filled in from the model runs.
+The design as specified passed every check in every configuration above.
+Each planted fault was caught, and each counterexample is answered by the
+testbench runs named in the last column. The cases marked as not dedicated
+have no run built for them alone, and rest on the checks that every run
+makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Fault (configuration)
+     - Counterexample
+     - Testbench case
+   * - Slot taken as sequence mod depth (``protocol_fault_slot``, review R5)
+     - Depth 3, sequence modulo 4. Sequences 0 to 2 of stream 0 are committed
+       and read, so the read slot is back at 0 and the head is 3. Sequence 0
+       of the next pass arrives first. Its slot is 1, but 0 mod 3 puts it in
+       slot 0, the slot of sequence 3, and it is committed as sequence 3.
+     - ``wrap`` (every stream across the 16-bit wrap at depth 192, in random
+       order within the window).
+   * - Window base from the commit head (``protocol_fault_range``)
+     - Depth 2. Stream 1 sequence 0 is committed and not yet read. With the
+       base at the head, a front end presents sequence 2, which lands in
+       slot 0 while it still holds sequence 0.
+     - ``axi_errors`` and ``random`` (back-pressure that holds the read path
+       back while the heads run ahead). The model compare finds any
+       overwritten entry. Not dedicated.
+   * - Front ends ignore the window base (``protocol_fault_base``, one-entry
+       buffers, review R1)
+     - Depth 2. Each of two ports is filled by a write beyond its stream's
+       window, and each stream's head write waits behind the other port's
+       blocked write. Nothing moves.
+     - ``random`` (front ends that lag the base), ``stall`` (a stream stalled
+       while the others run).
+   * - Ports close as hold rises (``protocol_fault_hold``, review S1)
+     - A write is presented when a save is requested. The ports close at
+       once and the save completes without it, and when the ports reopen the
+       saved job's write is taken as sequence 0 of the new job.
+     - ``preempt``, ``preempt_stall`` (writes presented at the request edge,
+       one of them behind full port buffers).
+   * - Drain does not wait for write responses (``protocol_fault_response``)
+     - A write accepted before hold was seen is committed and written. The
+       drain ends without its response, the save clears the unit, and the
+       response arrives with no write outstanding.
+     - ``preempt`` (save in mid-traffic), ``axi_errors`` (delayed and
+       reordered responses, an error response during a save's drain).
+   * - No clear after a save (``protocol_fault_clear``, review S3)
+     - A stream stalls, and a save writes the image but keeps the windows.
+       The new job's sequence 0 lands in the slot that still holds the saved
+       entry.
+     - ``preempt_stall`` (save during a stall), ``preempt`` (new job after a
+       save, then a resume).
+   * - Bank mask not held on a displacement (``pipeline_fault_mask``, review
+       S2)
+     - In cycle 9 the reads of stream 0 sequences 1 and 2 are in the mask
+       stage for cycle 11, and head write sequence 3 displaces them to cycle
+       12. The mask is reloaded instead of held, so in cycle 10 sequence 4 is
+       granted into cycle 12 on the bank of the read of sequence 2.
+     - ``sustained``, ``random``, with the one-access-per-bank assertion.
+       Not dedicated.
+   * - Stage ahead of the displaced read also held (``pipeline_fault_hold``)
+     - A stream 0 head write displaces that stream's reads while the read of
+       stream 1 sequence 0 is one stage ahead. Holding that stage as well
+       moves the stream 1 read onto the bank of a stream 1 write already
+       granted for that cycle.
+     - ``random``, with the one-access-per-bank assertion. Not dedicated.
+   * - Slot freed at commit instead of at read (``pipeline_fault_base``)
+     - Sequences 0 and 1 are committed and not yet read. With the base at the
+       head, sequence 4 is presented in cycle 6 and maps to slot 0 while
+       sequence 0 still holds it.
+     - As for ``protocol_fault_range``.
+   * - Mask one cycle late (``pipeline_fault_late_mask``, review R2)
+     - The read of sequence 0 is fixed in cycle 5 for cycle 8. The arbiter in
+       cycle 6 looks at the reads of cycle 7 and grants sequence 2, on the same
+       bank, for cycle 8.
+     - ``sustained``, ``random``, with the one-access-per-bank assertion. The
+       single-stream sustained run that the models' guide proposes has not
+       been added.
+
+Head writes taken from entry 0 only (review R4) were also tried in both
+pipeline configurations. The five-cycle bound still held, because the models
+never have head writes of three or four streams at once. The rule that head
+writes come from either entry, and that a port with two head writes gets both
+grants (review S4), therefore rests on the six-cycle assertion in the
+``random`` run, with head writes of four streams at two and at three ports.
+
+The models' writer had to settle these points, and the specification now
+states them:
+
+* A front end keeps sequence order within a stream only and may pass a write
+  of another stream. One queue for all streams would stop every stream
+  behind a stalled one.
+* A front end presents no new write from the cycle after hold reaches it.
+* The window base sent to the front ends is never newer than the arbiter's
+  copy of the read pointer. In the RTL both are one register behind the
+  loop's read pointer.
+* On a displacement, the displaced read and the scheduler hold, and the stage
+  ahead of the displaced read goes on.
+
+The models leave out the following:
+
+* The design's sizes. The protocol model runs at depths 2 and 3 with sequence
+  numbers modulo 4, and the pipeline model at depths 4 and 8 with the slot
+  taken as the sequence number modulo the depth. Depth 4 with six writes in
+  flight passed 20 million states in 300 s without finishing.
+* In the pipeline model, three or four streams, two writes offered in one
+  cycle, two ports offering two streams together (2 streams and 2 ports had
+  explored 1.6 million states after 300 s and was split into the two
+  configurations), loop stalls at the buffer end and for swaps, contexts,
+  byte counts, line packing and the AXI side, the exact priority formula and
+  round robin (covered by free choice), and the 16-bit wrap.
+* In the protocol model, more than one write of the new job per stream, more
+  than one write response outstanding per stream, a save of the new job while
+  an image is held, resize of a stalled stream, the timing of hold and of the
+  window base, contexts, offsets, tables, zero-byte and field-error writes,
+  the image layout, and resets.
+* The slot freed at the SRAM read and not when the read is fixed. The
+  pipeline model frees a slot when its read is issued at R-3, and its commit
+  queues never let the head run a whole window ahead of the read pointer, so
+  it cannot show the overwrite that freeing at R-3 allows.
+
+A save or resume that moves but never ends is ruled out by argument and not
+by the tool: during hold the front ends present nothing new, and every step
+of the drain is finite.
 
 Trace comparison
 ----------------
 
-The first RTL that passes the whole testbench is the trace reference. Its
-commit is recorded in ``tests/trace_reference``. ``scripts/trace_compare.sh``
-rebuilds the reference RTL from that commit, runs every testbench workload on
-both designs, and compares every output port in every core cycle. Every
-restructuring for timing closure must pass it, so that closure comes from
-changes that keep the cycle behaviour.
+The trace reference is commit 2522db1, the first commit whose clean
+checkout passed the sign-off bench check, and ``tests/trace_reference`` holds
+it. ``scripts/trace_compare.sh`` builds the reference RTL from that commit and
+the current RTL, runs every testbench workload on both with the current
+testbench and ``+trace``, and compares every output port in every core cycle.
+Every restructuring for timing or area must pass it. On the RTL of commit
+ef31ba8, all twelve workloads matched (``runs/trace_comparison.rst``).
+
+During the area pass one change failed it and was undone. Holding the resume
+read data in the idle write skid register with one read in flight (commit
+f07a2a3) made resumes slower and changed the port traces of five runs, and
+commit 4cc4036 restored the two-beat read buffer.
 
 Scan shift simulation
 ---------------------
 
-A script shifts a pattern through each of the 16 chains of the stitched
-netlist in ``shift`` mode and checks that it arrives at ``scan_out`` after the
+A script is to shift a pattern through each of the 16 chains of the stitched
+netlist in ``shift`` mode and check that it arrives at ``scan_out`` after the
 chain's length, with the inversion of the SDFH cells taken into account. A
-chain that breaks, or a chain that cannot be traced, fails the check.
+chain that breaks, or a chain that cannot be traced, fails the check. The
+floorplan check already holds the chains to their structure
+(``flow/README.rst``).
 
 Four-state run
 --------------
 
-A short run in the simulator starts from unknown state, applies both resets
-and checks that no control output is unknown after reset. The control
-outputs are every ``ready`` and ``valid``, both hold outputs,
+A short run in the four-state simulator is to start from unknown state, apply
+both resets and check that no control output is unknown after reset. The
+control outputs are every ``ready`` and ``valid``, both hold outputs,
 ``pre_done_error``, ``ahb_hreadyout`` and ``ahb_hresp``.
 
 Coverage and mutants
 --------------------
 
 Sign-off runs the testbench on the RTL and on the netlists, and measures
-coverage and mutants. Mutants are checked from the first landing whose
-testbench passes, and a surviving mutant is answered with a better test.
-Coverage is checked from RTL freeze.
+coverage and mutants. ``make bench`` asks for mutants with the bench. A
+surviving mutant is answered with a better test. Coverage is checked from RTL
+freeze.
 
 Status
 ------
 
-When this plan was written none of these checks had been run. The results of
-each run are recorded in ``runs/``.
+The twelve runs passed the sign-off bench check at the trace reference
+(2522db1). The RTL has not changed since commit f1fee22, and the trace
+comparison at ef31ba8 matched it to the reference with the testbench of that
+commit. The cases added to the testbench after ef31ba8 (commits 6ea3075 and
+881f475) have no result recorded in ``runs/``. The Murphi models and their
+planted faults were run as ``model/README.rst`` records. CI runs the
+floorplan and scan check after placement and the equivalence of the
+synthesized and placed netlists with the RTL. The scan shift simulation and
+the four-state run are not written yet, and no mutant or coverage result is
+recorded in ``runs/``. Layout results are in ``runs/runs.rst``.
