@@ -4,11 +4,15 @@ Design review
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it and recomputing its budgets. Rows R1 to
 R11 are the findings of that review. The fixed plan was reviewed again, and
-rows S1 to S4 are the cases that still failed. Every fix is part of the
-specification (``doc/specification.rst`` and ``doc/interface.rst``).
+rows S1 to S4 are the cases that still failed. Rows L1 to L6 are later
+findings, from writing the specification and from the RTL and its
+testbench, that changed the design. Every fix is part of the specification
+(``doc/specification.rst`` and ``doc/interface.rst``).
 
 The last column names the testbench runs by their ``test=`` names, the RTL
-assertions and the Murphi models (``make model``) that cover each case. The
+assertions, and the Murphi model configurations and planted faults
+(``make model``, ``make model-faults``) that cover each case. The models run
+at depths 2 to 8, not at the design's depth (``doc/verification.rst``). The
 six-cycle assertion and the one-access-per-bank assertion are active in every
 run.
 
@@ -31,8 +35,11 @@ run.
      - The unit drives each stream's window base to both edges. A front end
        presents a write only when it is less than ``WINDOW_DEPTH`` ahead of
        the last base it sampled, so every presented write fits its window.
-     - Protocol model at depths 192 and 256 with a stalled stream.
-       ``test=random`` (producers that lag the base), ``test=stall``.
+     - Protocol model: ``protocol_run``, ``protocol_run_depth3`` and
+       ``protocol_preempt`` (depths 2 and 3, stream 0 stalled at its buffer
+       end) find no deadlock, and ``protocol_fault_base`` (front ends that
+       ignore the base) deadlocks. ``test=random`` (front ends that lag the
+       base), ``test=stall``, ``test=preempt_stall``.
    * - R2
      - The bank-busy mask reached the arbiter one cycle late. Reads of stream
        0 banks 0 and 1 for cycle 12 were fixed in cycle 10, while the arbiter
@@ -41,8 +48,10 @@ run.
      - serious
      - Reads are fixed three cycles before the access, and the arbiter sees a
        registered mask of the banks read in the cycle that its grants write.
-     - Pipeline model (one access per bank). One-access-per-bank assertion.
-       ``test=sustained``, ``test=random``.
+     - Pipeline model: ``pipeline_one_stream`` and ``pipeline_two_streams``
+       (one access per bank), and ``pipeline_fault_late_mask`` is caught.
+       One-access-per-bank assertion in every run, ``test=sustained``,
+       ``test=random``. No single-stream run yet.
    * - R3
      - No storage held an entry's context. Stream 1 entries 40 (context 3)
        and 41 (context 9) retired together at context 3's offset, and context
@@ -52,7 +61,9 @@ run.
        code. A two-entry run ends at a context change, and the stream swaps
        its offsets. The spine is widened to about 65 um.
      - ``test=contexts`` (adjacent entries of different contexts, a change at
-       the window wrap). Protocol model addresses by context.
+       the window wrap, overlapping regions, table words after swaps),
+       ``test=stall`` (a stall right after a context change). The models leave
+       contexts out.
    * - R4
      - With eight ports valid and two grants per cycle, a write that was next
        in order and had just arrived waited four or more cycles for a grant,
@@ -60,8 +71,11 @@ run.
      - serious
      - Head writes are granted before all others, from either buffer entry,
        and take their bank ahead of a scheduled read.
-     - Six-cycle assertion. ``test=sustained``, ``test=random`` (head writes
-       of four streams arriving together).
+     - Six-cycle assertion (``sou_latency_check``) in every run,
+       ``test=sustained``, ``test=random`` (head writes of four streams at two
+       and three ports). The pipeline models hold a five-cycle bound with up to
+       two streams, also with head writes from entry 0 only, so they give no
+       case for this rule.
    * - R5
      - At depth 192 with slot = sequence mod 192, sequence 65,482 and
        sequence 10 shared slot 10 across the 16-bit wrap. A depth that is not
@@ -71,8 +85,10 @@ run.
      - A slot is the read slot plus the sequence distance from the read
        sequence number, wrapped at ``WINDOW_DEPTH``, which must be a multiple
        of 4.
-     - ``test=wrap`` (crosses the 16-bit wrap on every stream). Pipeline
-       model at a depth that does not divide 2^16.
+     - ``test=wrap`` (every stream across the 16-bit wrap and the window wrap
+       at depth 192). Protocol model ``protocol_run_depth3`` (depth 3, sequence
+       modulo 4), and ``protocol_fault_slot`` (slot as sequence mod depth) is
+       caught. The pipeline model checks the bank layout at depths 4 and 8.
    * - R6
      - A save requested during a buffer-end stall did not finish. Writes past
        the full window sat in the port buffers and could not enter it, so
@@ -82,7 +98,8 @@ run.
        each stream is idle or stalled at its buffer end, and the save keeps
        the entry flags and stream state.
      - ``test=preempt_stall`` (save during a stall with writes in flight,
-       resume, resize, check every write).
+       resume, resize, every write checked). ``protocol_preempt`` (cover: a
+       save with a stalled stream and a write held beyond the window).
    * - R7
      - The register handshake lost step on one reset alone. After an odd
        number of accesses, a core reset returned the acknowledge toggle to 0,
@@ -93,9 +110,10 @@ run.
      - The handshake is reset only when both domains are in reset. The core
        end answers every request during core reset or clearing with an error,
        and the slave returns ERROR.
-     - ``test=core_reset``, ``test=fabric_reset`` (odd and even access
-       counts, an access pending, an access in the first cycle after the
-       reset).
+     - ``test=core_reset``, ``test=fabric_reset`` (odd and even access counts,
+       an access pending, an access in the first cycle after the reset), and
+       both resets together after an odd count in ``test=core_reset``. The
+       models leave resets out.
    * - R8
      - A core reset alone with AXI writes outstanding dropped ``wvalid`` for
        an accepted address, so every later line's data went to the previous
@@ -105,7 +123,7 @@ run.
      - The AXI slave and the front ends' sequence state are reset with
        ``core_rst_n``. The interface specification states it.
      - ``test=core_reset`` (memory model and producers reset with the core,
-       first writes after the reset checked).
+       mid-traffic and during a save, first writes after the reset checked).
    * - R9
      - An address phase in the first cycle after ``hresetn`` rose was lost,
        because the slave was held in reset two more cycles by a synchronizer
@@ -113,8 +131,8 @@ run.
      - serious
      - ``hresetn`` is used directly. The system releases it synchronously to
        ``hclk``, as AHB-Lite specifies.
-     - ``test=fabric_reset`` (a read and a write in each of the first three
-       cycles after the reset).
+     - ``test=fabric_reset`` (transfers in the first, second and third cycle
+       after the reset).
    * - R10
      - Cells were to be counted at synthesis, but the target counts them as
        placed. Port buffers, the clock tree and hold buffers add 5,000 or
@@ -124,15 +142,20 @@ run.
      - ``WINDOW_DEPTH`` is set from the estimated placed count. If 192 still
        leaves it well above 50,000, the planned size is corrected with the
        measured figure and no function is cut.
-     - First synthesis and first placement report cells by unit and as
-       placed. The README target table shows both.
+     - First synthesis at commit 67679d9: 117,135 cells at depth 256 and
+       108,279 at 192, so the depth was set to 192 and the planned size
+       corrected (specification, Size). After the area pass 92,449 cells
+       (commit f1fee22), and 131,066 cells as routed in run ``flow-3``
+       (``runs/runs.rst``).
    * - R11
      - Three port and macro budgets left out flop setup and the capture-clock
        derate, each 36 to 41 ps too generous.
      - minor
      - The budgets are 464 ps (producer input), 559 ps (AXI ready) and 759 ps
        (SRAM read to channel register).
-     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty.
+     - Layout runs ``flow-1`` to ``flow-3`` (setup at SS and hold at FF with
+       scan flops, clock gates, OCV and uncertainty, ``runs/runs.rst``) and the
+       sign-off timing of ``flow-1`` (``runs/signoff_first_layout.rst``).
    * - S1
      - Port 2 holds valid for stream 0 sequence 40 when a save begins. The
        ports close with the write still presented. When the ports reopen for
@@ -142,8 +165,10 @@ run.
        the front ends present no new write, and the unit keeps accepting until
        every ``prodN_valid`` is low, so the write belongs to the saved job and
        is saved with it.
-     - ``test=preempt`` (writes waiting at ports when the save begins).
-       Protocol model.
+     - ``test=preempt`` (writes waiting at the ports when the save begins),
+       ``test=preempt_stall`` (writes presented at the request edge, one behind
+       full port buffers). ``protocol_preempt``, and ``protocol_fault_hold`` is
+       caught.
    * - S2
      - A head write granted in cycle 10 takes stream 0 bank 1 in cycle 12
        from a read, which moves to cycle 13. The arbiter in cycle 11 still
@@ -153,8 +178,9 @@ run.
      - The whole read schedule from the displaced read onwards waits one
        cycle. The scheduler issues nothing in that cycle, so the mask for the
        next cycle shows the delayed read.
-     - One-access-per-bank assertion. Pipeline model. ``test=sustained``,
-       ``test=random``.
+     - One-access-per-bank assertion in every run, ``test=sustained``,
+       ``test=random``. Pipeline models, with ``pipeline_fault_mask`` and
+       ``pipeline_fault_hold`` caught.
    * - S3
      - After a save, the windows and heads keep the saved job's state and the
        ports stay closed. The front ends still hold the old base (1,000, say),
@@ -164,7 +190,8 @@ run.
        state and reopens the ports. The front ends drop their base copies
        while hold is high and use the base they sample when it falls.
      - ``test=preempt`` (a new job after the save, then a resume of the saved
-       job). Protocol model.
+       job), ``test=preempt_stall``. ``protocol_preempt``, and
+       ``protocol_fault_clear`` is caught.
    * - S4
      - Port 0 holds head writes of streams 0 and 1, and ports 3 and 5 hold
        head writes of streams 2 and 3. If ports 3 and 5 are granted first and
@@ -174,5 +201,67 @@ run.
      - A port holding two head writes gets both grants, ahead of other head
        writes. The registered copy of the heads is the one spare stage, and
        no wire stage may be added on the head-write path.
-     - Six-cycle assertion. ``test=random`` (head writes of four streams at
-       two and three ports).
+     - Six-cycle assertion, ``test=random`` (head writes of four streams at two
+       and three ports). The models never have three or four head writes at
+       once.
+   * - L1
+     - The plan freed a slot when its read was fixed at R-3, although a head
+       write can still displace that read by a cycle. The slot then counts as
+       free while its entry is unread, and only the bank mask keeps a write
+       of the next pass off it before the read. No concrete failing sequence
+       was worked out.
+     - minor
+     - The read pointer advances and the valid bit clears at R0, the cycle of
+       the SRAM read. Save reads move neither.
+     - Model compare in every run (an overwritten entry would reach memory).
+       Not reached by the models, which free a slot at R-3 and whose queues
+       never let the head run a window ahead of the read pointer.
+   * - L2
+     - The save area put the counter table at 0x0D00 + 4 × w. Its 256 words
+       run to 0x10FF and overlapped the window data of stream 0 from 0x1000.
+     - serious
+     - The counter table moves to 0x9000 + 4 × w, and the image spans 0x9400
+       bytes. 0x0D00 to 0x0FFF is unused.
+     - ``test=preempt`` and ``test=wrap`` (image layout against the model, a
+       resume of a preloaded image).
+   * - L3
+     - Each end of the register handshake learns of the other domain's reset
+       through a two-flop synchronizer. Two resets that overlapped for less
+       than that delay reset only one end, which left the toggles out of step
+       as in R7.
+     - serious
+     - The interface specification requires ``core_rst_n`` low for at least
+       4 ``core_clk`` cycles, and the resets count as together only when they
+       overlap for at least 4 ``hclk`` cycles. A shorter overlap acts as two
+       resets alone.
+     - ``test=core_reset`` (both resets together after an odd access count),
+       ``test=fabric_reset``. No run makes a short overlap.
+   * - L4
+     - During a context swap the loop did not advance the read pointer. Reads
+       performed while the swap loaded were lost, and the window base fell
+       behind.
+     - serious
+     - The read pointer advances by the reads performed in every cycle,
+       swap cycles included (commit 8177d40).
+     - ``test=contexts``, ``test=stall``, with the window bases checked
+       against the model when the unit is idle. The models leave swaps out.
+   * - L5
+     - The walk stream was registered inside the commit engine, so in the
+       first walk cycle of a stream its window still showed the loop's head.
+       The first flag pair of each stream was read from its head, not from
+       slots 0 and 1.
+     - serious
+     - While the loops are frozen every window shows the walk slots, and the
+       walk stream only picks which flags come back (commit 561e433).
+     - ``test=preempt``, ``test=preempt_stall``, ``test=wrap`` (every save
+       image against the model).
+   * - L6
+     - After the drain the frozen loops report the walk slots and not their
+       own idle state, so the end of a save waited on the flags of whatever
+       slots the walk showed last.
+     - serious
+     - The end of the image waits for the ports, the arbiter, the read path
+       and the AXI master alone, quiet for 8 cycles in a row (commit
+       0c417da).
+     - ``test=preempt``, ``test=preempt_stall``, ``test=registers`` (a save
+       that waits for ``ENABLE``).
