@@ -368,8 +368,8 @@ A slot is free for a new write once its SRAM read has been performed, so
 the window range check uses the read pointer and not the commit head. The
 pointer advances in R0 and not when the read is fixed, because a read can
 still be displaced after it is fixed (see below). Were the slot freed at R-3,
-a head write of the next pass could be granted into it while its old read
-waits, and would overwrite the data before that read.
+it would count as free while its entry is still unread, and only the bank
+mask would keep a write of the next pass off it.
 
 When a head write takes a bank that the mask shows as read in its write
 cycle, the arbiter reports the displacement (``read_displace``). The displaced
