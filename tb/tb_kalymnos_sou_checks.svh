@@ -276,6 +276,9 @@
         end
         2: begin
           if (!prodw_hold) begin
+            if (prod_valid != '0) begin
+              tb_error($sformatf("writes still presented at ports %b when hold fell", prod_valid));
+            end
             model.preempt_finish(memory);
             field_flag_known = 1'b0;
             preempt_phase = 3;

@@ -488,29 +488,6 @@
     write_ok(stream_register(2, SIZE), 32'h0001_0000);
     drain();
 
-    // Quiet saves with writes presented at the edge that takes the request, the first cycle of hold
-    for (int k = 0; k < 2; k++) begin
-      set_phase($sformatf("quiet save with %0d writes presented as hold rises", k == 0 ? 1 : 8));
-      cycles(30);
-      request_preempt(1'b0, save_area(6 + k));
-      @(negedge core_clk);
-      for (int p = 0; p < 8; p++) begin
-        if (k == 1 || p == 3) begin
-          w = '{seq: generated_next[p % 4] + 16'(p / 4), stream: 2'(p % 4), context_id: 5'd0, bytes: 6'd24,
-                data: rng.data256()};
-          u_producers.offer_once(p, w);
-        end
-      end
-      @(negedge core_clk);
-      for (int p = 0; p < 8; p++) begin
-        if ((k == 1 || p == 3) && u_producers.offer_taken(p)) begin
-          generated_next[p % 4]++;
-        end
-      end
-      wait_preempt();
-      restart_generation();
-    end
-
     // Full port buffers and no write presented just before the request, then a write that must wait in hold
     set_phase("save with a write waiting behind full port buffers as hold rises");
     cycles(30);
@@ -534,6 +511,30 @@
     end
     wait_preempt();
     preempt(1'b1, save_area(8));
+
+    // Quiet saves with writes presented at the edge that takes the request, the first cycle of hold
+    for (int k = 0; k < 2; k++) begin
+      set_phase($sformatf("quiet save with %0d writes presented as hold rises", k == 0 ? 1 : 8));
+      cycles(30);
+      request_preempt(1'b0, save_area(6 + k));
+      @(negedge core_clk);
+      for (int p = 0; p < 8; p++) begin
+        if (k == 1 || p == 3) begin
+          w = '{seq: generated_next[p % 4] + 16'(p / 4), stream: 2'(p % 4), context_id: 5'd0, bytes: 6'd24,
+                data: rng.data256()};
+          u_producers.offer_once(p, w);
+        end
+      end
+      @(negedge core_clk);
+      for (int p = 0; p < 8; p++) begin
+        if ((k == 1 || p == 3) && u_producers.offer_taken(p)) begin
+          generated_next[p % 4]++;
+        end
+      end
+      wait_preempt();
+      restart_generation();
+    end
+
     final_checks();
   endtask
 
