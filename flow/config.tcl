@@ -64,7 +64,15 @@ set floorplan(lattice) 2.16
 set floorplan(window_master) fakeram7_64x256
 set floorplan(window_pattern) {u_window(\d+)\W+u_bank(\d+)\W}
 set floorplan(table_masters) {fakeram7_128x64 fakeram7_256x32}
-set floorplan(channel) 18.0
+# Each bank has 523 pins on its 46.8 um edge, so a channel takes over 1,000
+# pin escapes a row besides the lanes along the array. At 18 um channel A
+# needed up to 142% of the tracks that detailed routing can fill, while the
+# west strip stood nearly empty. The channels are widened by that ratio,
+# rounded up to the lattice, and by the room of the cells that a soft
+# blockage keeps off a strip along each pin edge for the escapes.
+set floorplan(escape_strip) 4.32
+set floorplan(channel) [expr {ceil(18.0 * 1.42 / 2.16) * 2.16 + $floorplan(escape_strip)}]
+set floorplan(table_gap) 18.0
 set floorplan(spine) 65.0
 set floorplan(spine_least) 50.0
 set floorplan(least_strip) 14.0
@@ -126,3 +134,6 @@ set pdn(m9_resistance) 8.9e-3
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R}
 set place(density) 0.62
 set place(seed) 1
+# Inputs under case analysis in the functional mode, which buffer_ports leaves out
+set place(case_inputs) {scan_en test_mode}
+set place(port_buffer) BUFx4_ASAP7_75t_L

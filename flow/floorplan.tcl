@@ -170,8 +170,24 @@ puts [format "Array: west strip %.2f um, channels %.2f and %.2f um, spine %.2f u
   [expr {$column_x(3) - $column_x(2) - $macro_width}] \
   [expr {$column_x(2) - $column_x(1) - $macro_width}] $south_strip $north_strip]
 
+# Keep cells off a strip along each pin edge of the channels
+# The placer fills the channels as densely as the spine, and the pin escapes
+# then find no room. The blockages are soft, so repair buffers may still go there.
+set array_bottom [expr {$margin + $south_strip}]
+set array_top [expr {$array_bottom + $array_height}]
+foreach {left right} {0 1 2 3} {
+  set west_edge [expr {$column_x($left) + $macro_width}]
+  set east_edge $column_x($right)
+  foreach {x0 x1} [list $west_edge [expr {$west_edge + $floorplan(escape_strip)}] \
+                        [expr {$east_edge - $floorplan(escape_strip)}] $east_edge] {
+    create_blockage -region [list $x0 $array_bottom $x1 $array_top] -soft
+  }
+}
+puts [format "Array: soft blockages %.2f um wide along the pin edges of both channels" $floorplan(escape_strip)]
+
 # Tables in the east part, flush with the south edge, pins facing west
-set table_x [expr {$notch_x + $channel}]
+set table_gap $floorplan(table_gap)
+set table_x [expr {$notch_x + $table_gap}]
 foreach master_name $floorplan(table_masters) {
   foreach inst $table_macros {
     if {[[$inst getMaster] getName] ne $master_name} {
@@ -180,10 +196,10 @@ foreach master_name $floorplan(table_masters) {
     set x [expr {$margin + [snap_down [expr {$table_x - $margin}] $site_width]}]
     place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0 -exact
     $inst setPlacementStatus FIRM
-    set table_x [expr {$x + [to_microns [[$inst getMaster] getWidth]] + $channel}]
+    set table_x [expr {$x + [to_microns [[$inst getMaster] getWidth]] + $table_gap}]
   }
 }
-if {$table_x - $channel > $core_right - $floorplan(least_strip)} {
+if {$table_x - $table_gap > $core_right - $floorplan(least_strip)} {
   error "tables do not fit below the notch"
 }
 

@@ -29,6 +29,20 @@ global_placement -timing_driven -density $place(density) -random_seed $place(see
 set chains [stitch_scan_chains $reports_dir/scan_chains.rpt $results_dir/3_place.scan]
 puts "Scan: [llength $chains] chains stitched"
 
+# Buffer every port that switches
+# buffer_ports leaves out the inputs held by case analysis, so those get their buffer beside the pin.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach port_name $place(case_inputs) {
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell $place(port_buffer) -net [get_nets -of_objects [get_ports $port_name]] \
+    -location [list $x $y] -buffer_name port_buffer_$port_name -net_name port_net_$port_name
+}
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
