@@ -8,7 +8,8 @@ Cells count standard cells without taps and fillers, and area is the design
 area with macros and taps. A dash marks a figure that the run did not reach.
 Runs cts-1 to grt-4 used the development placement, the 117,135-cell netlist
 at a window depth of 256, which was placed before the depth was set to 192.
-Runs from flow-1 on use the 90,320-cell netlist at depth 192.
+Runs flow-1 to flow-3 use the 90,320-cell netlist at depth 192, and runs
+from flow-4 on the 92,449-cell netlist of the same depth.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,30 @@ Runs from flow-1 on use the 90,320-cell netlist at depth 192.
      - 0
      - 131,066
      - 46,645
+   * - flow-4
+     - 2026-12-20
+     - 5039dff
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 2,476
+     - -
+     - -
+     - 46,737
+   * - flow-5
+     - 2026-12-20
+     - 77950a4
+     - 6_final, GDS
+     - +29.8
+     - 0
+     - +5.8
+     - 30
+     - 0
+     - 136,495
+     - 47,393
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
-of flow-1, and flow-3) and ``clock_skew_build.rst`` (flow-2).
+of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
+(flow-4, flow-5 and its sign-off).
