@@ -73,7 +73,7 @@ module sou_tb_ahb_master (
     hprot = 4'b0011;
     hwdata = '0;
     next_tag = 1;
-    reset_cycles = 0;
+    reset_cycles = 4;
     hclk_cycle = 0;
     address_item = '0;
     address_valid = 1'b0;
@@ -93,8 +93,22 @@ module sou_tb_ahb_master (
     return "read";
   endfunction
 
+  function automatic string outcome(int state, logic resp);
+    if (state == 2) begin
+      return "lost in reset";
+    end
+    if (resp) begin
+      return "ERROR";
+    end
+    return "OKAY";
+  endfunction
+
   function automatic void finish_item(request_t item, int state, logic resp, logic [31:0] rdata, int cycles);
     results[item.tag] = '{state: state, resp: resp, rdata: rdata, cycles: cycles};
+    if (debug) begin
+      $display("hclk %0d: AHB %s %h data %h: %s after %0d cycles", hclk_cycle, kind(item), item.address,
+               item.write ? item.wdata : rdata, outcome(state, resp), cycles);
+    end
   endfunction
 
   // The slave is idle from the first edge in reset on
@@ -110,10 +124,20 @@ module sou_tb_ahb_master (
   always @(posedge hclk) begin
     request_t item;
     logic accept;
+    logic resetting;
     hclk_cycle++;
-    if (reset_cycles > 0) begin
+
+    // The reset is driven from this edge, so the slave still takes this edge's transfers
+    resetting = reset_cycles > 0;
+    if (resetting) begin
       reset_cycles--;
-      hresetn <= 1'b0;
+    end
+    hresetn <= !resetting;
+
+    if (!hresetn) begin
+
+      // Whatever was on the bus when the slave went into reset is lost
+      check_reset_response();
       if (address_valid) begin
         finish_item(address_item, 2, 1'b0, '0, 0);
       end
@@ -122,15 +146,12 @@ module sou_tb_ahb_master (
       end
       address_valid = 1'b0;
       data_valid = 1'b0;
+      data_first = 1'b0;
       error_first_seen = 1'b0;
       gap_left = -1;
-      hsel <= 1'b0;
-      htrans <= IDLE;
-      check_reset_response();
     end else begin
-      if (!hresetn) begin
-        check_reset_response();
-      end else if (data_valid && data_item.select) begin
+      reset_edges = 0;
+      if (data_valid && data_item.select) begin
 
         // Check the slave's response for the transfer in its data phase
         data_cycles++;
@@ -153,8 +174,6 @@ module sou_tb_ahb_master (
         tb_error("AHB slave not ready, or answering ERROR, with no transfer of its own");
       end
       data_first = 1'b0;
-      hresetn <= 1'b1;
-      reset_edges = 0;
 
       if (hready) begin
         if (data_valid) begin
@@ -177,34 +196,40 @@ module sou_tb_ahb_master (
           end
         end
         address_valid = 1'b0;
+      end
+    end
 
-        // Present the next request after its idle gap
-        accept = 1'b0;
-        if (queue.size() != 0) begin
-          if (gap_left < 0) begin
-            gap_left = queue[0].gap;
-          end
-          if (gap_left == 0) begin
-            accept = 1'b1;
-            gap_left = -1;
-          end else begin
-            gap_left--;
-          end
+    // Present the next request after its idle gap, and nothing while the reset is driven
+    if (resetting) begin
+      hsel <= 1'b0;
+      htrans <= IDLE;
+      hwrite <= 1'b0;
+    end else if (!address_valid) begin
+      accept = 1'b0;
+      if (queue.size() != 0) begin
+        if (gap_left < 0) begin
+          gap_left = queue[0].gap;
         end
-        if (accept) begin
-          item = queue.pop_front();
-          address_item = item;
-          address_valid = 1'b1;
-          hsel <= item.select;
-          haddr <= item.address;
-          htrans <= item.trans;
-          hwrite <= item.write;
-          hsize <= item.size;
+        if (gap_left == 0) begin
+          accept = 1'b1;
+          gap_left = -1;
         end else begin
-          hsel <= 1'b0;
-          htrans <= IDLE;
-          hwrite <= 1'b0;
+          gap_left--;
         end
+      end
+      if (accept) begin
+        item = queue.pop_front();
+        address_item = item;
+        address_valid = 1'b1;
+        hsel <= item.select;
+        haddr <= item.address;
+        htrans <= item.trans;
+        hwrite <= item.write;
+        hsize <= item.size;
+      end else begin
+        hsel <= 1'b0;
+        htrans <= IDLE;
+        hwrite <= 1'b0;
       end
     end
   end
