@@ -27,6 +27,12 @@ pipeline_one_stream_SET := STREAMS=1 PORTS=2 BANKS=4 WINDOW_DEPTH=8 COMMIT_RECOR
 pipeline_two_streams_MODEL := sou_pipeline.m
 pipeline_two_streams_SET := STREAMS=2 PORTS=1 BANKS=2 WINDOW_DEPTH=4 COMMIT_RECORDS=2
 
+# Runs too long for make model (about 50 minutes)
+MODEL_LONG := pipeline_two_ports
+
+pipeline_two_ports_MODEL := sou_pipeline.m
+pipeline_two_ports_SET := STREAMS=2 PORTS=2 BANKS=2 WINDOW_DEPTH=4 COMMIT_RECORDS=2
+
 # Planted faults: each must make its model fail with the message given
 MODEL_FAULTS := protocol_fault_slot protocol_fault_range protocol_fault_base \
                 protocol_fault_hold protocol_fault_response protocol_fault_clear \
@@ -73,9 +79,13 @@ pipeline_fault_late_mask_MODEL := sou_pipeline.m
 pipeline_fault_late_mask_SET := $(pipeline_two_streams_SET) FAULT=5
 pipeline_fault_late_mask_EXPECT := two accesses to one bank in one cycle
 
-.PHONY: model model-faults model-tool $(addprefix model-,$(MODEL_CHECKS) $(MODEL_FAULTS))
+.PHONY: model model-faults model-long model-tool \
+        $(addprefix model-,$(MODEL_CHECKS) $(MODEL_LONG) $(MODEL_FAULTS))
 
 model: $(addprefix model-,$(MODEL_CHECKS))
+
+model-long: MODEL_TIMEOUT = 5400
+model-long: $(addprefix model-,$(MODEL_LONG))
 
 model-faults: $(addprefix model-,$(MODEL_FAULTS))
 
@@ -97,7 +107,7 @@ MODEL_BUILD_STEPS = \
 	  || { echo "model: $*: verifier build failed"; exit 1; }
 
 # Run a configuration that must pass
-$(addprefix model-,$(MODEL_CHECKS)): model-%: model-tool
+$(addprefix model-,$(MODEL_CHECKS) $(MODEL_LONG)): model-%: model-tool
 	@echo "model: $*: $($*_SET)"
 	@$(MODEL_BUILD_STEPS); \
 	start=$$(date +%s); \
