@@ -35,7 +35,14 @@ set cts(report_corners) {SS FF}
 # Hold repair may also use the delay cells that placement bars. The SRAM
 # inputs need 50 ps of hold, and the port and scan inputs a few tens of ps each.
 set repair(setup_margin) 5
-set repair(hold_margin) 5
+# Sign-off times each corner alone and so takes another register as the
+# reference of the port budgets than the flow, which loads both corners. At FF
+# the AXI read data inputs met hold by 5 ps in the flow and missed by 5.5 ps
+# there, so hold is repaired to 15 ps.
+set repair(hold_margin) 15
+# Sign-off still read 0.38 ns on scan enable pins against the 0.32 ns limit at
+# SS, where the flow read none over it, so slew repair keeps a fifth in hand.
+set repair(slew_margin) 20
 set repair(max_utilization) 70
 set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

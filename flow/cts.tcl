@@ -204,7 +204,7 @@ report_worst_slack -min -digits 1
 # Repair slew, capacitance and fanout, then setup and hold at both corners
 # The scan enable is held by case analysis in this mode, so its tree is only
 # built with -case_ports. Sign-off checks its slew in every mode.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $repair(slew_margin)
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)

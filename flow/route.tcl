@@ -38,7 +38,7 @@ if {[setting_from_env FLOW_STOP_AFTER_GLOBAL_ROUTE 0]} {
 }
 
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin $repair(slew_margin)
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
