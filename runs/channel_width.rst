@@ -76,4 +76,5 @@ Open
 ----
 
 The register skew at SS on extracted wires is 34.5 ps against the 30 ps
-target. Sign-off of this layout is recorded below.
+target. Sign-off of this layout, and run ``flow-6`` that followed it, are in
+``signoff_channel_layout.rst``.

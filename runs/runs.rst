@@ -147,8 +147,19 @@ from flow-4 on the 92,449-cell netlist of the same depth.
      - 0
      - 136,495
      - 47,393
+   * - flow-6
+     - 2026-12-20
+     - 5640712
+     - 6_final, GDS
+     - +43.3
+     - 0
+     - +11.3
+     - 36
+     - 0
+     - 142,808
+     - 47,836
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
 of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
-(flow-4, flow-5 and its sign-off).
+(flow-4, flow-5) and ``signoff_channel_layout.rst`` (sign-off of flow-5, and flow-6).
