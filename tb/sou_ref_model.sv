@@ -224,6 +224,8 @@ package sou_ref_pkg;
     longint unsigned save_lines_total;
     int stalls_seen;
     int swaps_seen;
+    int stream_writes [STREAMS];
+    bit stream_lines [STREAMS][bit [33:0]];
 
     function new(int window_depth);
       depth = window_depth;
@@ -246,6 +248,9 @@ package sou_ref_pkg;
       save_lines_total = 0;
       stalls_seen = 0;
       swaps_seen = 0;
+      for (int s = 0; s < STREAMS; s++) begin
+        stream_writes[s] = 0;
+      end
     endfunction
 
     function int key(int stream, logic [15:0] seq);
@@ -414,6 +419,8 @@ package sou_ref_pkg;
       if (debug) begin
         $display("cycle %0d: stream %0d writes line %h strobes %h", core_cycle, s, {line, 6'b0}, strobe);
       end
+      stream_writes[s]++;
+      stream_lines[s][line] = 1'b1;
       count = $countones(strobe);
       seen = '0;
       if (count == 0) begin

@@ -58,6 +58,48 @@
     u_producers.set_paused(1'b0);
   endtask
 
+  // Two runs of one stream's writes that commit back to back with a short gap: with no context change,
+  // stall, drain or 16 idle cycles between them, every line they touch is written once
+  task automatic packing();
+    write_t w;
+    logic [15:0] head;
+    int writes_before;
+    int lines;
+    set_phase("line packing across a short gap");
+    quiesce();
+    u_axi.set_pressure(100, 100, 100, 100, 2, 2, 1'b0);
+    head = model.job.head_seq[0];
+    for (int i = 1; i <= 41; i++) begin
+      if (i != 21) begin
+        w = '{seq: head + 16'(i), stream: 2'd0, context_id: model.job.context_id[0], bytes: 6'(4 * rng.range(1, 8)),
+              data: rng.data256()};
+        u_producers.push_directed(i % 4, w);
+      end
+    end
+    cycles(40);
+    writes_before = model.stream_writes[0];
+    model.stream_lines[0].delete();
+    w = '{seq: head, stream: 2'd0, context_id: model.job.context_id[0], bytes: 6'd32, data: rng.data256()};
+    u_producers.push_directed(4, w);
+    cycles(14);
+    w = '{seq: head + 16'd21, stream: 2'd0, context_id: model.job.context_id[0], bytes: 6'd32, data: rng.data256()};
+    u_producers.push_directed(5, w);
+    for (int s = 0; s < STREAMS; s++) begin
+      generated_next[s] = (s == 0) ? head + 16'd42 : generated_next[s];
+    end
+    while (model.all_expected_bytes() != 0 || u_producers.presenting() != 0) begin
+      cycles(1);
+    end
+    cycles(40);
+    lines = model.stream_lines[0].num();
+    tb_note($sformatf("%0d writes of stream 0 on %0d lines", model.stream_writes[0] - writes_before, lines));
+    if (model.stream_writes[0] - writes_before != lines) begin
+      tb_error($sformatf("two runs of stream 0 with a short gap took %0d line writes for %0d lines",
+                         model.stream_writes[0] - writes_before, lines));
+    end
+    u_producers.set_paused(1'b0);
+  endtask
+
   task automatic wait_remaining(int count, int limit = 20000);
     longint start;
     start = core_cycle;
@@ -176,6 +218,8 @@
     head_burst(1'b0);
     wait_remaining(500);
     head_burst(1'b1);
+    drain();
+    packing();
     final_checks();
   endtask
 
