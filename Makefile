@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan check-floorplan-selftest lint bench early early-synth model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan check-floorplan-selftest vt-share vt-share-selftest lint bench early early-synth model ci signoff clean FORCE
 
 all: place
 
@@ -110,6 +110,19 @@ check-floorplan-selftest: $(FLOW)/3_place.def
 	  echo "check-floorplan-selftest: FAIL, the wrong layer setting passed"; exit 1; \
 	else \
 	  echo "check-floorplan-selftest: PASS, the wrong layer setting was refused"; \
+	fi
+
+# SLVT share of the cells, at most 32% by the specification
+VT_NETLIST ?= $(FLOW)/3_place.v
+vt-share: $(VT_NETLIST)
+	python3 scripts/vt_share.py $(VT_NETLIST) 32
+
+# Show that the share check fails on a netlist over the limit
+vt-share-selftest:
+	@if python3 scripts/vt_share.py tests/cases/vt_share/over_limit.v 32; then \
+	  echo "vt-share-selftest: FAIL, a netlist over the limit passed"; exit 1; \
+	else \
+	  echo "vt-share-selftest: PASS, the netlist over the limit was refused"; \
 	fi
 
 # RTL lint

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(lint bench synth eqcheck eqcheck-selftest early-synth place check-floorplan check-floorplan-selftest eqcheck-placed early)
+steps=(lint vt-share-selftest bench synth eqcheck eqcheck-selftest early-synth place check-floorplan check-floorplan-selftest vt-share eqcheck-placed early)
 passed=0
 failed=0
 broken=""
@@ -12,7 +12,7 @@ broken=""
 needs() {
   case $1 in
     eqcheck|eqcheck-selftest|early-synth|place) echo synth ;;
-    check-floorplan|check-floorplan-selftest|eqcheck-placed|early) echo place ;;
+    check-floorplan|check-floorplan-selftest|vt-share|eqcheck-placed|early) echo place ;;
     *) echo "" ;;
   esac
 }
