@@ -56,7 +56,9 @@ set floorplan(notch_width_share) [expr {1.0 / 3.0}]
 set floorplan(notch_height_share) 0.4
 set floorplan(reference_core) {390 244}
 set floorplan(expected_growth) 0.04
-set floorplan(frozen_core) {}
+# Fixed at RTL freeze (f1fee22) from the measured area: cells 15,709 um2, scan
+# growth 2,098 um2, macros 25,610 um2 and taps at 46% over the L-shaped core
+set floorplan(frozen_core) {423.36 263.52}
 set floorplan(core_margin) 2.16
 set floorplan(lattice) 2.16
 
