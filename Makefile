@@ -135,7 +135,7 @@ $(BUILD)/lint/clean: rtl/files.f $(RTL_FILES) $(CELL_MODELS)
 	@touch $@
 
 # Testbench on the RTL, through the sign-off command's own checks
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
