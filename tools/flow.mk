@@ -52,3 +52,8 @@ endef
 define simulation_run
 poppy sim -f $(1) --top $(2) $(3) > $(4) 2>&1 || (tail -n 30 $(4); exit 1)
 endef
+
+# Four-state run of the testbench beside more tops: files, tops, plusargs
+define four_state_run
+poppy sim -f tb/files.f $(1) --top tb_kalymnos_sou $(addprefix --top ,$(2)) $(3) --seed 1
+endef
