@@ -62,10 +62,33 @@ Design area                                47,393 um2      47,836 um2
 Figures are the flow's own. Utilization at placement stays 46.8% of the
 L-shaped core, and the final design area is 49.5% of it.
 
+Sign-off of flow-6
+------------------
+
+The same sign-off command on ``flow-6`` (``build/signoff_se2``) had finished
+the functional mode at all three corners when this was written, and the
+shift mode not yet:
+
+=========================================  ==============  ==============
+Sign-off figure, functional mode           flow-5          flow-6
+=========================================  ==============  ==============
+Setup at SS                                +39.7 ps        +52.1 ps
+Hold at FF                                 -5.5 ps         -0.6 ps
+Hold misses at FF                          7               1
+Pins over the slew limit at SS             61              134
+Scan enables among them                    54              110
+=========================================  ==============  ==============
+
+The hold margin cut the miss to one endpoint (``axi_rdata[214]``), which
+still fails by 0.6 ps. The slew margin did not help: the scan enable trees
+came out with twice as many pins over the limit, the worst at 0.397 ns. The
+flow's repair does not see these slews as sign-off does, so the margin needs
+a replacement (a buffer tree for ``scan_en`` built and checked against the
+limit without case analysis) rather than a larger value.
+
 Open
 ----
 
-The same sign-off run on ``flow-6`` (``build/signoff_se2``) had not ended
-when this was written, so neither the hold fix nor the slew margin is
-confirmed. The register skew still misses the 30 ps target at SS by the
-flow's reading.
+Both sign-off checks still fail on ``flow-6``: hold at FF by 0.6 ps on one AXI
+read data input, and slew at SS on 134 pins, mostly scan enables. The
+register skew misses the 30 ps target at SS by the flow's reading (32.6 ps).
