@@ -57,3 +57,6 @@ endef
 define four_state_run
 poppy sim -f tb/files.f $(1) --top tb_kalymnos_sou $(addprefix --top ,$(2)) $(3) --seed 1
 endef
+
+# Four-state gate-level run for the scan shift: sources and the top follow
+scan_shift_simulator = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
