@@ -35,14 +35,26 @@ set cts(report_corners) {SS FF}
 # Hold repair may also use the delay cells that placement bars. The SRAM
 # inputs need 50 ps of hold, and the port and scan inputs a few tens of ps each.
 set repair(setup_margin) 5
-# Sign-off times each corner alone and so takes another register as the
-# reference of the port budgets than the flow, which loads both corners. At FF
-# the AXI read data inputs met hold by 5 ps in the flow and missed by 5.5 ps
-# there, so hold is repaired to 15 ps.
-set repair(hold_margin) 15
-# Sign-off still read 0.38 ns on scan enable pins against the 0.32 ns limit at
-# SS, where the flow read none over it, so slew repair keeps a fifth in hand.
-set repair(slew_margin) 20
+# Hold is repaired to 5 ps everywhere, and further at the port inputs only.
+# Sign-off times each corner alone and takes the reference register of the port
+# budgets at that corner's mean clock arrival, while the flow, which loads both
+# corners, takes one register for both. At FF the flow's register was clocked
+# 10.2 ps after the one sign-off took, so the AXI read data inputs met hold in
+# the flow and missed it at sign-off. The port inputs are therefore repaired to
+# the hold margin plus the lead of the flow's reference over the mean arrival at
+# FF, plus an allowance for sign-off's own extraction (2.4 ps off on the one
+# input that still missed with a flat 15 ps margin).
+set repair(hold_margin) 5
+set repair(port_hold_allowance) 5
+# The nets of the scan controls are held by case analysis in the functional
+# mode, which the functional constraints set to these values. Their slew and
+# load are repaired and reported with the case analysis lifted.
+set repair(case_inputs) {scan_en 0 test_mode 0}
+# Inputs whose budget counts from the fabric clock; the other budgeted inputs
+# count from the core clock (constraints/func.sdc)
+set repair(fabric_inputs) {ahb_* hresetn {scan_in\[15\]}}
+# Inputs without a clocked budget
+set repair(unbudgeted_inputs) {core_clk hclk core_rst_n}
 set repair(max_utilization) 70
 set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -202,13 +202,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair slew, capacitance and fanout, then setup and hold at both corners
-# The scan enable is held by case analysis in this mode, so its tree is only
-# built with -case_ports. Sign-off checks its slew in every mode.
-repair_design -case_ports -slew_margin $repair(slew_margin)
+# The scan controls are held by case analysis in this mode, so their trees are
+# repaired with the case analysis lifted. Sign-off checks their slew in every mode.
+repair_design_scan_free
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
-unset_dont_use $repair(hold_cells)
-repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
-set_dont_use $repair(hold_cells)
+repair_hold
 detailed_placement
 check_placement -verbose
 

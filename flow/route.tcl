@@ -38,11 +38,9 @@ if {[setting_from_env FLOW_STOP_AFTER_GLOBAL_ROUTE 0]} {
 }
 
 global_route -start_incremental
-repair_design -case_ports -slew_margin $repair(slew_margin)
+repair_design_scan_free
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
-unset_dont_use $repair(hold_cells)
-repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
-set_dont_use $repair(hold_cells)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -69,16 +67,21 @@ write_sdc $results_dir/5_route.sdc
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# The scan controls are free for the count and the repair, as in the repairs before
+case_inputs_free
 set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "Limits: $limit_count pins over a slew or capacitance limit"
+puts "Limits: $limit_count pins over a slew or capacitance limit, the scan controls free"
 if {$drc_count == 0 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $limit_count > 0)} {
   repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
     -setup_margin 0 -hold_margin 0 \
     -route_args [list -output_drc $reports_dir/route_drc.rpt]
+  case_inputs_held
   set drc_count [count_drc_markers $reports_dir/route_drc.rpt]
   write_db $results_dir/5_route.odb
   write_sdc $results_dir/5_route.sdc
   extract_parasitics -for_timing -ext_model_file $extraction_rules
+} else {
+  case_inputs_held
 }
 
 # Report routing and timing
