@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan check-floorplan-selftest vt-share vt-share-selftest lint bench early early-synth model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan check-floorplan-selftest vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest lint bench early early-synth model ci signoff clean FORCE
 
 all: place
 
@@ -125,6 +125,65 @@ vt-share-selftest:
 	  echo "vt-share-selftest: PASS, the netlist over the limit was refused"; \
 	fi
 
+# Scan shift through every chain of the stitched netlist
+SCAN_NETLIST ?= $(FLOW)/3_place.v
+SCAN_CHAINS ?= $(FLOW)/3_place.scan
+SCAN_WORK ?= $(BUILD)/scan/shift
+
+$(FLOW)/3_place.scan: $(place_checkpoint)
+
+$(FLOW)/6_final.v: $(finish_checkpoint)
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	SCAN_SIMULATOR="$(scan_shift_simulator)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_WORK)
+
+# Show that the shift fails on a scan file with two neighbouring flops swapped,
+# and on a netlist with one scan link cut
+scan_shift_case = \
+  if SCAN_SIMULATOR="$(scan_shift_simulator)" scripts/scan_shift.sh $(1) $(2) $(BUILD)/scan/$(3) > $(BUILD)/scan/$(3).log 2>&1; then \
+    echo "scan-shift-selftest: FAIL, the $(3) case passed"; exit 1; \
+  elif grep -q '^scan_shift: chain *$(4) .* FAIL' $(BUILD)/scan/$(3).log && grep -q '^scan_shift: 15 passed, 1 failed$$' $(BUILD)/scan/$(3).log; then \
+    grep -E '^scan_shift: (chain *$(4) |[0-9]+ passed)' $(BUILD)/scan/$(3).log; \
+    echo "scan-shift-selftest: PASS, chain $(4) failed in the $(3) case"; \
+  else \
+    tail -n 20 $(BUILD)/scan/$(3).log; echo "scan-shift-selftest: FAIL, the $(3) case did not fail on chain $(4) alone"; exit 1; \
+  fi
+
+scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(BUILD)/scan/swapped $(BUILD)/scan/cut
+	python3 tests/cases/scan/swap_stages.py $(SCAN_CHAINS) $(BUILD)/scan/swapped/chains.scan 3 100
+	@$(call scan_shift_case,$(SCAN_NETLIST),$(BUILD)/scan/swapped/chains.scan,swapped,3)
+	python3 tests/cases/scan/cut_link.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan/cut/netlist.v 5 500
+	@$(call scan_shift_case,$(BUILD)/scan/cut/netlist.v,$(SCAN_CHAINS),cut,5)
+
+# Four-state runs of the testbench: no control output unknown after reset
+FOUR_STATE := $(BUILD)/four_state
+FOUR_STATE_RUNS ?= smoke core_reset fabric_reset
+
+four-state:
+	@mkdir -p $(FOUR_STATE)
+	@for run in $(FOUR_STATE_RUNS); do \
+	  echo "four-state: run $$run"; \
+	  $(call four_state_run,tests/four_state/four_state_monitor.sv,four_state_monitor,+test=$$run) > $(FOUR_STATE)/$$run.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(four_state|BENCH)' $(FOUR_STATE)/$$run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^four_state: PASS$$' $(FOUR_STATE)/$$run.log; then \
+	    tail -n 20 $(FOUR_STATE)/$$run.log; echo "four-state: $$run failed"; exit 1; \
+	  fi; \
+	done
+
+# Show that the run fails when the west hold output is left undriven
+four-state-selftest:
+	@mkdir -p $(FOUR_STATE)
+	@if $(call four_state_run,tests/four_state/four_state_monitor.sv tests/cases/four_state/undriven_hold.sv,four_state_monitor four_state_undriven,+test=smoke) > $(FOUR_STATE)/undriven.log 2>&1; then \
+	  echo "four-state-selftest: FAIL, the undriven output passed"; exit 1; \
+	elif grep -q '^four_state: prodw_hold is z' $(FOUR_STATE)/undriven.log; then \
+	  grep -E '^four_state: [0-9]+ core' $(FOUR_STATE)/undriven.log; \
+	  echo "four-state-selftest: PASS, the undriven output was found"; \
+	else \
+	  tail -n 20 $(FOUR_STATE)/undriven.log; echo "four-state-selftest: FAIL, the run failed for another reason"; exit 1; \
+	fi
+
 # RTL lint
 lint: $(BUILD)/lint/clean
 
@@ -159,10 +218,16 @@ endif
 ci:
 	scripts/ci.sh
 
-# Every level from a clean checkout, then the sign-off command
+# Every level from a clean checkout, then the scan shift on the routed netlist,
+# the four-state runs and the sign-off command. A failing script does not stop
+# the sign-off command, but fails the target at the end.
 signoff:
 	$(MAKE) finish
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v SCAN_WORK=$(BUILD)/scan/final || status=1; \
+	$(MAKE) four-state || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(BUILD)/eqcheck $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
