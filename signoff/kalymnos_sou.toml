@@ -78,3 +78,36 @@ input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# core reset: asserted at the pin, released through the two-flop reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.release_stages"]
+reason = "the core reset is asserted asynchronously and released two core_clk edges after the pin rises"
+
+# the fabric side learns of the core reset through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.release_stages[1]"]
+reason = "the synchronized core reset enters the hclk domain only through u_cdc.u_core_reset_to_fabric"
+
+# the core side learns of the fabric reset through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cdc.u_fabric_reset_to_core.first_stage"]
+reason = "the fabric reset enters the core_clk domain only through u_cdc.u_fabric_reset_to_core"
+
+# register handshake toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle", "u_cdc.answer_toggle"]
+gated_by = ["u_cdc.u_core_reset_to_fabric.second_stage", "u_cdc.u_fabric_reset_to_core.second_stage"]
+reason = "request and answer toggles of the register handshake, each through a two-flop synchronizer that is cleared only while both domains are in reset"
+
+# register handshake payloads
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_write", "u_cdc.held_addr", "u_cdc.held_wdata", "u_cdc.answer_rdata", "u_cdc.answer_error"]
+reason = "held stable from the toggle's launch until its answer returns, and taken only when the synchronized toggle changes"
