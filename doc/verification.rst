@@ -373,20 +373,31 @@ commit 4cc4036 restored the two-beat read buffer.
 Scan shift simulation
 ---------------------
 
-A script is to shift a pattern through each of the 16 chains of the stitched
-netlist in ``shift`` mode and check that it arrives at ``scan_out`` after the
-chain's length, with the inversion of the SDFH cells taken into account. A
-chain that breaks, or a chain that cannot be traced, fails the check. The
-floorplan check already holds the chains to their structure
-(``flow/README.rst``).
+``make scan-shift`` (``scripts/scan_shift.sh``) shifts a pseudo-random stream
+into each of the 16 chains of the stitched netlist in ``shift`` mode, in the
+four-state simulator without delays, and checks that it arrives at
+``scan_out`` after the chain's length, inverted where the length is odd
+because every SDFH stage inverts. In the last 64 shifts it also checks the
+output of every flop in the order of the chain file. A chain that breaks, or
+a chain that cannot be traced, fails the check. ``make scan-shift-selftest``
+shows it failing on a chain file with two stages swapped and on a netlist
+with one link cut. On the placed and on the routed netlist of run flow-6 all
+16 chains passed (15 chains of 1,909 or 1,910 flops on ``core_clk``, one of
+134 on ``hclk``). The shift runs without delays, so hold on the scan inputs
+is left to timing sign-off.
 
 Four-state run
 --------------
 
-A short run in the four-state simulator is to start from unknown state, apply
-both resets and check that no control output is unknown after reset. The
-control outputs are every ``ready`` and ``valid``, both hold outputs,
-``pre_done_error``, ``ahb_hreadyout`` and ``ahb_hresp``.
+``make four-state`` runs the testbench's ``smoke``, ``core_reset`` and
+``fabric_reset`` runs in the four-state simulator beside a monitor that, from
+the fourth rising edge after each reset is seen low, checks every control
+output for an unknown value at every rising edge of its clock. The control
+outputs are every ``ready`` and ``valid``, both hold outputs, ``axi_wlast``,
+``pre_done_error``, ``ahb_hreadyout`` and ``ahb_hresp``. All three runs found
+no unknown sample. ``make four-state-selftest`` shows the check failing on a
+design with ``prodw_hold`` left floating. Only three of the twelve runs go
+through this check.
 
 Coverage and mutants
 --------------------
@@ -407,5 +418,7 @@ commit. The cases added to the testbench after ef31ba8 (commits 6ea3075 and
 planted faults were run as ``model/README.rst`` records. CI runs the
 floorplan and scan check after placement and the equivalence of the
 synthesized and placed netlists with the RTL. The scan shift simulation and
-the four-state run are not written yet, and no mutant or coverage result is
-recorded in ``runs/``. Layout results are in ``runs/runs.rst``.
+the four-state run pass as described above. In the CI runs of the sign-off
+command, coverage reached 99.6% of lines and 97.8% of branches, and 24 of 30
+drawn mutants and 14 of 20 in control logic were caught, which leaves the
+first bar (85%) open in ``signoff/pending``. Layout results are in ``runs/runs.rst``.
