@@ -158,8 +158,20 @@ from flow-4 on the 92,449-cell netlist of the same depth.
      - 0
      - 142,808
      - 47,836
+   * - flow-7
+     - 2026-12-20
+     - 7a1dbb3
+     - 6_final, GDS
+     - +10.8
+     - 0
+     - +6.0
+     - 25
+     - 0
+     - 136,443
+     - 47,397
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
 of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
-(flow-4, flow-5) and ``signoff_channel_layout.rst`` (sign-off of flow-5, and flow-6).
+(flow-4, flow-5), ``signoff_channel_layout.rst`` (sign-off of flow-5, and flow-6)
+and ``flow7_scan_enable_hold.rst`` (flow-7 and its sign-off).
