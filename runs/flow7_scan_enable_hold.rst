@@ -95,9 +95,10 @@ Sign-off
 
 ``signoff run signoff/kalymnos_sou.toml --only slack,electrical --out
 build/signoff_se3 -j 2`` was started on ``flow-7`` while another whole
-sign-off ran on the machine. The functional mode had finished at all three
-corners when this was written, the shift mode not yet, so no verdict of the
-two checks is given here.
+sign-off ran on the machine. It took 40 minutes, and both checks passed in
+both modes at all three corners: slack 39 of 39 items, electrical 13 of 13
+(verdict PARTIAL, since ``--only`` left the other checks out). In the shift
+mode too no path and no pin misses; its worst slew at SS is the same 291 ps.
 
 =========================================  ==============  ==============
 Sign-off figure, functional mode           flow-6          flow-7
@@ -121,8 +122,8 @@ flow ``u_read_path.g_channel[0].g_lane[1].selected_q[107]`` for both, as on
 What was not checked
 --------------------
 
-* The shift mode of this sign-off had not finished. The whole sign-off,
-  and eqcheck and the scan shift on the ``flow-7`` netlists, were not run. Placement is byte for byte that of ``flow-6``, so
+* The whole sign-off, and eqcheck and the scan shift on the ``flow-7``
+  netlists, were not run. Placement is byte for byte that of ``flow-6``, so
   the scan chains and ``3_place.v`` are unchanged; the trees after it add
   buffers only.
 * The ``scan_en`` tree is a chain of repair buffers up to 34 deep, built for
