@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eqcheck eqcheck-selftest eqcheck-placed check-floorplan check-floorplan-selftest vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest lint bench early early-synth model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest lint bench early early-synth model ci signoff clean FORCE
 
 all: place
 
@@ -38,23 +38,23 @@ $(NETLIST): $(SYNTH)/inputs.sha256
 	@head -n 2 $(SYNTH)/cell_counts.txt
 
 # Equivalence of the synthesized netlist with the RTL
-eqcheck: $(BUILD)/eqcheck/synth/pass
+equivalence: $(BUILD)/equivalence/synth/pass
 
-$(BUILD)/eqcheck/synth.sha256: FORCE $(NETLIST)
+$(BUILD)/equivalence/synth.sha256: FORCE $(NETLIST)
 	$(call content_stamp,$@,$(NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPT),$(TOOL_VERSIONS))
 
-$(BUILD)/eqcheck/synth/pass: $(BUILD)/eqcheck/synth.sha256 $(NETLIST)
-	$(call equivalence_run,$(SYNTH),$(NETLIST),$(BUILD)/eqcheck/synth)
+$(BUILD)/equivalence/synth/pass: $(BUILD)/equivalence/synth.sha256 $(NETLIST)
+	$(call equivalence_run,$(SYNTH),$(NETLIST),$(BUILD)/equivalence/synth)
 	@touch $@
 
 # Show that the equivalence job fails on a netlist with one gate swapped
-eqcheck-selftest: $(NETLIST)
-	@mkdir -p $(BUILD)/eqcheck/swapped
-	python3 tests/cases/equivalence/swap_gate.py $(NETLIST) $(BUILD)/eqcheck/swapped/kalymnos_sou.v
-	@if $(call equivalence_run,$(SYNTH),$(BUILD)/eqcheck/swapped/kalymnos_sou.v,$(BUILD)/eqcheck/swapped/work); then \
-	  echo "eqcheck-selftest: FAIL, a swapped gate passed"; exit 1; \
+equivalence-selftest: $(NETLIST)
+	@mkdir -p $(BUILD)/equivalence/swapped
+	python3 tests/cases/equivalence/swap_gate.py $(NETLIST) $(BUILD)/equivalence/swapped/kalymnos_sou.v
+	@if $(call equivalence_run,$(SYNTH),$(BUILD)/equivalence/swapped/kalymnos_sou.v,$(BUILD)/equivalence/swapped/work); then \
+	  echo "equivalence-selftest: FAIL, a swapped gate passed"; exit 1; \
 	else \
-	  echo "eqcheck-selftest: PASS, the swapped gate was found"; \
+	  echo "equivalence-selftest: PASS, the swapped gate was found"; \
 	fi
 
 # Layout stages, each from the checkpoint of the one before
@@ -89,13 +89,13 @@ $(foreach stage,floorplan pdn place cts route finish,$(eval $(call layout_stage,
 # Equivalence of the placed netlist, with its scan chains, with the RTL
 PLACED_NETLIST := $(FLOW)/3_place.v
 
-eqcheck-placed: $(BUILD)/eqcheck/placed/pass
+equivalence-placed: $(BUILD)/equivalence/placed/pass
 
-$(BUILD)/eqcheck/placed.sha256: FORCE $(PLACED_NETLIST)
+$(BUILD)/equivalence/placed.sha256: FORCE $(PLACED_NETLIST)
 	$(call content_stamp,$@,$(PLACED_NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPT),$(TOOL_VERSIONS))
 
-$(BUILD)/eqcheck/placed/pass: $(BUILD)/eqcheck/placed.sha256 $(PLACED_NETLIST)
-	$(call equivalence_run,$(SYNTH),$(PLACED_NETLIST),$(BUILD)/eqcheck/placed,scan)
+$(BUILD)/equivalence/placed/pass: $(BUILD)/equivalence/placed.sha256 $(PLACED_NETLIST)
+	$(call equivalence_run,$(SYNTH),$(PLACED_NETLIST),$(BUILD)/equivalence/placed,scan)
 	@touch $@
 
 $(PLACED_NETLIST) $(FLOW)/3_place.def: $(place_checkpoint)
@@ -230,6 +230,6 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(BUILD)/eqcheck $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
+	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
 
 FORCE:

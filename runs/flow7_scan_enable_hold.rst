@@ -122,7 +122,7 @@ flow ``u_read_path.g_channel[0].g_lane[1].selected_q[107]`` for both, as on
 What was not checked
 --------------------
 
-* The whole sign-off, and eqcheck and the scan shift on the ``flow-7``
+* The whole sign-off, and the equivalence check and the scan shift on the ``flow-7``
   netlists, were not run. Placement is byte for byte that of ``flow-6``, so
   the scan chains and ``3_place.v`` are unchanged; the trees after it add
   buffers only.

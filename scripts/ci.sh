@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(lint vt-share-selftest bench synth eqcheck eqcheck-selftest early-synth place check-floorplan check-floorplan-selftest vt-share eqcheck-placed early)
+steps=(lint vt-share-selftest bench synth equivalence equivalence-selftest early-synth place check-floorplan check-floorplan-selftest vt-share equivalence-placed early)
 passed=0
 failed=0
 broken=""
@@ -11,8 +11,8 @@ broken=""
 # Say which earlier step a step needs
 needs() {
   case $1 in
-    eqcheck|eqcheck-selftest|early-synth|place) echo synth ;;
-    check-floorplan|check-floorplan-selftest|vt-share|eqcheck-placed|early) echo place ;;
+    equivalence|equivalence-selftest|early-synth|place) echo synth ;;
+    check-floorplan|check-floorplan-selftest|vt-share|equivalence-placed|early) echo place ;;
     *) echo "" ;;
   esac
 }
