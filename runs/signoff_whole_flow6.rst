@@ -6,10 +6,11 @@ clone of commit 42e9630, with the layout of run ``flow-6`` (RTL f1fee22, flow
 at 5640712) copied into its ``build/``. The lines below are those the command
 had printed after 96 minutes, when this record was written. A later look found
 ``ir`` passed (5,954 s), with the worst static drop 1.65% of the supply on
-VDD and 1.60% on VSS, fed at the block's M9 supply pins. The run had not
+VDD and 1.60% on VSS, fed at the block's M9 supply pins, and ``macros``
+passed (7,716 s). The run had not
 yet reported ``routing``, ``drc``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``gatesim``, ``rtl``, ``mutants``,
-``macros`` and ``goals``, so no verdict exists for it.
+``constrained``, ``exceptions``, ``gatesim``, ``rtl``, ``mutants``
+and ``goals``, so no verdict exists for it.
 
 ::
 
