@@ -1,7 +1,10 @@
 # Kalymnos-SOU base stepping
 include = "signoff/kalymnos_sou.limits.toml"
 design = "design.json"
-patience = 3
+# The timing audit of each mode searches from each of the 3,840 ports in turn,
+# twice; on flow-10 it read about 1.5 s a port at SS, some three and a half
+# hours in all, past the 3 hours that patience 3 allowed its session
+patience = 6
 
 [files]
 synth = "build/synth/kalymnos_sou.v"
