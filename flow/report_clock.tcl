@@ -61,12 +61,15 @@ proc report_clock_figures {{file ""}} {
       set skews {}
       foreach check {setup hold} {
         with_output_to_variable text {report_clock_skew -$check -clocks $clock -corner $corner -digits 1}
-        if {![regexp -line "^\\s*(-?\[0-9.\]+) $check skew$" $text -> skew]} {
-          set skew 0.0
+        if {[regexp -line "^\\s*(-?\[0-9.\]+) $check skew$" $text -> skew]} {
+          lappend skews [format %.1f [expr {abs($skew)}]]
+        } elseif {[string match "*No launch/capture paths found*" $text]} {
+          lappend skews none
+        } else {
+          error "report_clock_skew -$check for $clock at $corner: no skew line in\n$text"
         }
-        lappend skews [expr {abs($skew)}]
       }
-      lappend lines [format "%-10s %-6s %12.1f %12.1f" $clock $corner {*}$skews]
+      lappend lines [format "%-10s %-6s %12s %12s" $clock $corner {*}$skews]
     }
   }
 
