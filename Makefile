@@ -12,6 +12,9 @@ SIGNOFF_CONFIG := signoff/kalymnos_sou.toml
 # Cores for the whole sign-off run, one job each; a timing job of this design
 # takes two to four gigabytes, so more jobs need more memory
 SIGNOFF_JOBS ?= 4
+# Further options of the whole run, such as --record, which writes the run's
+# figures to runs/signoff.csv for later runs to be compared with
+SIGNOFF_ARGS ?=
 NETLIST := $(SYNTH)/kalymnos_sou.v
 RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -259,7 +262,7 @@ signoff:
 	$(MAKE) vt-share VT_NETLIST=$(FLOW)/6_final.v || status=1; \
 	cat $(FLOW)/reports/final_clock.rpt; \
 	if grep -qE ' SS +registers .* over$$' $(FLOW)/reports/final_clock.rpt; then echo "clock skew: over the target (listed in signoff/pending)"; status=1; fi; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

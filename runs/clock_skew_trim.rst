@@ -66,3 +66,34 @@ Register skew at SS is 30.7 ps against the plan's 30 ps target, 0.7 ps over,
 and stays in ``signoff/pending``. The trim judges the estimate after the
 tree; the late branches after routing (the read path's gated branches) were
 not late there, so it did not touch them.
+
+Probe of a post-route fix
+-------------------------
+
+A probe script outside the repository read the routed database of
+``flow-10`` with the flow's extraction and grouped the registers by the
+clock gate above them. Every register later than 376.5 ps at SS sits behind
+one of two clock gates, ``u_read_path.g_channel[0].g_lane[1].u_gate.u_icg``
+(96 registers up to 382.0 ps) and ``u_read_path.g_channel[1].g_lane[1]``
+(58 registers up to 380.9 ps). Both are ``ICGx1_ASAP7_75t_L``. The earliest
+registers sit behind the slot gates of window 0 (351.3 ps).
+
+The probe swapped the two gates to ``ICGx1_ASAP7_75t_SL`` in the session,
+which keeps the cell's outline and pins, so no wire moves. The flow's timer
+then gave:
+
+===========================================  ===========  ===========
+Figure (flow's extraction)                   flow-10      with swap
+===========================================  ===========  ===========
+Register skew at SS                          30.7 ps      25.2 ps
+Latest register arrival at SS                382.0 ps     376.5 ps
+Register skew at FF                          25.8 ps      25.8 ps
+Worst setup at SS                            +46.4 ps     +46.4 ps
+Worst hold at FF                             +5.1 ps      +5.1 ps
+Worst hold from the lane 1 registers at FF   +10.8 ps     +10.8 ps
+===========================================  ===========  ===========
+
+The swap was not written to any database. Made into a scripted stage on the
+routed database (the gates found by their registers' arrivals, as the probe
+did), it gives a new layout that needs the whole sign-off again, which is
+why it is not in the flow of the sign-off run of ``flow-10``.
