@@ -535,8 +535,11 @@ larger than this first estimate. For run flow-1 (the netlist of commit
 07e48d8 at depth 192) the floorplan stage took 15,295 um2 of cells, 2,023 um2
 of scan growth and the macros, and derived a core of 421.20 x 263.52 um with a
 notch of 140.40 x 105.84 um (96,135 um2). Placement then covered 46.2% of
-the L-shaped core. The outline is not frozen yet. ``flow/README.rst`` gives
-the derivation.
+the L-shaped core. The outline was frozen at RTL freeze (commit f1fee22) at
+a core of 423.36 x 263.52 um with a notch of 140.40 x 105.84 um, so the
+L-shaped core is 96,704 um2. With the 2.16 um ring around the core, the die
+is 427.68 x 267.84 um (a bounding box of 114,550 um2) with the same notch.
+``flow/README.rst`` gives the derivation.
 
 The sixteen window banks form a 4 x 4 array in the west part. Row r holds
 stream r and column b holds bank b. Columns 0 and 1 face each other across
