@@ -209,5 +209,6 @@ Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
 (flow-4, flow-5), ``signoff_channel_layout.rst`` (sign-off of flow-5, and flow-6)
 and ``flow7_scan_enable_hold.rst`` (flow-7 and its sign-off), and
-``clock_skew_trim.rst`` (flow-8 to flow-10), and ``signoff_whole_flow10.rst``
-(the sign-off of flow-10).
+``clock_skew_trim.rst`` (flow-8 to flow-10), ``signoff_whole_flow10.rst``
+(the first, stopped sign-off of flow-10) and ``signoff_whole_flow10_second.rst``
+(the second, which reported every check).

@@ -1,6 +1,9 @@
 Whole sign-off of flow-10
 =========================
 
+A second whole run of the same layout, which reported every check, is
+recorded in ``runs/signoff_whole_flow10_second.rst``.
+
 ``make signoff`` was started at 23:28 on a clean clone of commit 4e403f6,
 with an empty ``build/``. It rebuilt the netlist and the layout (the final
 DEF equals that of run ``flow-10`` byte for byte), ran the project's own
