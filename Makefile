@@ -75,7 +75,9 @@ cts_input := $(place_checkpoint)
 route_checkpoint := $(FLOW)/5_route.odb
 route_input := $(cts_checkpoint)
 finish_checkpoint := $(FLOW)/6_final.odb
-finish_input := $(route_checkpoint)
+clock_eco_checkpoint := $(FLOW)/5_2_clock_eco.odb
+clock_eco_input := $(route_checkpoint)
+finish_input := $(clock_eco_checkpoint)
 
 # Flow files that a stage script sources, besides the script itself
 stage_files = flow/$(1).tcl $(filter-out flow/$(1).tcl,$(wildcard $(addprefix flow/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null))))
@@ -90,7 +92,7 @@ $$($(1)_checkpoint): $(FLOW)/$(1).sha256 $$($(1)_input)
 	$$(call layout_run,flow/$(1).tcl,$(NETLIST),$(FLOW),$(FLOW)/$(1).log)
 endef
 
-$(foreach stage,floorplan pdn place cts route finish,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan pdn place cts route clock_eco finish,$(eval $(call layout_stage,$(stage))))
 
 # Equivalence of the placed netlist, with its scan chains, with the RTL
 PLACED_NETLIST := $(FLOW)/3_place.v

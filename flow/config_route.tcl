@@ -39,6 +39,12 @@ set cts(macro_buffer) BUFx12f_ASAP7_75t_SL
 # spread of register arrivals falls (flow/clock_trim.tcl)
 set cts(trim_margin) 4
 set cts(trim_rounds) 32
+# After routing, clock gates above the latest registers are swapped to SLVT,
+# the latest first, while register skew at SS is over the value (ps), at most
+# the given number (flow/clock_eco.tcl)
+set cts(eco_gate_master) ICGx1_ASAP7_75t_SL
+set cts(eco_skew) 28
+set cts(eco_rounds) 8
 set cts(report_corners) {SS FF}
 
 # Timing repair after the tree

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] stage.tcl]
 set_thread_count $thread_count
 file mkdir $reports_dir
 
-# Read the routed stage
-read_stage $results_dir/5_route.odb
+# Read the routed stage after the clock gate swaps
+read_stage $results_dir/5_2_clock_eco.odb
 
 # Fill every gap in the rows, decap cells first
 filler_placement $finish(fillers)
