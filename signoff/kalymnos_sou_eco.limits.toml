@@ -86,3 +86,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_bytes_per_kcycle"
 min = 64000
+
+# outline fixed at RTL freeze by 46% utilization over the notched core:
+# die 427.68 x 267.84 um (core 423.36 x 263.52 um, notch 140.40 x 105.84 um)
+[[goal]]
+figure = "die_area_um2"
+min = 114500
+max = 114600
