@@ -43,6 +43,21 @@ FLOW_RESULTS=$(2) laypnr -no_init -no_splash -exit $(1) > $(3) 2>&1 || (grep -E 
 grep -E '^(PASS|FAIL)' $(3)
 endef
 
+# Rule check of a routed stage, by the router's own checker on its database or
+# by OpenROAD's on a DEF: script, database or DEF, results folder
+CHECK_THREADS ?= 4
+define drc_check_run
+mkdir -p $(3)/reports
+DRC_CHECKPOINT=$(2) FLOW_RESULTS=$(3) FLOW_THREADS=$(CHECK_THREADS) laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS) -log $(3)/check_drc.log $(1) > /dev/null || (tail -n 30 $(3)/check_drc.log; exit 1)
+grep -E '^(Kind|Check):' $(3)/check_drc.log
+endef
+
+define open_drc_check_run
+mkdir -p $(3)/reports
+DRC_CHECKPOINT=$(2) FLOW_RESULTS=$(3) FLOW_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) $(1) > $(3)/check_drc.log 2>&1 || (tail -n 30 $(3)/check_drc.log; exit 1)
+grep -E '^(Kind|Check):' $(3)/check_drc.log
+endef
+
 # Layout picture, through OpenROAD's image writer
 define picture_run
 QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) openroad -no_init -no_splash -exit flow/picture.tcl > $(3) 2>&1
