@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
 
@@ -237,6 +237,18 @@ model:
 	@echo "model: model/model.mk is missing, so no model was checked"
 	@exit 1
 endif
+
+# Rule check of the routed layout over an area (DRC_AREA in um, the west 20 um
+# by default), by the router's checker on the database and by OpenROAD's on
+# the DEF, with the markers sorted by what they touch (flow/check_drc.tcl)
+DRC_DATABASE ?= $(finish_checkpoint)
+DRC_DEF ?= $(FLOW)/6_final.def
+CHECK_WORK ?= $(BUILD)/check_drc
+check-drc: $(DRC_DATABASE)
+	$(call drc_check_run,flow/check_drc.tcl,$(DRC_DATABASE),$(CHECK_WORK)/router)
+
+check-drc-open: $(DRC_DEF)
+	$(call open_drc_check_run,flow/check_drc.tcl,$(DRC_DEF),$(CHECK_WORK)/open)
 
 # Picture of the routed layout for the README (doc/layout.png, generated and
 # committed with this target as its generator)
