@@ -211,4 +211,6 @@ of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rs
 and ``flow7_scan_enable_hold.rst`` (flow-7 and its sign-off), and
 ``clock_skew_trim.rst`` (flow-8 to flow-10), ``signoff_whole_flow10.rst``
 (the first, stopped sign-off of flow-10) and ``signoff_whole_flow10_second.rst``
-(the second, which reported every check).
+(the second, which reported every check), and ``drc_probe.rst`` (the rule
+check of flow-10's west strip, whose 125 markers lie on the checker's tile
+edges).
