@@ -162,9 +162,8 @@ found again. Moving the gcell grid by half a tile moves the tiles, and then
 137 markers were found on the new edges and none within 0.1 um of the 125,
 on any rule or layer. The geometry is the same in both runs, so a real
 fault would have been reported by both. Sorted against the moved tiles,
-none of the 125 lies on an edge. The sign-off ``routing`` check, which runs
-the same checker and leaves out the markers at its tile edges, passed on
-flow-10 with none.
+none of the 125 lies on an edge. The sign-off ``routing`` check passed on
+flow-10.
 
 The session settings that the first probe left out (kit views, layer range,
 guides) are not the cause either. The router's checker gives 0 on the DEF
