@@ -588,14 +588,49 @@ module sou_read_path
     assign buffer_data[s][511:480] = 32'b0;
   end
 
+  // Count the records of each stream past R0 that the packer has not taken
+  // The takes are subtracted a cycle late, to keep the count off the step's
+  // path, so the count stays high for one cycle after the last take.
+  localparam int HELD_W = $clog2(2 * QUEUE_DEPTH + 5);
+
+  logic              taken_first_q [STREAMS];
+  logic              taken_second_q [STREAMS];
+  logic [HELD_W-1:0] held_count [STREAMS];
+  logic [3:0]        records_held;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_held
+    logic [1:0] entering;
+
+    assign entering = {1'b0, stage1_record[0].valid & (stage1_record[0].stream == s)}
+                    + {1'b0, stage1_record[1].valid & (stage1_record[1].stream == s)};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        taken_first_q[s]  <= 1'b0;
+        taken_second_q[s] <= 1'b0;
+        held_count[s]     <= '0;
+      end else begin
+        taken_first_q[s]  <= first_go & (first_stream == s);
+        taken_second_q[s] <= second_go & (second_stream == s);
+        held_count[s]     <= held_count[s] + HELD_W'(entering)
+                           - HELD_W'(taken_first_q[s]) - HELD_W'(taken_second_q[s]);
+      end
+    end
+
+    assign records_held[s] = (entering != 2'd0) | (held_count[s] != '0);
+  end
+
   // Register the flush requests, which come from far across the block
+  // A stall's request counts only the reads up to R0, so it is held back here
+  // until the packer has taken every record of the stream. An earlier flush
+  // would send that record as a second partial line of the same address.
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_all_q     <= 1'b0;
       flush_request_q <= '0;
     end else begin
       flush_all_q     <= flush_all;
-      flush_request_q <= flush_request;
+      flush_request_q <= flush_request & ~records_held;
     end
   end
 
@@ -821,6 +856,12 @@ module sou_read_path
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
     assert property (@(posedge clk) disable iff (reset) !buffer_strobe[s][15])
       else $error("read path line buffer holds its last word");
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_held_check
+    assert property (@(posedge clk) disable iff (reset)
+                     held_count[s] >= HELD_W'(taken_first_q[s]) + HELD_W'(taken_second_q[s]))
+      else $error("read path takes more records of a stream than it holds");
   end
 
   assert property (@(posedge clk) disable iff (reset) fifo_count <= 2'd2)
