@@ -76,7 +76,8 @@
       "+test=axi_errors",
       "+test=registers",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=stall_flush"
     ]
   },
   "spec": "doc/interface.rst",
