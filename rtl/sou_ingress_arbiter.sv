@@ -49,7 +49,8 @@ module sou_ingress_arbiter
   logic [15:0]  head_q [2][4];
   logic [15:0]  read_seq_q [4];
   logic [7:0]   read_slot_q [4];
-  logic [7:0]   head_slot_q [4];
+  logic [7:0]   head_slot [4];
+  logic [1:0]   head_bank_q [4];
   logic [1:0]   bank_offset_q [4];
 
   // Per port state
@@ -114,8 +115,14 @@ module sou_ingress_arbiter
   logic [1:0]   lane_valid_q;
   logic         lane_recent_q;
 
-  // Copy the commit pointers and derive each head's slot; the heads are kept
-  // twice, once for the ports of each edge, to halve their load
+  // Slot of each stream's head write
+  for (genvar s = 0; s < 4; s++) begin : g_head_slot
+    assign head_slot[s] = slot_wrap({1'b0, read_slot[s]} + {1'b0, 8'(head_seq[s] - read_seq[s])});
+  end
+
+  // Copy the commit pointers and the bank of each head slot; the heads are
+  // kept twice, once for the ports of each edge, to halve their load. Only
+  // the bank of the head slot is registered, since nothing reads the rest.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (reset) begin
@@ -123,14 +130,14 @@ module sou_ingress_arbiter
         head_q[1][s]      <= 16'd0;
         read_seq_q[s]     <= 16'd0;
         read_slot_q[s]    <= 8'd0;
-        head_slot_q[s]    <= 8'd0;
+        head_bank_q[s]    <= 2'd0;
         bank_offset_q[s]  <= 2'd0;
       end else begin
         head_q[0][s]      <= head_seq[s];
         head_q[1][s]      <= head_seq[s];
         read_seq_q[s]     <= read_seq[s];
         read_slot_q[s]    <= read_slot[s];
-        head_slot_q[s]    <= slot_wrap({1'b0, read_slot[s]} + {1'b0, 8'(head_seq[s] - read_seq[s])});
+        head_bank_q[s]    <= head_slot[s][1:0];
         bank_offset_q[s]  <= read_slot[s][1:0] - read_seq[s][1:0];
       end
     end
@@ -175,9 +182,9 @@ module sou_ingress_arbiter
     assign entry_head[2 * p]     = port_entry0_valid[p] & head_match0[stream0];
     assign entry_head[2 * p + 1] = port_entry1_valid[p] & head_match1[stream1];
 
-    // A head write's slot and bank come from the registered head slot
-    assign head_bank[2 * p]     = head_slot_q[stream0][1:0];
-    assign head_bank[2 * p + 1] = head_slot_q[stream1][1:0];
+    // A head write's bank comes from the registered head bank
+    assign head_bank[2 * p]     = head_bank_q[stream0];
+    assign head_bank[2 * p + 1] = head_bank_q[stream1];
     assign head_busy[2 * p]     = read_busy_mask[{stream0, head_bank[2 * p]}];
     assign head_busy[2 * p + 1] = read_busy_mask[{stream1, head_bank[2 * p + 1]}];
 
