@@ -158,11 +158,3 @@ reason = "the save area is 4 KB aligned, and bits 11:0 of its base are ignored"
 [[retimed]]
 registers = ["u_regs.base*", "u_regs.stride*", "u_read_path.open_address*", "u_read_path.last_end*", "u_read_path.g_fifo*.entry_q*"]
 reason = "the netlist keeps the bit numbers of these arrays of vectors whose low index is not 0, and the RTL reader numbers them from 0, so they cannot be paired by name; make equivalence proves the netlist's outputs equal to the RTL's from reset"
-
-# The check finds the next head slot of each stream different from the RTL's
-# from start states of its own choice; which states was not read out. make
-# equivalence proves the netlist's outputs equal to the RTL's from reset, so
-# no such difference reaches an output from reset
-[[retimed]]
-registers = ["u_arbiter.head_slot_q*"]
-reason = "the register-by-register proof finds the next head slot different from start states of its own choice, while make equivalence proves the netlist's outputs equal to the RTL's from reset"
