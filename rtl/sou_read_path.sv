@@ -62,7 +62,7 @@ module sou_read_path
   // One line on its way to the AXI master
   typedef struct packed {
     logic [2:0]   id;
-    logic [39:6]  address;
+    logic [33:0]  address;  // bits 39:6
     logic [15:0]  strobe;
     logic [511:0] data;
   } line_t;
@@ -189,7 +189,7 @@ module sou_read_path
   end
 
   // Track where each stream's previous record ended, in read order
-  logic [39:2] last_end [STREAMS];
+  logic [37:0] last_end [STREAMS];  // address bits 39:2
   logic        last_save [STREAMS];
   logic        last_known [STREAMS];
 
@@ -338,7 +338,7 @@ module sou_read_path
   // Take one step, a flush or the pending records of the pair
 
   logic         open [STREAMS];
-  logic [39:6]  open_address [STREAMS];
+  logic [33:0]  open_address [STREAMS];  // address bits 39:6
   logic         open_save [STREAMS];
   logic [4:0]   idle_count [STREAMS];
   logic [15:0]  buffer_strobe [STREAMS];

@@ -59,8 +59,10 @@ module sou_regs
   localparam logic [5:0] OFFSET_HEAD = 6'h14;
   localparam logic [5:0] OFFSET_CONTEXT = 6'h18;
 
-  logic [39:6] base [STREAMS];
-  logic [31:6] stride [STREAMS];
+  // Number address arrays from 0, because the sign-off RTL reader does so
+  // and the netlist keeps the declared bits; bit 0 here is address bit 6
+  logic [33:0] base [STREAMS];
+  logic [25:0] stride [STREAMS];
   logic [31:0] size [STREAMS];
   logic        field_error [STREAMS];
   logic [8:0]  table_select;
@@ -103,10 +105,10 @@ module sou_regs
       end else begin
         cfg_size_written[s] <= selected & (offset == OFFSET_SIZE);
         if (selected && offset == OFFSET_BASE_LO) begin
-          base[s][31:6] <= core_wdata[31:6];
+          base[s][25:0] <= core_wdata[31:6];
         end
         if (selected && offset == OFFSET_BASE_HI) begin
-          base[s][39:32] <= core_wdata[7:0];
+          base[s][33:26] <= core_wdata[7:0];
         end
         if (selected && offset == OFFSET_SIZE) begin
           size[s] <= core_wdata;
@@ -154,8 +156,8 @@ module sou_regs
   // Select a stream register
   always_comb begin
     case (offset)
-      OFFSET_BASE_LO: stream_value = {base[stream][31:6], 6'b0};
-      OFFSET_BASE_HI: stream_value = {24'b0, base[stream][39:32]};
+      OFFSET_BASE_LO: stream_value = {base[stream][25:0], 6'b0};
+      OFFSET_BASE_HI: stream_value = {24'b0, base[stream][33:26]};
       OFFSET_SIZE:    stream_value = size[stream];
       OFFSET_STRIDE:  stream_value = {stride[stream], 6'b0};
       OFFSET_STATUS:  stream_value = {30'b0, field_error[stream], stalled[stream]};
