@@ -148,17 +148,6 @@ names = ["pre_req_base[0]", "pre_req_base[1]", "pre_req_base[2]", "pre_req_base[
          "pre_req_base[6]", "pre_req_base[7]", "pre_req_base[8]", "pre_req_base[9]", "pre_req_base[10]", "pre_req_base[11]"]
 reason = "the save area is 4 KB aligned, and bits 11:0 of its base are ignored"
 
-# Arrays of vectors whose low index is not 0 (base[39:6], stride[31:6],
-# open_address[39:6] and last_end[39:2] for each stream, and the line FIFO's
-# words, whose address field is [39:6]) keep their bit numbers in the netlist
-# (last_end[s][39:2]) while the sign-off RTL reader numbers them from 0
-# (last_end[s][37:0]), so the register-by-register proof pairs wrong bits.
-# make equivalence proves the netlist's outputs equal to the RTL's from reset
-# with registers paired freely; what these registers feed rests on random runs.
-[[retimed]]
-registers = ["u_regs.base*", "u_regs.stride*", "u_read_path.open_address*", "u_read_path.last_end*", "u_read_path.g_fifo*.entry_q*"]
-reason = "the netlist keeps the bit numbers of these arrays of vectors whose low index is not 0, and the RTL reader numbers them from 0, so they cannot be paired by name; make equivalence proves the netlist's outputs equal to the RTL's from reset"
-
 # The check finds the next head slot of each stream different from the RTL's
 # from start states of its own choice; which states was not read out. make
 # equivalence proves the netlist's outputs equal to the RTL's from reset, so
