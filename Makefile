@@ -25,11 +25,13 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 all: place
 
 # Write a stamp holding the sha256 of the files and words given, and touch it
-# only when that content changes, so that make reruns a stage on content alone
+# only when that content changes, so that make reruns a stage on content alone.
+# Each call writes a file of its own first, because CI runs several make calls
+# at once on the same stamps.
 define content_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo "$(3)"; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@new=$$(mktemp $(1).XXXXXX) && { sha256sum $(2); echo "$(3)"; } > $$new && \
+  if cmp -s $$new $(1); then rm $$new; else chmod 644 $$new && mv $$new $(1); fi
 endef
 
 # Synthesis
@@ -219,15 +221,18 @@ $(BUILD)/lint/clean: rtl/files.f $(RTL_FILES) $(CELL_MODELS)
 
 # Testbench on the RTL, through the sign-off command's own checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_JOBS ?= $(shell nproc)
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
-# Constraints and taps before routing, on the placed layout or the netlist
+# Constraints and taps before routing, on the placed layout or the netlist.
+# Six jobs time both modes at three corners at once.
+EARLY_JOBS ?= 6
 early: $(FLOW)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_JOBS) --early $(FLOW)/3_place.def --out $(BUILD)/signoff_early
 
 early-synth: $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_JOBS) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
 
 # Protocol models, outside CI
 ifneq ($(wildcard model/model.mk),)
@@ -244,7 +249,8 @@ picture: $(FLOW)/6_final.def
 	$(call picture_run,$(FLOW)/6_final.def,doc/layout.png,$(FLOW)/picture.log)
 	@echo "picture: doc/layout.png from $(FLOW)/6_final.def"
 
-# What CI runs on every landing, in this order
+# What CI runs on every landing, side by side where one step does not need
+# another (CI_CORES sets the cores they share, all of the machine's by default)
 ci:
 	scripts/ci.sh
 
