@@ -10,8 +10,7 @@ cd "$(dirname "$0")/.."
 budget=${CI_CORES:-$(nproc)}
 synth_threads=8
 layout_threads=8
-equivalence_threads=4
-pins=(SYNTH_THREADS=$synth_threads LAYOUT_THREADS=$layout_threads EQUIVALENCE_THREADS=$equivalence_threads)
+pins=(SYNTH_THREADS=$synth_threads LAYOUT_THREADS=$layout_threads)
 
 declare -A need cores knob state started result
 steps=()
@@ -27,22 +26,22 @@ step() {
 
 step lint "" 1
 step vt-share-selftest "" 1
-step bench "" 4 BENCH_JOBS
+step bench "" 5 BENCH_JOBS
 step synth "" $synth_threads
-step equivalence synth $equivalence_threads
-step equivalence-selftest synth $equivalence_threads
-step early-synth synth 3 EARLY_JOBS
+step equivalence synth 4 EQUIVALENCE_THREADS
+step equivalence-selftest synth 2 EQUIVALENCE_THREADS
+step early-synth synth 2 EARLY_JOBS
 step place synth $layout_threads
 step check-floorplan place 1
 step check-floorplan-selftest place 1
 step vt-share place 1
-step equivalence-placed place $equivalence_threads
+step equivalence-placed place 4 EQUIVALENCE_THREADS
 step early place 6 EARLY_JOBS
 
 # Start the longest chain first (synthesis, placement, the early sign-off),
-# then the longest steps beside it
-first=(synth place early equivalence-selftest bench early-synth equivalence-placed equivalence
-       check-floorplan check-floorplan-selftest vt-share lint vt-share-selftest)
+# then the short checks, then the longest steps beside them
+first=(synth place early check-floorplan check-floorplan-selftest vt-share lint vt-share-selftest
+       bench equivalence-selftest early-synth equivalence-placed equivalence)
 
 logs=build/ci
 rm -rf "$logs"
