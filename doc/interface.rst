@@ -182,10 +182,10 @@ and byte count n, the unit does the following:
 
 #. If c differs from the stream's current context, the stream flushes its
    partial line and makes c its current context.
-#. If n is above ``SIZE`` minus the committed offset of c (taken as 0 when
-   negative), the stream stalls. ``STATUS.STALLED`` is set and the write waits
-   until software writes a ``SIZE`` at which it fits. Other streams go on.
-   A zero-byte write never stalls.
+#. In the base stepping, if n is above ``SIZE`` minus the committed offset
+   of c (taken as 0 when negative), the stream stalls. ``STATUS.STALLED`` is
+   set and the write waits until software writes a ``SIZE`` at which it fits.
+   Other streams go on. A zero-byte write never stalls.
 #. The n bytes are written at address A = ``BASE`` + c × ``STRIDE`` +
    committed offset, modulo 2^40, with payload byte k at address A + k.
 #. The committed and pending offsets of c grow by n. The generated count
@@ -611,7 +611,8 @@ Global registers
      - ``OVERFLOW``
      - RO
      - 0
-     - Bits 3:0 are reserved for per-stream overflow flags and read 0.
+     - In the base stepping, bits 3:0 are reserved for per-stream overflow
+       flags and read 0.
    * - 0x010
      - ``TBL_SEL``
      - RW
@@ -831,3 +832,238 @@ write bytes with their strobe set in the window, times 1,000, divided by
    FIGURE bytes_per_kcycle N
 
 The target is 64,000, which is 64 bytes on the W channel in every cycle.
+
+Next stepping (``kalymnos_sou_eco``)
+------------------------------------
+
+Everything above this section describes the base stepping, sign-off level
+``kalymnos_sou``, and applies to the next stepping as well unless this
+section says otherwise. The next stepping, sign-off level
+``kalymnos_sou_eco``, changes only what happens at the buffer end: a write
+that would cross it is discarded instead of stalling its stream, the stream
+goes on, and a sticky flag in ``OVERFLOW`` records the discard. This section
+applies to the next stepping only. The base stepping is unchanged.
+
+``ID`` reads 0x50550001 in both steppings. Software must therefore learn the
+stepping from the device outside this unit.
+
+Buffer end
+~~~~~~~~~~
+
+Let n be the byte count of the write at the head of stream s, c its context
+and C the committed offset of c before the write. The write crosses the
+buffer end when
+
+.. code-block:: text
+
+   n > 0  and  C + n > SIZE
+
+with the sum taken without wrapping. This is the same test as the base
+stepping's stall test, n above ``SIZE`` minus C taken as 0 when negative. A
+write that ends exactly at the buffer end (C + n = ``SIZE``) does not cross it
+and is written. A zero-byte write never crosses it, even when C is equal to
+or above ``SIZE`` (``SIZE`` can be written below C). A write with a field
+error counts as zero bytes, so it never crosses the buffer end either.
+
+When the write with sequence number q reaches the head of stream s, the next
+stepping does the following in place of the four steps of `Writes and their
+order in memory`_:
+
+#. If c differs from the stream's current context, the stream flushes its
+   partial line and makes c its current context, as in the base stepping.
+#. If the write does not cross the buffer end, it is written and the offsets
+   and counts of c grow as steps 3 and 4 of the base stepping say.
+#. If it crosses the buffer end, it is discarded. No byte of it is written,
+   no AXI write carries its bytes, and no strobe is set for them. The
+   committed offset of c stays as it is, and the pending offset of c grows by
+   n, modulo 2^32. The generated count of c grows by 1 and the written count
+   stays as it is. Bit s of ``OVERFLOW`` is set.
+
+Writes are judged one at a time in sequence order, each against the committed
+offset that the writes before it left. A discard does not stop the stream, so
+a later write of c that does not cross the buffer end is written at
+``BASE`` + c × ``STRIDE`` + C, the address that the discarded write would have
+had, directly after the last byte written in c. The pending offset of c
+then runs ahead of its committed offset by the bytes discarded in c since
+both were last 0, modulo 2^32.
+
+Discarded writes
+~~~~~~~~~~~~~~~~
+
+A discarded write keeps its place in the sequence order, as a committed write
+does. At the ports it looks like a committed zero-byte write, except that
+its byte count is added to the pending offset and it sets its ``OVERFLOW``
+bit. In particular:
+
+* The producer sees nothing unusual. The write was accepted by its handshake
+  like any other, and ``prodN_ready`` never falls because of a buffer end.
+* ``HEAD`` moves past q as soon as the write is discarded, and the window
+  base moves past q once its slot is read out, as for a committed write. The
+  window base therefore keeps moving, and no stream waits for software at its
+  buffer end.
+* ``STATUS.STALLED`` always reads 0, and bit 64 (stalled) of every stream
+  state line in a save image is written 0. A ``SIZE`` write has nothing to
+  release and only sets the space for the writes that reach the head after
+  it.
+* The six-cycle limit (``doc/specification.rst``, Write pipeline) counts from
+  the discard of a write's predecessor, as from its commit.
+
+A partial line that holds bytes written before the discarded write is
+neither sent nor extended because of the discard. It keeps its address and
+its strobes for those earlier bytes only, the discarded bytes never enter it,
+and the next bytes written for the stream continue it, because they follow
+the last written byte. It is sent by the rules of `Writes and their order in
+memory`_: when it is full, when its stream has had no commit for 16 cycles
+(a discard does not count as a commit), on a context change, and when a save
+or resume drains the unit. The buffer end itself never sends a line in the
+next stepping, because no stream stalls. Every written byte is still written
+once with its strobe set, and how bytes are split into lines stays free.
+
+The offsets and counts of a context reach the offset and counter tables at a
+context change and at a save, as in the base stepping, so you can read the
+bytes discarded in a context as its pending offset less its committed offset
+(``TBL_DATA_HI`` less ``TBL_DATA_LO`` of its offset table word) once the
+context has been swapped out.
+
+``OVERFLOW`` register
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00C
+     - ``OVERFLOW``
+     - RO, W1C
+     - 0
+     - Bit s (s = 0 to 3) is the sticky overflow flag of stream s. Bits
+       31:4 read 0 and ignore writes.
+
+The address is the one that the base stepping reserves for these flags, so
+the rest of the map is the same in both steppings.
+
+Bit s is set by every discarded write of stream s and stays set until
+software clears it or the core is reset. A read has no side effect. Writing 1
+to bit s clears it, and writing 0 to bit s leaves it as it is, so a write of
+0 changes nothing. The four flags are taken together in one core cycle, the
+cycle in which the register file performs the read, so one read never shows
+part of an update. A write discarded after that cycle shows in the next read.
+
+To clear without losing an overflow, write back the value that you read. A
+bit that read 0 is then written 0 and keeps any discard that happens in the
+meantime, and a bit that read 1 has already told you that its stream
+overflowed. A discard of stream s and a clear of bit s in the same core cycle
+leave bit s set. The set wins because a discard in that cycle happened after
+the read that the clear answers, so software has not seen it, and a clear
+that won would lose the only record of bytes that were not written. It is
+also the rule of ``STATUS.FIELD_ERROR``. Seen from AHB-Lite:
+
+* a write of stream s discarded before the address phase of a write that
+  clears bit s is cleared by it,
+* a write of stream s discarded after that write has completed leaves bit s
+  set,
+* for a discard between the two, whether bit s is set afterwards is free.
+
+The flags are held in the core clock domain. An AHB-Lite access to
+``OVERFLOW`` crosses to the core through the register handshake like every
+other access, so ``OVERFLOW`` follows the rules of `Resets`_:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What it does to ``OVERFLOW``
+   * - Core reset alone
+     - Every bit is 0 from the first ``core_clk`` edge after ``core_rst_n``
+       falls. An access to ``OVERFLOW`` that reaches the core during the reset
+       or the clear after it gets ERROR and has no effect, and this includes
+       an access in the first ``hclk`` cycle after ``core_rst_n`` rises. An
+       access answered before the reset began keeps its normal response, so
+       such a read can return bits that were set before the reset. After the
+       clear, ``OVERFLOW`` reads 0 until a write is discarded, which cannot
+       happen before software sets ``CTRL.ENABLE``.
+   * - Fabric reset alone
+     - The bits keep their value, and writes discarded during the reset set
+       them as usual. A write to ``OVERFLOW`` in flight when ``hresetn`` falls
+       may or may not be performed. An access in the first ``hclk`` cycle
+       after ``hresetn`` rises is captured and completes normally, after the
+       answer to any access still in flight from before the reset. A read
+       then returns every bit that was set and not cleared, and a write of 1
+       clears.
+   * - Both resets
+     - As the core reset alone.
+
+Preemption and context swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flags belong to the streams and not to the contexts or the jobs. A
+context swap neither saves, loads nor clears them, and a bit set in one
+context stays set while the stream works in another. The per-context record
+is the difference of the two offsets in the offset table.
+
+The flags are not part of the save image. A save, the clear at its end and a
+resume all leave ``OVERFLOW`` as it is, so a bit set by a saved job stays set
+while the next job runs, until you clear it. ``OVERFLOW`` can be read and
+cleared during a save or resume, including its clear.
+
+During the drain of a save, every stream commits until its head write is
+missing. A write that crosses the buffer end during the drain is discarded
+and sets its bit as at any other time, so the drain never waits for software.
+The image then holds the committed and pending offsets that the discards
+left. The drain before a resume treats the running job's writes the same
+way. The writes that a resume then drops because they cannot commit are not
+discards and set no bit.
+
+After a resume, the restored writes reach the head when hold falls. Each is
+judged against the ``SIZE`` programmed at that time, because configuration
+registers are not part of the image, and against the restored committed
+offset. A restored write that crosses the buffer end is discarded and sets
+the bit of its stream, and the restored pending offset goes on growing. An
+image for a resume must have been written by the same stepping.
+
+Where requests meet in the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases add to `Where requests meet`_. The rows of that table that
+concern a stall apply to the base stepping only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``OVERFLOW`` clear and a discard of the same stream together
+     - The bit stays set (see `OVERFLOW register`_).
+   * - Two consecutive writes are ready at the head in one cycle, and the
+       second crosses the buffer end
+     - The first is written and the second is discarded. The outcome is the
+       same as when they reach the head one at a time.
+   * - A write crosses the buffer end and the next one fits
+     - The first is discarded and the next is written at the committed
+       offset, the address the first would have had.
+   * - The next write arrives as a head write while its predecessor is
+       discarded
+     - It is a head write from the discard on, and the six-cycle limit counts
+       from the discard. The discarded write's slot is read and freed as for
+       a committed write.
+   * - Zero-byte write at the buffer end (C = ``SIZE``, or C above it)
+     - Committed, not discarded. No bit is set, the generated count grows by
+       1 and the offsets stay. A write of 4 bytes or more in the same place is
+       discarded.
+   * - ``SIZE`` write while writes of the stream reach the head
+     - A write taken off the head (written or discarded) before the address
+       phase of the ``SIZE`` write is judged against the old value, and one
+       taken off after the write has completed against the new value, so
+       every write accepted after the ``SIZE`` write has completed is judged
+       against the new value. Between the two either is possible, but once a
+       write has been judged against the new value every later write is too.
+       A write already discarded is not restored.
+   * - Discard in one stream, traffic in the others
+     - The other streams are not affected.
