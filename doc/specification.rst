@@ -316,9 +316,9 @@ stalls its stream. The stream sets its stalled flag, flushes its partial line
 and waits until software writes a ``SIZE`` at which the entry fits. Other
 streams go on. Zero-byte entries never stall.
 
-At each retired entry, the generated count grows by 1, the written count grows
-by 1 when the entry has bytes, and both offsets grow by the byte count. The
-two offsets differ only in the ECO stepping.
+In the base stepping, at each retired entry, the generated count grows by 1,
+the written count grows by 1 when the entry has bytes, and both offsets grow
+by the byte count. The two offsets differ only in the ECO stepping.
 
 Read path
 ---------
@@ -808,6 +808,182 @@ change kept as a patch in ``eco/``. Macros, clock tree and placement stay
 frozen beyond 300 instances added or moved. The ECO netlist is proved
 equivalent to the changed RTL and signed off at the base targets with a separate
 configuration.
+
+Next stepping (``kalymnos_sou_eco``)
+------------------------------------
+
+This section describes the design of the next stepping, sign-off level
+``kalymnos_sou_eco``, and applies to it only. The base stepping is unchanged.
+What you see at the ports and registers is specified in ``doc/interface.rst``,
+Next stepping, which also gives the exact buffer-end test, the ``OVERFLOW``
+register and the outcome of every case in which requests meet. Neither the
+RTL change nor the change to the reference model exists yet. Both are to be
+written from these two sections.
+
+The change stays inside the commit loops and the register file. Each
+``sou_commit_loop`` turns its buffer-end stall into a discard and keeps one
+new flop, the stream's overflow flag. ``sou_regs`` reads the four flags at
+``OVERFLOW`` and decodes the clear. ``sou_commit`` and the top only carry the
+flags to the register file and the clear back.
+
+Discard in the commit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base stepping the space check of the head entry (its size code
+against the registered remaining space, ``fit0``) is one of the terms that let
+the head retire, and a head that fails it sets the stalled flag. In the next
+stepping the head retires when it is valid, has the current context and the
+queue has room for a record, whether it fits or not. A head that does not fit
+is discarded. In its retire cycle:
+
+* its record enters the commit queue with size code 0, so the retire
+  scheduler and the read path treat it as a zero-byte entry. Its slot is read
+  at R0, which advances the read pointer and clears the valid bit, and
+  nothing reaches the line packer.
+* the committed offset and the remaining space keep their values, so the
+  region base plus the committed offset, the address of the next record,
+  stays where it was.
+* the registered amounts that reach the counts one cycle later carry the
+  entry's bytes to the pending offset, 1 to the generated count and nothing
+  to the written count.
+* the head sequence number, the head slot and the flag select step as for
+  a one-entry retire.
+* the stream's overflow flag is set at the end of the cycle.
+
+A discarded head retires alone. The second entry of a run still needs both
+entries together to fit, as in the base stepping, and they never do when the
+head alone does not. An entry that fits alone but not behind the head is
+therefore left for the next cycle, in which it is the head and is discarded.
+Discards happen to the head entry only, at most one per stream per cycle,
+and the outcome is that of judging every entry in order against the
+committed offset that the entries before it left. A zero-byte entry always
+passes ``fit0`` (size code 0 is never above the remaining space), so it is
+never discarded.
+
+``fit0`` is already computed from registered values early in the loop. It
+leaves the retire condition and moves to the load enables of the committed
+offset and the remaining space, to the record's size code and to the written
+count. No subtraction or comparison is added to the loop, and it must still
+close in one cycle.
+
+The stalled flag is never set in the next stepping. The flush request of a
+stall never rises, ``quiet`` and the end of a drain depend on the head entry's
+valid bit alone, and a save writes 0 as each stream's stalled bit.
+
+Line state after a discard
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zero-byte record never enters stage R1 of the read path, so a discard
+leaves the stream's line state as it was: the open line with its address and
+strobes, the last end address against which the next record is compared, and
+the idle count, which the discard does not reset. The next written record of
+the stream starts at the region base plus the unchanged committed offset.
+When the stream's last written record belongs to the same context, that is
+where it ended, so the new record follows the open line and continues it,
+and the discarded bytes leave no gap. If the discarded entry is the first
+after a swap, its flush mark is dropped with it, as for a zero-byte entry in
+the base stepping. The old context's partial line is then flushed when the
+next written record, which does not follow it, reaches the packer.
+
+Overflow flags
+~~~~~~~~~~~~~~
+
+Each loop holds its stream's flag in one flop, so the next stepping adds four
+flops. They are clocked by ``core_clk`` on the loops' own clock leaves and
+join the scan chains that pass the loops. A flag takes
+
+.. code-block:: text
+
+   overflow_next = discard | (overflow & !clear)
+
+``discard`` is the loop's own term of that cycle. ``clear`` is decoded in
+``sou_regs`` from the handshake's request registers (``core_req``,
+``core_write``, ``core_addr`` equal to 0x00C and ``core_wdata`` bit s), with no
+register of its own, so the four flags stay the only new flops. The clear
+therefore acts at the end of the core cycle in which the register file
+performs the write, at the same edge at which it registers the answer. The
+path runs from the request registers in the east part to the loops in the
+spine. It is long in wire and short in logic, and the timing sign-off of the
+next stepping covers it.
+
+The set wins over a clear in the same cycle for three reasons. A discard in
+that cycle happened after the read that the clear answers, so software has
+not seen it, and a clear that won would lose the only record of bytes that
+were not written. ``STATUS.FIELD_ERROR`` follows the same rule. And
+``discard`` is the late signal of the loop, which then passes a single OR
+gate into the flop.
+
+``sou_regs`` returns the four flags in bits 3:0 at 0x00C, in place of the
+base stepping's 0, in the cycle in which it performs the read, and registers
+them as the answer. The handshake keeps the answer in its core-side register
+from the edge at which the answer toggle changes until the next request, and
+the fabric side takes the data only after it has seen that toggle through its
+two-flop synchronizer. The four bits therefore cross together and stable, and
+a read shows the flags of one core cycle.
+
+The flags take the core's synchronous reset and nothing else:
+
+* A core reset clears them at the first ``core_clk`` edge after
+  ``core_rst_n`` falls, since the reset synchronizer asserts at once. During
+  the reset and the table clear after it no port is ready, so no entry can be
+  discarded, and the handshake answers every request with an error, so no
+  access reaches them.
+* A fabric reset does not reach the core domain. The flags keep their value
+  and go on being set by discards. Only the AHB-Lite slave and the fabric end
+  of the handshake see it, with the outcomes listed in ``doc/interface.rst``,
+  Resets.
+* ``state_reset`` (the clear at the end of a save and the removal of the
+  running job before a resume), ``state_load`` and the context swap's
+  ``swap_load`` leave the flags alone. They are not in the stream state that
+  a save writes or a resume loads, and not in the values swapped with the
+  tables, so a flag belongs to its stream and not to a context or a job.
+
+Preemption and swaps
+~~~~~~~~~~~~~~~~~~~~
+
+The loops retire during the drain of a save or a resume as at any other
+time, so a head that does not fit is discarded and flags its stream, and each
+loop drains until its head entry is not valid. Once ``walk_enable`` has frozen
+the loops nothing retires, so no entry is discarded during the walk, the
+image, the clear or the load. After a resume the loops settle for two cycles
+from the loaded state, computing the remaining space from the current
+``SIZE`` and the restored committed offset, and stay frozen until hold falls.
+A restored head that does not fit is then discarded in the first cycle in
+which its loop is active.
+
+A swap ends a run and holds the loop as in the base stepping. The first head
+of the new context is judged against the new context's committed offset
+after the swap has settled, and may be discarded like any other.
+
+Corner cases in cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Cycles
+   * - A discard while the next write arrives as a head write
+     - The head moves on at the end of the discard cycle c, as after a
+       commit. The arbiter's registered copy shows the new head in c + 2, and
+       the write is eligible in c + 5, or c + 6 with four head writes.
+       ``sou_latency_check`` takes the discard as the predecessor's commit,
+       because it follows the loop's head sequence number.
+   * - The overflowing write is itself a head write
+     - It is eligible in cycle 4 and is discarded in that cycle, or later
+       when the loop is held or its queue is full. Its read is scheduled like
+       any record, and a head write that takes its bank displaces it by one
+       cycle as usual.
+   * - ``SIZE`` write
+     - The loop retires nothing for two cycles while it recomputes the
+       remaining space, so no entry is judged against a mix of the old and
+       the new value.
+   * - Clear and discard of one stream in one cycle
+     - The flag is set at the end of the cycle.
+   * - Discards in several streams in one cycle
+     - Each loop sets its own flag. A read after that cycle shows all of
+       them.
 
 Model checking
 --------------
