@@ -590,3 +590,80 @@ drawn mutants (90%, bar 85%) and 16 of the 20 in control logic (80%, bar
 and ``random`` (4,399 cycles) among them with their new phases. The row of
 ``signoff/pending`` that holds the first mutant bar open no longer covers a
 failure. Layout results are in ``runs/runs.rst``.
+
+Next stepping runs
+------------------
+
+The next stepping (``kalymnos_sou_eco``) is verified with the same testbench
+and reference model, changed to the rules of ``doc/interface.rst``, Next
+stepping. The model judges every head write with the buffer-end test, expects
+no byte of a discarded write, adds its bytes to the pending offset and 1 to
+the generated count, and keeps a flag per stream that a write of 1 to
+``OVERFLOW`` clears. Where the interface leaves an outcome free (a discard
+while a clearing write is in progress, a ``SIZE`` write while writes reach
+the head), the model accepts either outcome or the run avoids the case. The
+testbench and model changes go with the RTL change into the patch in
+``eco/``, so the base testbench stays as it is. The runs below are planned.
+None of them has been written or run, because neither the RTL change nor the
+model change exists yet.
+
+In the sign-off bench check of the base stepping at commit fa3cd43 (all
+twelve runs passed), the model counted no buffer-end stall in ten runs:
+``smoke``, ``sustained``, ``random``, ``wrap``, ``contexts``, ``preempt``,
+``axi_errors``, ``registers``, ``core_reset`` and ``fabric_reset``. Only
+``stall`` (2 stalls) and ``preempt_stall`` (1) cross the buffer end. The ten
+run unchanged on the next stepping and must pass as they do on the base.
+``registers`` reads ``OVERFLOW`` after reset and after writing all ones to it,
+and expects 0 in both steppings. The trace comparison of these ten
+runs against the base RTL must match every port in every cycle, because
+nothing differs until a write crosses the buffer end. ``stall`` and
+``preempt_stall`` are replaced by the two runs below, so the bench keeps
+twelve runs. The run ``stall_flush`` does not apply, since no stream stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``overflow``
+     - Overflow in mid-traffic on every stream while the others run, with
+       single discards and runs of discards. A write that ends exactly at the
+       buffer end, a write of 4 bytes with the committed offset at ``SIZE``,
+       zero-byte and field-error writes at and beyond the buffer end, and
+       ``SIZE`` written below the committed offset and then raised. Two
+       writes ready at the head together with the second crossing, a
+       crossing write followed by one that fits, and a discard while the next
+       write arrives as a head write. A discard behind a partial line that
+       the next written write continues. After each discard the stream moves
+       to another context, which writes the discarded context back, and the
+       run reads its offset and counter table words: committed and pending
+       offsets, written and generated counts against the model. A context
+       swap with the flag set, and discards in two contexts of one stream.
+       ``OVERFLOW`` read and cleared over AHB-Lite: each bit alone and all
+       together, writes of 0, of 1 to one bit and to bits 31:4, and the value
+       read written back while discards go on. The fabric reset alone with
+       flags set in mid-traffic, and the core reset alone with flags set in
+       mid-traffic (memory model and producers reset with the core), each
+       with an ``OVERFLOW`` read in the first ``hclk`` cycle after the reset
+       ends and a clearing write in another trial. After the fabric reset the
+       read returns the flags and the write clears them. After the core reset
+       both get ERROR, and the first OKAY read after the clear returns 0.
+   * - ``overflow_preempt``
+     - A save in mid-traffic whose drain discards writes in every stream,
+       with the flags, the image's pending offsets and its stalled bits (0)
+       checked against the model. ``OVERFLOW`` read and cleared during the
+       save and its clear, and flags that the save leaves set through the
+       next job. A resume whose restored writes cross a ``SIZE`` lowered
+       before it, discarded after hold falls with the restored pending
+       offset going on, and a resume whose drain discards writes of the
+       running job.
+   * - Both new runs
+     - The pending offset of a context is checked wherever the model sees
+       it, in table words after swaps and in every save image, and at the
+       end of the run ``OVERFLOW`` must match the model.
+
+The twelve runs must stay within the bench's 40 seconds together. In the
+bench check at fa3cd43 the two replaced runs took 0.5 s and 6.6 s of the
+twelve runs' 35.8 s of wall time, on a machine shared with other jobs, so the
+two new runs should take no longer together than the runs they replace.
