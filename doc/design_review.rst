@@ -6,7 +6,8 @@ by working concrete cases through it and recomputing its budgets. Rows R1 to
 R11 are the findings of that review. The fixed plan was reviewed again, and
 rows S1 to S4 are the cases that still failed. Rows L1 to L8 are later
 findings, from writing the specification and from the RTL and its
-testbench; L1 to L7 changed the design, and L8 is open. Every fix is part of the specification
+testbench; L1 to L7 changed the design, and L8 is open. Rows E1 to E8, under
+`Next stepping`_, review the text of the next stepping. Every fix is part of the specification
 (``doc/specification.rst`` and ``doc/interface.rst``).
 
 The last column names the testbench runs by their ``test=`` names, the RTL
@@ -292,3 +293,203 @@ run.
      - ``test=stall_flush`` (``make stall-flush``), outside the bench: it
        fails on the design as it is (six lines written twice in seven
        trials) and is listed in ``signoff/pending``.
+
+Next stepping
+-------------
+
+The text of the next stepping (``kalymnos_sou_eco``) was reviewed before its
+RTL change was written. The cases below were worked through
+``doc/specification.rst`` and ``doc/interface.rst``, both in their sections
+Next stepping, and through the plan in ``doc/verification.rst``, Next stepping
+runs, cycle by cycle where the text gives cycles. Rows E1 to E8 are the faults
+found, and all are open. Several other cases gave the outcome that the text
+states, checked against the base RTL. These were a head write that arrives
+while its predecessor is discarded, a two-entry retire whose second entry
+crosses the buffer end, a context swap with a flag set, each reset alone with
+an access to ``OVERFLOW`` in the first cycle after it, and zero-byte and
+exactly fitting writes at the buffer end. By the text's own list of changes,
+the change takes four flops and about 55 gates, plus repeaters on the eight
+wires between the spine and the register file (about 300 um each). This is an
+estimate made without the netlist, and it stays near the planned 80 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The saved image of stream 0 has a committed offset of 0x200 and five
+       valid 32-byte entries at the head (sequence 40 to 44). A core reset
+       returns ``SIZE`` and ``CTRL.ENABLE`` to 0. After the clear,
+       ``pre_req_ready`` is high, and the command processor resumes the
+       image before software programs the stream. Hold falls in cycle h,
+       and the loop is active from h + 1. It judges entry 40 against
+       ``SIZE`` 0, and all five entries are discarded, one per cycle while
+       the queue has room. ``OVERFLOW`` then reads 0x1 while
+       ``CTRL.ENABLE`` is still 0. The base stepping stalls at entry 40 and
+       writes all five after the ``SIZE`` write. The interface row for a
+       core reset alone says that no write can be discarded before
+       software sets ``CTRL.ENABLE``. No rule places the resume after the
+       configuration.
+     - moderate
+     - Open. The core reset row must say that a resume can discard restored
+       writes before ``CTRL.ENABLE`` is set. The interface must require
+       ``BASE``, ``SIZE`` and ``STRIDE`` of every stream to be programmed
+       before a resume is requested, because a restored write judged
+       against a smaller ``SIZE`` is lost.
+     - ``overflow_preempt``, new trials: a core reset, then a resume with
+       ``SIZE`` 0 and ``CTRL.ENABLE`` 0, with flags and table words checked
+       against the model. The same resume after ``SIZE`` is programmed
+       writes every entry.
+   * - E2
+     - A driver must handle a buffer end in two different ways. In the base
+       stepping it raises ``SIZE`` after ``STATUS.STALLED``, and in the next
+       stepping it reads and clears ``OVERFLOW``. The interface also accepts
+       a resumed image only from the same stepping. Until a stream reaches
+       its buffer end, every register reads the same in both steppings.
+       ``ID`` is 0x50550001, ``OVERFLOW`` and ``STATUS.STALLED`` read 0, and
+       a write of 0xF to ``OVERFLOW`` changes nothing that can be seen.
+       Software can learn the stepping only by losing a write (next
+       stepping) or stalling a stream (base). The text calls ``ID`` the
+       block ID and revision, yet keeps it the same in both steppings.
+     - moderate
+     - Open. ``ID`` reads 0x50550002 in the next stepping. Bits 31:16
+       (0x5055) name the block, and bits 15:0 give the revision, which is 1
+       for the base and 2 for the next stepping. See `Block ID in the next
+       stepping`_.
+     - ``registers``, and the start-up of every run, which polls ``ID``
+       until the clear ends, expect the value of the stepping. The trace
+       comparison of the ten unchanged runs against the base masks
+       ``ahb_hrdata`` on those reads.
+   * - E3
+     - In core cycle k the register file performs a write of 0x1 to
+       ``OVERFLOW``. In the same cycle loop 0 discards sequence 200, a
+       16-byte write at a committed offset equal to ``SIZE`` (0x1000). The
+       text leaves bit 0 set at the end of k. A flag built as
+       (discard | overflow) & !clear would clear it instead. At the ports,
+       the discard falls between the address phase and the completion of
+       the clearing write. There the interface leaves the outcome free and
+       the model accepts either one, so this fault passes every planned run
+       and would survive as a mutant.
+     - minor
+     - Open. The patch in ``eco/`` adds an assertion that a discard is
+       followed by a set flag in the next cycle, and a cover point for a
+       discard and a clear of one stream in one cycle. The plan names
+       both.
+     - ``overflow``, which holds stream 0 at its buffer end with a discard in
+       nearly every cycle and writes 1 to ``OVERFLOW`` until the cover point
+       is hit. The assertion is active in every run.
+   * - E4
+     - The queue records of a loop are clocked through ``u_record_gate``.
+       Their gated leaves sit in the spine beside the loop, as do its
+       ungated leaves. The text places the flags "on the loops' own clock
+       leaves", which includes a gated leaf. Suppose the flag of stream 2
+       is joined to the leaf of record 1. A discard whose record enters
+       queue position 2 leaves that clock off, so the flag is not set. A
+       clear in a cycle without a load of record 1 is also missed.
+     - minor
+     - Open. The specification names the leaf. Each flag must be on an
+       ungated ``core_clk`` leaf that also clocks the loop's state registers
+       (``head_seq_q``), never on a leaf behind ``sou_clock_gate``.
+     - Equivalence of the ECO netlist with the changed RTL, and
+       ``overflow`` on the ECO netlist in the sign-off bench.
+   * - E5
+     - Stream 0 has ``BASE`` 0x10000 and ``STRIDE`` 64, so its context
+       regions overlap. Context 1 has committed 32 bytes, and context 0 then
+       commits 96, which leaves context 0's partial line at 0x10040 holding
+       bytes 0x10040 to 0x1005F. ``SIZE`` is then lowered to 40, and two
+       context 1 entries follow. The first has 12 bytes (32 + 12 > 40) and
+       is discarded, and it is the first record after the swap. The
+       second has 8 bytes and is written at 0x10060. The discard drops the
+       flush mark. The 8-byte record follows the open line and joins context
+       0's line, so no line is sent at the context change. The interface
+       (Next stepping, step 1 and the paragraph on partial lines) says that
+       the stream flushes at a context change. The specification says that
+       the next written record does not follow the old line. Without
+       overlapping regions, a context whose buffer is full discards every
+       entry, and the old line waits for the 16-cycle idle flush.
+     - minor
+     - Open. Memory contents are right, and the split into lines is free.
+       Keep ``flush_next_q`` set through a discard, and clear it only on a
+       written retire. This is the term that qualifies the retire with the
+       fit and already drives the committed offset, so no gate is added. The
+       next written record then carries the mark. Otherwise both texts must
+       say that the old line can be sent later.
+     - ``overflow``, with the case above. An assertion in the read path,
+       active in every run of the next stepping, checks that a record
+       carrying the flush mark never joins an open line.
+   * - E6
+     - On stream 1 the committed offset and ``SIZE`` are both 0x800, and
+       write 70 (32 bytes) is valid at the head. The memory holds
+       ``axi_awready`` low. The line FIFO, the pair queue and the commit
+       queue fill, so the loop cannot take write 70 off the head. Software
+       writes ``SIZE`` 0x1000, the write completes, and then the memory is
+       released. The loop takes write 70 off the head, judges it against
+       0x1000 and writes it, and the meeting row for a ``SIZE`` write
+       agrees. The bullet under Discarded writes says that a ``SIZE`` write
+       sets the space only for the writes that reach the head after it.
+       Under that rule write 70 is discarded. A model that judges a write
+       when it reaches the head, as the present reference model does,
+       follows the bullet.
+     - minor
+     - Open. The bullet must use the meeting row's term ("taken off the
+       head"). The plan must say that the model judges a write when it
+       leaves the head, not when it reaches it.
+     - ``overflow``, with a crossing write held at the head by AXI
+       back-pressure while ``SIZE`` is raised. The write must then be
+       written.
+   * - E7
+     - Context 2 of stream 0 discards 24 bytes, so its pending offset is 24
+       above its committed offset. A save clears the tables and the stream
+       state, and a resume of that image restores both offsets. The pending
+       offset is again 24 ahead, although no write has been discarded since
+       both offsets were last 0, at the save's clear. The interface says
+       that the difference counts the bytes discarded since both were
+       last 0.
+     - minor
+     - Open. The difference counts the bytes discarded in the context over
+       the whole life of the running job, and the image carries it across
+       the job's saves and resumes.
+     - ``overflow_preempt``, which reads the table words of a context after
+       a save and a resume of a job that discarded in it.
+   * - E8
+     - In the sustained setup (``doc/interface.rst``, Sustained throughput),
+       stream 0's ``SIZE`` is set to 0. Its window drains at the discard
+       rate, so ports 0 and 4 go on offering writes. Each of them is
+       granted, written to its window, retired and read at R0, as written
+       writes are, and stream 0's head writes go ahead of every ordinary
+       write. Streams 1 to 3 therefore get fewer than two 32-byte writes per
+       cycle, and the W channel falls below 64 bytes per cycle. With a
+       quarter of the grants, the rate is about 48 bytes per cycle (an
+       estimate). In the base stepping, stream 0 stalls, its front ends stop
+       at the window base, and the other streams get every grant. The
+       meeting row says that the other streams are not affected.
+     - minor
+     - Open. The row must say that the other streams keep their order and
+       data. They share grants and reads with the discarding stream, whose
+       writes use them as written writes do.
+     - ``overflow``, which checks the other streams against the model while
+       one stream discards. No run measures the rate during a discard.
+
+Block ID in the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` should read 0x50550002 in the next stepping (row E2). The text
+describes the register as the block ID and revision. The next stepping
+changes what software must do at a buffer end and which images a resume
+accepts, so a driver or command processor must be able to tell the two
+steppings apart from the block itself. No other register does so before a
+write is lost or a stream stalls. The cost in the design is small. Two
+constant bits change in the read multiplexer of ``sou_regs``, which takes a
+few cells beside it, with no new flop and no wire across the block. This is
+within the 300-instance limit of the ECO and is proved by the same
+equivalence run. The cost in verification is larger. Every run reads ``ID``
+while it waits for the clear, so the expected value must come from the
+stepping, and the trace comparison of the ten unchanged runs against the base
+must mask ``ahb_hrdata`` on those reads. Keeping 0x50550001 would save only
+that mask. The stepping would then have to come from a register outside the
+unit, which the integration notes would have to name.
