@@ -194,8 +194,8 @@ four-state-selftest:
 	  tail -n 20 $(FOUR_STATE)/undriven.log; echo "four-state-selftest: FAIL, the run failed for another reason"; exit 1; \
 	fi
 
-# Directed run outside the bench, failing on the design as it is: each line
-# written at most once across a stall (doc/design_review.rst, row L8)
+# The trials of the stall run alone, from reset: each line written at most
+# once across a stall (doc/design_review.rst, row L8)
 STALL_FLUSH := $(BUILD)/stall_flush
 
 stall-flush:

@@ -76,8 +76,7 @@
       "+test=axi_errors",
       "+test=registers",
       "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=stall_flush"
+      "+test=fabric_reset"
     ]
   },
   "spec": "doc/interface.rst",

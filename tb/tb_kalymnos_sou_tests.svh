@@ -724,7 +724,15 @@
     read_check(stream_register(3, CONTEXT), 32'h0, '1, "CONTEXT after a stall on a context change");
     check_table_word(1'b0, 1 * 4 + 3);
     write_ok(stream_register(3, SIZE), 32'h0001_0000);
+
+    // The bench holds twelve runs at most, so the stall run also takes the trials of stall_flush
+    // once its traffic has drained
+    set_phase("traffic of the stall run drains");
+    drain();
+    watchdog_limit = core_cycle + 20000;
+    stall_flush_trials();
     final_checks();
+    stall_flush_verdict();
   endtask
 
   // Lines of a stream written more than once across a stall, with their counts
@@ -775,13 +783,9 @@
     quiesce();
   endtask
 
-  // stall_flush: buffer-end stalls that begin while the last record committed before them is read
-  task automatic test_stall_flush();
-    watchdog_limit = 20000;
-    start_up();
-    program_all(32'h0001_0000, 32'h0001_0000);
-    write_ok(REG_CTRL, 32'h1);
-    restart_generation();
+  // Buffer-end stalls that begin while the last record committed before them is read (review row L8),
+  // from a quiet unit whose streams all have room; every line of a stream goes out once across its stall
+  task automatic stall_flush_trials();
     u_axi.set_pressure(100, 100, 100, 100, 2, 2, 1'b0);
 
     // Runs that end inside a line, one that ends on a line boundary, and one that starts mid-line
@@ -796,8 +800,10 @@
     stall_after_run(1, 7, 28);
     stall_after_run(2, 12, 16);
     u_producers.set_paused(1'b0);
-    final_checks();
+  endtask
 
+  // The misses of the trials, after the final checks
+  task automatic stall_flush_verdict();
     if (stall_flush_misses.size() != 0) begin
       tb_error($sformatf("%0d lines written more than once across a stall, the first: %s", stall_flush_misses.size(),
                          stall_flush_misses[0]));
@@ -805,6 +811,18 @@
     end else begin
       $display("stall_flush: PASS");
     end
+  endtask
+
+  // stall_flush: the trials alone, from reset (make stall-flush)
+  task automatic test_stall_flush();
+    watchdog_limit = 20000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    restart_generation();
+    stall_flush_trials();
+    final_checks();
+    stall_flush_verdict();
   endtask
 
   // preempt: save in mid-traffic, a new job, its save, resume of the first job, resume of the second
