@@ -268,21 +268,25 @@ picture: $(FLOW)/6_final.def
 ci:
 	scripts/ci.sh
 
-# Every level from a clean checkout, then the project's own checks of the
-# routed design (scan shift, four-state runs, utilization over the L-shaped
-# core, SLVT share, and the clock skew and insertion report of the flow) and
-# the sign-off command. A failing script does not stop the sign-off command,
-# but fails the target at the end.
+# Every level from a clean checkout, then the sign-off command beside the
+# project's own checks of the routed design (scan shift, four-state runs,
+# utilization over the L-shaped core, SLVT share, and the clock skew and
+# insertion report of the flow), so that the command's long timing audits start
+# at once. The command writes build/signoff_run.log, printed when it ends. A
+# failing script does not stop the sign-off command, but fails the target at
+# the end.
 signoff:
 	$(MAKE) finish
 	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v SCAN_WORK=$(BUILD)/scan/final || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) vt-share VT_NETLIST=$(FLOW)/6_final.v || status=1; \
 	cat $(FLOW)/reports/final_clock.rpt; \
-	if grep -qE ' SS +registers .* over$$' $(FLOW)/reports/final_clock.rpt; then echo "clock skew: over the target (listed in signoff/pending)"; status=1; fi; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	if grep -qE ' SS +registers .* over$$' $(FLOW)/reports/final_clock.rpt; then echo "clock skew: register skew at SS over the target"; status=1; fi; \
+	wait $$run || status=1; \
+	cat $(BUILD)/signoff_run.log; \
 	exit $$status
 
 clean:
