@@ -71,10 +71,100 @@ proc clock_eco_gates {clock slow fast target rounds} {
   return $swapped
 }
 
+# Swap the clock buffers above the earliest registers to the slower flavour
+# The latest registers can sit below buffers that are already of the fastest
+# flavour and behind no gate, and then only the early side can close the
+# spread. The swap keeps outline and pins, so no wire moves. A swap is judged
+# by the summed earliness of the registers that arrive more than the target
+# before the latest, taken anew after each trial, and kept when that sum falls by the given gain (ps) and
+# the spread does not grow.
+proc clock_eco_early {clock fast slow target gain rounds} {
+  set block [ord::get_db_block]
+  unset_timing_derate
+  set arrivals [clock_trim_arrivals $clock]
+  set spread [clock_trim_spread $arrivals]
+  set floor [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $target}]
+  set early [clock_eco_earliness $arrivals $floor]
+  puts [format "Clock ECO: %s registers spread over %.1f ps, %.0f ps before %.1f ps" \
+    $clock $spread $early $floor]
+
+  set swapped {}
+  set tried 0
+  while {$tried < $rounds && $early > 0 && $spread > $target} {
+    # Buffers of the fast flavour, by the earliness of their registers
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match clkbuf_* [$inst getName]] || ![string match *$fast $master]} {
+        continue
+      }
+      set branch 0.0
+      foreach register [clock_trim_subtree $inst] {
+        if {[dict exists $arrivals $register]} {
+          set arrival [dict get $arrivals $register]
+          if {$arrival < $floor} {
+            set branch [expr {$branch + $floor - $arrival}]
+          }
+        }
+      }
+      if {$branch > 0} {
+        lappend candidates [list $branch $inst]
+      }
+    }
+
+    # Try the buffers in turn until one helps, then look again
+    set improved 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      if {$tried >= $rounds} {
+        break
+      }
+      incr tried
+      set inst [lindex $candidate 1]
+      set master [[$inst getMaster] getName]
+      set slower [string range $master 0 end-[string length $fast]]$slow
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      set trial [clock_trim_arrivals $clock]
+      set trial_spread [clock_trim_spread $trial]
+      set trial_floor [expr {[tcl::mathfunc::max {*}[dict values $trial]] - $target}]
+      set trial_early [clock_eco_earliness $trial $trial_floor]
+      if {$trial_early < $early - $gain && $trial_spread <= $spread} {
+        puts [format "Clock ECO: %s %s to %s, spread %.1f to %.1f ps, %.0f to %.0f ps early" \
+          [$inst getName] $master $slower $spread $trial_spread $early $trial_early]
+        set arrivals $trial
+        set spread $trial_spread
+        set early $trial_early
+        set floor $trial_floor
+        lappend swapped [$inst getName]
+        set improved 1
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  puts [format "Clock ECO: %d buffers swapped in %d trials, spread %.1f ps" [llength $swapped] $tried $spread]
+  source [file join [file dirname $::sdc_file] common.sdc]
+  return $swapped
+}
+
+proc clock_eco_earliness {arrivals floor} {
+  set early 0.0
+  foreach arrival [dict values $arrivals] {
+    if {$arrival < $floor} {
+      set early [expr {$early + $floor - $arrival}]
+    }
+  }
+  return $early
+}
+
 # Keep the swaps only if setup and hold hold their margins
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set swapped [clock_eco_gates core_clk $cts(gate_master) $cts(eco_gate_master) $cts(eco_skew) $cts(eco_rounds)]
+lappend swapped {*}[clock_eco_early core_clk $cts(eco_fast_suffix) $cts(eco_slow_suffix) $cts(eco_skew) \
+  $cts(eco_gain) $cts(eco_early_rounds)]
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
 puts [format "Clock ECO: worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" \

@@ -113,3 +113,96 @@ proc clock_trim_late_branches {clock sizes margin rounds} {
   # Put the derates of the constraints back
   source [file join [file dirname $::sdc_file] common.sdc]
 }
+
+# Upsize the buffers above the registers that arrive past the earliest by more
+# than the target, on the global routes
+# Several branches can share the latest arrival, so a change is judged by the
+# summed lateness past the limit, taken anew after each trial, not by the
+# spread alone, which one branch
+# made faster leaves where it is. A change is kept when that sum falls by the
+# given gain (ps) and the spread does not grow.
+proc clock_trim_routed {clock sizes target gain rounds} {
+  set block [ord::get_db_block]
+  unset_timing_derate
+  set arrivals [clock_trim_arrivals $clock]
+  set spread [clock_trim_spread $arrivals]
+  set limit [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] + $target}]
+  set excess [clock_trim_excess $arrivals $limit]
+  puts [format "Clock trim: %s registers spread over %.1f ps, %.0f ps past %.1f ps" \
+    $clock $spread $excess $limit]
+
+  set kept 0
+  set tried 0
+  while {$tried < $rounds && $excess > 0} {
+    # Buffers below the largest size, by the lateness of their registers
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        continue
+      }
+      set branch 0.0
+      foreach register [clock_trim_subtree $inst] {
+        if {[dict exists $arrivals $register]} {
+          set arrival [dict get $arrivals $register]
+          if {$arrival > $limit} {
+            set branch [expr {$branch + $arrival - $limit}]
+          }
+        }
+      }
+      if {$branch > 0} {
+        lappend candidates [list $branch $inst]
+      }
+    }
+    if {![llength $candidates]} {
+      break
+    }
+
+    # Try the buffers in turn until one helps, then look again
+    set improved 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      if {$tried >= $rounds} {
+        break
+      }
+      incr tried
+      set inst [lindex $candidate 1]
+      set master [[$inst getMaster] getName]
+      set larger [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
+      replace_cell [get_cells [$inst getName]] $larger
+      set trial [clock_trim_arrivals $clock]
+      set trial_spread [clock_trim_spread $trial]
+      set trial_limit [expr {[tcl::mathfunc::min {*}[dict values $trial]] + $target}]
+      set trial_excess [clock_trim_excess $trial $trial_limit]
+      if {$trial_excess < $excess - $gain && $trial_spread <= $spread + 0.5} {
+        puts [format "Clock trim: %s %s to %s, spread %.1f to %.1f ps, %.0f to %.0f ps past the limit" \
+          [$inst getName] $master $larger $spread $trial_spread $excess $trial_excess]
+        set arrivals $trial
+        set spread $trial_spread
+        set excess $trial_excess
+        set limit $trial_limit
+        incr kept
+        set improved 1
+        break
+      }
+      replace_cell [get_cells [$inst getName]] $master
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  puts [format "Clock trim: %d buffers upsized in %d trials, spread %.1f ps" $kept $tried $spread]
+  source [file join [file dirname $::sdc_file] common.sdc]
+}
+
+proc clock_trim_excess {arrivals limit} {
+  set excess 0.0
+  foreach arrival [dict values $arrivals] {
+    if {$arrival > $limit} {
+      set excess [expr {$excess + $arrival - $limit}]
+    }
+  }
+  return $excess
+}

@@ -39,12 +39,25 @@ set cts(macro_buffer) BUFx12f_ASAP7_75t_SL
 # spread of register arrivals falls (flow/clock_trim.tcl)
 set cts(trim_margin) 4
 set cts(trim_rounds) 32
+# On the global routes, buffers above registers later than the earliest by
+# more than the target (ps) are upsized, each kept only where their summed
+# lateness falls by the gain (ps), at most the given number of trials
+set cts(route_trim_target) 24
+set cts(route_trim_gain) 10
+set cts(route_trim_rounds) 200
 # After routing, clock gates above the latest registers are swapped to SLVT,
 # the latest first, while register skew at SS is over the value (ps), at most
 # the given number (flow/clock_eco.tcl)
 set cts(eco_gate_master) ICGx1_ASAP7_75t_SL
 set cts(eco_skew) 28
 set cts(eco_rounds) 8
+# Then clock buffers above the earliest registers are swapped from SLVT to LVT
+# while the spread is over the same value, each kept only where the summed
+# earliness falls by the gain (ps), at most the given number of trials
+set cts(eco_fast_suffix) _SL
+set cts(eco_slow_suffix) _L
+set cts(eco_gain) 10
+set cts(eco_early_rounds) 150
 set cts(report_corners) {SS FF}
 
 # Timing repair after the tree

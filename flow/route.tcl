@@ -38,6 +38,15 @@ if {[setting_from_env FLOW_STOP_AFTER_GLOBAL_ROUTE 0]} {
 }
 
 global_route -start_incremental
+
+# Trim the late clock branches on the global routes
+# The tree was balanced on estimated wires, and the routes of its long trunks
+# come out slower than that estimate in places; the global routes show the
+# late branches much as the detailed routes do.
+source [file join [file dirname [info script]] clock_trim.tcl]
+clock_trim_routed core_clk $cts(buffers) $cts(route_trim_target) $cts(route_trim_gain) $cts(route_trim_rounds)
+estimate_parasitics -global_routing
+
 repair_design_scan_free
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 repair_hold
