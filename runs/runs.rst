@@ -10,7 +10,11 @@ Runs cts-1 to grt-4 used the development placement, the 117,135-cell netlist
 at a window depth of 256, which was placed before the depth was set to 192.
 Runs flow-1 to flow-3 use the 90,320-cell netlist at depth 192, runs
 flow-4 to flow-7 the 92,449-cell netlist of the same depth, and runs from
-flow-8 on the 92,564-cell netlist with the reset selection cell.
+flow-8 to flow-11 on the 92,564-cell netlist with the reset selection cell,
+and from flow-12 on the 92,778-cell netlist of the stall flush fix, the arbiter's head bank and
+the address arrays numbered from 0. Flow-12 is the flow of the whole sign-off
+run on a clean clone of 232e65a. Flow-13 reused its synthesis, floorplan, grid
+and placement and ran the rest of commit c07e332.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +207,39 @@ flow-8 on the 92,564-cell netlist with the reset selection cell.
      - 0
      - 139,505
      - 47,549
+   * - flow-11
+     - 2026-12-21
+     - 3e4438b
+     - 6_final, GDS (flow-10's route, clock gate stage)
+     - +46.4
+     - 0
+     - +5.1
+     - 1
+     - 0
+     - 139,505
+     - 47,549
+   * - flow-12
+     - 2026-12-21
+     - 232e65a
+     - 6_final, GDS
+     - +29.1
+     - 0
+     - +5.6
+     - 28
+     - 0
+     - 136,423
+     - 47,389
+   * - flow-13
+     - 2026-12-21
+     - c07e332
+     - 6_final, GDS
+     - +48.3
+     - 0
+     - +5.4
+     - 28
+     - 0
+     - 136,462
+     - 47,396
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
@@ -213,4 +250,4 @@ and ``flow7_scan_enable_hold.rst`` (flow-7 and its sign-off), and
 (the first, stopped sign-off of flow-10) and ``signoff_whole_flow10_second.rst``
 (the second, which reported every check), and ``drc_probe.rst`` (the rule
 check of flow-10's west strip, whose 125 markers lie on the checker's tile
-edges).
+edges), and ``clock_skew_closing.rst`` (flow-12, flow-13).
