@@ -844,8 +844,10 @@ that would cross it is discarded instead of stalling its stream, the stream
 goes on, and a sticky flag in ``OVERFLOW`` records the discard. This section
 applies to the next stepping only. The base stepping is unchanged.
 
-``ID`` reads 0x50550001 in both steppings. Software must therefore learn the
-stepping from the device outside this unit.
+``ID`` reads 0x50550002 in the next stepping. Bits 31:16 (0x5055) name the
+block and bits 15:0 give the stepping, 1 for the base and 2 for the next
+stepping, so software can tell the two apart before any write is lost or any
+stream stalls.
 
 Buffer end
 ~~~~~~~~~~
@@ -884,8 +886,10 @@ offset that the writes before it left. A discard does not stop the stream, so
 a later write of c that does not cross the buffer end is written at
 ``BASE`` + c × ``STRIDE`` + C, the address that the discarded write would have
 had, directly after the last byte written in c. The pending offset of c
-then runs ahead of its committed offset by the bytes discarded in c since
-both were last 0, modulo 2^32.
+then runs ahead of its committed offset by the bytes discarded in c over the
+life of the running job, modulo 2^32. A save image carries both offsets, so
+the difference goes on across the job's saves and resumes, and only a core
+reset or the clear at the end of a save returns both to 0.
 
 Discarded writes
 ~~~~~~~~~~~~~~~~
@@ -903,8 +907,10 @@ bit. In particular:
   buffer end.
 * ``STATUS.STALLED`` always reads 0, and bit 64 (stalled) of every stream
   state line in a save image is written 0. A ``SIZE`` write has nothing to
-  release and only sets the space for the writes that reach the head after
-  it.
+  release. It sets the space for the writes taken off the head after it,
+  which can include a write that reached the head before it and was held
+  there, for example by a full commit queue (see `Where requests meet in the
+  next stepping`_).
 * The six-cycle limit (``doc/specification.rst``, Write pipeline) counts from
   the discard of a write's predecessor, as from its commit.
 
@@ -986,8 +992,10 @@ other access, so ``OVERFLOW`` follows the rules of `Resets`_:
        an access in the first ``hclk`` cycle after ``core_rst_n`` rises. An
        access answered before the reset began keeps its normal response, so
        such a read can return bits that were set before the reset. After the
-       clear, ``OVERFLOW`` reads 0 until a write is discarded, which cannot
-       happen before software sets ``CTRL.ENABLE``.
+       clear, ``OVERFLOW`` reads 0 until a write is discarded. No producer
+       write is accepted before software sets ``CTRL.ENABLE``, but a resume
+       can restore head writes, which are judged as soon as hold falls, also
+       while ``CTRL.ENABLE`` is 0 (see `Preemption and context swaps`_).
    * - Fabric reset alone
      - The bits keep their value, and writes discarded during the reset set
        them as usual. A write to ``OVERFLOW`` in flight when ``hresetn`` falls
@@ -1026,6 +1034,11 @@ registers are not part of the image, and against the restored committed
 offset. A restored write that crosses the buffer end is discarded and sets
 the bit of its stream, and the restored pending offset goes on growing. An
 image for a resume must have been written by the same stepping.
+
+Program ``BASE``, ``SIZE`` and ``STRIDE`` of every stream before you request
+a resume. After a core reset they are 0, and a restored head write judged
+against ``SIZE`` 0 is discarded when hold falls, even while ``CTRL.ENABLE``
+is 0.
 
 Where requests meet in the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1066,4 +1079,8 @@ concern a stall apply to the base stepping only.
        write has been judged against the new value every later write is too.
        A write already discarded is not restored.
    * - Discard in one stream, traffic in the others
-     - The other streams are not affected.
+     - The other streams keep their order and data. The discarding stream's
+       writes still take grants, window slots and reads as written writes
+       do, so the other streams can get fewer grants than while a stream of
+       the base stepping stalls, and the W channel can carry less than 64
+       bytes per cycle.

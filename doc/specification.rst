@@ -816,15 +816,19 @@ This section describes the design of the next stepping, sign-off level
 ``kalymnos_sou_eco``, and applies to it only. The base stepping is unchanged.
 What you see at the ports and registers is specified in ``doc/interface.rst``,
 Next stepping, which also gives the exact buffer-end test, the ``OVERFLOW``
-register and the outcome of every case in which requests meet. Neither the
-RTL change nor the change to the reference model exists yet. Both are to be
-written from these two sections.
+register and the outcome of every case in which requests meet. The RTL
+change, and the changes to the reference model and the testbench, are the
+patches in ``eco/``, which ``make eco-source`` applies to a copy of the base
+sources under ``build/eco/source``.
 
 The change stays inside the commit loops and the register file. Each
 ``sou_commit_loop`` turns its buffer-end stall into a discard and keeps one
-new flop, the stream's overflow flag. ``sou_regs`` reads the four flags at
-``OVERFLOW`` and decodes the clear. ``sou_commit`` and the top only carry the
-flags to the register file and the clear back.
+new flop, the stream's overflow flag (``overflow_q``). ``sou_regs`` reads the
+four flags at ``OVERFLOW``, decodes the clear and returns 0x50550002 at
+``ID``. ``sou_commit`` and the top only carry the flags to the register file
+and the clear back. The stalled flag of each loop goes, so ``STATUS.STALLED``,
+the stalled bit of the save image and the flush request of a stall are
+constant 0.
 
 Discard in the commit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -880,17 +884,24 @@ the idle count, which the discard does not reset. The next written record of
 the stream starts at the region base plus the unchanged committed offset.
 When the stream's last written record belongs to the same context, that is
 where it ended, so the new record follows the open line and continues it,
-and the discarded bytes leave no gap. If the discarded entry is the first
-after a swap, its flush mark is dropped with it, as for a zero-byte entry in
-the base stepping. The old context's partial line is then flushed when the
-next written record, which does not follow it, reaches the packer.
+and the discarded bytes leave no gap. A discard leaves the loop's flush mark
+(``flush_next_q``) as it is, and only a retire that keeps its bytes clears
+it, which is the same term that loads the committed offset. If the discarded
+entry is the first after a swap, the next written record therefore carries
+the mark, and the read path flushes the old context's partial line before it
+packs that record, as at any context change. A zero-byte entry that is
+committed still clears the mark, as in the base stepping.
 
 Overflow flags
 ~~~~~~~~~~~~~~
 
-Each loop holds its stream's flag in one flop, so the next stepping adds four
-flops. They are clocked by ``core_clk`` on the loops' own clock leaves and
-join the scan chains that pass the loops. A flag takes
+Each loop holds its stream's flag in one flop (``overflow_q``), so the next
+stepping adds four flops. Each flag must be clocked by an ungated
+``core_clk`` leaf that also clocks its loop's state registers
+(``head_seq_q``), and never by a leaf behind ``sou_clock_gate`` such as the
+commit queue's record leaves, because a gated leaf would miss a discard or a
+clear in a cycle without a record load. The flags join the scan chains that
+pass the loops. A flag takes
 
 .. code-block:: text
 
@@ -906,10 +917,12 @@ path runs from the request registers in the east part to the loops in the
 spine. It is long in wire and short in logic, and the timing sign-off of the
 next stepping covers it.
 
-The set wins over a clear in the same cycle for three reasons. A discard in
-that cycle happened after the read that the clear answers, so software has
-not seen it, and a clear that won would lose the only record of bytes that
-were not written. ``STATUS.FIELD_ERROR`` follows the same rule. And
+An assertion in ``sou_commit_loop`` checks that the flag is set in the cycle
+after every discard, and a cover point records a discard and a clear of one
+stream in one cycle. The set wins over a clear in the same cycle for three
+reasons. A discard in that cycle happened after the read that the clear
+answers, so software has not seen it, and a clear that won would lose the
+only record of bytes that were not written. ``STATUS.FIELD_ERROR`` follows the same rule. And
 ``discard`` is the late signal of the loop, which then passes a single OR
 gate into the flop.
 
