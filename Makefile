@@ -20,6 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
+.PHONY: eco-source
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
@@ -288,6 +289,24 @@ signoff:
 	wait $$run || status=1; \
 	cat $(BUILD)/signoff_run.log; \
 	exit $$status
+
+# Next stepping (kalymnos_sou_eco): the base sources copied to build/eco/source
+# with the patches of eco/ applied in name order. A patch that does not apply
+# exactly fails the target.
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-source:
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-source: apply $$patch"; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "eco-source: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	sed -e 's|^rtl/|$(ECO_SOURCE)/rtl/|' rtl/files.f > $(ECO_SOURCE)/files.f
+	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
