@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: eco-source
+.PHONY: eco-source eco-bench
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
@@ -296,6 +296,7 @@ signoff:
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/kalymnos_sou_eco.toml
 
 eco-source:
 	@rm -rf $(ECO_SOURCE)
@@ -307,6 +308,10 @@ eco-source:
 	done
 	sed -e 's|^rtl/|$(ECO_SOURCE)/rtl/|' rtl/files.f > $(ECO_SOURCE)/files.f
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+
+# Testbench of the next stepping through the sign-off command's own checks
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) -j $(BENCH_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_eco_bench
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
