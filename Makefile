@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-bench
+.PHONY: eco-source eco-bench eco-trace
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
@@ -312,6 +312,11 @@ eco-source:
 # Testbench of the next stepping through the sign-off command's own checks
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) -j $(BENCH_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_eco_bench
+
+# Every port in every cycle of the next stepping against the base RTL, on the
+# bench runs that never reach the buffer end
+eco-trace: eco-source
+	scripts/eco_trace_compare.sh
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
