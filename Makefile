@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-bench eco-trace
+.PHONY: eco-source eco-bench eco-trace eco-synth
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
@@ -317,6 +317,14 @@ eco-bench: eco-source
 # bench runs that never reach the buffer end
 eco-trace: eco-source
 	scripts/eco_trace_compare.sh
+
+# Synthesis of the next stepping with the base script, and its difference
+# from the base netlist
+eco-synth: eco-source $(NETLIST)
+	$(call synth_run,$(ECO)/synth,$(ECO_SOURCE)/files.f)
+	python3 scripts/cell_counts.py $(ECO)/synth/kalymnos_sou.v > $(ECO)/synth/cell_counts.txt
+	python3 scripts/netlist_difference.py $(NETLIST) $(ECO)/synth/kalymnos_sou.v > $(ECO)/synth/difference.txt
+	@cat $(ECO)/synth/difference.txt
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth

@@ -998,6 +998,56 @@ Corner cases in cycles
      - Each loop sets its own flag. A read after that cycle shows all of
        them.
 
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+``make eco-synth`` synthesizes the patched copy with the base synthesis
+script into ``build/eco/synth`` and writes the difference from the base
+netlist (``scripts/netlist_difference.py``) to ``difference.txt``. On the
+patches of commit d29260f, against the base netlist of commit 232e65a:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Base
+     - Next stepping
+     - Difference
+   * - Cells
+     - 92,778
+     - 92,232
+     - -546
+   * - Registers
+     - 28,785
+     - 28,757
+     - +4, -32
+   * - Cells of ``u_commit``
+     - 11,465
+     - 11,641
+     - +176
+   * - Cells of ``u_regs``
+     - 1,845
+     - 1,890
+     - +45
+   * - Cells of ``u_read_path``
+     - 29,846
+     - 28,907
+     - -939
+
+The four registers added are the flags
+(``u_commit.g_stream[s].u_loop.overflow_q``). Synthesis also removes the four
+stalled flags and, because the flush request of a stall is then constant 0,
+the read path's stall-flush counters (``held_count``, 20 registers, and
+``taken_first_q`` and ``taken_second_q``, 8 registers) with about 900 cells
+of their logic. The ECO on the routed base does not need to remove them:
+with each stalled flag held at 0 that logic is constant. Synthesis of the
+whole design does not reproduce the base netlist outside the change: 44,294
+cells keep their names with another type, so a comparison of the two whole
+netlists by cell name finds far more than the change, which lies in the
+commit loops and the register file. The estimate of the layout after synthesis meets the clock with 4 ps
+to spare, against 2 ps for the base.
+
 Model checking
 --------------
 
