@@ -302,7 +302,9 @@ RTL change was written. The cases below were worked through
 ``doc/specification.rst`` and ``doc/interface.rst``, both in their sections
 Next stepping, and through the plan in ``doc/verification.rst``, Next stepping
 runs, cycle by cycle where the text gives cycles. Rows E1 to E8 are the faults
-found, and all are open. Several other cases gave the outcome that the text
+found. Each is fixed in the text or in the patches of ``eco/``, and each is
+covered by a run of the next stepping's bench (``doc/verification.rst``, Next
+stepping runs). Several other cases gave the outcome that the text
 states, checked against the base RTL. These were a head write that arrives
 while its predecessor is discarded, a two-entry retire whose second entry
 crosses the buffer end, a context swap with a flag set, each reset alone with
@@ -336,15 +338,16 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        software sets ``CTRL.ENABLE``. No rule places the resume after the
        configuration.
      - moderate
-     - Open. The core reset row must say that a resume can discard restored
-       writes before ``CTRL.ENABLE`` is set. The interface must require
-       ``BASE``, ``SIZE`` and ``STRIDE`` of every stream to be programmed
-       before a resume is requested, because a restored write judged
-       against a smaller ``SIZE`` is lost.
-     - ``overflow_preempt``, new trials: a core reset, then a resume with
-       ``SIZE`` 0 and ``CTRL.ENABLE`` 0, with flags and table words checked
-       against the model. The same resume after ``SIZE`` is programmed
-       writes every entry.
+     - The core reset row of ``OVERFLOW`` says that a resume can restore head
+       writes that are judged, and discarded, while ``CTRL.ENABLE`` is 0. The
+       interface (Preemption and context swaps) requires ``BASE``, ``SIZE`` and
+       ``STRIDE`` of every stream to be programmed before a resume is
+       requested.
+     - ``overflow_preempt``: a core reset, then a resume with ``SIZE`` 0 and
+       ``CTRL.ENABLE`` 0 of an image with five head writes, which sets
+       ``OVERFLOW`` bit 0, and a save whose image holds the offsets against the
+       model. The same image resumed after ``SIZE`` is programmed writes every
+       entry.
    * - E2
      - A driver must handle a buffer end in two different ways. In the base
        stepping it raises ``SIZE`` after ``STATUS.STALLED``, and in the next
@@ -357,14 +360,13 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        stepping) or stalling a stream (base). The text calls ``ID`` the
        block ID and revision, yet keeps it the same in both steppings.
      - moderate
-     - Open. ``ID`` reads 0x50550002 in the next stepping. Bits 31:16
-       (0x5055) name the block, and bits 15:0 give the revision, which is 1
-       for the base and 2 for the next stepping. See `Block ID in the next
-       stepping`_.
-     - ``registers``, and the start-up of every run, which polls ``ID``
-       until the clear ends, expect the value of the stepping. The trace
-       comparison of the ten unchanged runs against the base masks
-       ``ahb_hrdata`` on those reads.
+     - ``ID`` reads 0x50550002 in the next stepping. Bits 31:16 (0x5055) name
+       the block, and bits 15:0 give the stepping, 1 for the base and 2 for the
+       next (`Block ID in the next stepping`_). The RTL patch changes the
+       constant in ``sou_regs``.
+     - The start-up of every run of the next stepping, which polls ``ID`` until
+       the clear ends, and ``registers`` expect 0x50550002. ``make eco-trace``
+       masks the two values alike in ``ahb_hrdata``.
    * - E3
      - In core cycle k the register file performs a write of 0x1 to
        ``OVERFLOW``. In the same cycle loop 0 discards sequence 200, a
@@ -376,13 +378,15 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        the model accepts either one, so this fault passes every planned run
        and would survive as a mutant.
      - minor
-     - Open. The patch in ``eco/`` adds an assertion that a discard is
+     - The RTL patch adds to ``sou_commit_loop`` an assertion that a discard is
        followed by a set flag in the next cycle, and a cover point for a
-       discard and a clear of one stream in one cycle. The plan names
-       both.
+       discard and a clear of one stream in one cycle.
      - ``overflow``, which holds stream 0 at its buffer end with a discard in
-       nearly every cycle and writes 1 to ``OVERFLOW`` until the cover point
-       is hit. The assertion is active in every run.
+       nearly every cycle while the value read from ``OVERFLOW`` is written
+       back, and reaches the cover point. The assertion is active in every run.
+       With the clear winning (``tests/cases/eco/clear_wins_over_discard.patch``)
+       the assertion fails 12 times in that phase of ``overflow``, once for
+       each clear written back.
    * - E4
      - The queue records of a loop are clocked through ``u_record_gate``.
        Their gated leaves sit in the spine beside the loop, as do its
@@ -392,11 +396,13 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        queue position 2 leaves that clock off, so the flag is not set. A
        clear in a cycle without a load of record 1 is also missed.
      - minor
-     - Open. The specification names the leaf. Each flag must be on an
-       ungated ``core_clk`` leaf that also clocks the loop's state registers
-       (``head_seq_q``), never on a leaf behind ``sou_clock_gate``.
-     - Equivalence of the ECO netlist with the changed RTL, and
-       ``overflow`` on the ECO netlist in the sign-off bench.
+     - The specification (Overflow flags) names the leaf. Each flag
+       (``overflow_q``) must be on an ungated ``core_clk`` leaf that also
+       clocks the loop's state registers (``head_seq_q``), never on a leaf
+       behind ``sou_clock_gate``.
+     - Equivalence of the ECO netlist with the changed RTL, and ``overflow`` on
+       the ECO netlist in the sign-off gate simulation. Both belong to the ECO
+       stage and had not been run when this row was closed.
    * - E5
      - Stream 0 has ``BASE`` 0x10000 and ``STRIDE`` 64, so its context
        regions overlap. Context 1 has committed 32 bytes, and context 0 then
@@ -413,15 +419,14 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        overlapping regions, a context whose buffer is full discards every
        entry, and the old line waits for the 16-cycle idle flush.
      - minor
-     - Open. Memory contents are right, and the split into lines is free.
-       Keep ``flush_next_q`` set through a discard, and clear it only on a
-       written retire. This is the term that qualifies the retire with the
-       fit and already drives the committed offset, so no gate is added. The
-       next written record then carries the mark. Otherwise both texts must
-       say that the old line can be sent later.
-     - ``overflow``, with the case above. An assertion in the read path,
-       active in every run of the next stepping, checks that a record
-       carrying the flush mark never joins an open line.
+     - The RTL patch keeps ``flush_next_q`` set through a discard and clears it
+       only on a retire that keeps its bytes, the term that already loads the
+       committed offset, so the next written record carries the mark. The
+       specification (Line state after a discard) says so.
+     - ``overflow``, with the case above on stream 3 (regions 64 bytes apart).
+       The model counts the AXI writes that carry bytes of two contexts of one
+       stream, and the phase allows none. With the mark cleared by the discard
+       (``tests/cases/eco/discard_drops_flush_mark.patch``) the run fails there.
    * - E6
      - On stream 1 the committed offset and ``SIZE`` are both 0x800, and
        write 70 (32 bytes) is valid at the head. The memory holds
@@ -436,12 +441,13 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        when it reaches the head, as the present reference model does,
        follows the bullet.
      - minor
-     - Open. The bullet must use the meeting row's term ("taken off the
-       head"). The plan must say that the model judges a write when it
-       leaves the head, not when it reaches it.
-     - ``overflow``, with a crossing write held at the head by AXI
-       back-pressure while ``SIZE`` is raised. The write must then be
-       written.
+     - The bullet now uses the meeting row's term (taken off the head). The
+       verification plan says that the model judges a write when it leaves the
+       head, and that a run which holds a write at the head holds the model's
+       judgement with it.
+     - ``overflow``, with a crossing write held at the head by AXI back-
+       pressure while ``SIZE`` is raised. The write is written, and no write of
+       the stream is discarded.
    * - E7
      - Context 2 of stream 0 discards 24 bytes, so its pending offset is 24
        above its committed offset. A save clears the tables and the stream
@@ -451,11 +457,12 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        that the difference counts the bytes discarded since both were
        last 0.
      - minor
-     - Open. The difference counts the bytes discarded in the context over
-       the whole life of the running job, and the image carries it across
-       the job's saves and resumes.
-     - ``overflow_preempt``, which reads the table words of a context after
-       a save and a resume of a job that discarded in it.
+     - The interface (Buffer end) says that the difference counts the bytes
+       discarded in the context over the life of the running job, and that the
+       image carries it across the job's saves and resumes.
+     - ``overflow_preempt``, which reads the table words of a context after a
+       save and a resume of a job that discarded in it, and checks every save
+       image.
    * - E8
      - In the sustained setup (``doc/interface.rst``, Sustained throughput),
        stream 0's ``SIZE`` is set to 0. Its window drains at the discard
@@ -469,11 +476,11 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        at the window base, and the other streams get every grant. The
        meeting row says that the other streams are not affected.
      - minor
-     - Open. The row must say that the other streams keep their order and
-       data. They share grants and reads with the discarding stream, whose
+     - The meeting row says that the other streams keep their order and data,
+       and that they share grants and reads with the discarding stream, whose
        writes use them as written writes do.
-     - ``overflow``, which checks the other streams against the model while
-       one stream discards. No run measures the rate during a discard.
+     - ``overflow``, which checks the other streams against the model while one
+       stream discards. No run measures the rate during a discard.
 
 Block ID in the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

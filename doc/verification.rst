@@ -596,29 +596,37 @@ Next stepping runs
 
 The next stepping (``kalymnos_sou_eco``) is verified with the same testbench
 and reference model, changed to the rules of ``doc/interface.rst``, Next
-stepping. The model judges every head write with the buffer-end test, expects
-no byte of a discarded write, adds its bytes to the pending offset and 1 to
-the generated count, and keeps a flag per stream that a write of 1 to
-``OVERFLOW`` clears. Where the interface leaves an outcome free (a discard
-while a clearing write is in progress, a ``SIZE`` write while writes reach
-the head), the model accepts either outcome or the run avoids the case. The
-testbench and model changes go with the RTL change into the patch in
-``eco/``, so the base testbench stays as it is. The runs below are planned.
-None of them has been written or run, because neither the RTL change nor the
-model change exists yet.
+stepping. The changes are the patch ``eco/02_bench_overflow.patch``, beside
+the RTL patch ``eco/01_rtl_discard_overflow.patch``. ``make eco-source``
+applies both to a copy of the base sources in ``build/eco/source``, so the
+base testbench stays as it is, and ``eco/design.json`` names that copy for
+the sign-off configuration ``signoff/kalymnos_sou_eco.toml``.
+``make eco-bench`` runs its bench, coverage and mutant checks.
 
-In the sign-off bench check of the base stepping at commit fa3cd43 (all
-twelve runs passed), the model counted no buffer-end stall in ten runs:
-``smoke``, ``sustained``, ``random``, ``wrap``, ``contexts``, ``preempt``,
-``axi_errors``, ``registers``, ``core_reset`` and ``fabric_reset``. Only
-``stall`` (2 stalls) and ``preempt_stall`` (1) cross the buffer end. The ten
-run unchanged on the next stepping and must pass as they do on the base.
-``registers`` reads ``OVERFLOW`` after reset and after writing all ones to it,
-and expects 0 in both steppings. The trace comparison of these ten
-runs against the base RTL must match every port in every cycle, because
-nothing differs until a write crosses the buffer end. ``stall`` and
-``preempt_stall`` are replaced by the two runs below, so the bench keeps
-twelve runs. The run ``stall_flush`` does not apply, since no stream stalls.
+The model judges every head write with the buffer-end test, expects no byte
+of a discarded write, adds its bytes to the pending offset and 1 to the
+generated count, and keeps a flag per stream that a write of 1 to
+``OVERFLOW`` clears when the write is issued. It judges a write as soon as
+every write before it has been accepted, which is when it reaches the head
+and, unless the loop is held, when it leaves it. Where a run holds a
+crossing write at the head on purpose, it also holds the model's judgement
+of that stream until its ``SIZE`` write has completed, so that the write is
+judged when it leaves the head. After a resume the model judges the restored
+head writes against the ``SIZE`` of that moment. The runs compare
+``OVERFLOW`` with the model only when the unit is quiet, because a discard
+while a clearing write is in progress has a free outcome. ``ID`` is expected
+to read 0x50550002.
+
+Ten runs of the base bench never reach the buffer end: ``smoke``,
+``sustained``, ``random``, ``wrap``, ``contexts``, ``preempt``,
+``axi_errors``, ``registers``, ``core_reset`` and ``fabric_reset``. They run
+unchanged, with the same stimulus. ``registers`` reads ``OVERFLOW`` after
+reset and after writing all ones to it, and expects 0 in both steppings.
+``stall`` and ``preempt_stall`` are replaced by the two runs below, so the
+bench keeps twelve runs. The second half of ``preempt_stall`` (saves whose
+request edge brings new writes) does not depend on a stall and moves into
+``overflow_preempt``. The trials of ``stall_flush`` do not apply, since no
+stream stalls.
 
 .. list-table::
    :header-rows: 1
@@ -627,43 +635,107 @@ twelve runs. The run ``stall_flush`` does not apply, since no stream stalls.
    * - Run
      - What it checks
    * - ``overflow``
-     - Overflow in mid-traffic on every stream while the others run, with
-       single discards and runs of discards. A write that ends exactly at the
-       buffer end, a write of 4 bytes with the committed offset at ``SIZE``,
-       zero-byte and field-error writes at and beyond the buffer end, and
-       ``SIZE`` written below the committed offset and then raised. Two
-       writes ready at the head together with the second crossing, a
-       crossing write followed by one that fits, and a discard while the next
-       write arrives as a head write. A discard behind a partial line that
-       the next written write continues. After each discard the stream moves
-       to another context, which writes the discarded context back, and the
-       run reads its offset and counter table words: committed and pending
-       offsets, written and generated counts against the model. A context
-       swap with the flag set, and discards in two contexts of one stream.
-       ``OVERFLOW`` read and cleared over AHB-Lite: each bit alone and all
-       together, writes of 0, of 1 to one bit and to bits 31:4, and the value
-       read written back while discards go on. The fabric reset alone with
-       flags set in mid-traffic, and the core reset alone with flags set in
-       mid-traffic (memory model and producers reset with the core), each
-       with an ``OVERFLOW`` read in the first ``hclk`` cycle after the reset
-       ends and a clearing write in another trial. After the fabric reset the
-       read returns the flags and the write clears them. After the core reset
-       both get ERROR, and the first OKAY read after the clear returns 0.
+     - Every stream reaches its buffer end in four contexts in mid-traffic,
+       with single discards and runs of discards, and the offset table words
+       of the contexts swapped out. On stream 1 from offset 0 with ``SIZE``
+       100: a write that ends exactly at the buffer end, 4 bytes at it, a
+       zero-byte write and a field error at it, then ``SIZE`` written below
+       the committed offset (zero-byte, field-error and 4-byte writes) and
+       raised again, each context's offset and counter words read after the
+       stream moves to another context. Two writes ready at the head
+       together with the second crossing, and a crossing write followed by
+       one that fits, which continues the open line. A discard of the first
+       record after a context swap, with regions 64 bytes apart so that the
+       next written record would follow the old context's open line: no
+       AXI write may carry bytes of two contexts of the stream (review row
+       E5). A crossing write held at the head by AXI back-pressure while
+       ``SIZE`` is raised, which must be written (row E6). ``OVERFLOW`` read
+       and cleared over AHB-Lite: each bit alone and all together, writes of
+       0, of bits 31:4 and of another stream's bit. Stream 0 discarding in
+       nearly every cycle while the value read is written back, which
+       reaches the cover point of a discard and a clear in one cycle. The
+       fabric reset alone twice and the core reset alone twice with flags
+       set in mid-traffic (memory model and producers reset with the core),
+       each with an ``OVERFLOW`` read in one trial and a clearing write in
+       the other, in the first ``hclk`` cycle after the reset ends. After the
+       fabric reset the read returns the flags and the write clears them.
+       After the core reset both get ERROR, and the first OKAY read after the
+       clear returns 0.
    * - ``overflow_preempt``
-     - A save in mid-traffic whose drain discards writes in every stream,
-       with the flags, the image's pending offsets and its stalled bits (0)
-       checked against the model. ``OVERFLOW`` read and cleared during the
-       save and its clear, and flags that the save leaves set through the
-       next job. A resume whose restored writes cross a ``SIZE`` lowered
-       before it, discarded after hold falls with the restored pending
-       offset going on, and a resume whose drain discards writes of the
-       running job.
+     - A save in mid-traffic while every stream discards, with the image's
+       offsets and stalled bits (0) checked against the model, ``OVERFLOW``
+       read during the save and two bits cleared during its clear. A second
+       job that runs with room while the flags of the first stay set. A
+       resume of the first job with ``SIZE`` lowered below its offsets, so
+       that its restored and later writes are discarded with the restored
+       pending offsets going on, and its table words read after the resume
+       (row E7). A resume of the second job whose drain discards writes of
+       the first. A core reset and then a resume, before ``SIZE`` is
+       programmed and with ``CTRL.ENABLE`` 0, of an image with five head
+       writes, which are all discarded and set ``OVERFLOW`` bit 0 (row E1),
+       a save of the result, and the same image resumed after ``SIZE`` is
+       programmed, which writes all five. Then the saves of
+       ``preempt_stall`` whose request edge brings new writes.
    * - Both new runs
      - The pending offset of a context is checked wherever the model sees
        it, in table words after swaps and in every save image, and at the
        end of the run ``OVERFLOW`` must match the model.
 
-The twelve runs must stay within the bench's 40 seconds together. In the
-bench check at fa3cd43 the two replaced runs took 0.5 s and 6.6 s of the
-twelve runs' 35.8 s of wall time, on a machine shared with other jobs, so the
-two new runs should take no longer together than the runs they replace.
+Two assertions of the RTL patch hold in every run: the flag of a loop is set
+in the cycle after each of its discards, and the six-cycle limit counts from
+a discard as from a commit, since ``sou_latency_check`` follows the head
+sequence number. A cover point in ``sou_commit_loop`` records a discard and
+a clear of one stream in one cycle.
+
+``make eco-trace`` (``scripts/eco_trace_compare.sh``) builds the base RTL with
+the base testbench and the patched copy with its own, runs the ten unchanged
+runs on both with ``+trace``, and compares every output port in every core
+cycle. Both must pass, and the next stepping must report no discard in each
+run. The two values of ``ID`` are masked alike in ``ahb_hrdata``, because
+every run reads ``ID`` while it waits for the clear.
+
+Results of the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patches of commit d29260f were run on a machine shared with a whole
+sign-off run of the base, so the times below are longer than on a quiet
+machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/kalymnos_sou_eco.toml --only
+       lock,design,bench,coverage,mutants`` (``make eco-bench``)
+     - All five checks pass. The twelve runs pass in 28.1 s of simulation
+       together (``overflow`` 10,975 cycles, ``overflow_preempt`` 42,397).
+       Coverage reaches 99.6% of lines (1,625 of 1,632) and 98.0% of
+       branches (717 of 732). The mutant check catches 28 of 30 drawn
+       mutants (93%, bar 85%) and 17 of 20 in control logic (85%, bar 70%).
+   * - ``make eco-trace``
+     - All ten runs match in every output port in every core cycle, from
+       ``smoke`` (2,552 cycles) to ``axi_errors`` (21,282), each passing on
+       both steppings with no discard. ``ahb_hrdata`` holds an ``ID`` value
+       in 20 to 176 cycles of each run, the same cycles in both. Unmasked,
+       ``smoke`` differs in exactly those 20 cycles.
+   * - ``overflow`` with ``tests/cases/eco/discard_drops_flush_mark.patch``
+       applied to the patched copy, in the four-state simulator
+     - Fails in the phase of row E5: a line carried bytes of two contexts
+       after a discard that followed a swap.
+   * - ``overflow`` with ``tests/cases/eco/clear_wins_over_discard.patch``,
+       in the four-state simulator
+     - The flag assertion fails 12 times, all in the phase that writes
+       ``OVERFLOW`` back while stream 0 discards, once for each of its 12
+       clears. The cover point is therefore reached 12 times there. The
+       runs without a fault pass in the same simulator.
+
+The two fault cases were run by hand, seed 1, and no make target replays
+them. The five surviving mutants are the survivors of the base stepping
+under new numbers, for the reasons given under `Checks added for the
+mutants`_: 3 (base 20, the flush mark of a displaced pair's second lane), 28
+(base 29, the flush mark of an empty lane), 99 (base 98, the drain's quiet
+count), 104 (base 103, ``pre_done_error`` before the first core edge of a
+reset) and 109 (base 108, no read in the flag-load step of a resume). None of
+them touches the change.
