@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-bench eco-trace eco-synth
+.PHONY: eco-source eco-bench eco-trace eco-synth eco-faults
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
@@ -325,6 +325,25 @@ eco-synth: eco-source $(NETLIST)
 	python3 scripts/cell_counts.py $(ECO)/synth/kalymnos_sou.v > $(ECO)/synth/cell_counts.txt
 	python3 scripts/netlist_difference.py $(NETLIST) $(ECO)/synth/kalymnos_sou.v > $(ECO)/synth/difference.txt
 	@cat $(ECO)/synth/difference.txt
+
+# Show that the overflow run fails on the patched copy with each fault of
+# tests/cases/eco applied: a discard that drops the flush mark of a swap, and a
+# clear that wins over a discard of the same cycle
+ECO_FAULTS := $(ECO)/faults
+
+eco-faults: eco-source
+	@for case in $(sort $(wildcard tests/cases/eco/*.patch)); do \
+	  name=$$(basename $$case .patch); work=$(ECO_FAULTS)/$$name; \
+	  rm -rf $$work; mkdir -p $$work; cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $$work/; \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $$work < $$case > /dev/null || { echo "eco-faults: FAIL, $$case does not apply"; exit 1; }; \
+	  { ls rtl/macros/*.sv rtl/cells/*.sv; sed -e "s|^rtl/|$$work/rtl/|" rtl/files.f; echo "+incdir+$$work/tb"; \
+	    grep '^tb/' tb/files.f | sed -e "s|^tb/|$$work/tb/|"; } > $$work/files.f; \
+	  echo "eco-faults: run overflow with $$name"; \
+	  if $(call simulation_run,$$work/files.f,tb_kalymnos_sou,+test=overflow --seed 1,$$work/run.log) && grep -q '^BENCH PASS$$' $$work/run.log; then \
+	    echo "eco-faults: FAIL, overflow passed with $$name"; exit 1; \
+	  fi; \
+	  echo "eco-faults: PASS, overflow failed with $$name: $$(grep -m 1 -E '^(BENCH FAIL|ERROR)' $$work/run.log | cut -c1-160)"; \
+	done
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth

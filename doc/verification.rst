@@ -720,19 +720,20 @@ machine.
        both steppings with no discard. ``ahb_hrdata`` holds an ``ID`` value
        in 20 to 176 cycles of each run, the same cycles in both. Unmasked,
        ``smoke`` differs in exactly those 20 cycles.
-   * - ``overflow`` with ``tests/cases/eco/discard_drops_flush_mark.patch``
-       applied to the patched copy, in the four-state simulator
+   * - ``make eco-faults``, ``overflow`` with
+       ``tests/cases/eco/discard_drops_flush_mark.patch``
      - Fails in the phase of row E5: a line carried bytes of two contexts
        after a discard that followed a swap.
-   * - ``overflow`` with ``tests/cases/eco/clear_wins_over_discard.patch``,
-       in the four-state simulator
+   * - ``make eco-faults``, ``overflow`` with
+       ``tests/cases/eco/clear_wins_over_discard.patch``
      - The flag assertion fails 12 times, all in the phase that writes
        ``OVERFLOW`` back while stream 0 discards, once for each of its 12
        clears. The cover point is therefore reached 12 times there. The
        runs without a fault pass in the same simulator.
 
-The two fault cases were run by hand, seed 1, and no make target replays
-them. The five surviving mutants are the survivors of the base stepping
+``make eco-faults`` applies each fault case to a copy of the patched
+sources and runs ``overflow`` in the four-state simulator (seed 1), and fails
+if the run passes. The five surviving mutants are the survivors of the base stepping
 under new numbers, for the reasons given under `Checks added for the
 mutants`_: 3 (base 20, the flush mark of a displaced pair's second lane), 28
 (base 29, the flush mark of an empty lane), 99 (base 98, the drain's quiet
