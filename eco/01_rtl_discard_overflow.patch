@@ -54,7 +54,7 @@ index 4a1719f..6b1a9a3 100644
  
      // Walk the windows for a save
 diff --git a/rtl/sou_commit_loop.sv b/rtl/sou_commit_loop.sv
-index 9544423..9aa7fda 100644
+index 9544423..d2f76dd 100644
 --- a/rtl/sou_commit_loop.sv
 +++ b/rtl/sou_commit_loop.sv
 @@ -35,7 +35,10 @@ module sou_commit_loop
@@ -173,7 +173,7 @@ index 9544423..9aa7fda 100644
    assign new_record0.flush   = flush_next_q;
  
    assign new_record1.address = address1;
-@@ -508,15 +516,32 @@ module sou_commit_loop
+@@ -508,15 +516,31 @@ module sou_commit_loop
    assign state.head_slot  = head_slot_q;
    assign state.read_slot  = read_slot_q;
    assign state.context_id = context_q;
@@ -187,8 +187,7 @@ index 9544423..9aa7fda 100644
 -  assign quiet = (!flags0.valid | stalled_q) & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & !size_written_late_q & (queue_count_q == 3'd0);
 +  assign quiet = !flags0.valid & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & !size_written_late_q & (queue_count_q == 3'd0);
 +
-+  // Overflow flag: set by a discard, cleared by a write of one from the
-+  // register file, and the set wins when both come in one cycle
++  // Overflow flag, where a discard wins over a clear in the same cycle
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      overflow_q <= 1'b0;
@@ -209,7 +208,7 @@ index 9544423..9aa7fda 100644
      else $error("commit queue popped below empty");
  
 diff --git a/rtl/sou_regs.sv b/rtl/sou_regs.sv
-index 7c7b653..f0f4b40 100644
+index 7c7b653..69411c3 100644
 --- a/rtl/sou_regs.sv
 +++ b/rtl/sou_regs.sv
 @@ -28,6 +28,8 @@ module sou_regs
@@ -234,7 +233,7 @@ index 7c7b653..f0f4b40 100644
    assign read = core_req & !core_write;
    assign table_read = read & (core_addr == ADDR_TBL_DATA_LO);
  
-+  // Clear overflow flags in the cycle the write is performed; the loops hold the flags
++  // Clear the loops' overflow flags in the cycle that performs the write
 +  assign overflow_clear = {STREAMS{write & (core_addr == ADDR_OVERFLOW)}} & core_wdata[STREAMS-1:0];
 +
    // Refuse table reads while the tables belong to the clear or to preemption
