@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-bench eco-trace eco-synth eco-faults
+.PHONY: eco-source eco-bench eco-trace eco-synth eco-equivalence eco-faults
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
@@ -325,6 +325,10 @@ eco-synth: eco-source $(NETLIST)
 	python3 scripts/cell_counts.py $(ECO)/synth/kalymnos_sou.v > $(ECO)/synth/cell_counts.txt
 	python3 scripts/netlist_difference.py $(NETLIST) $(ECO)/synth/kalymnos_sou.v > $(ECO)/synth/difference.txt
 	@cat $(ECO)/synth/difference.txt
+
+# Equivalence of the next stepping's synthesized netlist with its RTL
+eco-equivalence: eco-synth
+	$(call equivalence_run,$(ECO)/synth,$(ECO)/synth/kalymnos_sou.v,$(ECO)/equivalence/synth)
 
 # Show that the overflow run fails on the patched copy with each fault of
 # tests/cases/eco applied: a discard that drops the flush mark of a swap, and a

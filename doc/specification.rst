@@ -1046,7 +1046,9 @@ whole design does not reproduce the base netlist outside the change: 44,294
 cells keep their names with another type, so a comparison of the two whole
 netlists by cell name finds far more than the change, which lies in the
 commit loops and the register file. The estimate of the layout after synthesis meets the clock with 4 ps
-to spare, against 2 ps for the base.
+to spare, against 2 ps for the base. ``make eco-equivalence`` proves the
+synthesized netlist of the next stepping equal to its RTL, and did so on
+these patches.
 
 Model checking
 --------------
