@@ -697,7 +697,7 @@ every run reads ``ID`` while it waits for the clear.
 Results of the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patches of commit d29260f were run on a machine shared with a whole
+The patches of commit 9858187 were run on a machine shared with a whole
 sign-off run of the base, so the times below are longer than on a quiet
 machine.
 
@@ -709,7 +709,7 @@ machine.
      - Result
    * - ``signoff run signoff/kalymnos_sou_eco.toml --only
        lock,design,bench,coverage,mutants`` (``make eco-bench``)
-     - All five checks pass. The twelve runs pass in 28.1 s of simulation
+     - All five checks pass. The twelve runs pass in 27.0 s of simulation
        together (``overflow`` 10,975 cycles, ``overflow_preempt`` 42,397).
        Coverage reaches 99.6% of lines (1,625 of 1,632) and 98.0% of
        branches (717 of 732). The mutant check catches 28 of 30 drawn
