@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Trace comparison of the current RTL against the trace reference
 #
-# Rebuilds the RTL of the reference commit (named in tests/trace_reference) from git, runs
-# every testbench workload of design.json with +trace on both designs and compares every
-# output port in every core cycle. Exit 0 only when every workload matches.
+# Rebuilds the RTL of the reference commit (named in tests/trace_reference) from git, applies
+# the patches that the same file lists after the commit, runs every testbench workload of
+# design.json and the extra runs below with +trace on both designs and compares every output
+# port in every core cycle. Exit 0 only when every workload matches.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,6 +17,9 @@ fi
 ref=$(awk '!/^#/ && NF {print $1; exit}' "$ref_file")
 git cat-file -e "$ref^{commit}" || { echo "trace: FAIL reference commit $ref not in history"; exit 1; }
 
+# Every line after the commit names a patch for the reference RTL
+mapfile -t patches < <(awk '!/^#/ && NF {print $1}' "$ref_file" | tail -n +2)
+
 rm -rf "$out"
 mkdir -p "$out/ref" "$out/cur"
 
@@ -23,10 +27,28 @@ mkdir -p "$out/ref" "$out/cur"
 git archive "$ref" rtl | tar -x -C "$out/ref"
 cp -r rtl "$out/cur/"
 
+# Apply the reference patches without fuzz; a patch that does not apply exactly ends the run
+for patch_file in "${patches[@]}"; do
+  if [ ! -s "$patch_file" ]; then
+    echo "trace: FAIL patch $patch_file named in $ref_file not found"
+    exit 1
+  fi
+  if ! patch -p1 -F 0 -N -s -d "$out/ref" -i "$PWD/$patch_file" >"$out/ref/patch.log" 2>&1; then
+    cat "$out/ref/patch.log"
+    echo "trace: FAIL patch $patch_file does not apply to the reference RTL"
+    exit 1
+  fi
+  echo "trace: reference patched with $patch_file"
+done
+
 bench_files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 bench_inc=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join("-I" + i for i in d["bench"].get("inc", [])))')
 bench_top=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["bench"]["top"])')
 mapfile -t runs < <(python3 -c 'import json; d=json.load(open("design.json")); [print(p) for p in d["bench"]["plusargs"]]')
+
+# Runs outside the bench's twelve that are compared as well
+extra_runs=("+test=stall_flush")
+runs+=("${extra_runs[@]}")
 period=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
 
 # build one simulator per design, the bench taken from the work tree
@@ -76,6 +98,6 @@ for run in "${runs[@]}"; do
   fi
 done
 
-echo "trace: reference $ref, $compared of ${#runs[@]} workloads compared"
+echo "trace: reference $ref, patches applied: ${#patches[@]}, $compared of ${#runs[@]} workloads compared"
 echo "trace: $((compared - fails)) passed, $fails failed"
 [ "$fails" -eq 0 ] && [ "$compared" -gt 0 ]
