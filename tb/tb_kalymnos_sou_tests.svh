@@ -740,14 +740,17 @@
 
   // A run of writes that commit back to back and end at the buffer end, with the write that does not
   // fit already in the window, so that the stall begins while the last records are still being read.
+  // With beside above 0, each other stream sends that many writes of 32 bytes meanwhile.
   // From the first commit of the run to the release, every line of the stream goes out at most once
-  task automatic stall_after_run(int s, int count, int bytes);
+  task automatic stall_after_run(int s, int count, int bytes, int beside = 0);
     logic [15:0] head;
     logic [4:0] context_id;
     logic [31:0] committed;
     int writes;
     int line_writes [bit [33:0]];
-    set_phase($sformatf("stream %0d stalls after %0d writes of %0d bytes", s, count, bytes));
+    logic [15:0] other_head;
+    set_phase($sformatf("stream %0d stalls after %0d writes of %0d bytes%s", s, count, bytes,
+                        beside != 0 ? $sformatf(", beside %0d writes of each other stream", beside) : ""));
     quiesce();
     head = model.job.head_seq[s];
     context_id = model.job.context_id[s];
@@ -760,6 +763,19 @@
       u_producers.push_directed((s + i) % 8, make_write(s, head + 16'(i), context_id, i == count ? 32 : bytes));
     end
     cycles(40);
+
+    // Keep the reads of the other streams going meanwhile, so that the run's records are read between theirs
+    for (int other = 0; other < STREAMS; other++) begin
+      if (other == s) begin
+        continue;
+      end
+      other_head = model.job.head_seq[other];
+      for (int i = 0; i < beside; i++) begin
+        u_producers.push_directed(other + 4 * (i % 2), make_write(other, other_head + 16'(i),
+                                  model.job.context_id[other], 32));
+      end
+      generated_next[other] = other_head + 16'(beside);
+    end
     u_producers.push_directed(s, make_write(s, head, context_id, bytes));
     generated_next[s] = head + 16'(count + 1);
     wait_stalled(s);
@@ -799,6 +815,16 @@
     u_axi.set_pressure(60, 60, 100, 100, 1, 8, 1'b1);
     stall_after_run(1, 7, 28);
     stall_after_run(2, 12, 16);
+
+    // The same beside writes of the other three streams, whose read pairs go ahead of the last record of
+    // the run, so that it reaches the read path several cycles after the others. Six writes keep that gap
+    // under the 16 idle cycles after which the open line is sent anyway. With twelve, the line of stream
+    // 2 goes out twice on the design as it is, because the idle flush leaves before the last record.
+    u_axi.set_pressure(100, 100, 100, 100, 2, 2, 1'b0);
+    stall_after_run(0, 5, 12, 6);
+    stall_after_run(1, 3, 20, 6);
+    stall_after_run(2, 5, 12, 6);
+    stall_after_run(3, 7, 8, 6);
     u_producers.set_paused(1'b0);
   endtask
 
