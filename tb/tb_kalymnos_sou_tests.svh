@@ -738,19 +738,22 @@
   // Lines of a stream written more than once across a stall, with their counts
   string stall_flush_misses [$];
 
+  // Writes of 32 bytes that each other stream sends during a trial
+  int beside_writes [STREAMS] = '{default: 0};
+
   // A run of writes that commit back to back and end at the buffer end, with the write that does not
   // fit already in the window, so that the stall begins while the last records are still being read.
-  // With beside above 0, each other stream sends that many writes of 32 bytes meanwhile.
+  // Meanwhile each other stream sends its beside_writes.
   // From the first commit of the run to the release, every line of the stream goes out at most once
-  task automatic stall_after_run(int s, int count, int bytes, int beside = 0);
+  task automatic stall_after_run(int s, int count, int bytes);
     logic [15:0] head;
     logic [4:0] context_id;
     logic [31:0] committed;
     int writes;
     int line_writes [bit [33:0]];
     logic [15:0] other_head;
-    set_phase($sformatf("stream %0d stalls after %0d writes of %0d bytes%s", s, count, bytes,
-                        beside != 0 ? $sformatf(", beside %0d writes of each other stream", beside) : ""));
+    set_phase($sformatf("stream %0d stalls after %0d writes of %0d bytes, beside %0d, %0d, %0d and %0d writes", s, count,
+                        bytes, beside_writes[0], beside_writes[1], beside_writes[2], beside_writes[3]));
     quiesce();
     head = model.job.head_seq[s];
     context_id = model.job.context_id[s];
@@ -770,11 +773,11 @@
         continue;
       end
       other_head = model.job.head_seq[other];
-      for (int i = 0; i < beside; i++) begin
+      for (int i = 0; i < beside_writes[other]; i++) begin
         u_producers.push_directed(other + 4 * (i % 2), make_write(other, other_head + 16'(i),
                                   model.job.context_id[other], 32));
       end
-      generated_next[other] = other_head + 16'(beside);
+      generated_next[other] = other_head + 16'(beside_writes[other]);
     end
     u_producers.push_directed(s, make_write(s, head, context_id, bytes));
     generated_next[s] = head + 16'(count + 1);
@@ -821,10 +824,17 @@
     // under the 16 idle cycles after which the open line is sent anyway. With twelve, the line of stream
     // 2 goes out twice on the design as it is, because the idle flush leaves before the last record.
     u_axi.set_pressure(100, 100, 100, 100, 2, 2, 1'b0);
-    stall_after_run(0, 5, 12, 6);
-    stall_after_run(1, 3, 20, 6);
-    stall_after_run(2, 5, 12, 6);
-    stall_after_run(3, 7, 8, 6);
+    beside_writes = '{6, 6, 6, 6};
+    stall_after_run(0, 5, 12);
+    stall_after_run(1, 3, 20);
+    stall_after_run(2, 5, 12);
+    stall_after_run(3, 7, 8);
+
+    // Beside ten writes of stream 3 and three of stream 0, so that the last record of the run is read
+    // together with one of stream 0 instead of alone
+    beside_writes = '{3, 0, 0, 10};
+    stall_after_run(2, 3, 12);
+    beside_writes = '{default: 0};
     u_producers.set_paused(1'b0);
   endtask
 
