@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it and recomputing its budgets. Rows R1 to
 R11 are the findings of that review. The fixed plan was reviewed again, and
-rows S1 to S4 are the cases that still failed. Rows L1 to L8 are later
+rows S1 to S4 are the cases that still failed. Rows L1 to L9 are later
 findings, from writing the specification and from the RTL and its
-testbench; L1 to L7 changed the design, and L8 is open. Rows E1 to E8, under
+testbench; L1 to L8 changed the design, and L9 is open. Rows E1 to E8, under
 `Next stepping`_, review the text of the next stepping. Every fix is part of the specification
 (``doc/specification.rst`` and ``doc/interface.rst``).
 
@@ -280,19 +280,43 @@ run.
      - ``test=core_reset``, ``make four-state``, the sign-off crossings check.
    * - L8
      - Found while a check for mutant 2 was written (``doc/verification.rst``,
-       survivors). When a stall begins while the last record committed
-       before it is still being read, the stall's flush leaves one cycle
-       before that record reaches the line packer, and the record goes out
-       as a second partial line of the same address. Every byte is still
-       written once with its strobe, so memory contents and order are right,
-       but the stall costs one more AXI write than the interface text on
-       stall flushes implies.
+       Coverage and mutants). When a stall begins while the last record
+       committed before it is still being read, the stall's flush request
+       counted the reads only up to stage R0. The flush left one cycle
+       before that record reached the line packer, and the record went out
+       as a second partial line of the same address. Every byte was still
+       written once with its strobe, so memory contents and order were
+       right, but the stall cost one more AXI write than the interface text
+       on stall flushes allows. Six of seven trials failed, each with one
+       line written twice.
      - minor
-     - Open. The RTL is frozen and the change would move port cycles; a fix
-       is to count the records past stage R0 in the flush request.
-     - ``test=stall_flush`` (``make stall-flush``), outside the bench: it
-       fails on the design as it is (six lines written twice in seven
-       trials) and is listed in ``signoff/pending``.
+     - The read path holds a stall's flush request until the line packer
+       has taken every record of the stream past R0, counted per stream
+       (commit 2f949e8). The port cycles change only across such stalls, so
+       the trace reference takes the same fix as a patch
+       (``tests/cases/trace/stall_flush_hold.patch``).
+     - ``test=stall`` (the twelve stall-flush trials after its traffic) and
+       ``test=stall_flush`` (the trials alone, ``make stall-flush``). The
+       trace comparison of commit 8fe77b5 matches the patched reference in
+       all thirteen runs (``runs/trace_comparison.rst``).
+   * - L9
+     - Found while the stall-flush trials were extended. Stream 2 commits
+       five 12-byte writes up to its buffer end while the other three
+       streams each send twelve 32-byte writes. Their read pairs go first,
+       and the last record of the run waits in its commit queue for more
+       than 16 cycles after the packer took the stream's previous record.
+       The packer's idle flush then sends the open line without it, and
+       the record goes out as a second partial line of the same address.
+       As in L8, memory contents are right and one AXI write is added. The
+       interface text sends a second partial line only for a later commit,
+       and this record was committed before the flush.
+     - minor
+     - Open. The design counts idle cycles from the packer's last take of
+       the stream. A fix would also hold the idle flush while a record of
+       the stream is queued or in flight, as the stall's flush request does.
+     - None. The stall-flush trials use six writes beside the run, which
+       keeps the wait under 16 cycles; with twelve the trial fails on the
+       design at commit 8fe77b5.
 
 Next stepping
 -------------

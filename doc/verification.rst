@@ -40,10 +40,12 @@ Testbench runs
 The testbench (``tb/``) has twelve runs, selected with ``+test=NAME``. Each
 prints its phases and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the
 first error. ``make bench`` runs all twelve through the sign-off command's
-bench check. A thirteenth run, ``stall_flush``, fails on the design as it is
-and stands outside the bench (see `Stall flush run`_). The testbench sets its own ``WINDOW_DEPTH`` to 192, the
-design's default, because the front ends and the save image depend on it.
-Change both together.
+bench check, whose design check allows twelve runs at most. The ``stall`` run
+therefore also takes the stall-flush trials once its own traffic has drained
+(see `Stall flush trials`_), and ``+test=stall_flush`` runs the trials alone
+from reset for ``make stall-flush``. The testbench sets its own
+``WINDOW_DEPTH`` to 192, the design's default, because the front ends and the
+save image depend on it. Change both together.
 
 Besides the model, every run checks these rules in every cycle:
 
@@ -102,7 +104,8 @@ Besides the model, every run checks these rules in every cycle:
    * - ``stall``
      - One stream at its buffer end while the others run, a ``SIZE`` write
        that does not release it and one that does, a stall right after a
-       context change, and a stall on the return to a full context.
+       context change, and a stall on the return to a full context. Then the
+       twelve stall-flush trials.
    * - ``preempt``
      - A save in mid-traffic with writes waiting at the ports, a new job
        from sequence 0 with the base taken when hold falls, its save, a
@@ -366,11 +369,22 @@ Trace comparison
 
 The trace reference is commit 2522db1, the first commit whose clean
 checkout passed the sign-off bench check, and ``tests/trace_reference`` holds
-it. ``scripts/trace_compare.sh`` builds the reference RTL from that commit and
-the current RTL, runs every testbench workload on both with the current
-testbench and ``+trace``, and compares every output port in every core cycle.
-Every restructuring for timing or area must pass it. On the RTL of commit
-ef31ba8, all twelve workloads matched (``runs/trace_comparison.rst``).
+it. A fix that changes the port cycles on purpose is ported to the reference
+RTL as a patch in ``tests/cases/trace/``, and ``tests/trace_reference`` lists
+it after the commit. ``scripts/trace_compare.sh`` takes the reference RTL
+from that commit, applies each listed patch without fuzz, and fails when one
+does not apply exactly. It builds the patched reference and the current RTL,
+runs the twelve bench runs and ``stall_flush`` on both with the current
+testbench and ``+trace``, and compares every output port in every core
+cycle. ``TRACE_ONLY=NAME`` limits it to the runs whose plusargs contain
+NAME. Every restructuring for timing or area must pass it.
+
+The one patch, ``tests/cases/trace/stall_flush_hold.patch``, carries the fix
+of review row L8 (commit 2f949e8) to the reference's read path. On commit
+8fe77b5 all thirteen runs matched the patched reference. Without the patch,
+``stall`` and ``stall_flush`` differ and the other eleven match, so the fix
+changed the ports only across the stall-flush trials
+(``runs/trace_comparison.rst``).
 
 During the area pass one change failed it and was undone. Holding the resume
 read data in the idle write skid register with one read in flight (commit
@@ -406,40 +420,73 @@ no unknown sample. ``make four-state-selftest`` shows the check failing on a
 design with ``prodw_hold`` left floating. Only three of the twelve runs go
 through this check.
 
-Stall flush run
----------------
+Stall flush trials
+------------------
 
 ``doc/interface.rst`` (Writes and their order in memory) sends a partial line
 when its stream stalls, and a later commit into the same line sends another
 partial line. A stall's flush must therefore carry every byte committed
-before the stall. The directed run ``stall_flush`` checks this. In seven
-trials over the four streams, a run of 2 to 12 writes of one stream commits
-back to back up to its buffer end while the write that does not fit already
-waits in the window, so that the stall begins while the last records are
-still being read. From the first commit of the run to the ``SIZE`` write that
-releases the stall, every 64-byte line of that stream must be written at most
-once. The runs end inside a line, on a line boundary, and one starts in the
-middle of a line. The last two trials run under AXI back-pressure. The run
-takes about 2,300 core cycles.
+before the stall. The stall-flush trials check this. In each trial a run of 2
+to 12 writes of one stream commits back to back up to its buffer end while
+the write that does not fit already waits in the window, so that the stall
+begins while the last records are still being read. From the first commit of
+the run to the ``SIZE`` write that releases the stall, every 64-byte line of
+that stream must be written at most once.
 
-The run fails on the design as it is, so it stands as a listed miss with
-review row L8 (``doc/design_review.rst``) and is not one of the bench runs in
-``design.json``. The sign-off bench and mutant checks need every bench run to
-pass on the design. ``make stall-flush`` runs it in the four-state simulator,
-prints ``stall-flush: PASS`` or ``stall-flush: FAIL`` with the first line
-written twice, and exits non-zero on a fail. It is not part of CI. On the
-design at commit e436a27 six of the seven trials fail, each with one line
-written twice, and only the run that ends on a line boundary passes:
+Seven trials run on an otherwise quiet unit. Their runs end inside a line, on
+a line boundary, and one starts in the middle of a line, and the last two run
+under AXI back-pressure. Four more, one per stream, run beside six 32-byte
+writes of each of the other three streams. Their read pairs go ahead of the
+run's last record, which then reaches the read path several cycles after the
+others. The last trial runs stream 2 beside ten writes of stream 3 and three
+of stream 0, so that its last record is read together with one of stream 0
+(`Checks added for the mutants`_).
+
+The ``stall`` run takes the twelve trials after its own traffic has drained.
+``make stall-flush`` runs ``+test=stall_flush``, the trials alone from reset,
+in the four-state simulator. It prints one line per trial, then
+``stall-flush: PASS`` or ``stall-flush: FAIL`` with the first line written
+twice, and exits non-zero on a fail. The twelve trials take about 2,200 core
+cycles in either run.
+
+Before commit 2f949e8 the trials failed (review row L8 in
+``doc/design_review.rst``). The stall's flush request counted the reads only
+up to stage R0, so the flush left one cycle before the last record reached
+the line packer, and that record went out as a second partial line of the
+same address. Commit 2f949e8 holds the request in the read path until the
+packer has taken every record of the stream past R0. The table gives
+``make stall-flush`` with the testbench of commit 8fe77b5 on four designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - RTL
+     - Result
+   * - Current (commit 8fe77b5)
+     - PASS, every line of the twelve trials written once
+   * - Trace reference 2522db1
+     - FAIL, 10 lines written twice. Only the run that ends on a line
+       boundary and the last trial pass.
+   * - Trace reference with ``tests/cases/trace/stall_flush_hold.patch``
+     - PASS
+   * - Current with the change of 2f949e8 reversed, in a copy outside the
+       repository
+     - FAIL, the same 10 lines written twice
+
+Lines of the run on the trace reference:
 
 .. code-block:: text
 
-   stall_flush: FAIL, stream 0 line 0100400000 written 2 times across its stall
-   stall-flush: FAIL, 6 lines written more than once across a stall, the first: stream 0 line 0100400000 written 2 times across its stall
+   stall_flush: stream 2 offset 652 to 712, 3 line writes on 2 lines
+   stall_flush: FAIL, stream 2 line 0300c00280 written 2 times across its stall
+   stall-flush: FAIL, 10 lines written more than once across a stall, the first: stream 0 line 0100400000 written 2 times across its stall
 
-On a copy of the RTL outside the repository in which the stall's flush waits
-until the read path holds no record of the stream past stage R0, the run
-passed, and so did the twelve bench runs. That change was not committed,
-because the RTL is frozen.
+The trials beside other streams keep the last record's wait under the packer's
+16 idle cycles. With twelve writes beside instead of six, the last record of
+stream 2's run waits longer, the packer's idle flush sends the line without
+it, and the line is written twice on the design at 8fe77b5. This is review row
+L9, which is open. No run covers it.
 
 Coverage and mutants
 --------------------
@@ -454,11 +501,11 @@ Checks added for the mutants
 
 The sign-off command's mutant check at commit 42e9630 caught 24 of the 30
 mutants drawn over all modules and 14 of the 20 in control logic. Three checks
-were added to the testbench for the survivors. Each follows from the
-specification and not from the RTL's structure. Each was seen to fail on a
-copy of the design with one surviving mutant switched on (the numbers are
-those of the sign-off report's ``mutants.csv``), and to pass on the design as
-it is.
+were added to the testbench for the survivors, and a fourth after the fix of
+review row L8. Each follows from the specification and not from the RTL's
+structure. Each was seen to fail on a copy of the design with one surviving
+mutant switched on (the numbers are those of the sign-off report's
+``mutants.csv``), and to pass on the design as it is.
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +553,29 @@ it is.
      - 33 (the score of another port used), 90 and 99 (control: port 5 with
        one entry not a candidate, a head write at port 0 not first while the
        pointer is at ports 1 to 5)
+   * - Stalls beside other streams (``stall``)
+     - The stall-flush trials (`Stall flush trials`_) with writes of the other
+       streams beside the run, so that the run's last record is read several
+       cycles after the others, alone or together with a record of another
+       stream. Every line of the stalled stream is written at most once from
+       the first commit of the run to the release.
+     - ``doc/interface.rst``, Writes and their order in memory (a partial
+       line when the stream stalls, another only for a later commit)
+     - 2 (no record of stream 2 in the second read lane of schedule stage A
+       counts as in flight, so a stall's flush request can rise two cycles
+       early)
 
 The figures of the mutant check with these checks are given under `Status`_.
+
+Mutant 2 survived until commit 8fe77b5. Before the fix of review row L8 the
+design itself sent a stall's flush early, so no check could tell the mutant
+from the design. After the fix, the seven quiet trials (at 232e65a) and the
+four trials beside six writes of each other stream (at b05f18a) still passed
+with it, because in each trial of stream 2 the run's last record was read
+alone in the first lane, or behind a record of its own stream. In the trial beside ten
+writes of stream 3 and three of stream 0, that record is read in the second
+lane beside one of stream 0, and the ``stall`` run fails on the mutant with
+the line of stream 2 at 0x0300c209c0 written twice.
 
 These survivors remain, because no check that the specification supports can
 see them:
@@ -518,26 +586,14 @@ see them:
 
    * - Mutant
      - Reason
-   * - 2
-     - Stream 2 counts no record in schedule stage A as in flight, so the
-       flush request of a stall rises up to two cycles early. When a stall
-       begins while the last record committed before it is still being read,
-       the design as it is already sends the stall's flush one cycle before
-       that record reaches the packer, because the request counts no record
-       past R0, and the record goes out as a second partial line of the same
-       address. The run ``stall_flush`` (`Stall flush run`_), which checks
-       that each line is written once across a stall, fails on the design as
-       it is. The mutant changes only
-       how bytes are split into lines, which ``doc/interface.rst`` leaves
-       free.
    * - 20
      - A displaced read pair loses the flush mark of its second lane. This
        shows only when that lane carries the first record after a context
        swap, a head write displaces exactly that pair, and the record's
        address continues the old context's open line (overlapping regions
        with equal offsets). No short test at the ports can place a
-       displacement on one chosen pair, and the outcome would again be a
-       different split into lines.
+       displacement on one chosen pair, and the outcome would be a different
+       split into lines.
    * - 29
      - Sets the flush mark of the second lane of stage A in cycles in which
        that lane holds no read. Every use of the mark is gated by the lane's
@@ -569,27 +625,53 @@ Status
 ------
 
 The twelve runs passed the sign-off bench check at the trace reference
-(2522db1). The RTL has not changed since commit f1fee22, and the trace
-comparison at ef31ba8 matched it to the reference with the testbench of that
-commit. The cases added to the testbench after ef31ba8 (commits 6ea3075 and
-881f475) have no result recorded in ``runs/``. The Murphi models and their
-planted faults were run as ``model/README.rst`` records. CI runs the
-floorplan and scan check after placement and the equivalence of the
-synthesized and placed netlists with the RTL. The scan shift simulation and
-the four-state run pass as described above. In the CI runs of the sign-off
-command before the checks of `Checks added for the mutants`_, coverage
-reached 99.6% of lines and 97.8% of branches, and 24 of 30 drawn mutants and
-14 of 20 in control logic were caught.
+(2522db1). The Murphi models and their planted faults were run as
+``model/README.rst`` records. CI runs the floorplan and scan check after
+placement and the equivalence of the synthesized and placed netlists with the
+RTL. The scan shift simulation and the four-state run pass as described
+above.
 
-With those checks (testbench of commit 611e567, RTL unchanged), the sign-off
-command's design, bench and coverage checks passed, with the twelve runs
-taking 24.3 s of simulation together (20.8 s before) and coverage unchanged
-at 99.6% of lines and 97.8% of branches. Its mutant check caught 27 of the 30
-drawn mutants (90%, bar 85%) and 16 of the 20 in control logic (80%, bar
-70%). The trace comparison matched all twelve runs, ``smoke`` (2,552 cycles)
-and ``random`` (4,399 cycles) among them with their new phases. The row of
-``signoff/pending`` that holds the first mutant bar open no longer covers a
-failure. Layout results are in ``runs/runs.rst``.
+The table gives the sign-off command's function checks (``signoff run
+signoff/kalymnos_sou.toml -j 4 --only design,bench,coverage,mutants``, and
+without coverage at 232e65a) and the trace comparison. Before the checks of
+`Checks added for the mutants`_, CI runs of the sign-off command had reached
+99.6% of lines and 97.8% of branches, with 24 of 30 drawn mutants and 14 of
+20 in control logic caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Check
+     - 611e567 (RTL of f1fee22)
+     - 232e65a (seven quiet stall-flush trials)
+     - 8fe77b5 (twelve trials)
+   * - Design and bench
+     - pass, 24.3 s of simulation
+     - pass, 31.6 s of simulation on a loaded machine
+     - pass, 35.5 s of simulation on a loaded machine
+   * - Lines, branches
+     - 99.6%, 97.8%
+     - not run
+     - 99.6% (1,619 of 1,626), 97.8% (713 of 729)
+   * - Mutants caught, all (bar 85%)
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
+   * - Mutants caught, control (bar 70%)
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+   * - Trace comparison
+     - 12 of 12 runs matched
+     - not run
+     - 13 of 13 runs matched the patched reference
+
+At 611e567 and at 232e65a the surviving mutants were 2, 20, 29, 98, 103, 108
+and 109, and at b05f18a (eleven trials) the same. At 8fe77b5 mutant 2 is
+caught by ``stall``, 13 and 14 were proved to change no output, and 15, 16
+and 18 were set aside by the command's rule for RAM pins and scan mode, with
+others drawn in their place. Layout results are in ``runs/runs.rst``.
 
 Next stepping runs
 ------------------
@@ -618,7 +700,7 @@ and expects 0 in both steppings. The trace comparison of these ten
 runs against the base RTL must match every port in every cycle, because
 nothing differs until a write crosses the buffer end. ``stall`` and
 ``preempt_stall`` are replaced by the two runs below, so the bench keeps
-twelve runs. The run ``stall_flush`` does not apply, since no stream stalls.
+twelve runs. The stall-flush trials do not apply, since no stream stalls.
 
 .. list-table::
    :header-rows: 1
