@@ -34,6 +34,14 @@ mkdir -p $(3)
 FLOW_NETLIST=$(2) FLOW_RESULTS=$(3) FLOW_THREADS=$(LAYOUT_THREADS) laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(4) $(1) > /dev/null || (tail -n 30 $(4); exit 1)
 endef
 
+# One session on a routed revision for its hand-off views: script, database,
+# level, views folder, log, further environment words
+VIEWS_THREADS ?= 4
+define views_run
+mkdir -p $(4)/logs
+VIEWS_DATABASE=$(2) VIEWS_LEVEL=$(3) VIEWS_DIR=$(4) FLOW_THREADS=$(VIEWS_THREADS) $(6) laypnr -no_init -no_splash -exit -threads $(VIEWS_THREADS) -log $(5) $(1) > /dev/null || (tail -n 30 $(5); exit 1)
+endef
+
 # A layout check script that prints PASS and FAIL lines: script, results folder, log
 # One layout check session as a single command line: script, results folder
 layout_check_command = FLOW_RESULTS=$(2) laypnr -no_init -no_splash -exit $(1)
