@@ -21,6 +21,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 .PHONY: eco-source eco-bench eco-trace eco-synth eco-equivalence eco-faults
+.PHONY: views reports views-kalymnos_sou views-kalymnos_sou_eco reports-kalymnos_sou reports-kalymnos_sou_eco views-eco-database
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
@@ -349,7 +350,63 @@ eco-faults: eco-source
 	  echo "eco-faults: PASS, overflow failed with $$name: $$(grep -m 1 -E '^(BENCH FAIL|ERROR)' $$work/run.log | cut -c1-160)"; \
 	done
 
+# Hand-off views of each revision under build/views/LEVEL, from the final
+# database of the revision and the files beside it (doc/integration.rst,
+# Views): GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, and the SDC
+# of each mode. The sessions that write the SDC also report timing in that
+# mode at SS and FF, and make reports adds static IR drop.
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS FF
+
+define views_level
+views-$(1): $(3) $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
+	@echo "views: $(1) in $(VIEWS)/$(1)"
+	@ls -l $(VIEWS)/$(1)/$(1)*
+
+$(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).v &: $(2)/6_final.odb
+	@mkdir -p $(VIEWS)/$(1)
+	cp $(2)/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(VIEWS)/$(1)/$(1).v
+
+$(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1)_SS.spef &: $(2)/6_final.odb $(call stage_files,views_layout)
+	$$(call views_run,flow/views_layout.tcl,$(2)/6_final.odb,$(1),$(VIEWS)/$(1),$(VIEWS)/$(1)/logs/layout.log)
+
+# The kit has one set of RC rules, which the sign-off command also takes for
+# both corners, so the FF (least RC) file is the same extraction
+$(VIEWS)/$(1)/$(1)_FF.spef: $(VIEWS)/$(1)/$(1)_SS.spef
+	cp $$< $$@
+	@echo "views: $$@ is the SS extraction, since the kit has one set of RC rules"
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc): $(VIEWS)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(VIEWS)/$(1)/$(1)_SS.spef constraints/%.sdc $(SDC_FILES) $(call stage_files,views_mode)
+	$$(call views_run,flow/views_mode.tcl,$(2)/6_final.odb,$(1),$(VIEWS)/$(1),$(VIEWS)/$(1)/logs/$$*.log,FLOW_SDC=constraints/$$*.sdc)
+	@grep -E '^Slack:' $(VIEWS)/$(1)/logs/$$*.log
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib): $(VIEWS)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(VIEWS)/$(1)/$(1)_%.spef $(VIEWS)/$(1)/$(1)_func.sdc $(call stage_files,views_model)
+	$$(call views_run,flow/views_model.tcl,$(2)/6_final.odb,$(1),$(VIEWS)/$(1),$(VIEWS)/$(1)/logs/model_$$*.log,VIEWS_CORNER=$$*)
+
+$(VIEWS)/$(1)/reports/ir.log: $(2)/6_final.odb $(VIEWS)/$(1)/$(1)_SS.spef $(VIEWS)/$(1)/$(1)_FF.spef $(VIEWS)/$(1)/$(1)_func.sdc $(call stage_files,views_ir)
+	$$(call views_run,flow/views_ir.tcl,$(2)/6_final.odb,$(1),$(VIEWS)/$(1),$$@)
+
+reports-$(1): $(3) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc) $(VIEWS)/$(1)/reports/ir.log
+	@for mode in $(VIEW_MODES); do grep -E '^Slack:' $(VIEWS)/$(1)/logs/$$$$mode.log | sed "s/^/reports: $(1) $$$$mode /"; done
+	@grep -E '^(Views: .* fed at|.*(Worstcase|Average|Percentage|IR drop))' $(VIEWS)/$(1)/reports/ir.log | sed 's/^/reports: $(1) /'
+endef
+
+# The ECO revision's views need its routed database, which make eco writes
+views-eco-database:
+	@test -f $(ECO)/flow/6_final.odb || { echo "views: FAIL, the ECO database $(ECO)/flow/6_final.odb is missing, so the ECO revision has no views; make eco writes it"; exit 1; }
+
+$(eval $(call views_level,kalymnos_sou,$(FLOW),$(finish_checkpoint)))
+$(eval $(call views_level,kalymnos_sou_eco,$(ECO)/flow,views-eco-database))
+
+views: views-kalymnos_sou views-kalymnos_sou_eco
+
+reports: reports-kalymnos_sou reports-kalymnos_sou_eco
+
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
+	rm -rf $(SYNTH) $(FLOW) $(VIEWS) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
 
 FORCE:
