@@ -250,4 +250,5 @@ and ``flow7_scan_enable_hold.rst`` (flow-7 and its sign-off), and
 (the first, stopped sign-off of flow-10) and ``signoff_whole_flow10_second.rst``
 (the second, which reported every check), and ``drc_probe.rst`` (the rule
 check of flow-10's west strip, whose 125 markers lie on the checker's tile
-edges), and ``clock_skew_closing.rst`` (flow-12, flow-13).
+edges), and ``clock_skew_closing.rst`` (flow-12, flow-13), and ``handoff_views.rst``
+(the hand-off views and reports of the closing base layout).
