@@ -122,10 +122,19 @@ stops::
 
    views: FAIL, the ECO database build/eco/flow/6_final.odb is missing, so the ECO revision has no views; make eco writes it
 
+To try the ECO part of the make rules, the database of the ECO stage's
+two-cell trial patch on the ``flow-12`` base (``flow/eco.tcl`` at commit
+860e38d, not the next stepping) was copied into ``build/eco/flow``, and
+``make views-kalymnos_sou_eco reports-kalymnos_sou_eco`` built every view of
+that level from it, with setup +29.13 ps at SS and hold +5.64 ps at FF, the
+figures that the ECO stage reported for its trial. The copy and its views
+were removed afterwards.
+
 Not run
 -------
 
-The views of the next stepping, whose stage is not on this branch. No view
+The views of the next stepping, whose database was not built for this
+record. No view
 was read back by another tool, and the LEF and GDS were not compared with
 each other. The drop reported here is not the sign-off's, and the sign-off
 command's own reports were not rebuilt.
