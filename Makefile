@@ -22,7 +22,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 .DELETE_ON_ERROR:
 .PHONY: eco-source eco-bench eco-trace eco-synth eco-equivalence eco-faults
 .PHONY: views reports views-kalymnos_sou views-kalymnos_sou_eco reports-kalymnos_sou reports-kalymnos_sou_eco views-eco-database
-.PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush stall-idle-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
 
@@ -196,23 +196,31 @@ four-state-selftest:
 	  tail -n 20 $(FOUR_STATE)/undriven.log; echo "four-state-selftest: FAIL, the run failed for another reason"; exit 1; \
 	fi
 
-# The trials of the stall run alone, from reset: each line written at most
-# once across a stall (doc/design_review.rst, row L8)
-STALL_FLUSH := $(BUILD)/stall_flush
+# Directed stall runs in the four-state simulator: each line written at most
+# once across a stall. stall-flush runs the trials of the stall run alone,
+# from reset (doc/design_review.rst, row L8). stall-idle-flush holds the last
+# record of the run behind other streams' reads for longer than the idle
+# flush waits, and fails on the design as it is (row L9, signoff/pending).
+define stall_run
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(2): run $(1)"
+	@$(call four_state_run,,,+test=$(1)) > $(BUILD)/$(1)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^stall_flush: (stream|FAIL, stream)' $(BUILD)/$(1)/run.log; \
+	  if [ $$status -eq 0 ] && grep -q '^stall_flush: PASS$$' $(BUILD)/$(1)/run.log && grep -q '^BENCH PASS$$' $(BUILD)/$(1)/run.log; then \
+	    echo "$(2): PASS"; \
+	  elif grep -q '^BENCH FAIL' $(BUILD)/$(1)/run.log; then \
+	    echo "$(2): FAIL, $$(grep -m 1 '^BENCH FAIL' $(BUILD)/$(1)/run.log | sed 's/^BENCH FAIL $(1): //')"; exit 1; \
+	  else \
+	    tail -n 20 $(BUILD)/$(1)/run.log; echo "$(2): FAIL, the run did not finish (exit $$status)"; exit 1; \
+	  fi
+endef
 
 stall-flush:
-	@mkdir -p $(STALL_FLUSH)
-	@echo "stall-flush: run stall_flush"
-	@$(call four_state_run,,,+test=stall_flush) > $(STALL_FLUSH)/run.log 2>&1; \
-	  status=$$?; \
-	  grep -E '^stall_flush: (stream|FAIL, stream)' $(STALL_FLUSH)/run.log; \
-	  if [ $$status -eq 0 ] && grep -q '^stall_flush: PASS$$' $(STALL_FLUSH)/run.log && grep -q '^BENCH PASS$$' $(STALL_FLUSH)/run.log; then \
-	    echo "stall-flush: PASS"; \
-	  elif grep -q '^BENCH FAIL' $(STALL_FLUSH)/run.log; then \
-	    echo "stall-flush: FAIL, $$(grep -m 1 '^BENCH FAIL' $(STALL_FLUSH)/run.log | sed 's/^BENCH FAIL stall_flush: //')"; exit 1; \
-	  else \
-	    tail -n 20 $(STALL_FLUSH)/run.log; echo "stall-flush: FAIL, the run did not finish (exit $$status)"; exit 1; \
-	  fi
+	$(call stall_run,stall_flush,stall-flush)
+
+stall-idle-flush:
+	$(call stall_run,stall_idle_flush,stall-idle-flush)
 
 # RTL lint
 lint: $(BUILD)/lint/clean

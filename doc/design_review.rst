@@ -314,9 +314,12 @@ run.
      - Open. The design counts idle cycles from the packer's last take of
        the stream. A fix would also hold the idle flush while a record of
        the stream is queued or in flight, as the stall's flush request does.
-     - None. The stall-flush trials use six writes beside the run, which
-       keeps the wait under 16 cycles; with twelve the trial fails on the
-       design at commit 8fe77b5.
+     - ``test=stall_idle_flush`` (``make stall-idle-flush``), outside the
+       bench, fails on the design: stream 2 stalls after five 12-byte writes
+       beside twelve writes of each other stream, and its line goes out
+       twice. The stall-flush trials of ``test=stall`` use six writes beside
+       the run, which keeps the wait under 16 cycles. The miss stands in
+       ``signoff/pending``.
 
 Next stepping
 -------------

@@ -316,7 +316,7 @@ index 39fd50d..5c6bd27 100644
                        u_axi.address_before_data, u_axi.errors_given));
    endtask
 diff --git a/tb/tb_kalymnos_sou_tests.svh b/tb/tb_kalymnos_sou_tests.svh
-index 61bd5d2..f5d0a37 100644
+index 83338a3..f5d0a37 100644
 --- a/tb/tb_kalymnos_sou_tests.svh
 +++ b/tb/tb_kalymnos_sou_tests.svh
 @@ -446,19 +446,6 @@
@@ -339,7 +339,7 @@ index 61bd5d2..f5d0a37 100644
    // Stop the front ends once hold is up, so that a write can still be presented in its first cycle
    task automatic pause_after_hold();
      while (preempt_phase < 2) begin
-@@ -653,214 +640,6 @@
+@@ -653,232 +640,6 @@
  
    endtask
  
@@ -551,10 +551,28 @@ index 61bd5d2..f5d0a37 100644
 -    stall_flush_verdict();
 -  endtask
 -
+-  // stall_idle_flush: the last record of a stalled run held behind twelve writes of each other stream, longer
+-  // than the 16 idle cycles after which the open line is sent (review row L9); outside the bench, since the
+-  // design as it is writes the line twice (make stall-idle-flush)
+-  task automatic test_stall_idle_flush();
+-    watchdog_limit = 20000;
+-    start_up();
+-    program_all(32'h0001_0000, 32'h0001_0000);
+-    write_ok(REG_CTRL, 32'h1);
+-    restart_generation();
+-    u_axi.set_pressure(100, 100, 100, 100, 2, 2, 1'b0);
+-    beside_writes = '{12, 12, 12, 12};
+-    stall_after_run(2, 5, 12);
+-    beside_writes = '{default: 0};
+-    u_producers.set_paused(1'b0);
+-    final_checks();
+-    stall_flush_verdict();
+-  endtask
+-
    // preempt: save in mid-traffic, a new job, its save, resume of the first job, resume of the second
    task automatic test_preempt();
      int tag_table;
-@@ -953,47 +732,9 @@
+@@ -971,47 +732,9 @@
      final_checks();
    endtask
  
@@ -604,7 +622,7 @@ index 61bd5d2..f5d0a37 100644
      // Full port buffers and no write presented just before the request, then a write that must wait in hold
      set_phase("save with a write waiting behind full port buffers as hold rises");
      cycles(30);
-@@ -1041,7 +782,466 @@
+@@ -1059,7 +782,466 @@
        restart_generation();
      end
  
@@ -1071,12 +1089,13 @@ index 61bd5d2..f5d0a37 100644
    endtask
  
    // axi_errors: back-pressure on every channel, error responses on commits, saves and resumes
-@@ -1509,10 +1709,9 @@
+@@ -1527,11 +1709,9 @@
        "random": test_random();
        "wrap": test_wrap();
        "contexts": test_contexts();
 -      "stall": test_stall();
 -      "stall_flush": test_stall_flush();
+-      "stall_idle_flush": test_stall_idle_flush();
 +      "overflow": test_overflow();
        "preempt": test_preempt();
 -      "preempt_stall": test_preempt_stall();

@@ -861,6 +861,24 @@
     stall_flush_verdict();
   endtask
 
+  // stall_idle_flush: the last record of a stalled run held behind twelve writes of each other stream, longer
+  // than the 16 idle cycles after which the open line is sent (review row L9); outside the bench, since the
+  // design as it is writes the line twice (make stall-idle-flush)
+  task automatic test_stall_idle_flush();
+    watchdog_limit = 20000;
+    start_up();
+    program_all(32'h0001_0000, 32'h0001_0000);
+    write_ok(REG_CTRL, 32'h1);
+    restart_generation();
+    u_axi.set_pressure(100, 100, 100, 100, 2, 2, 1'b0);
+    beside_writes = '{12, 12, 12, 12};
+    stall_after_run(2, 5, 12);
+    beside_writes = '{default: 0};
+    u_producers.set_paused(1'b0);
+    final_checks();
+    stall_flush_verdict();
+  endtask
+
   // preempt: save in mid-traffic, a new job, its save, resume of the first job, resume of the second
   task automatic test_preempt();
     int tag_table;
@@ -1511,6 +1529,7 @@
       "contexts": test_contexts();
       "stall": test_stall();
       "stall_flush": test_stall_flush();
+      "stall_idle_flush": test_stall_idle_flush();
       "preempt": test_preempt();
       "preempt_stall": test_preempt_stall();
       "axi_errors": test_axi_errors();
