@@ -66,9 +66,10 @@ DRC_CHECKPOINT=$(2) FLOW_RESULTS=$(3) FLOW_THREADS=$(CHECK_THREADS) openroad -no
 grep -E '^(Kind|Check):' $(3)/check_drc.log
 endef
 
-# Layout picture, through OpenROAD's image writer
+# Layout picture through KLayout's Python module: GDS, picture, log
 define picture_run
-QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) openroad -no_init -no_splash -exit flow/picture.tcl > $(3) 2>&1
+$(or $(PYTHON_EXE),python3) scripts/layout_picture.py --gds $(1) --out $(2) > $(3) 2>&1 || (cat $(3); exit 1)
+tail -n 1 $(3)
 endef
 
 # Four-state simulation: file list, top, log
