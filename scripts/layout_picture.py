@@ -159,7 +159,7 @@ def main():
     # Draw the whole block
     # A wire is far below a pixel here, so each layer is drawn as the number of
     # wires that cross a pixel, every wire taking 5% of the wire color.
-    main_pixel = round(0.36 / dbu)
+    main_pixel = round(0.38 / dbu)
     main = Raster(die, main_pixel)
     core = main.share(outline)
     view = numpy.empty((main.rows, main.columns, 3))
