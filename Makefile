@@ -144,7 +144,7 @@ SCAN_WORK ?= $(BUILD)/scan/shift
 
 $(FLOW)/3_place.scan: $(place_checkpoint)
 
-$(FLOW)/6_final.v $(FLOW)/6_final.def: $(finish_checkpoint)
+$(FLOW)/6_final.v $(FLOW)/6_final.def $(FLOW)/6_final.gds: $(finish_checkpoint)
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	SCAN_SIMULATOR="$(scan_shift_simulator)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_WORK)
@@ -269,9 +269,8 @@ check-drc-open: $(DRC_DEF)
 
 # Picture of the routed layout for the README (doc/layout.png, generated and
 # committed with this target as its generator)
-picture: $(FLOW)/6_final.def
-	$(call picture_run,$(FLOW)/6_final.def,doc/layout.png,$(FLOW)/picture.log)
-	@echo "picture: doc/layout.png from $(FLOW)/6_final.def"
+picture: $(FLOW)/6_final.gds
+	$(call picture_run,$(FLOW)/6_final.gds,doc/layout.png,$(FLOW)/picture.log)
 
 # What CI runs on every landing, side by side where one step does not need
 # another (CI_CORES sets the cores they share, all of the machine's by default)
