@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco eco-patch eco-equivalence eco-scan-shift eco-timing equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
 
@@ -289,7 +289,70 @@ signoff:
 	cat $(BUILD)/signoff_run.log; \
 	exit $$status
 
+# Functional ECO on the routed base (flow/README.rst, Functional ECO). The ECO
+# netlist comes from the changed RTL (make eco-synth); the patch is the
+# difference between it and the base layout, applied by flow/eco.tcl.
+ECO := $(BUILD)/eco
+ECO_SYNTH ?= $(ECO)/synth
+ECO_NETLIST ?= $(ECO_SYNTH)/kalymnos_sou.v
+ECO_PATCH := $(ECO)/patch/eco.patch
+ECO_FLOW := $(ECO)/flow
+ECO_THREADS ?= 4
+ECO_BASE_DATABASE ?= $(finish_checkpoint)
+ECO_BASE_NETLIST ?= $(FLOW)/6_final.v
+ECO_BASE_SCAN ?= $(FLOW)/3_place.scan
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+  OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
+  $(addprefix $(KIT_LIB_DIR)/,fakeram7_64x256.lib fakeram7_128x64.lib fakeram7_256x32.lib)
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-synth $(NETLIST) --eco $(ECO_NETLIST) \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out \
+	  --patch $@ --report $(ECO)/patch/eco_patch.rpt
+
+eco: $(ECO_FLOW)/6_final.odb
+
+$(ECO_FLOW)/6_final.odb: LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_FLOW)/6_final.odb: export ECO_BASE_DATABASE := $(ECO_BASE_DATABASE)
+$(ECO_FLOW)/6_final.odb: export ECO_BASE_SCAN := $(ECO_BASE_SCAN)
+$(ECO_FLOW)/6_final.odb: export ECO_PATCH := $(ECO_PATCH)
+$(ECO_FLOW)/6_final.odb: $(ECO_PATCH) $(ECO_BASE_DATABASE) $(ECO_BASE_SCAN) $(call stage_files,eco) $(SDC_FILES)
+	$(call layout_run,flow/eco.tcl,$(NETLIST),$(ECO_FLOW),$(ECO_FLOW)/eco.log)
+
+$(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.scan: $(ECO_FLOW)/6_final.odb
+
+# Equivalence of the ECO netlist, with its scan chains, with the changed RTL
+eco-equivalence: $(BUILD)/equivalence/eco/pass
+
+$(BUILD)/equivalence/eco/pass: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/inputs.txt $(EQUIVALENCE_SCRIPT)
+	$(call equivalence_run,$(ECO_SYNTH),$(ECO_FLOW)/6_final.v,$(BUILD)/equivalence/eco,scan)
+	@touch $@
+
+# Scan shift through every chain of the ECO netlist, the new flops included
+eco-scan-shift: $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.scan
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FLOW)/6_final.v SCAN_CHAINS=$(ECO_FLOW)/6_final.scan SCAN_WORK=$(BUILD)/scan/eco
+
+# Setup and hold of the base and the ECO in both modes at SS and FF, on
+# extracted wires (runs/eco_stage.rst)
+ECO_TIMING := $(ECO)/timing
+eco-timing: $(ECO_FLOW)/6_final.odb
+	@mkdir -p $(ECO_TIMING)
+	@for design in base eco; do \
+	  for mode in func shift; do \
+	    database=$(ECO_BASE_DATABASE); [ $$design = eco ] && database=$(ECO_FLOW)/6_final.odb; \
+	    echo "eco-timing: $$design $$mode"; \
+	    TIMING_DATABASE=$$database TIMING_NAME=$${design}_$$mode FLOW_SDC=constraints/$$mode.sdc FLOW_THREADS=$(ECO_THREADS) \
+	      $(call layout_check_command,flow/eco_timing.tcl,$(ECO_TIMING)) > $(ECO_TIMING)/$${design}_$$mode.log 2>&1 \
+	      || { tail -n 20 $(ECO_TIMING)/$${design}_$$mode.log; exit 1; }; \
+	    grep '^Slack:' $(ECO_TIMING)/$${design}_$$mode.log; \
+	  done; \
+	done
+
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
+	rm -rf $(SYNTH) $(FLOW) $(ECO)/patch $(ECO)/flow $(ECO)/timing $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
 
 FORCE:

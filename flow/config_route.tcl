@@ -100,3 +100,15 @@ set finish(cell_gds) {}
 foreach vt {L R SL} {
   lappend finish(cell_gds) $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+
+# Functional ECO on the routed base (flow/eco.tcl)
+# New cells and nets take this prefix; the patch script gives the same one.
+set eco(prefix) eco_
+set eco(tie_low) TIELOx1_ASAP7_75t_L
+set eco(tie_high) TIEHIx1_ASAP7_75t_L
+set eco(place_rounds) 30
+# Margins of the repair on extracted wires, as after routing in the route stage
+set eco(setup_margin) 0
+set eco(hold_margin) 0
+# Cells added, moved or removed in all, by the statement of work
+set eco(max_changed) 300

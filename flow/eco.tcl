@@ -1,0 +1,657 @@
+# Functional ECO on the routed base
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] config_route.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set_thread_count $thread_count
+file mkdir $reports_dir
+
+set base_database [setting_from_env ECO_BASE_DATABASE build/flow/6_final.odb]
+set base_scan [setting_from_env ECO_BASE_SCAN build/flow/3_place.scan]
+set patch_file [setting_from_env ECO_PATCH build/eco/patch/eco.patch]
+
+# Read the base and take its fillers out
+read_stage $base_database
+set_extraction_rules_file $extraction_rules
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+
+# Record each base instance's master and location
+array set base_master {}
+array set base_location {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set base_master($name) [[$inst getMaster] getName]
+  set base_location($name) [$inst getLocation]
+}
+puts "ECO: base $base_database, [array size base_master] instances without fillers"
+
+# Keep capacity in hand as the route stage does, and route the base globally
+foreach {layer share} $groute(adjustments) {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_iterations $groute(congestion_iterations) \
+  -congestion_report_file $reports_dir/eco_congestion_base.rpt
+estimate_parasitics -global_routing
+puts "ECO: base timing on global routes"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+
+# Net of a patch reference, by its database name or its plain name
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "ECO: net $name of the patch is not in the base"
+  }
+  return $net
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    lappend ::eco_new_nets $name
+    set ::eco_new_net_names($name) 1
+  }
+  return $net
+}
+
+# Tie cell of its own for each constant input
+proc eco_tie_net {value} {
+  set block [ord::get_db_block]
+  set master [expr {$value ? $::eco(tie_high) : $::eco(tie_low)}]
+  set index [llength $::eco_ties]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $::eco(prefix)tie_$index]
+  set net [eco_new_net $::eco(prefix)tie_net_$index]
+  [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+  lappend ::eco_ties $inst
+  return $net
+}
+
+proc eco_source_net {words} {
+  set kind [lindex $words 0]
+  switch -- $kind {
+    new {return [eco_new_net [lindex $words 1]]}
+    base {return [eco_find_net [lindex $words 1]]}
+    tie {return [eco_tie_net [lindex $words 1]]}
+    default {error "ECO: unknown source $words"}
+  }
+}
+
+proc eco_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+# Apply the patch: new cells, their connections and the rewired base pins
+set eco_new_nets {}
+array set eco_new_net_names {}
+set eco_ties {}
+set eco_new_insts {}
+set eco_registers {}
+set eco_dropped {}
+set eco_clock_pins {}
+set eco_old_nets {}
+set eco_touched_nets {}
+array set eco_neighbours {}
+set patch [open $patch_file r]
+while {[gets $patch line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set kind [lindex $line 0]
+  switch -- $kind {
+    gate - register {
+      set name [lindex $line 1]
+      set master_name [lindex $line 2]
+      if {$kind eq "register"} {
+        # New flops are scan flops of the same flavour, as the floorplan swaps them
+        if {![regexp {^(DFFHQNx[0-9]+)_ASAP7_75t_(\w+)$} $master_name -> flop flavour]} {
+          error "ECO: register $name is a $master_name, which has no scan twin"
+        }
+        set master_name $scan_swap($flop)_ASAP7_75t_$flavour
+      }
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "ECO: no master $master_name"
+      }
+      if {[$block findInst $name] ne "NULL"} {
+        error "ECO: instance $name is in the base already"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      lappend eco_new_insts $inst
+      if {$kind eq "register"} {
+        lappend eco_registers $inst
+      }
+    }
+    connect {
+      set inst [$block findInst [lindex $line 1]]
+      set iterm [eco_iterm $inst [lindex $line 2]]
+      if {[lindex $line 3] eq "clock"} {
+        lappend eco_clock_pins $iterm
+      } else {
+        $iterm connect [eco_source_net [lrange $line 3 end]]
+      }
+    }
+    reconnect {
+      set inst [$block findInst [lindex $line 1]]
+      if {$inst eq "NULL"} {
+        error "ECO: instance [lindex $line 1] of the patch is not in the base"
+      }
+      set iterm [eco_iterm $inst [lindex $line 2]]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [eco_source_net [lrange $line 3 end]]
+      if {$old ne "NULL"} {
+        lappend eco_old_nets [$old getName]
+      }
+    }
+    neighbours {
+      set eco_neighbours([lindex $line 1]) [lrange $line 2 end]
+    }
+    remove {
+      lappend eco_dropped [lindex $line 1]
+    }
+    default {
+      error "ECO: unknown patch line: $line"
+    }
+  }
+}
+close $patch
+puts "ECO: [llength $eco_new_insts] cells added, [llength $eco_ties] tie cells, [llength $eco_old_nets] base pins rewired"
+
+# Remove the base cells that no load reads any more
+proc eco_sweep {net} {
+  if {[llength [$net getBTerms]] > 0 || [$net isSpecial]} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  set removed 0
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      return 0
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        return 0
+      }
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    lappend ::eco_removed [$driver getName]
+    odb::dbInst_destroy $driver
+    incr removed
+  }
+  odb::dbNet_destroy $net
+  if {$driver ne ""} {
+    foreach name [lsort -unique $inputs] {
+      lappend ::eco_touched_nets $name
+      set input [[ord::get_db_block] findNet $name]
+      if {$input ne "NULL"} {
+        incr removed [eco_sweep $input]
+      }
+    }
+  }
+  return $removed
+}
+set eco_removed {}
+
+# Sweep behind the rewired pins
+foreach name [lsort -unique $eco_old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    eco_sweep $net
+  }
+}
+
+# Take out the registers that the ECO netlist no longer has, and close their
+# scan chains behind them
+set chain_file [open $base_scan r]
+set chain_text [read $chain_file]
+close $chain_file
+set dropped_inputs {}
+foreach name $eco_dropped {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: register $name to remove is not in the base"
+  }
+  set output [[$inst findITerm QN] getNet]
+  set chain_input [[$inst findITerm SI] getNet]
+  set chain_loads {}
+  foreach iterm [$output getITerms] {
+    if {$iterm eq [$inst findITerm QN]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      error "ECO: register $name to remove still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend chain_loads $iterm
+  }
+  set chain_ports [$output getBTerms]
+  foreach iterm $chain_loads {
+    $iterm disconnect
+    $iterm connect $chain_input
+  }
+  foreach bterm $chain_ports {
+    $bterm disconnect
+    $bterm connect $chain_input
+  }
+  lappend eco_touched_nets [$chain_input getName]
+  set data [[$inst findITerm D] getNet]
+  lappend eco_removed $name
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {$data ne "NULL"} {
+    lappend eco_old_nets [$data getName]
+    lappend dropped_inputs [$data getName]
+  }
+
+  # Drop it from its chain's list
+  set lines [split $chain_text \n]
+  set index [lsearch -exact $lines $name]
+  if {$index < 0} {
+    error "ECO: register $name is not in $base_scan"
+  }
+  set lines [lreplace $lines $index $index]
+  for {set header [expr {$index - 1}]} {$header >= 0} {incr header -1} {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} [lindex $lines $header] -> chain clock count]} {
+      lset lines $header "chain $chain $clock [expr {$count - 1}]"
+      break
+    }
+  }
+  set chain_text [join $lines \n]
+}
+puts "ECO: [llength $eco_dropped] registers removed"
+foreach name [lsort -unique $dropped_inputs] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    eco_sweep $net
+  }
+}
+
+puts "ECO: [llength $eco_removed] base cells removed that drove nothing any more"
+
+# Place the new cells where their connections pull them
+# Each cell goes to the mean of the pins it connects to, the base pins fixed,
+# repeated until the new cells settle among themselves.
+proc eco_pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[info exists ::eco_point($inst)]} {
+    return $::eco_point($inst)
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc eco_net_points {net self} {
+  set points {}
+  set new [info exists ::eco_new_net_names([$net getName])]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $self} {
+      continue
+    }
+    # A base net pulls only by its driver, so that a wide net does not spread the cell
+    if {!$new && ![$iterm isOutputSignal] && ![info exists ::eco_point($inst)]} {
+      continue
+    }
+    if {[info exists ::eco_point($inst)] && $::eco_point($inst) eq ""} {
+      continue
+    }
+    lappend points [eco_pin_point $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  return $points
+}
+
+set placed_insts [concat $eco_new_insts $eco_ties]
+foreach inst $placed_insts {
+  set eco_point($inst) ""
+}
+for {set round 0} {$round < $eco(place_rounds)} {incr round} {
+  foreach inst $placed_insts {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend points {*}[eco_net_points $net $inst]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set eco_point($inst) [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+}
+foreach inst $placed_insts {
+  if {$eco_point($inst) eq ""} {
+    error "ECO: [$inst getName] connects to nothing placed"
+  }
+  lassign $eco_point($inst) x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Join each new flop to the clock leaf and scan chain of its nearest neighbour
+proc eco_clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getMaster]
+    }
+  }
+  return ""
+}
+
+# The last flop of a chain feeds the port buffer of scan_out, so a new flop
+# never goes behind it
+array set chain_end {}
+set previous ""
+foreach line [split $chain_text \n] {
+  if {[string match "chain *" $line] && $previous ne ""} {
+    set chain_end($previous) 1
+  }
+  set previous $line
+}
+set chain_end($previous) 1
+foreach register $eco_registers {
+  set name [$register getName]
+  lassign [$register getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach candidate_name $eco_neighbours($name) {
+    set candidate [$block findInst $candidate_name]
+    if {$candidate eq "NULL" || ![string match SDFH* [[$candidate getMaster] getName]]
+        || [info exists chain_end($candidate_name)]} {
+      continue
+    }
+    # A neighbour on a gated leaf or on another clock would move the new flop
+    # into a gated group, so only flops whose leaf buffer is fed from core_clk count
+    set leaf [eco_clock_leaf $candidate]
+    if {$leaf eq "" || [string match ICG* [$leaf getName]]} {
+      continue
+    }
+    if {[clock_source [[$candidate findITerm CLK] getNet]] ne $scan(core_clock)} {
+      continue
+    }
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no scan flop on an ungated core_clk leaf beside $name"
+  }
+
+  # Clock leaf and scan enable of the neighbour
+  [$register findITerm CLK] connect [[$best findITerm CLK] getNet]
+  [$register findITerm SE] connect [[$best findITerm SE] getNet]
+
+  # Scan chain: the neighbour's output now feeds the new flop, and the new
+  # flop's output feeds what the neighbour fed in the chain
+  set link [[$best findITerm QN] getNet]
+  set chain_loads {}
+  foreach iterm [$link getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend chain_loads $iterm
+    }
+  }
+  set chain_ports [$link getBTerms]
+  set output [[$register findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [eco_new_net ${name}_scan_QN]
+    [$register findITerm QN] connect $output
+  }
+  foreach iterm $chain_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach bterm $chain_ports {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  [$register findITerm SI] connect $link
+  lappend eco_touched_nets [$link getName]
+
+  # The chain list takes the new flop behind its neighbour
+  set neighbour_line [string map {\\ {}} [$best getName]]
+  set escaped_best [$best getName]
+  set lines [split $chain_text \n]
+  set index [lsearch -exact $lines $escaped_best]
+  if {$index < 0} {
+    error "ECO: neighbour $escaped_best is not in $base_scan"
+  }
+  set lines [linsert $lines [expr {$index + 1}] $name]
+  # One more flop in that chain's header
+  for {set header $index} {$header >= 0} {incr header -1} {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} [lindex $lines $header] -> chain clock count]} {
+      lset lines $header "chain $chain $clock [expr {$count + 1}]"
+      break
+    }
+  }
+  set chain_text [join $lines \n]
+  puts [format "ECO: %s on the leaf of %s (%.1f um away), chain %d behind it" \
+    $name [$best getName] [expr {$best_distance / double($dbu)}] $chain]
+}
+foreach iterm $eco_clock_pins {
+  if {[$iterm getNet] eq "NULL"} {
+    error "ECO: clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no leaf"
+  }
+}
+set chain_file [open $results_dir/6_final.scan w]
+puts -nonewline $chain_file $chain_text
+close $chain_file
+
+# Join the supplies of the new cells
+add_global_connection -net $pdn(power_net) -pin_pattern {^VDD$} -power
+add_global_connection -net $pdn(ground_net) -pin_pattern {^VSS$} -ground
+global_connect
+
+# Base instances that were added, moved, resized or removed
+proc eco_changes {} {
+  set added {}
+  set moved {}
+  set resized {}
+  set present 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![info exists ::base_master($name)]} {
+      lappend added $name
+      continue
+    }
+    incr present
+    if {[[$inst getMaster] getName] ne $::base_master($name)} {
+      lappend resized $name
+    }
+    if {[$inst getLocation] ne $::base_location($name)} {
+      lappend moved $name
+    }
+  }
+  return [list $added $moved $resized [expr {[array size ::base_master] - $present}]]
+}
+
+# Legalize the new cells alone, every base cell held where it stands
+proc eco_hold_base {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists ::base_master([$inst getName])] && [$inst getMaster] ne "NULL"
+        && [$inst getPlacementStatus] in {PLACED LOCKED}
+        && ($status eq "PLACED" || [[$inst getMaster] getName] eq $::base_master([$inst getName]))} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+eco_hold_base LOCKED
+detailed_placement
+eco_hold_base PLACED
+check_placement -verbose
+set placed_changes [eco_changes]
+set placed_count [expr {[llength [lindex $placed_changes 0]] + [llength [lindex $placed_changes 1]] + [lindex $placed_changes 3]}]
+puts "ECO: $placed_count cells added, moved or removed once placed"
+if {$placed_count > $eco(max_changed)} {
+  error "ECO: $placed_count cells added, moved or removed, over $eco(max_changed)"
+}
+
+# Judge the placed patch on global routes
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_patch.rpt
+estimate_parasitics -global_routing
+puts "ECO: timing with the patch placed, on global routes"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Take the wires off every net whose pins changed or moved, and route them again
+# The router goes on from the wires of every other net.
+proc eco_route {round} {
+  set block [ord::get_db_block]
+  lassign [eco_changes] added moved resized removed
+  set rerouted {}
+  foreach name [concat $added $moved $resized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend rerouted [$net getName]
+      }
+    }
+  }
+  foreach name [concat $::eco_touched_nets $::eco_new_nets $::eco_old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend rerouted $name
+    }
+  }
+  set rerouted [lsort -unique $rerouted]
+  foreach name $rerouted {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $rerouted] nets to route in detail, round $round"
+  detailed_route -droute_end_iter $::droute(end_iteration) \
+    -droute_time_limit $::droute(time_limit) \
+    -output_drc $::reports_dir/eco_route_drc_$round.rpt -verbose 1
+  set ::eco_rerouted [lsort -unique [concat $::eco_rerouted $rerouted]]
+  return [count_drc_markers $::reports_dir/eco_route_drc_$round.rpt]
+}
+set eco_rerouted {}
+set drc_count [eco_route 1]
+
+# Time the patch on extracted wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+puts "ECO: timing with the patch routed, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_stage_timing $reports_dir eco_patch
+
+# Repair on extracted wires where the patch left a miss
+# The base met every check on these wires, so only paths through the patch
+# can miss. The port budgets' hold allowance of the route stage is not
+# applied, since no port path changes.
+case_inputs_free
+set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+case_inputs_held
+puts "ECO: $limit_count pins over a slew or capacitance limit, the scan controls free"
+if {$drc_count == 0 && ([sta::worst_slack -max] < $eco(setup_margin) || [sta::worst_slack -min] < $eco(hold_margin) || $limit_count > 0)} {
+  global_route -start_incremental
+  repair_design_scan_free
+  repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $repair(max_utilization)
+  unset_dont_use $repair(hold_cells)
+  repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $repair(max_utilization)
+  set_dont_use $repair(hold_cells)
+  eco_hold_base LOCKED
+  detailed_placement
+  eco_hold_base PLACED
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_repaired.rpt
+  set drc_count [eco_route 2]
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+}
+
+# Count what changed against the base
+lassign [eco_changes] added moved resized removed_count
+set changes [open $reports_dir/eco_changes.rpt w]
+puts $changes "added [llength $added]"
+puts $changes "moved [llength $moved]"
+puts $changes "resized [llength $resized]"
+puts $changes "removed $removed_count"
+puts $changes "rerouted [llength $eco_rerouted]"
+foreach {kind names} [list added $added moved $moved resized $resized removed $eco_removed rerouted $eco_rerouted] {
+  foreach name $names {
+    puts $changes "$kind $name"
+  }
+}
+close $changes
+puts "ECO: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, $removed_count removed, [llength $eco_rerouted] nets rerouted"
+if {[llength $added] + [llength $moved] + $removed_count > $eco(max_changed)} {
+  error "ECO: [expr {[llength $added] + [llength $moved] + $removed_count}] cells added, moved or removed, over $eco(max_changed)"
+}
+
+# Fill, connect and check as the finish stage does
+filler_placement $finish(fillers)
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $reports_dir/eco_final_drc.rpt
+set final_drc [count_drc_markers $reports_dir/eco_final_drc.rpt]
+
+# Write the views before extraction, which drops the router's patches
+write_db $results_dir/6_final.odb
+write_def $results_dir/6_final.def
+write_verilog $results_dir/6_final.v
+write_sdc $results_dir/6_final.sdc
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set clock_report_file $reports_dir/eco_clock.rpt
+source [file join [file dirname [info script]] report_clock.tcl]
+report_stage_timing $reports_dir eco_final
+report_design_area
+
+# Merge the cells' layouts into the GDS
+set python [setting_from_env PYTHON_EXE python3]
+set gds_command [list $python [file join [file dirname [info script]] gds.py] \
+  --def $results_dir/6_final.def --lyt $finish(lyt) --out $results_dir/6_final.gds \
+  --black-box [join $macro_masters ,]]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+  lappend gds_command --lef $lef
+}
+foreach gds $finish(cell_gds) {
+  lappend gds_command --gds $gds
+}
+puts [exec {*}$gds_command 2>@1]
+if {$drc_count > 0 || $final_drc > 0} {
+  error "ECO: $drc_count routing markers, $final_drc after fill"
+}
