@@ -1242,6 +1242,7 @@ def main():
                             continue
                         changed_values = rewiring.propagate(instance, pin, word_item)
                         before = after = 0
+                        fixed = 0
                         worse = False
                         touched = set()
                         for net_changed in changed_values:
@@ -1254,6 +1255,8 @@ def main():
                                 break
                             before += popcount(old)
                             after += popcount(new)
+                            if old and not new:
+                                fixed += 1
                         # Other endpoints must not change at all
                         if not worse:
                             for net_changed in changed_values:
@@ -1268,9 +1271,10 @@ def main():
                                         break
                                 if worse:
                                     break
-                        if worse or after >= before:
+                        # Keep only a rewiring that makes some endpoint right on its own
+                        if worse or after >= before or fixed == 0:
                             continue
-                        score = (before - after, -cost)
+                        score = (fixed, before - after, -cost)
                         if best is None or score > best[0]:
                             best = (score, item, changed_values, leaves)
                     if best is None:
