@@ -312,7 +312,7 @@ $(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py
 	@mkdir -p $(dir $@)
 	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-synth $(NETLIST) --eco $(ECO_NETLIST) \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out \
-	  --patch $@ --report $(ECO)/patch/eco_patch.rpt
+	  --patch $@ --report $(ECO)/patch/eco_patch.rpt --cache $(ECO)/patch/eco_patch.cache
 
 eco: $(ECO_FLOW)/6_final.odb
 

@@ -440,7 +440,7 @@ class Graph:
         extra = len(vectors)
         width = self.width + extra
         mask = (1 << width) - 1
-        generator = random.Random(f"{self.seed}:vectors:{extra}")
+        generator = random.Random(f"{self.seed}:vectors:{self.width}")
         for node, kind in enumerate(self.nodes):
             if kind[0] == "const":
                 self.signature[node] = mask if kind[1] else 0
@@ -894,6 +894,7 @@ def main():
     parser.add_argument("--merge-cone", type=int, default=300)
     parser.add_argument("--endpoint-cone", type=int, default=60000)
     parser.add_argument("--name-prefix", default="eco_")
+    parser.add_argument("--cache", help="file that keeps the solver's merges for a rerun on the same inputs")
     parser.add_argument("--no-rewiring", action="store_true",
                         help="graft at the changed endpoints only")
     parser.add_argument("--ignore-port", action="append", default=[],
@@ -937,6 +938,22 @@ def main():
 
     index_nodes(reference_nodes)
     merged = {}
+
+    # Merges of an earlier run on the same inputs, which number the functions alike
+    import hashlib
+    import pickle
+    digest = hashlib.sha256()
+    for path in (arguments.base, arguments.base_synth, arguments.eco, __file__):
+        with open(path, "rb") as stream:
+            digest.update(hashlib.sha256(stream.read()).digest())
+    digest.update(f"{arguments.width} {arguments.seed} {arguments.candidates} {arguments.merge_cone}".encode())
+    cache_key = digest.hexdigest()
+    if arguments.cache and os.path.exists(arguments.cache):
+        with open(arguments.cache, "rb") as stream:
+            saved = pickle.load(stream)
+        if saved.get("key") == cache_key:
+            merged.update(saved["merged"])
+            log(f"{len(merged)} merges taken from {arguments.cache}")
 
     def merge_into(node, candidates, limit):
         if len(merged) % 5000 == 0:
@@ -999,6 +1016,9 @@ def main():
     eco = Design(eco_netlist, cells, graph, "ECO")
     eco.build(merge_eco)
     log(f"ECO read: {prover.calls - calls} solver calls")
+    if arguments.cache:
+        with open(arguments.cache, "wb") as stream:
+            pickle.dump({"key": cache_key, "merged": merged}, stream)
 
     # Compare the endpoints; the solver settles those of equal signature, and
     # each counterexample becomes one more simulation word
@@ -1008,6 +1028,7 @@ def main():
     changed = {}
     unknown = []
     vectors = []
+    pending = []
     for key, (node, instance, pin, net) in sorted(eco.endpoints.items()):
         if ignored(key):
             continue
@@ -1020,20 +1041,40 @@ def main():
         if graph.signature[base_node] != graph.signature[node]:
             changed[key] = "differs"
             continue
+        pending.append(key)
+    log(f"{len(changed)} endpoints differ in simulation, {len(pending)} go to the solver")
+    batch = []
+    for index, key in enumerate(pending):
+        node = eco.endpoints[key][0]
+        base_node = base.endpoints[key][0]
+        if index % 200 == 0:
+            log(f"endpoint {index} of {len(pending)}: {len(changed)} changed, {len(vectors)} counterexamples")
+        if graph.signature[base_node] != graph.signature[node]:
+            changed[key] = "counterexample"
+            continue
+        if prover.compare(node, base_node, arguments.merge_cone)[0] == "equal":
+            continue
         verdict, model = prover.compare(node, base_node, arguments.endpoint_cone, want_model=True)
         if verdict == "equal":
             continue
         changed[key] = "counterexample" if verdict == "differ" else "unknown"
         if verdict == "differ" and model is not None:
-            vectors.append(model)
+            batch.append(model)
         else:
             unknown.append(key)
+        # Each batch of counterexamples is simulated at once, and often tells
+        # the endpoints after it apart without the solver
+        if len(batch) >= 16:
+            vectors.extend(batch)
+            graph.resimulate(batch, prover.trees)
+            batch = []
+    if batch:
+        vectors.extend(batch)
+        graph.resimulate(batch, prover.trees)
     removed = [key for key in base.endpoints if key not in eco.endpoints and not ignored(key)]
     log(f"{len(changed)} endpoints change, {len(vectors)} counterexamples, {len(unknown)} unknown, "
         f"{len(removed)} base endpoints have no ECO twin")
-    if vectors:
-        graph.resimulate(vectors, prover.trees)
-        log(f"simulation words now {graph.width}")
+    log(f"simulation words now {graph.width}")
 
     # Base nets of each function; a graft reads the first net of its function
     # in the base's own order, which no later net feeds
