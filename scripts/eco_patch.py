@@ -390,6 +390,9 @@ def register_key(instance):
 CONST0 = 0
 CONST1 = 1
 
+# Raised whenever the numbering of functions changes, which voids saved merges
+GRAPH_VERSION = 1
+
 
 class Graph:
     def __init__(self, width, seed):
@@ -943,10 +946,10 @@ def main():
     import hashlib
     import pickle
     digest = hashlib.sha256()
-    for path in (arguments.base, arguments.base_synth, arguments.eco, __file__):
+    for path in (arguments.base, arguments.base_synth, arguments.eco):
         with open(path, "rb") as stream:
             digest.update(hashlib.sha256(stream.read()).digest())
-    digest.update(f"{arguments.width} {arguments.seed} {arguments.candidates} {arguments.merge_cone}".encode())
+    digest.update(f"{GRAPH_VERSION} {arguments.width} {arguments.seed} {arguments.candidates} {arguments.merge_cone}".encode())
     cache_key = digest.hexdigest()
     if arguments.cache and os.path.exists(arguments.cache):
         with open(arguments.cache, "rb") as stream:
@@ -1253,7 +1256,15 @@ def main():
                 f"{sum(1 for key in target if mismatch(key))} endpoints")
             if remaining == 0:
                 break
-            tables = {}
+            # A useful function agrees with the pin outside the words where
+            # some endpoint is wrong, so one table keyed on the other words serves
+            wrong = 0
+            for key in target:
+                wrong |= mismatch(key)
+            outside = graph.mask & ~wrong
+            table = defaultdict(list)
+            for item in pool:
+                table[graph.signature[item] & outside].append(item)
             for instance in base.gates:
                 outputs = rewiring.gate_outputs[instance].values()
                 word = 0
@@ -1261,26 +1272,20 @@ def main():
                     word |= care.get(net, 0)
                 if not word:
                     continue
-                table = tables.get(word)
-                if table is None:
-                    table = defaultdict(list)
-                    keep = graph.mask & ~word
-                    for item in pool:
-                        table[graph.signature[item] & keep].append(item)
-                    tables[word] = table
-                    if len(tables) > 4000:
-                        tables.clear()
                 keep = graph.mask & ~word
                 for pin, net in rewiring.gate_inputs[instance].items():
                     current = rewiring.override.get((instance, pin), rewiring.value.get(net, 0))
                     best = None
-                    for item in table.get(current & keep, ()):
+                    options = []
+                    for item in table.get(current & outside, ()):
                         word_item = graph.signature[item]
-                        if word_item == current:
+                        if word_item == current or (word_item ^ current) & keep:
                             continue
                         cost, leaves = graft_cost(item)
-                        if cost is None:
-                            continue
+                        if cost is not None:
+                            options.append((cost, item, leaves))
+                    for cost, item, leaves in sorted(options)[:16]:
+                        word_item = graph.signature[item]
                         changed_values = rewiring.propagate(instance, pin, word_item)
                         before = after = 0
                         fixed = 0
