@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eco eco-patch eco-equivalence eco-scan-shift eco-timing equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco eco-patch eco-layout-equivalence eco-scan-shift eco-timing equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush lint bench early early-synth model ci signoff picture clean FORCE
 
 all: place
 
@@ -325,11 +325,12 @@ $(ECO_FLOW)/6_final.odb: $(ECO_PATCH) $(ECO_BASE_DATABASE) $(ECO_BASE_SCAN) $(ca
 
 $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.scan: $(ECO_FLOW)/6_final.odb
 
-# Equivalence of the ECO netlist, with its scan chains, with the changed RTL
-eco-equivalence: $(BUILD)/equivalence/eco/pass
+# Equivalence of the ECO layout's netlist, with its scan chains, with the
+# changed RTL
+eco-layout-equivalence: $(ECO)/equivalence/layout/pass
 
-$(BUILD)/equivalence/eco/pass: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/inputs.txt $(EQUIVALENCE_SCRIPT)
-	$(call equivalence_run,$(ECO_SYNTH),$(ECO_FLOW)/6_final.v,$(BUILD)/equivalence/eco,scan)
+$(ECO)/equivalence/layout/pass: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/inputs.txt $(EQUIVALENCE_SCRIPT)
+	$(call equivalence_run,$(ECO_SYNTH),$(ECO_FLOW)/6_final.v,$(ECO)/equivalence/layout,scan)
 	@touch $@
 
 # Scan shift through every chain of the ECO netlist, the new flops included
@@ -353,6 +354,6 @@ eco-timing: $(ECO_FLOW)/6_final.odb
 	done
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(ECO)/patch $(ECO)/flow $(ECO)/timing $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
+	rm -rf $(SYNTH) $(FLOW) $(ECO)/patch $(ECO)/flow $(ECO)/timing $(ECO)/equivalence/layout $(BUILD)/equivalence $(BUILD)/lint $(BUILD)/signoff_bench $(BUILD)/signoff_early $(BUILD)/signoff_early_synth
 
 FORCE:
