@@ -22,10 +22,12 @@ remove_fillers
 # Record each base instance's master and location
 array set base_master {}
 array set base_location {}
+array set base_status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set base_master($name) [[$inst getMaster] getName]
   set base_location($name) [$inst getLocation]
+  set base_status($name) [$inst getPlacementStatus]
 }
 puts "ECO: base $base_database, [array size base_master] instances without fillers"
 
@@ -506,18 +508,22 @@ proc eco_changes {} {
 }
 
 # Legalize the new cells alone, every base cell held where it stands
-proc eco_hold_base {status} {
+proc eco_hold_base {hold} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[info exists ::base_master([$inst getName])] && [$inst getMaster] ne "NULL"
-        && [$inst getPlacementStatus] in {PLACED LOCKED}
-        && ($status eq "PLACED" || [[$inst getMaster] getName] eq $::base_master([$inst getName]))} {
-      $inst setPlacementStatus $status
+    set name [$inst getName]
+    if {![info exists ::base_status($name)] || $::base_status($name) ne "PLACED"} {
+      continue
+    }
+    if {!$hold} {
+      $inst setPlacementStatus PLACED
+    } elseif {[[$inst getMaster] getName] eq $::base_master($name)} {
+      $inst setPlacementStatus LOCKED
     }
   }
 }
-eco_hold_base LOCKED
+eco_hold_base 1
 detailed_placement
-eco_hold_base PLACED
+eco_hold_base 0
 check_placement -verbose
 set placed_changes [eco_changes]
 set placed_count [expr {[llength [lindex $placed_changes 0]] + [llength [lindex $placed_changes 1]] + [lindex $placed_changes 3]}]
@@ -592,9 +598,9 @@ if {$drc_count == 0 && ([sta::worst_slack -max] < $eco(setup_margin) || [sta::wo
   unset_dont_use $repair(hold_cells)
   repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $repair(max_utilization)
   set_dont_use $repair(hold_cells)
-  eco_hold_base LOCKED
+  eco_hold_base 1
   detailed_placement
-  eco_hold_base PLACED
+  eco_hold_base 0
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_repaired.rpt
   set drc_count [eco_route 2]

@@ -391,7 +391,7 @@ CONST0 = 0
 CONST1 = 1
 
 # Raised whenever the numbering of functions changes, which voids saved merges
-GRAPH_VERSION = 1
+GRAPH_VERSION = 2
 
 
 class Graph:
@@ -712,6 +712,7 @@ class Design:
 class Prover:
     def __init__(self, graph, timeout_ms):
         self.graph = graph
+        self.timeout_ms = timeout_ms
         self.trees = {}
         self.process = subprocess.Popen(["z3", "-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
                                         text=True, bufsize=1)
@@ -729,19 +730,23 @@ class Prover:
         return tree
 
     def cone(self, roots, limit):
-        """Nodes of both cones, breadth first; beyond the limit the nodes stay free."""
-        order = list(dict.fromkeys(roots))
-        seen = set(order)
-        position = 0
-        while position < len(order) and len(seen) < limit:
-            kind = self.graph.nodes[order[position]]
-            position += 1
+        """Nodes of both cones, the latest formed first, so that the cut falls
+        where the two cones meet; beyond the limit the nodes stay free."""
+        import heapq
+        heap = [-node for node in set(roots)]
+        heapq.heapify(heap)
+        seen = set(roots)
+        expanded = set()
+        while heap and len(expanded) < limit:
+            node = -heapq.heappop(heap)
+            expanded.add(node)
+            kind = self.graph.nodes[node]
             if kind[0] == "gate":
                 for item in kind[3]:
                     if item not in seen:
                         seen.add(item)
-                        order.append(item)
-        return order, set(order[:position])
+                        heapq.heappush(heap, -item)
+        return sorted(seen), expanded
 
     def read_answer(self):
         text = self.process.stdout.readline()
@@ -752,12 +757,14 @@ class Prover:
             depth += line.count("(") - line.count(")")
         return text.strip()
 
-    def compare(self, first, second, limit, want_model=False):
+    def compare(self, first, second, limit, want_model=False, timeout_ms=None):
         """'equal' only when the solver shows the nodes equal for every input;
         otherwise 'differ' (with the free variables of a counterexample) or 'unknown'."""
         self.calls += 1
         order, expanded = self.cone([first, second], limit)
         lines = ["(push)"]
+        if timeout_ms is not None:
+            lines.append(f"(set-option :timeout {timeout_ms})")
         for node in order:
             lines.append(f"(declare-const n{node} Bool)")
         for node in order:
@@ -785,6 +792,8 @@ class Prover:
             else:
                 model = {}
         self.send("(pop)")
+        if timeout_ms is not None:
+            self.send(f"(set-option :timeout {self.timeout_ms})")
         if answer not in ("sat", "unsat", "unknown"):
             raise RuntimeError(f"solver answered '{answer}'")
         if answer == "unsat":
@@ -893,9 +902,10 @@ def main():
     parser.add_argument("--width", type=int, default=2048)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--candidates", type=int, default=4)
-    parser.add_argument("--timeout-ms", type=int, default=20000)
+    parser.add_argument("--timeout-ms", type=int, default=2000)
     parser.add_argument("--merge-cone", type=int, default=300)
-    parser.add_argument("--endpoint-cone", type=int, default=60000)
+    parser.add_argument("--endpoint-cone", type=int, default=3000)
+    parser.add_argument("--endpoint-timeout-ms", type=int, default=5000)
     parser.add_argument("--name-prefix", default="eco_")
     parser.add_argument("--cache", help="file that keeps the solver's merges for a rerun on the same inputs")
     parser.add_argument("--no-rewiring", action="store_true",
@@ -1047,6 +1057,17 @@ def main():
         pending.append(key)
     log(f"{len(changed)} endpoints differ in simulation, {len(pending)} go to the solver")
     batch = []
+    saved_endpoints = None
+    if arguments.cache and os.path.exists(arguments.cache):
+        with open(arguments.cache, "rb") as stream:
+            saved = pickle.load(stream)
+        if saved.get("key") == cache_key and "endpoints" in saved:
+            saved_endpoints = saved["endpoints"]
+    if saved_endpoints is not None:
+        changed, unknown, vectors = saved_endpoints
+        graph.resimulate(vectors, prover.trees)
+        pending = []
+        log(f"endpoint verdicts taken from {arguments.cache}")
     for index, key in enumerate(pending):
         node = eco.endpoints[key][0]
         base_node = base.endpoints[key][0]
@@ -1057,7 +1078,8 @@ def main():
             continue
         if prover.compare(node, base_node, arguments.merge_cone)[0] == "equal":
             continue
-        verdict, model = prover.compare(node, base_node, arguments.endpoint_cone, want_model=True)
+        verdict, model = prover.compare(node, base_node, arguments.endpoint_cone, want_model=True,
+                                        timeout_ms=arguments.endpoint_timeout_ms)
         if verdict == "equal":
             continue
         changed[key] = "counterexample" if verdict == "differ" else "unknown"
@@ -1074,6 +1096,15 @@ def main():
     if batch:
         vectors.extend(batch)
         graph.resimulate(batch, prover.trees)
+    # A counterexample of a cut can be false: only an endpoint whose words
+    # differ once it is simulated counts as changed, the others stay unknown
+    for key, reason in list(changed.items()):
+        if reason == "counterexample" and graph.signature[eco.endpoints[key][0]] == graph.signature[base.endpoints[key][0]]:
+            changed[key] = "unknown"
+            unknown.append(key)
+    if arguments.cache and saved_endpoints is None:
+        with open(arguments.cache, "wb") as stream:
+            pickle.dump({"key": cache_key, "merged": merged, "endpoints": (changed, unknown, vectors)}, stream)
     removed = [key for key in base.endpoints if key not in eco.endpoints and not ignored(key)]
     log(f"{len(changed)} endpoints change, {len(vectors)} counterexamples, {len(unknown)} unknown, "
         f"{len(removed)} base endpoints have no ECO twin")
@@ -1115,13 +1146,36 @@ def main():
             new_nets[net] = (f"{unit}." if unit else "") + f"{arguments.name_prefix}net_{len(new_nets)}"
         return new_nets[net]
 
+    # Base functions by their words after the counterexamples, for a second,
+    # stronger try at a function that a graft would otherwise copy
+    base_by_signature = defaultdict(list)
+    for node in base_net_of:
+        if node in base_nodes:
+            base_by_signature[graph.signature[node]].append(node)
+    alias = {}
+
+    def settle(node):
+        if node in alias:
+            return alias[node]
+        alias[node] = node
+        kind = graph.nodes[node]
+        if kind[0] == "gate" and not (node in base_nodes and node in base_net_of):
+            for candidate in base_by_signature.get(graph.signature[node], [])[:arguments.candidates * 8]:
+                if prover.compare(node, candidate, arguments.endpoint_cone,
+                                  timeout_ms=arguments.endpoint_timeout_ms)[0] == "equal":
+                    alias[node] = candidate
+                    break
+        return alias[node]
+
     def in_base(node):
+        node = alias.get(node, node)
         return node in base_nodes and node in base_net_of
 
     def reference(node):
         """A base net of the function, a tie, or the net of a grafted instance."""
         if node in (CONST0, CONST1):
             return ("tie", str(node))
+        node = settle(node)
         if in_base(node):
             return ("base", base_net_of[node])
         driver = eco_driver.get(node)
@@ -1339,8 +1393,15 @@ def main():
     # Graft at each endpoint that still mismatches, or that the solver found
     # different where simulation did not
     for key in sorted(target):
-        if rewiring is not None and key in target and not mismatch(key) and changed[key] in ("differs", "counterexample"):
+        if not mismatch(key) and changed[key] in ("differs", "counterexample"):
             continue
+        if changed[key] == "unknown" and not mismatch(key):
+            # A last, larger try before the cone is copied whole
+            verdict = prover.compare(eco.endpoints[key][0], base.endpoints[key][0], arguments.endpoint_cone * 10,
+                                     timeout_ms=arguments.endpoint_timeout_ms * 6)[0]
+            if verdict == "equal":
+                changed[key] = "equal on a second try"
+                continue
         base_instance, base_pin = base.endpoints[key][1], base.endpoints[key][2]
         if base_instance is None:
             raise ValueError(f"output port {key[0]} changes, which the patch does not handle")
