@@ -814,6 +814,7 @@ def popcount(value):
 
 # The base netlist simulated cell by cell, for rewiring trials
 
+
 class Rewiring:
     def __init__(self, base, graph):
         self.base = base
@@ -830,6 +831,7 @@ class Rewiring:
             self.gate_outputs[instance] = outputs
         self.trees = {}
         self.override = {}
+        self.frozen = set()
 
     def tree(self, function):
         tree = self.trees.get(function)
@@ -852,18 +854,32 @@ class Rewiring:
         return {pin: evaluate(self.tree(function), pins, self.graph.mask)
                 for pin, function in cell.outputs.items() if pin in self.gate_outputs[instance]}
 
-    def propagate(self, instance, pin, word):
-        """Net values that change when one gate pin takes a new word."""
+    def propagate(self, instance, pin, word, net=None):
+        """Net values that change when one gate pin, or every load of a net,
+        takes a new word."""
         import heapq
-        override = {(instance, pin): word}
         changed = {}
-        heap = [(self.base.position[instance], instance)]
-        queued = {instance}
+        if net is None:
+            override = {(instance, pin): word}
+            heap = [(self.base.position[instance], instance)]
+            queued = {instance}
+        else:
+            override = {}
+            changed[net] = word
+            heap = []
+            queued = set()
+            for load, _ in self.base.loads.get(net, []):
+                if load in self.base.position and load not in queued:
+                    queued.add(load)
+                    heap.append((self.base.position[load], load))
+            heapq.heapify(heap)
         while heap:
             _, gate = heapq.heappop(heap)
             queued.discard(gate)
             for out_pin, result in self.evaluate_gate(gate, changed, override).items():
                 net = self.gate_outputs[gate][out_pin]
+                if net in self.frozen:
+                    continue
                 if result == changed.get(net, self.value.get(net)):
                     continue
                 changed[net] = result
@@ -908,6 +924,8 @@ def main():
     parser.add_argument("--endpoint-timeout-ms", type=int, default=5000)
     parser.add_argument("--name-prefix", default="eco_")
     parser.add_argument("--cache", help="file that keeps the solver's merges for a rerun on the same inputs")
+    parser.add_argument("--loose-rewiring", action="store_true",
+                        help="keep a rewiring that removes wrong words without making an endpoint right")
     parser.add_argument("--no-rewiring", action="store_true",
                         help="graft at the changed endpoints only")
     parser.add_argument("--ignore-port", action="append", default=[],
@@ -1319,74 +1337,108 @@ def main():
             table = defaultdict(list)
             for item in pool:
                 table[graph.signature[item] & outside].append(item)
-            for instance in base.gates:
-                outputs = rewiring.gate_outputs[instance].values()
-                word = 0
-                for net in outputs:
-                    word |= care.get(net, 0)
-                if not word:
-                    continue
+            def judge(changed_values):
+                """Mismatching words removed, endpoints made right, or None where
+                some endpoint gains a wrong word or an unchanged one moves."""
+                before = after = fixed = 0
+                touched = set()
+                for net_changed in changed_values:
+                    touched.update(endpoints_on.get(net_changed, ()))
+                    if net_changed in port_nets and net_changed not in endpoints_on:
+                        return None
+                    for load, load_pin in base.loads.get(net_changed, ()):
+                        if load in base.position:
+                            continue
+                        key = endpoint_key_of.get((load, load_pin))
+                        if key is not None and key not in target:
+                            return None
+                for key in touched:
+                    old = mismatch(key)
+                    new = mismatch(key, changed_values)
+                    if new & ~old:
+                        return None
+                    before += popcount(old)
+                    after += popcount(new)
+                    if old and not new:
+                        fixed += 1
+                if after >= before:
+                    return None
+                return before - after, fixed
+
+            def options_for(current, word):
                 keep = graph.mask & ~word
-                for pin, net in rewiring.gate_inputs[instance].items():
-                    current = rewiring.override.get((instance, pin), rewiring.value.get(net, 0))
-                    best = None
-                    options = []
-                    for item in table.get(current & outside, ()):
-                        word_item = graph.signature[item]
-                        if word_item == current or (word_item ^ current) & keep:
+                options = []
+                for item in table.get(current & outside, ()):
+                    word_item = graph.signature[item]
+                    if word_item == current or (word_item ^ current) & keep:
+                        continue
+                    cost, leaves = graft_cost(item)
+                    if cost is not None:
+                        options.append((cost, item, leaves))
+                return sorted(options, key=lambda option: (option[0], option[1]))[:16]
+
+            def best_of(options, trial):
+                best = None
+                for cost, item, leaves in options:
+                    changed_values = trial(graph.signature[item])
+                    verdict = judge(changed_values)
+                    if verdict is None:
+                        continue
+                    # Strict mode keeps only what makes some endpoint right alone
+                    if not arguments.loose_rewiring and verdict[1] == 0:
+                        continue
+                    score = (verdict[1], verdict[0], -cost)
+                    if best is None or score > best[0]:
+                        best = (score, item, changed_values, leaves)
+                return best
+
+            for instance in base.gates:
+                outputs = rewiring.gate_outputs[instance]
+                word = 0
+                for net in outputs.values():
+                    word |= care.get(net, 0)
+                if word:
+                    # Each input pin alone first
+                    for pin, net in rewiring.gate_inputs[instance].items():
+                        current = rewiring.override.get((instance, pin), rewiring.value.get(net, 0))
+                        best = best_of(options_for(current, word),
+                                       lambda value, pin=pin: rewiring.propagate(instance, pin, value))
+                        if best is None:
                             continue
-                        cost, leaves = graft_cost(item)
-                        if cost is not None:
-                            options.append((cost, item, leaves))
-                    for cost, item, leaves in sorted(options)[:16]:
-                        word_item = graph.signature[item]
-                        changed_values = rewiring.propagate(instance, pin, word_item)
-                        before = after = 0
-                        fixed = 0
-                        worse = False
-                        touched = set()
-                        for net_changed in changed_values:
-                            touched.update(endpoints_on.get(net_changed, ()))
-                        for key in touched:
-                            old = mismatch(key)
-                            new = mismatch(key, changed_values)
-                            if new & ~old:
-                                worse = True
-                                break
-                            before += popcount(old)
-                            after += popcount(new)
-                            if old and not new:
-                                fixed += 1
-                        # Other endpoints must not change at all
-                        if not worse:
-                            for net_changed in changed_values:
-                                if net_changed in port_nets and net_changed not in endpoints_on:
-                                    worse = True
-                                for load, load_pin in base.loads.get(net_changed, ()):
-                                    if load in base.position:
-                                        continue
-                                    key = endpoint_key_of.get((load, load_pin))
-                                    if key is not None and key not in target:
-                                        worse = True
-                                        break
-                                if worse:
-                                    break
-                        # Keep only a rewiring that makes some endpoint right on its own
-                        if worse or after >= before or fixed == 0:
+                        _, item, changed_values, leaves = best
+                        fanout = rewiring.fanout(instance)
+                        if any(base_net_of[leaf] in fanout for leaf in leaves):
                             continue
-                        score = (fixed, before - after, -cost)
-                        if best is None or score > best[0]:
-                            best = (score, item, changed_values, leaves)
+                        source = reference(item)
+                        rewiring.override[(instance, pin)] = graph.signature[item]
+                        rewiring.value.update(changed_values)
+                        reconnections.append((instance, pin, source))
+                        rewired += 1
+                # Then the whole net: its new function for every load
+                for out_pin, net in outputs.items():
+                    word = care.get(net, 0)
+                    if not word or net in rewiring.frozen or net in port_nets:
+                        continue
+                    loads = [(load, load_pin) for load, load_pin in base.loads.get(net, ())]
+                    if not loads or any(load not in base.position and endpoint_key_of.get((load, load_pin)) is None
+                                        for load, load_pin in loads):
+                        continue
+                    current = rewiring.value.get(net, 0)
+                    best = best_of(options_for(current, word),
+                                   lambda value, net=net: rewiring.propagate(None, None, value, net=net))
                     if best is None:
                         continue
                     _, item, changed_values, leaves = best
                     fanout = rewiring.fanout(instance)
-                    if any(base_net_of[leaf] in fanout for leaf in leaves):
+                    if any(base_net_of[leaf] in fanout or base_net_of[leaf] == net for leaf in leaves):
                         continue
                     source = reference(item)
-                    rewiring.override[(instance, pin)] = graph.signature[item]
+                    rewiring.frozen.add(net)
                     rewiring.value.update(changed_values)
-                    reconnections.append((instance, pin, source))
+                    for load, load_pin in loads:
+                        reconnections.append((load, load_pin, source))
+                        if load in base.position:
+                            rewiring.override[(load, load_pin)] = graph.signature[item]
                     rewired += 1
         log(f"rewiring: {rewired} base pins rewired, {len(new_instances)} cells grafted so far")
 
@@ -1407,6 +1459,64 @@ def main():
             raise ValueError(f"output port {key[0]} changes, which the patch does not handle")
         reconnections = [item for item in reconnections if (item[0], item[1]) != (base_instance, base_pin)]
         reconnections.append((base_instance, base_pin, reference(eco.endpoints[key][0])))
+
+    # Keep only what some endpoint still reads: a rewiring behind an endpoint
+    # that was grafted whole, and the cells it grafted, go again
+    latest = {}
+    for instance, pin, source in reconnections:
+        latest[(instance, pin)] = source
+    producer_of = {}
+    inputs_of_new = defaultdict(list)
+    for instance, pin, source in connections:
+        cell = eco.cell(eco_netlist.instances[instance][0])
+        if cell.directions.get(pin.split("[")[0]) == "output":
+            producer_of[source[1]] = instance
+        else:
+            inputs_of_new[instance].append(source)
+    gate_of_net = {}
+    for instance in base.gates:
+        for net in rewiring.gate_outputs[instance].values():
+            gate_of_net[net] = instance
+    live_gates = set()
+    live_new = set()
+    stack = []
+
+    def reach(source):
+        if source[0] == "base":
+            gate = gate_of_net.get(base.resolve(source[1]))
+            if gate is not None and gate not in live_gates:
+                live_gates.add(gate)
+                for pin, net in rewiring.gate_inputs[gate].items():
+                    stack.append(latest.get((gate, pin), ("base", net)))
+        elif source[0] == "new":
+            instance = producer_of.get(source[1])
+            if instance is not None and instance not in live_new:
+                live_new.add(instance)
+                stack.extend(inputs_of_new[instance])
+
+    dropped_names = set(instance for key, instance in base.registers.items() if key not in eco.registers)
+    for key, (node, instance, pin, net) in base.endpoints.items():
+        if instance in dropped_names:
+            continue
+        if instance is None:
+            stack.append(("base", net))
+        else:
+            stack.append(latest.get((instance, pin), ("base", net)))
+    for instance in new_instances:
+        if eco.cell(eco_netlist.instances[instance][0]).sequential:
+            live_new.add(instance)
+            stack.extend(inputs_of_new[instance])
+    while stack:
+        reach(stack.pop())
+    endpoint_pins = {(item[1], item[2]) for item in base.endpoints.values() if item[1] is not None}
+    kept = [(instance, pin, source) for (instance, pin), source in latest.items()
+            if instance in live_gates or (instance, pin) in endpoint_pins]
+    log(f"{len(reconnections) - len(kept)} rewirings and {len(new_instances) - len(live_new)} grafted cells "
+        f"dropped that no endpoint reads")
+    reconnections = kept
+    rewired = sum(1 for instance, pin, source in reconnections if (instance, pin) not in endpoint_pins)
+    new_instances = [instance for instance in new_instances if instance in live_new]
+    connections = [item for item in connections if item[0] in live_new]
 
     # Neighbours of a new register: base registers that feed its cone or
     # that its output reaches through the grafted cells
