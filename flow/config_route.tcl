@@ -110,5 +110,6 @@ set eco(place_rounds) 30
 # Margins of the repair on extracted wires, as after routing in the route stage
 set eco(setup_margin) 0
 set eco(hold_margin) 0
-# Cells added, moved or removed in all, by the statement of work
-set eco(max_changed) 300
+# Cells added, moved or removed in all, by the statement of work; a larger
+# value from ECO_MAX_CHANGED serves only to judge a patch that is over it
+set eco(max_changed) [setting_from_env ECO_MAX_CHANGED 300]

@@ -1047,7 +1047,7 @@ def main():
     eco = Design(eco_netlist, cells, graph, "ECO")
     eco.build(merge_eco)
     log(f"ECO read: {prover.calls - calls} solver calls")
-    if arguments.cache:
+    if arguments.cache and prover.calls > calls:
         with open(arguments.cache, "wb") as stream:
             pickle.dump({"key": cache_key, "merged": merged}, stream)
 
