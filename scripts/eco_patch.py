@@ -1238,7 +1238,7 @@ def main():
                 continue
             seen.add(item)
             if in_base(item):
-                leaves.add(item)
+                leaves.add(alias.get(item, item))
                 continue
             if item in grafted_nodes:
                 continue
