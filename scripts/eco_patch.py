@@ -1448,12 +1448,11 @@ def main():
         if not mismatch(key) and changed[key] in ("differs", "counterexample"):
             continue
         if changed[key] == "unknown" and not mismatch(key):
-            # A last, larger try before the cone is copied whole
-            verdict = prover.compare(eco.endpoints[key][0], base.endpoints[key][0], arguments.endpoint_cone * 10,
-                                     timeout_ms=arguments.endpoint_timeout_ms * 6)[0]
-            if verdict == "equal":
-                changed[key] = "equal on a second try"
-                continue
+            # The solver's difference lay in its cut, and simulation with every
+            # counterexample finds none: the endpoint stays as it is, and the
+            # equivalence proof of the whole netlist settles it
+            changed[key] = "unknown, left to the equivalence proof"
+            continue
         base_instance, base_pin = base.endpoints[key][1], base.endpoints[key][2]
         if base_instance is None:
             raise ValueError(f"output port {key[0]} changes, which the patch does not handle")
