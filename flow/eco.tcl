@@ -248,10 +248,16 @@ foreach name $eco_dropped {
     if {$iterm eq [$inst findITerm QN]} {
       continue
     }
-    if {[[$iterm getMTerm] getName] ne "SI"} {
-      error "ECO: register $name to remove still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend chain_loads $iterm
+      continue
     }
-    lappend chain_loads $iterm
+    # A register that synthesis dropped holds its reset value, 0, whose QN
+    # is 1, so a load that the patch left on it reads a tie high instead.
+    # The equivalence proof of the ECO netlist judges this.
+    puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] read the dropped $name, tied to its QN at reset"
+    $iterm disconnect
+    $iterm connect [eco_tie_net 1]
   }
   set chain_ports [$output getBTerms]
   foreach iterm $chain_loads {
@@ -394,6 +400,7 @@ foreach register $eco_registers {
   lassign [$register getLocation] x y
   set best ""
   set best_distance 0
+  set best_own 0
   foreach candidate_name $eco_neighbours($name) {
     set candidate [$block findInst $candidate_name]
     if {$candidate eq "NULL" || ![string match SDFH* [[$candidate getMaster] getName]]
@@ -409,18 +416,28 @@ foreach register $eco_registers {
     if {[clock_source [[$candidate findITerm CLK] getNet]] ne $scan(core_clock)} {
       continue
     }
+    # Flops of the new flop's own module come first, the nearest of them
+    set common 0
+    while {$common < [string length $name] && [string index $name $common] eq [string index $candidate_name $common]} {
+      incr common
+    }
+    set module_length [string length [join [lrange [split $name .] 0 end-1] .]]
+    set own [expr {$common >= $module_length}]
     lassign [$candidate getLocation] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best eq "" || $own > $best_own || ($own == $best_own && $distance < $best_distance)} {
       set best $candidate
       set best_distance $distance
+      set best_own $own
     }
   }
   if {$best eq ""} {
     error "ECO: no scan flop on an ungated core_clk leaf beside $name"
   }
 
-  # Clock leaf and scan enable of the neighbour
+  # Clock leaf and scan enable of the neighbour, and a place beside it
+  lassign [$best getLocation] bx by
+  $register setLocation $bx $by
   [$register findITerm CLK] connect [[$best findITerm CLK] getNet]
   [$register findITerm SE] connect [[$best findITerm SE] getNet]
 

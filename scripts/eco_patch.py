@@ -1608,7 +1608,8 @@ def main():
     log(f"{len(new_instances)} instances to add, {len(reconnections)} pins to reconnect "
         f"({rewired} inside the logic), {len(new_registers)} new registers; patch {arguments.patch}")
     if unknown:
-        log(f"{len(unknown)} endpoints were left undecided by the solver and are grafted whole")
+        log(f"{len(unknown)} endpoints kept equal words where the solver's cut differed; "
+            f"they stay as they are for the equivalence proof")
 
 
 def odb_name(name):
