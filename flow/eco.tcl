@@ -230,6 +230,33 @@ foreach name [lsort -unique $eco_old_nets] {
   }
 }
 
+# A scan path load: an SI pin, or a buffer whose output reaches SI pins alone
+# (hold repair put delay cells on many chain links)
+proc eco_scan_load {iterm} {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {$load ne $output && ![eco_scan_load $load]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Take out the registers that the ECO netlist no longer has, and close their
 # scan chains behind them
 set chain_file [open $base_scan r]
@@ -248,7 +275,7 @@ foreach name $eco_dropped {
     if {$iterm eq [$inst findITerm QN]} {
       continue
     }
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    if {[eco_scan_load $iterm]} {
       lappend chain_loads $iterm
       continue
     }
@@ -446,7 +473,7 @@ foreach register $eco_registers {
   set link [[$best findITerm QN] getNet]
   set chain_loads {}
   foreach iterm [$link getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+    if {[$iterm getInst] ne $best && [$iterm isInputSignal] && [eco_scan_load $iterm]} {
       lappend chain_loads $iterm
     }
   }
@@ -547,6 +574,14 @@ set placed_count [expr {[llength [lindex $placed_changes 0]] + [llength [lindex 
 puts "ECO: $placed_count cells added, moved or removed once placed"
 if {$placed_count > $eco(max_changed)} {
   error "ECO: $placed_count cells added, moved or removed, over $eco(max_changed)"
+}
+
+# Stop here to check the patched netlist before routing
+if {[setting_from_env ECO_STOP_AFTER_PLACEMENT 0]} {
+  write_db $results_dir/6_final.odb
+  write_verilog $results_dir/6_final.v
+  puts "ECO: stopped after placement"
+  exit 0
 }
 
 # Judge the placed patch on global routes
