@@ -203,6 +203,17 @@ flow-8 on the 92,564-cell netlist with the reset selection cell.
      - 0
      - 139,505
      - 47,549
+   * - eco-1
+     - 2026-12-21
+     - f28d32e
+     - ECO on the base of 232e65a, GDS, router not clean
+     - -701.1
+     - -232,447
+     - +5.6
+     - 0
+     - 68
+     - 136,690
+     - 47,405
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
@@ -213,4 +224,6 @@ and ``flow7_scan_enable_hold.rst`` (flow-7 and its sign-off), and
 (the first, stopped sign-off of flow-10) and ``signoff_whole_flow10_second.rst``
 (the second, which reported every check), and ``drc_probe.rst`` (the rule
 check of flow-10's west strip, whose 125 markers lie on the checker's tile
-edges).
+edges). ``eco_stage.rst`` records eco-1, the first run of the ECO stage, whose
+base (the closing run of 232e65a) has 136,423 cells, +29.1 ps of setup and
++5.6 ps of hold.
