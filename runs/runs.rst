@@ -210,7 +210,7 @@ flow-8 on the 92,564-cell netlist with the reset selection cell.
      - -701.1
      - -232,447
      - +5.6
-     - 0
+     - 171
      - 68
      - 136,690
      - 47,405
