@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch from a layout netlist to a changed netlist
-
-Usage: eco_patch.py --base LAYOUT.v --eco ECO.v --liberty LIB [--liberty LIB ..]
-                    --patch OUT.patch --report OUT.txt
-"""
+"""Functional patch from a layout netlist to a changed netlist."""
 
 import argparse
 import gzip
