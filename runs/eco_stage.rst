@@ -70,8 +70,8 @@ solver.
 The change reaches 458 endpoints because a discard advances the head
 sequence, the head slots, the flag select and the queue as a retire does, and
 the base netlist has no net for the old retire decision: synthesis spread
-the fit test into each bit's logic (``head_seq_q[3]`` alone takes it through
-six separate nets). Rewiring found 94 base pins that a new function could
+the fit test into each bit's logic, and the D logic of ``head_seq_q[3]``
+alone reads it through several different nets. Rewiring found 94 base pins that a new function could
 right on their own, and everything else was grafted at the endpoints:
 
 ::
@@ -185,10 +185,10 @@ count logic into ``u_commit.u_scheduler.busy_mask_q[7]``:
     ...
     busy_mask_q[7]$_SDFFE_PP0P_/D                2067.6   slack -671.1 (placed)
 
-A rewiring moved a pin in the middle of the one-cycle commit loop onto a
-copy of the ECO netlist's own logic for that function, which is eight gates
-deep where the base's was two. The rewiring search weighs cells, not depth,
-and no repair can take back 700 ps. There are 91 pins over a slew or
+A rewiring moved a base pin in the middle of the one-cycle commit loop onto
+a copy of the ECO netlist's own logic for that function, which puts eight
+grafted cells in series on the loop. The rewiring search weighs cells, not
+depth, and no repair can take back 700 ps. There are 91 pins over a slew or
 capacitance limit with the scan controls free, all on nets of the patch.
 
 What failed
