@@ -213,11 +213,12 @@ What failed
 What was not checked
 --------------------
 
-* Equivalence of the ECO netlist with the changed RTL: the job on the placed
-  netlist of the patch (``tools/equivalence.sh`` with ``scan``, 4 threads,
-  build/eco/equivalence/placed) had searched for 27 minutes of its hour
-  without an answer when this record was written, so it counts as not
-  passed.
+* Equivalence of the ECO netlist with the changed RTL failed to conclude.
+  The job on the placed netlist of the patch (``tools/equivalence.sh`` with
+  ``scan``, 4 threads, build/eco/equivalence/placed) ended with exit 2 after
+  its hour: ``INCONCLUSIVE ... budget-exhausted ... no relation between the
+  registers was found``. Neither the patch nor the 147 unsettled endpoints
+  nor the ties on the dropped registers' loads is therefore proved.
 * The 147 endpoints that the solver could not settle on its cut are left
   to that proof.
 * ``make eco-timing`` as a whole: the base and ECO figures above come from
