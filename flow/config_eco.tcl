@@ -1,0 +1,16 @@
+# ECO settings
+
+# Kept apart from the stage settings, whose content the base stages' stamps
+# hold, so that the base layout is not built again for them.
+
+# New cells and nets take this prefix; the patch script gives the same one.
+set eco(prefix) eco_
+set eco(tie_low) TIELOx1_ASAP7_75t_L
+set eco(tie_high) TIEHIx1_ASAP7_75t_L
+set eco(place_rounds) 30
+# Margins of the repair on extracted wires, as after routing in the route stage
+set eco(setup_margin) 0
+set eco(hold_margin) 0
+# Cells added, moved or removed in all, by the statement of work; a larger
+# value from ECO_MAX_CHANGED serves only to judge a patch that is over it
+set eco(max_changed) [setting_from_env ECO_MAX_CHANGED 300]
