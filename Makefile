@@ -430,6 +430,10 @@ ECO_LIBERTY = $(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.
   OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
   $(addprefix $(KIT_LIB_DIR)/,fakeram7_64x256.lib fakeram7_128x64.lib fakeram7_256x32.lib)
 
+# The ECO netlist, when make eco-synth has not written it yet
+$(ECO_SYNTH)/kalymnos_sou.v:
+	$(MAKE) eco-synth
+
 eco-patch: $(ECO_PATCH)
 
 $(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py

@@ -242,3 +242,18 @@ once the base is frozen, since the rewiring is limited by the base netlist.
 A later base stepping can keep such nets as ECO provision (a kept buffer on
 ``retire0`` and ``fit0`` in each loop), which the specification's ECO
 provision does not ask for now.
+
+A second shape, not tried yet, keeps to nets that the base already has. The
+base registers the failed fit test in ``stalled_q``, a flop of each loop that
+survives synthesis by name. If the next stepping discards one cycle after the
+head is found not to fit, its RTL can present a size of zero to the loop's
+fit test, committed offset and record while ``stalled_q`` is set, and leave
+the pending offset on the head's real size. A zero-byte head always fits, so
+the base logic then retires it as it retires any head, and the patch is one
+gate on each size bit that the loop's fit logic reads, the flag flop and its
+set and clear gates, the flush request of a stall tied low, and the
+register file's decode and read multiplexer. That is close to the 80 gates
+and four flops of the statement of work. It changes the next stepping's text
+(the discard cycle, ``STATUS.STALLED`` high for one cycle, and whether a
+discarded head can retire beside the next entry), so the specification, the
+review and the bench must follow before the stage is run again.
