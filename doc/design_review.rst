@@ -6,7 +6,9 @@ by working concrete cases through it and recomputing its budgets. Rows R1 to
 R11 are the findings of that review. The fixed plan was reviewed again, and
 rows S1 to S4 are the cases that still failed. Rows L1 to L9 are later
 findings, from writing the specification and from the RTL and its
-testbench; L1 to L8 changed the design, and L9 is open. Rows E1 to E8, under
+testbench; L1 to L8 changed the design, and L9 is open. Rows C1 to C7, under
+`Closure of the base stepping`_, come from a reading of the routed base
+layout before its closing sign-off. Rows E1 to E8, under
 `Next stepping`_, review the text of the next stepping. Every fix is part of the specification
 (``doc/specification.rst`` and ``doc/interface.rst``).
 
@@ -320,6 +322,76 @@ run.
        twice. The stall-flush trials of ``test=stall`` use six writes beside
        the run, which keeps the wait under 16 cycles. The miss stands in
        ``signoff/pending``.
+
+Closure of the base stepping
+----------------------------
+
+The routed base layout of run flow-10 was read again before its closing
+sign-off, and the rows below are what that reading found. Each names its
+cause, its fix and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Finding
+     - Fix
+     - Shown by
+   * - C1
+     - ``make stall-flush`` failed, 6 lines written twice in 7 trials
+       (row L8). The run stood outside the bench.
+     - Row L8. The bench holds twelve runs at most, so the trials run inside
+       ``test=stall`` once its traffic has drained (commit de5b4e2).
+     - The sign-off bench check, and the trace comparison against the
+       patched reference (``runs/trace_comparison.rst``).
+   * - C2
+     - The sign-off RTL check listed ``u_arbiter.head_slot_q`` under
+       ``[[retimed]]``, although synthesis had not moved it. Only the bank
+       bits of each head slot were read, and synthesis kept the other 24
+       bits as flops that the RTL drives from nothing visible to the check,
+       which then paired them with nets that read 0.
+     - The arbiter registers only the bank (``head_bank_q``), which is
+       exact in every state and saves 24 flops (commit 70b5a62), and the
+       entry goes (d7e7c2d).
+     - ``make equivalence``, the trace comparison, and the RTL check of the
+       closing run (``runs/signoff_closing.rst``).
+   * - C3
+     - Arrays of vectors whose low index is not 0 (``base``, ``stride``,
+       ``open_address``, ``last_end`` and the line FIFO's address) kept their
+       bit numbers in the netlist, while the sign-off RTL reader numbers them
+       from 0, so the register-by-register proof paired wrong bits.
+     - The arrays are numbered from 0 with the same address bits, a
+       cycle-exact change (commit d5116fd), and their ``[[retimed]]`` entry
+       goes (39883ed). No ``[[retimed]]`` entry is left.
+     - As C2.
+   * - C4
+     - Register skew at SS was 30.7 ps on flow-10, and 40.2 ps on the layout
+       of the RTL above (flow-12), where the latest registers sit behind
+       SLVT buffers and no clock gate.
+     - A clock gate stage after routing (commit 3e4438b), a trim of late
+       branches on the global routes, and a swap of the buffers above the
+       earliest registers to LVT after routing (c07e332).
+     - 29.0 ps on flow-13 (``runs/clock_skew_closing.rst``).
+   * - C5
+     - A probe of the router's check found 125 markers in the die's west
+       20 um, where the router had counted none.
+     - None needed. Every marker lies on the probe's tile edges and none is
+       found with the tiles moved by half a tile.
+     - ``runs/drc_probe.rst``, and the sign-off drc check with three further
+       draws of windows (``runs/signoff_closing.rst``).
+   * - C6
+     - No run record (``runs/signoff.csv``) existed, so the record check
+       could not run.
+     - The closing whole run writes it (``--record``).
+     - ``runs/signoff_closing.rst``.
+   * - C7
+     - CI took 35 to 38 minutes against its 20-minute aim, with its steps in
+       sequence.
+     - The steps run side by side within a budget of cores (commits 3279c0c,
+       65c7f9a, 9cc1fbd).
+     - 25.2 minutes on a clean clone of be07887, on a machine shared with a
+       whole sign-off run (load 22 to 25).
 
 Next stepping
 -------------
