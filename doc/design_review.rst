@@ -354,8 +354,9 @@ cause, its fix and the run that shows it.
      - The arbiter registers only the bank (``head_bank_q``), which is
        exact in every state and saves 24 flops (commit 70b5a62), and the
        entry goes (d7e7c2d).
-     - ``make equivalence``, the trace comparison, and the RTL check of the
-       closing run (``runs/signoff_closing.rst``).
+     - ``make equivalence``, the trace comparison, and the sign-off RTL
+       check of flow-13 (``runs/signoff_flow13.rst``), which passed with no
+       ``[[retimed]]`` entry.
    * - C3
      - Arrays of vectors whose low index is not 0 (``base``, ``stride``,
        ``open_address``, ``last_end`` and the line FIFO's address) kept their
@@ -379,12 +380,14 @@ cause, its fix and the run that shows it.
      - None needed. Every marker lies on the probe's tile edges and none is
        found with the tiles moved by half a tile.
      - ``runs/drc_probe.rst``, and the sign-off drc check with three further
-       draws of windows (``runs/signoff_closing.rst``).
+       draws of windows on flow-13 (``runs/drc_seeds_flow13.rst``).
    * - C6
      - No run record (``runs/signoff.csv``) existed, so the record check
        could not run.
-     - The closing whole run writes it (``--record``).
-     - ``runs/signoff_closing.rst``.
+     - Open. The whole run of flow-13 with ``--record`` was stopped by the
+       machine's memory limit before its record was written
+       (``runs/signoff_flow13.rst``).
+     - The next whole run, with the machine otherwise idle.
    * - C7
      - CI took 35 to 38 minutes against its 20-minute aim, with its steps in
        sequence.
