@@ -7,6 +7,25 @@ patience = 6
 
 [files]
 synth = "build/eco/synth/kalymnos_sou.v"
+def = "build/eco/flow/6_final.def"
+gds = "build/eco/flow/6_final.gds"
+
+# The ECO is a script on the base's routed database, which stays as it is
+# beyond the change: ports, pins and their order, the outline, the placement
+# of every base cell and the clock tree. The change adds four flops on
+# existing clock leaves and removes the registers that the next stepping no
+# longer has, which the except list will name once the stage is under its
+# limit of 300 instances.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree"
+
+# Instances added or moved by the ECO, by the statement of work
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 300
 
 [[mode]]
 name = "func"
