@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-bench eco-trace eco-synth eco-equivalence eco-faults
+.PHONY: eco-source eco-bench eco-bench-ci eco-trace eco-synth eco-equivalence eco-faults
 .PHONY: views reports views-kalymnos_sou views-kalymnos_sou_eco reports-kalymnos_sou reports-kalymnos_sou_eco views-eco-database
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush stall-idle-flush lint bench early early-synth model ci signoff picture clean FORCE
 .PHONY: eco eco-patch eco-layout-equivalence eco-scan-shift eco-timing
@@ -320,7 +320,14 @@ eco-source:
 
 # Testbench of the next stepping through the sign-off command's own checks
 eco-bench: eco-source
-	signoff run $(ECO_CONFIG) -j $(BENCH_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_eco_bench
+	signoff run $(ECO_CONFIG) -j $(BENCH_JOBS) --only $(ECO_BENCH_CHECKS) --out $(BUILD)/signoff_eco_bench
+
+# CI runs the next stepping's testbench without its coverage and mutants,
+# which its sign-off judges, to keep CI within its time
+ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
+
+eco-bench-ci:
+	$(MAKE) eco-bench ECO_BENCH_CHECKS=lock,design,bench
 
 # Every port in every cycle of the next stepping against the base RTL, on the
 # bench runs that never reach the buffer end

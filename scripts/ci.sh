@@ -37,12 +37,12 @@ step check-floorplan-selftest place 1
 step vt-share place 1
 step equivalence-placed place 4 EQUIVALENCE_THREADS
 step early place 6 EARLY_JOBS
-step eco-bench "" 3 BENCH_JOBS
+step eco-bench-ci "" 3 BENCH_JOBS
 
 # Start the longest chain first (synthesis, placement, the early sign-off),
 # then the short checks, then the longest steps beside them
 first=(synth place early check-floorplan check-floorplan-selftest vt-share lint vt-share-selftest
-       bench equivalence-selftest early-synth equivalence-placed equivalence eco-bench)
+       bench eco-bench-ci equivalence-selftest early-synth equivalence-placed equivalence)
 
 logs=build/ci
 rm -rf "$logs"
