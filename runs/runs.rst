@@ -262,6 +262,6 @@ and ``flow7_scan_enable_hold.rst`` (flow-7 and its sign-off), and
 (the second, which reported every check), and ``drc_probe.rst`` (the rule
 check of flow-10's west strip, whose 125 markers lie on the checker's tile
 edges), and ``clock_skew_closing.rst`` (flow-12, flow-13), and ``handoff_views.rst``
-(the hand-off views and reports of the closing base layout). ``eco_stage.rst`` records eco-1, the first run of the ECO stage, whose
+(the hand-off views and reports of the closing base layout), ``signoff_flow13.rst`` (the whole sign-off of flow-13, stopped by the machine's memory limit) and ``drc_seeds_flow13.rst`` (the rule check of flow-13 on further draws). ``eco_stage.rst`` records eco-1, the first run of the ECO stage, whose
 base (the closing run of 232e65a) has 136,423 cells, +29.1 ps of setup and
 +5.6 ps of hold.
