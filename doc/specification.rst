@@ -610,7 +610,10 @@ Clock tree and scan
 
 ``core_clk`` enters at the east edge and drives one tree for the flops, the
 clock gates and the 18 macros, with a skew target of 30 ps at SS. In run
-flow-1 the tree reached 27,617 registers and 888 clock gates. The macros are
+flow-1 the tree reached 27,617 registers and 888 clock gates. In run flow-13
+(commit c07e332) it reaches 28,651 registers with a skew of 29.0 ps at SS,
+after the trim on the global routes and the flavour swap after routing
+(``runs/clock_skew_closing.rst``). The macros are
 fed from the register tree a little ahead of their registers, as
 ``flow/README.rst`` describes. ``hclk`` drives
 the AHB-Lite slave and the fabric end of the handshake. Register banks that
@@ -619,7 +622,8 @@ entry), sit behind ``sou_clock_gate``, a clock gate with a test enable for
 scan shift.
 
 Scan uses 16 chains. Chains 0 to 14 are on ``core_clk`` with equal lengths
-(1,841 flops each in run flow-1), and chain 15 is on ``hclk`` (134 flops).
+(1,841 flops each in run flow-1; 1,909 or 1,910 in run flow-13), and chain
+15 is on ``hclk`` (134 flops).
 The plan's figure of about 1,000 flops per chain rested on the planned cell
 count. They are stitched by location after
 the first global placement. No chain ends on the first stage of a

@@ -673,6 +673,15 @@ caught by ``stall``, 13 and 14 were proved to change no output, and 15, 16
 and 18 were set aside by the command's rule for RAM pins and scan mode, with
 others drawn in their place. Layout results are in ``runs/runs.rst``.
 
+On the closing layout, run flow-13 (commit c07e332), the whole sign-off run
+passed the design, bench, coverage, equivalence, RTL, gate-level, crossing
+and structure checks before the machine's memory limit stopped it
+(``runs/signoff_flow13.rst``). The RTL check proved 91,629 of its 91,678
+compare points and left 49, all bits of ``region_product_q``, to 20,000
+random cycles. The scan shift passed all 16 chains on the routed netlist,
+and the three four-state runs found no unknown control output. The mutant
+check of that run did not report.
+
 Next stepping runs
 ------------------
 
