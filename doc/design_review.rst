@@ -379,8 +379,9 @@ cause, its fix and the run that shows it.
        20 um, where the router had counted none.
      - None needed. Every marker lies on the probe's tile edges and none is
        found with the tiles moved by half a tile.
-     - ``runs/drc_probe.rst``, and the sign-off drc check with three further
-       draws of windows on flow-13 (``runs/drc_seeds_flow13.rst``).
+     - ``runs/drc_probe.rst``, and the sign-off drc check, which passes on
+       three further draws of windows on flow-13 (seeds 11, 12 and 13,
+       ``runs/drc_seeds_flow13.rst``).
    * - C6
      - No run record (``runs/signoff.csv``) existed, so the record check
        could not run.
