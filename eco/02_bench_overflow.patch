@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 1e0d225..0ceb241 100644
+index 7c92086..95c2199 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -25,7 +25,7 @@ File                            Contents
@@ -83,7 +83,7 @@ index 1e0d225..0ceb241 100644
  Plusargs
  --------
  
-@@ -130,16 +67,13 @@ that the two edges seldom meet.
+@@ -130,20 +67,13 @@ that the two edges seldom meet.
  Running
  -------
  
@@ -99,8 +99,12 @@ index 1e0d225..0ceb241 100644
 -``make stall-flush`` runs ``stall_flush`` alone in the four-state simulator,
 -prints ``stall-flush: PASS`` or ``stall-flush: FAIL``, and exits non-zero on
 -a fail. Its trials run in the bench and in CI as part of ``stall``.
+-``make stall-idle-flush`` runs ``stall_idle_flush`` in the same way. It holds
+-the last record of a stalled run behind twelve writes of each other stream,
+-fails on the design as it is (``doc/design_review.rst``, row L9) and stays
+-outside the bench as a listed miss.
 -
- The testbench sets its own ``WINDOW_DEPTH`` to the design's default of 256,
+ The testbench sets its own ``WINDOW_DEPTH`` to the design's default of 192,
  because the front ends and the save image depend on it and the bench may not
  read the design's parameter. Change both together.
 diff --git a/tb/sou_ref_model.sv b/tb/sou_ref_model.sv
