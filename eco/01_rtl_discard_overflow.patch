@@ -30,7 +30,7 @@ index 9b3b165..0be19f7 100644
      .preempt_busy     (preempt_busy),
      .hold             (hold),
 diff --git a/rtl/sou_commit.sv b/rtl/sou_commit.sv
-index 4a1719f..6b1a9a3 100644
+index 4a1719f..0563643 100644
 --- a/rtl/sou_commit.sv
 +++ b/rtl/sou_commit.sv
 @@ -37,6 +37,8 @@ module sou_commit
@@ -53,8 +53,18 @@ index 4a1719f..6b1a9a3 100644
      );
  
      // Walk the windows for a save
+@@ -159,7 +163,8 @@ module sou_commit
+     assign stalled[s]       = state_out[s].stalled;
+     assign context_id[s]    = state_out[s].context_id;
+     assign swap_load[s]     = swap_ack & swap_busy_q & (swap_stream_q == 2'(s));
+-    assign flush_request[s] = state_out[s].stalled & (queue_count[s] == 3'd0) & !stream_in_flight[s];
++    // A stall lasts only until the head is discarded, so it sends no line
++    assign flush_request[s] = 1'b0;
+   end
+ 
+   // Read schedule
 diff --git a/rtl/sou_commit_loop.sv b/rtl/sou_commit_loop.sv
-index 9544423..d2f76dd 100644
+index 9544423..587f5b9 100644
 --- a/rtl/sou_commit_loop.sv
 +++ b/rtl/sou_commit_loop.sv
 @@ -35,7 +35,10 @@ module sou_commit_loop
@@ -69,124 +79,105 @@ index 9544423..d2f76dd 100644
  );
  
    localparam logic [7:0] LAST_SLOT  = 8'(WINDOW_DEPTH - 1);
-@@ -88,7 +91,7 @@ module sou_commit_loop
-   logic [31:0]     generated_q;
+@@ -89,6 +92,7 @@ module sou_commit_loop
    logic [31:0]     remaining_q;
    logic            remaining_large_q;
--  logic            stalled_q;
+   logic            stalled_q;
 +  logic            overflow_q;
    logic            swap_wanted_q;
    logic [4:0]      swap_context_q;
    logic            flush_next_q;
-@@ -120,6 +123,8 @@ module sou_commit_loop
+@@ -115,11 +119,13 @@ module sou_commit_loop
+   logic            active;
+   logic            match0;
+   logic            match1;
++  logic [3:0]      size0;
+   logic            fit0;
+   logic            fit_pair;
    logic [4:0]      pair_size;
    logic            retire0;
    logic            retire1;
 +  logic            discard;
-+  logic            kept0;
    logic            retire_one;
    logic            swap_start;
    logic [5:0]      bytes0;
-@@ -197,8 +202,12 @@ module sou_commit_loop
-   assign fit0      = remaining_large_q | (flags0.size <= remaining_q[5:2]);
+@@ -141,6 +147,7 @@ module sou_commit_loop
+   logic [31:0]     remaining_two;
+   logic            remaining_large_one;
+   logic            remaining_large_two;
++  logic [4:0]      retired_pair_size;
+   logic [6:0]      retired_bytes;
+   logic [1:0]      retired_written;
+   logic [1:0]      retired_generated;
+@@ -192,18 +199,23 @@ module sou_commit_loop
+   assign match0 = flags0.valid & (flags0.context_id == context_q);
+   assign match1 = flags1.valid & (flags1.context_id == context_q);
+ 
++  // Discard the head one cycle after it failed the space check: with the
++  // stalled flag set it is judged and recorded as a zero-byte entry
++  assign size0 = stalled_q ? 4'd0 : flags0.size;
++
+   // Compare words against the registered space, which is exact below 64 bytes
+-  assign pair_size = {1'b0, flags0.size} + {1'b0, flags1.size};
+-  assign fit0      = remaining_large_q | (flags0.size <= remaining_q[5:2]);
++  assign pair_size = {1'b0, size0} + {1'b0, flags1.size};
++  assign fit0      = remaining_large_q | (size0 <= remaining_q[5:2]);
    assign fit_pair  = remaining_large_q | (pair_size <= {1'b0, remaining_q[5:2]});
  
--  assign retire0    = active & match0 & fit0 & (queue_count_q != 3'd4);
-+  // A head that does not fit still retires, alone and as a zero-byte record.
-+  // The pair needs both entries to fit, so it never follows a discard.
-+  assign retire0    = active & match0 & (queue_count_q != 3'd4);
+   assign retire0    = active & match0 & fit0 & (queue_count_q != 3'd4);
    assign retire1    = retire0 & match1 & fit_pair & (queue_count_q <= 3'd2);
-+  assign kept0      = retire0 & fit0;
-+  assign discard    = retire0 & !fit0;
    assign retire_one = retire0 & !retire1;
++  assign discard    = retire0 & stalled_q;
    assign swap_start = active & flags0.valid & (flags0.context_id != context_q);
  
-@@ -230,7 +239,7 @@ module sou_commit_loop
+-  assign bytes0   = {flags0.size, 2'b00};
+-  assign written0 = flags0.size != 4'd0;
++  assign bytes0   = {size0, 2'b00};
++  assign written0 = size0 != 4'd0;
+   assign written1 = flags1.size != 4'd0;
+ 
+   // Offsets: add below bit 7 and select the upper part by the carry
+@@ -228,8 +240,10 @@ module sou_commit_loop
+   // Counters, head sequence and head slots
+   // Bytes and entries retired, added to the pending offset and the counts one
    // cycle later: the loop never reads them, and a swap or a save reads them
-   // only after the loop has stood still for more than a cycle
-   assign retired_bytes     = retire1 ? {pair_size, 2'b00} : (retire0 ? {1'b0, bytes0} : 7'd0);
--  assign retired_written   = {1'b0, retire0 & written0} + {1'b0, retire1 & written1};
-+  assign retired_written   = {1'b0, kept0 & written0} + {1'b0, retire1 & written1};
+-  // only after the loop has stood still for more than a cycle
+-  assign retired_bytes     = retire1 ? {pair_size, 2'b00} : (retire0 ? {1'b0, bytes0} : 7'd0);
++  // only after the loop has stood still for more than a cycle. A discarded
++  // head still adds its own size to the pending offset.
++  assign retired_pair_size = {1'b0, flags0.size} + {1'b0, flags1.size};
++  assign retired_bytes     = retire1 ? {retired_pair_size, 2'b00} : (retire0 ? {1'b0, flags0.size, 2'b00} : 7'd0);
+   assign retired_written   = {1'b0, retire0 & written0} + {1'b0, retire1 & written1};
    assign retired_generated = {1'b0, retire0} + {1'b0, retire1};
    assign head_seq_plus1  = head_seq_q + 16'd1;
-   assign head_seq_plus2  = head_seq_q + 16'd2;
-@@ -265,7 +274,6 @@ module sou_commit_loop
-       head_slot_next_q <= 8'd1;
-       context_q        <= 5'd0;
-       committed_q      <= 32'd0;
--      stalled_q        <= 1'b0;
-       swap_wanted_q    <= 1'b0;
-       swap_context_q   <= 5'd0;
-       flush_next_q     <= 1'b0;
-@@ -275,7 +283,6 @@ module sou_commit_loop
-       head_slot_q      <= state_value.head_slot;
-       context_q        <= state_value.context_id;
-       committed_q      <= state_value.committed;
--      stalled_q        <= state_value.stalled;
-       swap_wanted_q    <= 1'b0;
-       flush_next_q     <= 1'b0;
-       settle_q         <= 2'd2;
-@@ -297,22 +304,23 @@ module sou_commit_loop
-         swap_context_q <= flags0.context_id;
-       end
- 
--      if (active) begin
--        stalled_q <= match0 & !fit0;
--      end
--
-       if (retire1) begin
-         head_seq_q       <= head_seq_plus2;
-         head_slot_q      <= head_slot_plus2;
-         head_slot_next_q <= head_slot_plus3;
-         committed_q      <= committed_two;
-         flush_next_q     <= 1'b0;
--      end else if (retire0) begin
-+      end else if (kept0) begin
-         head_seq_q       <= head_seq_plus1;
+@@ -312,7 +326,7 @@ module sou_commit_loop
          head_slot_q      <= head_slot_next_q;
          head_slot_next_q <= head_slot_plus2;
          committed_q      <= committed_one;
-         flush_next_q     <= 1'b0;
-+      end else if (discard) begin
-+        // Keep the offset, and the flush mark for the next written record
-+        head_seq_q       <= head_seq_plus1;
-+        head_slot_q      <= head_slot_next_q;
-+        head_slot_next_q <= head_slot_plus2;
+-        flush_next_q     <= 1'b0;
++        flush_next_q     <= flush_next_q & stalled_q;
        end
      end
    end
-@@ -401,7 +409,7 @@ module sou_commit_loop
-       end else if (retire1) begin
-         remaining_q       <= remaining_two;
-         remaining_large_q <= remaining_large_two;
--      end else if (retire0) begin
-+      end else if (kept0) begin
-         remaining_q       <= remaining_one;
-         remaining_large_q <= remaining_large_one;
-       end
-@@ -427,7 +435,7 @@ module sou_commit_loop
+@@ -427,12 +441,12 @@ module sou_commit_loop
    assign address1           = {address1_low[6] ? address0_high_plus : address0[39:6], address1_low[5:0]};
  
    assign new_record0.address = address0;
 -  assign new_record0.size    = flags0.size;
-+  assign new_record0.size    = fit0 ? flags0.size : 4'd0;
++  assign new_record0.size    = size0;
    assign new_record0.flush   = flush_next_q;
  
    assign new_record1.address = address1;
-@@ -508,15 +516,31 @@ module sou_commit_loop
-   assign state.head_slot  = head_slot_q;
-   assign state.read_slot  = read_slot_q;
-   assign state.context_id = context_q;
--  assign state.stalled    = stalled_q;
-+  assign state.stalled    = 1'b0;
-   assign state.committed  = committed_q;
-   assign state.pending    = pending_q;
-   assign state.written    = written_q;
-   assign state.generated  = generated_q;
+   assign new_record1.size    = flags1.size;
+-  assign new_record1.flush   = 1'b0;
++  assign new_record1.flush   = flush_next_q & stalled_q;
  
--  assign quiet = (!flags0.valid | stalled_q) & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & !size_written_late_q & (queue_count_q == 3'd0);
-+  assign quiet = !flags0.valid & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & !size_written_late_q & (queue_count_q == 3'd0);
-+
+   // Order the new records by queue position parity, so that each position
+   // loads from one source
+@@ -516,7 +530,28 @@ module sou_commit_loop
+ 
+   assign quiet = (!flags0.valid | stalled_q) & !swap_wanted_q & (settle_q == 2'd0) & !size_written_q & !size_written_late_q & (queue_count_q == 3'd0);
+ 
 +  // Overflow flag, where a discard wins over a clear in the same cycle
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
@@ -197,12 +188,17 @@ index 9544423..d2f76dd 100644
 +  end
 +
 +  assign overflow = overflow_q;
- 
++
    // Checks
 +  assert property (@(posedge clk) disable iff (reset) discard |=> overflow_q)
 +    else $error("overflow flag not set after a discard");
 +
++  assert property (@(posedge clk) disable iff (reset) (stalled_q & active & (queue_count_q != 3'd4)) |-> discard)
++    else $error("stalled head not discarded in an active cycle with room in the queue");
++
 +  cover property (@(posedge clk) disable iff (reset) discard & overflow_clear);
++
++  cover property (@(posedge clk) disable iff (reset) discard & retire1);
 +
    assert property (@(posedge clk) disable iff (reset) queue_pop_enable |-> ({1'b0, queue_pop} <= queue_count_q))
      else $error("commit queue popped below empty");

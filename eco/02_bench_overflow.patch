@@ -289,7 +289,7 @@ index ef51f0e..c0f7f3b 100644
    localparam logic [11:0] REG_CTRL = 12'h004;
    localparam logic [11:0] REG_GSTATUS = 12'h008;
 diff --git a/tb/tb_kalymnos_sou_checks.svh b/tb/tb_kalymnos_sou_checks.svh
-index 39fd50d..5c6bd27 100644
+index 39fd50d..a427534 100644
 --- a/tb/tb_kalymnos_sou_checks.svh
 +++ b/tb/tb_kalymnos_sou_checks.svh
 @@ -452,6 +452,8 @@
@@ -309,7 +309,41 @@ index 39fd50d..5c6bd27 100644
        return 1'b1;
      end
      if (address == REG_TBL_SEL) begin
-@@ -877,7 +880,7 @@
+@@ -833,11 +836,23 @@
+     end
+   endfunction
+ 
++  // A discard leaves nothing on AXI and comes a cycle after the failed space check, so the
++  // loop can still be discarding after the model: wait for the window base of every stream
++  // that has discarded to reach the model's head
++  function automatic bit discards_behind();
++    for (int s = 0; s < STREAMS; s++) begin
++      if (model.stream_discards[s] != 0 && prodw_window_base[16*s +: 16] != model.job.head_seq[s]) begin
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
+   // Let the front ends empty their lists and the unit write every committed byte
+   task automatic drain(int limit = 20000);
+     longint start;
+     start = core_cycle;
+-    while (u_producers.remaining() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle()) begin
++    while (u_producers.remaining() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle() || discards_behind()) begin
+       @(negedge core_clk);
+       if (core_cycle - start > limit) begin
+         tb_error($sformatf("not drained after %0d cycles: %0d writes at the front ends, %0d bytes expected (%0d %0d %0d %0d), slave idle %0d",
+@@ -853,7 +868,7 @@
+     longint start;
+     u_producers.set_paused(1'b1);
+     start = core_cycle;
+-    while (u_producers.presenting() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle()) begin
++    while (u_producers.presenting() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle() || discards_behind()) begin
+       @(negedge core_clk);
+       if (core_cycle - start > limit) begin
+         tb_error($sformatf("not quiet after %0d cycles: %0d presented, %0d bytes expected", limit,
+@@ -877,7 +892,7 @@
        check_stream_registers(s);
      end
      void'(model.compare_memory(memory));
