@@ -354,7 +354,7 @@ index 39fd50d..a427534 100644
                        u_axi.address_before_data, u_axi.errors_given));
    endtask
 diff --git a/tb/tb_kalymnos_sou_tests.svh b/tb/tb_kalymnos_sou_tests.svh
-index 83338a3..f5d0a37 100644
+index 83338a3..5aefe1d 100644
 --- a/tb/tb_kalymnos_sou_tests.svh
 +++ b/tb/tb_kalymnos_sou_tests.svh
 @@ -446,19 +446,6 @@
@@ -660,7 +660,7 @@ index 83338a3..f5d0a37 100644
      // Full port buffers and no write presented just before the request, then a write that must wait in hold
      set_phase("save with a write waiting behind full port buffers as hold rises");
      cycles(30);
-@@ -1059,7 +782,466 @@
+@@ -1059,7 +782,494 @@
        restart_generation();
      end
  
@@ -830,6 +830,34 @@ index 83338a3..f5d0a37 100644
 +    expect_discards(3, discards[3], "the first record after a swap");
 +    if (model.mixed_context_lines[3] != mixed_lines) begin
 +      tb_error("stream 3: a line carried bytes of two contexts after a discard that followed a swap");
++    end
++
++    // The same in contexts 10 to 21, with the written record pushed 18 to 28 cycles after the head,
++    // so that the discard retires alone and the loop must keep the flush mark for the written record
++    set_phase("discard of the first record after a swap, retired alone");
++    discards[3] = model.stream_discards[3];
++    for (int k = 0; k < 6; k++) begin
++      logic [15:0] head;
++      logic [4:0] written_context;
++      written_context = 5'(10 + 2 * k);
++      quiesce();
++      u_producers.set_paused(1'b0);
++      for (int i = 0; i < 3; i++) begin
++        push_write(3, 32, written_context);
++      end
++      settle();
++      head = generated_next[3];
++      u_producers.push_directed(4, make_write(3, head + 16'd1, written_context, 12));
++      cycles(40);
++      u_producers.push_directed(3, make_write(3, head, written_context + 5'd1, 32));
++      cycles(18 + 2 * k);
++      u_producers.push_directed(5, make_write(3, head + 16'd2, written_context, 8));
++      generated_next[3] = head + 16'd3;
++      settle();
++    end
++    expect_discards(3, discards[3], "the first record after a swap, retired alone");
++    if (model.mixed_context_lines[3] != mixed_lines) begin
++      tb_error("stream 3: a line carried bytes of two contexts after a discard that retired alone after a swap");
 +    end
 +    program_stream(3, buffer_base(3), 32'h0001_0000, 32'h0001_0000);
 +
@@ -1127,7 +1155,7 @@ index 83338a3..f5d0a37 100644
    endtask
  
    // axi_errors: back-pressure on every channel, error responses on commits, saves and resumes
-@@ -1527,11 +1709,9 @@
+@@ -1527,11 +1737,9 @@
        "random": test_random();
        "wrap": test_wrap();
        "contexts": test_contexts();
