@@ -9,7 +9,9 @@ findings, from writing the specification and from the RTL and its
 testbench; L1 to L8 changed the design, and L9 is open. Rows C1 to C7, under
 `Closure of the base stepping`_, come from a reading of the routed base
 layout before its closing sign-off. Rows E1 to E8, under
-`Next stepping`_, review the text of the next stepping. Every fix is part of the specification
+`Next stepping`_, review the text of the next stepping, and rows E9 to E13
+the second shape of its change, which discards one cycle after the failed
+space check. Every fix is part of the specification
 (``doc/specification.rst`` and ``doc/interface.rst``).
 
 The last column names the testbench runs by their ``test=`` names, the RTL
@@ -526,6 +528,7 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        The model counts the AXI writes that carry bytes of two contexts of one
        stream, and the phase allows none. With the mark cleared by the discard
        (``tests/cases/eco/discard_drops_flush_mark.patch``) the run fails there.
+       Row E10 gives the mark's path in the second shape.
    * - E6
      - On stream 1 the committed offset and ``SIZE`` are both 0x800, and
        write 70 (32 bytes) is valid at the head. The memory holds
@@ -580,6 +583,113 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        writes use them as written writes do.
      - ``overflow``, which checks the other streams against the model while one
        stream discards. No run measures the rate during a discard.
+
+Second shape of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first shape of the change decided the discard in the cycle of the space
+check, which the base netlist has no net for, and its netlist patch reached
+764 cells (``runs/eco_stage.rst``). The second shape keeps the base's
+stalled flag and its retire logic and discards one cycle later, with the
+head's size held at zero while the flag is set (``doc/specification.rst``,
+Discard in the commit loop). The cases below were worked through its RTL
+patch cycle by cycle, and through the text as it stood for the first shape.
+Rows E9 to E13 are what they found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E9
+     - Stream 1 has committed offset 0x800 and ``SIZE`` 0x800, and write
+       70 (32 bytes) reaches the head in cycle c. The loop finds that it does
+       not fit in c, sets the stalled flag, and discards it in c + 1. With the
+       commit queue full in c + 1 the zero-size head passes the check but
+       cannot retire, the flag clears, and the head is judged again in c + 2,
+       so the flag alternates until the queue has room. The text said that
+       ``STATUS.STALLED`` always reads 0 and that a head is discarded in the
+       cycle in which it is judged.
+     - minor
+     - The interface (Discarded writes) says when ``STATUS.STALLED`` can read
+       1 and that a stream discards at most one write every two core cycles.
+       The specification gives the cycles, the full queue and the held loop.
+       An assertion in ``sou_commit_loop`` checks that a stalled head is
+       discarded in every active cycle with room in the queue.
+     - The assertion in every run, ``overflow`` (a crossing write held at the
+       head by a full queue while ``SIZE`` is raised, written after the
+       release). No run reads ``STATUS`` between a check and its discard.
+   * - E10
+     - The case of row E5 with the second shape. Entry 12 bytes (context 8,
+       the first after the swap) and entry 8 bytes (context 8) are both in
+       the window. In c + 1 the zero-size head passes the pair check with the
+       8-byte entry, and both retire together. The flush mark goes with the
+       zero-byte record, which never enters R1, and the 8-byte record has no
+       mark, so it joins context 9's open line.
+     - minor
+     - A discard beside the next entry gives the mark to that entry's record
+       (``new_record1.flush``), and a discard that retires alone keeps it, as
+       in row E5.
+     - ``overflow``, the phase of row E5 (discard beside the written record)
+       and six trials with the written record pushed 18 to 28 cycles after
+       the head, three of which retire the discard alone. The run fails with
+       the mark dropped on the pair
+       (``tests/cases/eco/discard_pair_drops_flush_mark.patch``), on the
+       lone discard (``discard_alone_drops_flush_mark.patch``) or on both
+       (``discard_drops_flush_mark.patch``). A cover point records a discard
+       beside the next entry.
+   * - E11
+     - In the first phase of ``overflow``, every stream gets 300 writes in
+       four contexts and reaches its buffer end. The model judges each write
+       when it is accepted, and the bench's drain waited for the front ends,
+       the model's expected bytes and an idle AXI slave. The loops, at one
+       discard every two cycles, were still discarding when the drain
+       returned, and the offset word of context 0 of stream 0 read a pending
+       offset of 0x23C against 0x248 in the model, because the swap that
+       wrote the last discard of that context came after the read.
+     - minor
+     - Every drain and quiesce of the next stepping's bench also waits until
+       the window base of each stream that has discarded reaches the model's
+       head. Runs without a discard see no change.
+     - ``overflow`` and ``overflow_preempt``, which read table words and save
+       images after their drains. ``make eco-trace`` shows the unchanged runs
+       keep their stimulus.
+   * - E12
+     - ``SIZE`` of stream 2 is raised while its head write crosses the old
+       buffer end. The register file performs the write in core cycle w.
+       The loop still judges against the old value in w + 1, where the
+       write fails and sets the stalled flag. The loop is held in w + 2 and
+       w + 3 for the recompute, and the flag holds, so in w + 4 the write is
+       discarded although the new ``SIZE`` would hold it. The interface
+       says that a write taken off the head after the ``SIZE`` write has
+       completed is judged against the new value.
+     - minor
+     - No change to the design. The discard comes 4.4 ns after the end of w,
+       and the answer to the write needs two ``hclk`` edges of the
+       synchronizer and one more to complete, at least 5 ns, so the discard
+       falls between the address phase and the completion, where the
+       interface leaves the outcome free. The specification gives the cycles
+       and the interface states the bound.
+     - Not covered by a run: no run places a failed check in w + 1. The
+       margin of 0.6 ns rests on the cycle count in the specification and
+       the fixed ``hclk`` of 400 MHz.
+   * - E13
+     - The base counts a stalled loop as quiet for the drain of a save, and
+       the second shape keeps that term. A stalled loop with an empty queue
+       in cycle c + 1 is quiet, and its discard adds a record in the same
+       cycle. A drain that ended on that cycle would freeze the loop with a
+       head about to be discarded and save a stalled bit of 1.
+     - none
+     - No change. The drain needs seven drained cycles in a row, and the
+       loop is quiet for only one, because it is active whenever it is
+       quiet and discards in that cycle. A save therefore writes 0 as every
+       stalled bit, which the specification states.
+     - ``overflow_preempt`` (a save while every stream discards, the stalled
+       bits of the image checked against the model's 0).
 
 Block ID in the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

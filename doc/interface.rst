@@ -901,29 +901,36 @@ bit. In particular:
 
 * The producer sees nothing unusual. The write was accepted by its handshake
   like any other, and ``prodN_ready`` never falls because of a buffer end.
-* ``HEAD`` moves past q as soon as the write is discarded, and the window
-  base moves past q once its slot is read out, as for a committed write. The
-  window base therefore keeps moving, and no stream waits for software at its
-  buffer end.
-* ``STATUS.STALLED`` always reads 0, and bit 64 (stalled) of every stream
-  state line in a save image is written 0. A ``SIZE`` write has nothing to
-  release. It sets the space for the writes taken off the head after it,
-  which can include a write that reached the head before it and was held
-  there, for example by a full commit queue (see `Where requests meet in the
-  next stepping`_).
+* The write is discarded one core cycle after it is found to cross the
+  buffer end, or later while the stream is held (by a ``SIZE`` write, a
+  context swap, a full commit queue, or a save or resume). ``HEAD`` moves past
+  q when the write is discarded, and the window base moves past q once its
+  slot is read out, as for a committed write. The window base therefore keeps
+  moving, and no stream waits for software at its buffer end. A stream at its
+  buffer end discards at most one write every two core cycles, or two in one
+  cycle when the write after the discarded one fits.
+* ``STATUS.STALLED`` reads 1 only between the core cycle in which the head
+  write is found to cross the buffer end and its discard, normally one core
+  cycle, and it reads 0 whenever the stream has no write at its head. Bit 64
+  (stalled) of every stream state line in a save image is written 0. A
+  ``SIZE`` write has nothing to release. It sets the space for the writes
+  taken off the head after it, which can include a write that reached the
+  head before it and was held there, for example by a full commit queue (see
+  `Where requests meet in the next stepping`_).
 * The six-cycle limit (``doc/specification.rst``, Write pipeline) counts from
   the discard of a write's predecessor, as from its commit.
 
-A partial line that holds bytes written before the discarded write is
-neither sent nor extended because of the discard. It keeps its address and
-its strobes for those earlier bytes only, the discarded bytes never enter it,
-and the next bytes written for the stream continue it, because they follow
-the last written byte. It is sent by the rules of `Writes and their order in
-memory`_: when it is full, when its stream has had no commit for 16 cycles
-(a discard does not count as a commit), on a context change, and when a save
-or resume drains the unit. The buffer end itself never sends a line in the
-next stepping, because no stream stalls. Every written byte is still written
-once with its strobe set, and how bytes are split into lines stays free.
+A partial line that holds bytes written before the discarded write is neither
+sent nor extended because of the discard. It keeps its address and its strobes
+for those earlier bytes only, the discarded bytes never enter it, and the next
+bytes written for the stream continue it, because they follow the last written
+byte. It is sent by the rules of `Writes and their order in memory`_: when it
+is full, when its stream has had no commit for 16 cycles (a discard does not
+count as a commit), on a context change, and when a save or resume drains the
+unit. The buffer end itself never sends a line in the next stepping, because
+the short stall before a discard sends none. Every written byte is still
+written once with its strobe set, and how bytes are split into lines stays
+free.
 
 The offsets and counts of a context reach the offset and counter tables at a
 context change and at a save, as in the base stepping, so you can read the
@@ -1060,7 +1067,8 @@ concern a stall apply to the base stepping only.
        same as when they reach the head one at a time.
    * - A write crosses the buffer end and the next one fits
      - The first is discarded and the next is written at the committed
-       offset, the address the first would have had.
+       offset, the address the first would have had. When the next write is
+       already in the window, both leave the head in the same core cycle.
    * - The next write arrives as a head write while its predecessor is
        discarded
      - It is a head write from the discard on, and the six-cycle limit counts
@@ -1077,10 +1085,13 @@ concern a stall apply to the base stepping only.
        every write accepted after the ``SIZE`` write has completed is judged
        against the new value. Between the two either is possible, but once a
        write has been judged against the new value every later write is too.
-       A write already discarded is not restored.
+       A write already discarded is not restored. A write found to cross
+       against the old value is discarded at the latest four core cycles
+       after the register file performs the ``SIZE`` write, which is before
+       the write completes on AHB-Lite.
    * - Discard in one stream, traffic in the others
      - The other streams keep their order and data. The discarding stream's
        writes still take grants, window slots and reads as written writes
-       do, so the other streams can get fewer grants than while a stream of
+       do, at up to one discard every two core cycles, so the other streams can get fewer grants than while a stream of
        the base stepping stalls, and the W channel can carry less than 64
        bytes per cycle.

@@ -822,23 +822,35 @@ patches in ``eco/``, which ``make eco-source`` applies to a copy of the base
 sources under ``build/eco/source``.
 
 The change stays inside the commit loops and the register file. Each
-``sou_commit_loop`` turns its buffer-end stall into a discard and keeps one
-new flop, the stream's overflow flag (``overflow_q``). ``sou_regs`` reads the
-four flags at ``OVERFLOW``, decodes the clear and returns 0x50550002 at
-``ID``. ``sou_commit`` and the top only carry the flags to the register file
-and the clear back. The stalled flag of each loop goes, so ``STATUS.STALLED``,
-the stalled bit of the save image and the flush request of a stall are
-constant 0.
+``sou_commit_loop`` turns its buffer-end stall into a discard one cycle after
+the failed space check and keeps one new flop, the stream's overflow flag
+(``overflow_q``). ``sou_regs`` reads the four flags at ``OVERFLOW``, decodes
+the clear and returns 0x50550002 at ``ID``. ``sou_commit`` and the top carry
+the flags to the register file and the clear back, and ``sou_commit`` holds
+the flush request of a stall at 0. The stalled flag of each loop
+(``stalled_q``) stays, with the same set and clear terms as in the base
+stepping, and marks a head that is about to be discarded.
 
 Discard in the commit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the base stepping the space check of the head entry (its size code
 against the registered remaining space, ``fit0``) is one of the terms that let
-the head retire, and a head that fails it sets the stalled flag. In the next
-stepping the head retires when it is valid, has the current context and the
-queue has room for a record, whether it fits or not. A head that does not fit
-is discarded. In its retire cycle:
+the head retire. In every cycle in which the loop is active, the stalled flag
+takes the result of that check for a head of the current context
+(``match0 & !fit0``), and it is loaded from the save image on a resume and
+cleared by a reset or ``state_reset``. A stalled stream stays stalled until
+``SIZE`` is raised, and the flag is read by ``STATUS.STALLED``, the save
+image, the drain's ``quiet`` term and the flush request of a stall.
+
+The next stepping keeps that logic and changes the head size that it reads.
+While the stalled flag is set, the loop's space checks, the committed offset
+and remaining space candidates, the size code of the first record and the
+written count see a head size of zero (``size0``). A zero-byte head always
+passes the check, so in the next cycle in which the loop is active and its
+queue has room, the base retire terms take the head off as a zero-byte entry.
+That retire, ``retire0`` with the stalled flag set, is the discard
+(``discard``). In its cycle:
 
 * its record enters the commit queue with size code 0, so the retire
   scheduler and the read path treat it as a zero-byte entry. Its slot is read
@@ -848,31 +860,50 @@ is discarded. In its retire cycle:
   region base plus the committed offset, the address of the next record,
   stays where it was.
 * the registered amounts that reach the counts one cycle later carry the
-  entry's bytes to the pending offset, 1 to the generated count and nothing
-  to the written count.
+  entry's own bytes to the pending offset, 1 to the generated count and
+  nothing to the written count. The pending offset reads the entries' sizes
+  from the window select directly (``retired_pair_size``), not ``size0``.
 * the head sequence number, the head slot and the flag select step as for
-  a one-entry retire.
-* the stream's overflow flag is set at the end of the cycle.
+  a one-entry or a two-entry retire.
+* the stream's overflow flag is set at the end of the cycle, and the
+  stalled flag clears, because the check that it takes passed.
 
-A discarded head retires alone. The second entry of a run still needs both
-entries together to fit, as in the base stepping, and they never do when the
-head alone does not. An entry that fits alone but not behind the head is
-therefore left for the next cycle, in which it is the head and is discarded.
-Discards happen to the head entry only, at most one per stream per cycle,
-and the outcome is that of judging every entry in order against the
-committed offset that the entries before it left. A zero-byte entry always
-passes ``fit0`` (size code 0 is never above the remaining space), so it is
-never discarded.
+With the head's size at zero, the pair check reads the second entry's size
+alone against the unchanged remaining space. A discarded head therefore
+retires beside the next entry when that entry fits at the committed offset,
+which is where the next written record belongs. The outcome is that of
+judging every entry in order against the committed offset that the entries
+before it left. A zero-byte entry always passes ``fit0`` (size code 0 is never
+above the remaining space), so it is never discarded.
 
-``fit0`` is already computed from registered values early in the loop. It
-leaves the retire condition and moves to the load enables of the committed
-offset and the remaining space, to the record's size code and to the written
-count. No subtraction or comparison is added to the loop, and it must still
-close in one cycle.
+The discard takes one cycle more than a commit. A head that is found not to
+fit in cycle c is discarded in c + 1, and the next head is judged in c + 2, so
+a stream at its buffer end discards at most one head every two cycles, or
+two entries when the second is a discard's partner. When the loop is held in
+c + 1 (a ``SIZE`` write, a swap, a resume or the walk of a save), the flag
+holds and the discard happens in the first cycle in which the loop is active
+again. When the commit queue is full in c + 1, the zero-size head passes the
+check but cannot retire, so the flag clears and the head is judged with its
+own size again in c + 2. The flag then alternates until the queue has room.
+An assertion in ``sou_commit_loop`` checks that a stalled head is discarded
+in every active cycle in which the queue has room.
 
-The stalled flag is never set in the next stepping. The flush request of a
-stall never rises, ``quiet`` and the end of a drain depend on the head entry's
-valid bit alone, and a save writes 0 as each stream's stalled bit.
+The change in the loop's logic is one gate on each of the four size bits of
+the head that the space checks, offsets, record and written count read, the
+pending offset's own sum of the two entries' sizes, the flag and its set and
+clear terms, and the flush mark terms below. No subtraction or comparison is
+added. The gates on the size bits add one level between the window select
+and the space check, so the loop must still close in one cycle with it.
+
+The flush request of a stall (``flush_request``) is held at 0. The stalled
+flag rises only for the cycles before a discard, and a flush there would send
+a partial line that the next written record, at the same committed offset,
+continues. ``quiet`` still counts a stalled loop as quiet, as in the base
+stepping. That cannot end a drain early: the drain waits for seven drained
+cycles in a row, and a stalled loop that is quiet (active, queue empty)
+discards in that cycle and then has a record in its queue. No loop is
+stalled when the walk of a save starts, so a save writes 0 as each stream's
+stalled bit.
 
 Line state after a discard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -884,13 +915,15 @@ the idle count, which the discard does not reset. The next written record of
 the stream starts at the region base plus the unchanged committed offset.
 When the stream's last written record belongs to the same context, that is
 where it ended, so the new record follows the open line and continues it,
-and the discarded bytes leave no gap. A discard leaves the loop's flush mark
-(``flush_next_q``) as it is, and only a retire that keeps its bytes clears
-it, which is the same term that loads the committed offset. If the discarded
-entry is the first after a swap, the next written record therefore carries
-the mark, and the read path flushes the old context's partial line before it
-packs that record, as at any context change. A zero-byte entry that is
-committed still clears the mark, as in the base stepping.
+and the discarded bytes leave no gap. A discard that retires alone leaves
+the loop's flush mark (``flush_next_q``) as it is. A discard that retires
+beside the next entry passes the mark to that entry's record
+(``new_record1.flush``), and the two-entry retire then clears it as in the
+base stepping. If the discarded entry is the first after a swap, the next
+written record therefore carries the mark, and the read path flushes the old
+context's partial line before it packs that record, as at any context
+change. A zero-byte entry that is committed still clears the mark, as in the
+base stepping.
 
 Overflow flags
 ~~~~~~~~~~~~~~
@@ -907,7 +940,8 @@ pass the loops. A flag takes
 
    overflow_next = discard | (overflow & !clear)
 
-``discard`` is the loop's own term of that cycle. ``clear`` is decoded in
+``discard`` is the loop's retire of a stalled head in that cycle
+(``retire0 & stalled_q``). ``clear`` is decoded in
 ``sou_regs`` from the handshake's request registers (``core_req``,
 ``core_write``, ``core_addr`` equal to 0x00C and ``core_wdata`` bit s), with no
 register of its own, so the four flags stay the only new flops. The clear
@@ -961,8 +995,8 @@ the loops nothing retires, so no entry is discarded during the walk, the
 image, the clear or the load. After a resume the loops settle for two cycles
 from the loaded state, computing the remaining space from the current
 ``SIZE`` and the restored committed offset, and stay frozen until hold falls.
-A restored head that does not fit is then discarded in the first cycle in
-which its loop is active.
+A restored head that does not fit is then found so in the first cycle in
+which its loop is active and discarded in the next.
 
 A swap ends a run and holds the loop as in the base stepping. The first head
 of the new context is judged against the new context's committed offset
@@ -978,20 +1012,34 @@ Corner cases in cycles
    * - Case
      - Cycles
    * - A discard while the next write arrives as a head write
-     - The head moves on at the end of the discard cycle c, as after a
-       commit. The arbiter's registered copy shows the new head in c + 2, and
+     - The head moves on at the end of the discard cycle c, one cycle after
+       the failed check, as after a commit. The arbiter's registered copy shows the new head in c + 2, and
        the write is eligible in c + 5, or c + 6 with four head writes.
        ``sou_latency_check`` takes the discard as the predecessor's commit,
        because it follows the loop's head sequence number.
    * - The overflowing write is itself a head write
-     - It is eligible in cycle 4 and is discarded in that cycle, or later
-       when the loop is held or its queue is full. Its read is scheduled like
+     - It is eligible in cycle 4, fails the check in that cycle and is
+       discarded in cycle 5, or later when the loop is held or its queue is
+       full. Its read is scheduled like
        any record, and a head write that takes its bank displaces it by one
        cycle as usual.
    * - ``SIZE`` write
      - The loop retires nothing for two cycles while it recomputes the
        remaining space, so no entry is judged against a mix of the old and
-       the new value.
+       the new value. The register file performs the write in core cycle w,
+       the loop still judges against the old value in w + 1, is held in
+       w + 2 and w + 3, and judges against the new value from w + 4. A head
+       that failed the check in w + 1 keeps its stalled flag through the hold
+       and is discarded in w + 4 (4.4 ns after the end of w). The answer to
+       the write needs two ``hclk`` edges of the synchronizer and one more to
+       complete, at least 5 ns, so this discard comes before the write
+       completes on AHB-Lite.
+   * - A head fails the check while the commit queue is full
+     - The stalled flag is set, and in the next cycle the zero-size head
+       passes the check but does not retire, so the flag clears. The head is
+       judged again with its own size in the cycle after, and the flag
+       alternates until the queue has room. ``STATUS.STALLED`` can read 1 in
+       that time.
    * - Clear and discard of one stream in one cycle
      - The flag is set at the end of the cycle.
    * - Discards in several streams in one cycle
@@ -1004,7 +1052,8 @@ Size of the change
 ``make eco-synth`` synthesizes the patched copy with the base synthesis
 script into ``build/eco/synth`` and writes the difference from the base
 netlist (``scripts/netlist_difference.py``) to ``difference.txt``. On the
-patches of commit d29260f, against the base netlist of commit 232e65a:
+patches of commit 3b94df0, against the base netlist of commit 232e65a (the
+netlist of the closing layout):
 
 .. list-table::
    :header-rows: 1
@@ -1016,39 +1065,46 @@ patches of commit d29260f, against the base netlist of commit 232e65a:
      - Difference
    * - Cells
      - 92,778
-     - 92,232
-     - -546
+     - 92,550
+     - -228
    * - Registers
      - 28,785
-     - 28,757
-     - +4, -32
+     - 28,761
+     - +4, -28
    * - Cells of ``u_commit``
      - 11,465
-     - 11,641
-     - +176
+     - 11,471
+     - +6
+   * - Cells of the four ``u_window``
+     - 19,146
+     - 19,316
+     - +170
    * - Cells of ``u_regs``
      - 1,845
-     - 1,890
-     - +45
+     - 1,884
+     - +39
    * - Cells of ``u_read_path``
      - 29,846
-     - 28,907
-     - -939
+     - 29,232
+     - -614
 
 The four registers added are the flags
-(``u_commit.g_stream[s].u_loop.overflow_q``). Synthesis also removes the four
-stalled flags and, because the flush request of a stall is then constant 0,
-the read path's stall-flush counters (``held_count``, 20 registers, and
-``taken_first_q`` and ``taken_second_q``, 8 registers) with about 900 cells
+(``u_commit.g_stream[s].u_loop.overflow_q``). The stalled flags stay.
+Because the flush request of a stall is constant 0, synthesis removes the
+read path's stall-flush counters (``held_count``, 20 registers, and
+``taken_first_q`` and ``taken_second_q``, 8 registers) with about 600 cells
 of their logic. The ECO on the routed base does not need to remove them:
-with each stalled flag held at 0 that logic is constant. Synthesis of the
-whole design does not reproduce the base netlist outside the change: 44,294
-cells keep their names with another type, so a comparison of the two whole
-netlists by cell name finds far more than the change, which lies in the
-commit loops and the register file. The estimate of the layout after synthesis meets the clock with 4 ps
-to spare, against 2 ps for the base. ``make eco-equivalence`` proves the
-synthesized netlist of the next stepping equal to its RTL, and did so on
-these patches.
+with the flush request held at 0 that logic is constant. The figures by unit
+follow the names that synthesis gives, and the gates on the head's size bits
+take the names of the window select that drives them, so the loops' change
+shows partly under ``u_window``. Synthesis of the whole design does not
+reproduce the base netlist outside the change: 46,666 cells keep their names
+with another type, and the arbiter differs by 175 cells that the change does
+not touch. The estimate of the layout after synthesis meets the clock with
+4 ps to spare, against 2 ps for the base. The first shape of the change,
+which discarded in the cycle of the failed check (patches of commit
+d29260f), gave 92,232 cells, +176 in ``u_commit`` and 32 registers removed,
+the stalled flags among them.
 
 Model checking
 --------------
