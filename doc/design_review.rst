@@ -9,7 +9,7 @@ findings, from writing the specification and from the RTL and its
 testbench; L1 to L8 changed the design, and L9 is open. Rows C1 to C7, under
 `Closure of the base stepping`_, come from a reading of the routed base
 layout before its closing sign-off. Rows E1 to E8, under
-`Next stepping`_, review the text of the next stepping, and rows E9 to E13
+`Next stepping`_, review the text of the next stepping, and rows E9 to E14
 the second shape of its change, which discards one cycle after the failed
 space check. Every fix is part of the specification
 (``doc/specification.rst`` and ``doc/interface.rst``).
@@ -549,7 +549,11 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        judgement with it.
      - ``overflow``, with a crossing write held at the head by AXI back-
        pressure while ``SIZE`` is raised. The write is written, and no write of
-       the stream is discarded.
+       the stream is discarded. In that trial the loop stops at a write that
+       fits, because the queues fill before the crossing write comes to the
+       head, so a second trial lowers ``SIZE`` below the held head and raises
+       it again. There the head fails its check in front of the full queue,
+       is written after the release, and sets no flag (rows E9 and E14).
    * - E7
      - Context 2 of stream 0 discards 24 bytes, so its pending offset is 24
        above its committed offset. A save clears the tables and the stream
@@ -594,7 +598,7 @@ stalled flag and its retire logic and discards one cycle later, with the
 head's size held at zero while the flag is set (``doc/specification.rst``,
 Discard in the commit loop). The cases below were worked through its RTL
 patch cycle by cycle, and through the text as it stood for the first shape.
-Rows E9 to E13 are what they found.
+Rows E9 to E14 are what they found, the last from the mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -620,9 +624,11 @@ Rows E9 to E13 are what they found.
        The specification gives the cycles, the full queue and the held loop.
        An assertion in ``sou_commit_loop`` checks that a stalled head is
        discarded in every active cycle with room in the queue.
-     - The assertion in every run, ``overflow`` (a crossing write held at the
-       head by a full queue while ``SIZE`` is raised, written after the
-       release). No run reads ``STATUS`` between a check and its discard.
+     - The assertion in every run. ``overflow`` holds stream 1's head in
+       front of a full queue while ``SIZE`` is lowered below it and raised
+       again, so that its stalled flag alternates, and the write is written
+       after the release with no flag set. No run reads ``STATUS`` between a
+       check and its discard.
    * - E10
      - The case of row E5 with the second shape. Entry 12 bytes (context 8,
        the first after the swap) and entry 8 bytes (context 8) are both in
@@ -690,6 +696,20 @@ Rows E9 to E13 are what they found.
        stalled bit, which the specification states.
      - ``overflow_preempt`` (a save while every stream discards, the stalled
        bits of the image checked against the model's 0).
+   * - E14
+     - A flag set from the stalled flag alone (``discard`` taken as
+       ``stalled_q``, mutant 2 of the first mutant check of these patches)
+       differs only when a stalled head does not retire: in front of a full
+       commit queue, or while the loop is held. Stream 1's head fails its
+       check in front of a full queue, ``SIZE`` is then raised, and the head
+       is written, yet ``OVERFLOW`` bit 1 is set. No run of the bench held a
+       failing head in front of a full queue, so the mutant survived.
+     - minor
+     - ``overflow`` clears bit 1, holds stream 1's head in front of a full
+       queue while ``SIZE`` is lowered below it and raised again, and reads
+       ``OVERFLOW`` after the release.
+     - ``overflow``: with the mutant applied by hand, the read returns bit 1
+       set and the run fails. The mutant check of the final patches.
 
 Block ID in the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

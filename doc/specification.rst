@@ -1104,7 +1104,10 @@ not touch. The estimate of the layout after synthesis meets the clock with
 4 ps to spare, against 2 ps for the base. The first shape of the change,
 which discarded in the cycle of the failed check (patches of commit
 d29260f), gave 92,232 cells, +176 in ``u_commit`` and 32 registers removed,
-the stalled flags among them.
+the stalled flags among them. Against the routed base, ``make eco-patch``
+finds a netlist patch of 1,739 cells for this shape and 764 for the first,
+both over the 300 instances that the ECO may add or move
+(``runs/eco_stage.rst``).
 
 Model checking
 --------------

@@ -243,7 +243,7 @@ A later base stepping can keep such nets as ECO provision (a kept buffer on
 ``retire0`` and ``fit0`` in each loop), which the specification's ECO
 provision does not ask for now.
 
-A second shape, not tried yet, keeps to nets that the base already has. The
+A second shape keeps to nets that the base already has. The
 base registers the failed fit test in ``stalled_q``, a flop of each loop that
 survives synthesis by name. If the next stepping discards one cycle after the
 head is found not to fit, its RTL can present a size of zero to the loop's
@@ -257,3 +257,135 @@ and four flops of the statement of work. It changes the next stepping's text
 (the discard cycle, ``STATUS.STALLED`` high for one cycle, and whether a
 discarded head can retire beside the next entry), so the specification, the
 review and the bench must follow before the stage is run again.
+It was tried next, and the section below records it.
+
+Second shape: discard one cycle after the failed check
+------------------------------------------------------
+
+The RTL patch of commit 3b94df0 (bench patch of af0b76f) keeps the base's
+stalled flag with its own set and clear terms. While the flag is set, the
+loop's space checks, offset and space candidates, first record and written
+count read a head size of zero (``size0``), so the base retire terms take the
+head off as a zero-byte record in the next active cycle, and that retire sets
+the overflow flag. The pending offset reads the entries' real sizes. A
+discard beside the next entry hands the flush mark to that entry's record,
+and the flush request of a stall is held at 0. ``doc/specification.rst``,
+Discard in the commit loop, gives the cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/kalymnos_sou_eco.toml -j 3 --only
+       lock,design,bench,coverage,mutants`` (build/signoff_eco_bench)
+     - See ``doc/verification.rst``, Results of the next stepping
+   * - ``make eco-faults`` (four-state simulator, ``overflow``, seed 1)
+     - all four fault cases fail the run
+   * - ``make eco-synth`` (8 threads, as the base)
+     - 92,550 cells, 4 registers added, 28 removed, the stalled flags kept;
+       estimate meets the clock with 4 ps to spare
+   * - ``tools/equivalence.sh`` on that netlist (4 threads)
+     - ``EQUIVALENT (exit 0)``, 174 s
+   * - ``make eco-patch`` (one thread, base layout and synthesis of the
+       closing base run, commit c07e332 with the RTL of 232e65a)
+     - 1,739 cells added, see below, 53 minutes
+
+The patch
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - First shape
+     - Second shape
+     - Second, loose rewiring
+   * - Endpoints changed (simulation or counterexample)
+     - 454
+     - 1,344
+     - 1,343
+   * - New registers
+     - 4
+     - 4
+     - 4
+   * - Endpoints left undecided to the equivalence proof
+     - 147
+     - 195
+     - 196
+   * - Base registers with no ECO twin
+     - 32
+     - 28
+     - 28
+   * - Cells added
+     - 764
+     - 1,739
+     - 1,903
+   * - Pins reconnected (inside the logic)
+     - 255 (94)
+     - 688 (193)
+     - 807 (261)
+
+The third column is the same script with ``--loose-rewiring`` on the same
+inputs and the saved merges (build/eco/patch_loose), run by hand to see
+whether a rewiring that fixes no endpoint alone would find the small patch.
+It did not. Of the 1,739 cells of the make target, 1,683 are in the commit
+engine, 55 in the register file and one in the preemption unit. The report
+lists 1,376 endpoints besides the undecided ones (1,344 changed, the 4 new
+flags and 28 removed read path registers), by register over the four loops:
+
+::
+
+    record_q                688    committed_q              120
+    remaining_q             120    even_q, odd_q            192
+    head_seq_q               64    head_slot_q, next slot    64
+    retired_*_q              36    queue_count_q, write      20
+    record clock gates       16    read path                 32
+    remaining_large_q, stalled_q,
+    flush_next_q, head_odd_q 16    core_rdata                 4
+    overflow_q (new)          4
+
+The second shape more than doubles the patch instead of shrinking it. The
+patch script compares the next-state function of every register over all
+register values, not over the states that the design reaches. In the first
+shape the committed offset, the remaining space and the commit queue's
+records loaded on a kept retire, which was the base's own retire term, so
+their functions stayed. In the second shape they load on a retire whose
+space check reads ``size0``, so with the stalled flag set every one of them
+changes, and with them the 688 record bits whose load enable is that retire.
+In the RTL the change is one gate on each of the four size bits of the head,
+in front of every load but those of the pending offset. The rewiring search
+of ``scripts/eco_patch.py`` cannot reach that. It moves one base pin, or all
+loads of one net, at a time, and keeps a move only when some endpoint is then
+right. A gate on one size bit makes no endpoint right alone, because each
+changed endpoint reads all four bits through the space check. The whole
+size net cannot move either, because the pending offset must keep the real
+size. The search therefore rewired base pins to copies of the ECO netlist's
+own logic higher up the cones, and grafted those cones.
+
+The layout stage (``make eco``) was not run, since the patch is more than
+five times the 300 instances.
+
+What failed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Neither shape gives a patch within 300 instances with the present patch
+  script. A patch in this shape needs a search that moves a named set of a
+  net's loads together (every load of a size bit but the pending offset's),
+  or a patch written from a query of those loads in the base netlist. The
+  size of that patch was not measured. A later base stepping can also keep
+  nets for the change as ECO provision, as the section above says.
+* The bench found that its drains returned while the loops were still
+  discarding (``doc/design_review.rst``, row E11), and the mutant check
+  found that no run held a failing head in front of a full queue (row E14).
+  Both are fixed in the bench patch. Row E6's first trial never brought the
+  crossing write to the head, which a second trial now does.
+* Not run on this shape: the layout stage, equivalence and shift of a
+  patched layout, and timing. The gates on the size bits add one logic level
+  between the window select and the space check of the one-cycle commit
+  loop, which only the layout's timing can judge.
+* ``make eco-trace`` and the bench figures are in ``doc/verification.rst``,
+  Results of the next stepping.
+
