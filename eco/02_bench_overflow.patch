@@ -354,7 +354,7 @@ index 39fd50d..a427534 100644
                        u_axi.address_before_data, u_axi.errors_given));
    endtask
 diff --git a/tb/tb_kalymnos_sou_tests.svh b/tb/tb_kalymnos_sou_tests.svh
-index 83338a3..8ac8b0a 100644
+index 83338a3..4190a65 100644
 --- a/tb/tb_kalymnos_sou_tests.svh
 +++ b/tb/tb_kalymnos_sou_tests.svh
 @@ -446,19 +446,6 @@
@@ -660,7 +660,7 @@ index 83338a3..8ac8b0a 100644
      // Full port buffers and no write presented just before the request, then a write that must wait in hold
      set_phase("save with a write waiting behind full port buffers as hold rises");
      cycles(30);
-@@ -1059,7 +782,522 @@
+@@ -1059,7 +782,526 @@
        restart_generation();
      end
  
@@ -887,30 +887,34 @@ index 83338a3..8ac8b0a 100644
 +    end
 +    check_overflow("after a held write was written");
 +
-+    // The head held by the full commit queue while SIZE is lowered to the phase's first offset and
-+    // raised again: in front of the full queue the head alternates between stalled and judged, and
-+    // it is written with no discard and no flag
++    // Each stream's head held by the full commit queue while SIZE is lowered to the trial's first
++    // offset and raised again: in front of the full queue the head alternates between stalled and
++    // judged, and it is written with no discard and no flag
 +    set_phase("SIZE lowered and raised while the commit queue is full");
-+    quiesce();
-+    write_ok(REG_OVERFLOW, 32'h2);
-+    value = model.job.live[1][context_id].committed;
-+    u_axi.set_pressure(0, 0, 100, 100, 1, 10, 1'b1);
-+    discards[1] = model.stream_discards[1];
-+    u_producers.set_paused(1'b0);
-+    for (int i = 0; i < 48; i++) begin
-+      push_write(1, 32, context_id);
++    for (int s = 0; s < STREAMS; s++) begin
++      quiesce();
++      write_ok(REG_OVERFLOW, 32'(1 << s));
++      write_ok(stream_register(s, SIZE), 32'h0001_0000);
++      context_id = model.job.context_id[s];
++      value = model.job.live[s][context_id].committed;
++      u_axi.set_pressure(0, 0, 100, 100, 1, 10, 1'b1);
++      discards[s] = model.stream_discards[s];
++      u_producers.set_paused(1'b0);
++      for (int i = 0; i < 48; i++) begin
++        push_write(s, 32, context_id);
++      end
++      wait_remaining(0);
++      cycles(200);
++      write_ok(stream_register(s, SIZE), value);
++      cycles(50);
++      write_ok(stream_register(s, SIZE), 32'h0001_0000);
++      u_axi.set_pressure(85, 85, 100, 100, 1, 10, 1'b1);
++      settle();
++      if (model.stream_discards[s] != discards[s]) begin
++        tb_error($sformatf("stream %0d: the model discarded a write that it judged before SIZE was lowered", s));
++      end
++      check_overflow($sformatf("after stream %0d's head held in front of the full queue was written", s));
 +    end
-+    wait_remaining(0);
-+    cycles(200);
-+    write_ok(stream_register(1, SIZE), value);
-+    cycles(50);
-+    write_ok(stream_register(1, SIZE), 32'h0001_0000);
-+    u_axi.set_pressure(85, 85, 100, 100, 1, 10, 1'b1);
-+    settle();
-+    if (model.stream_discards[1] != discards[1]) begin
-+      tb_error("stream 1: the model discarded a write that it judged before SIZE was lowered");
-+    end
-+    check_overflow("after a head held in front of the full queue was written");
 +
 +    // Each bit alone and all together, writes of 0 and of bits 31:4
 +    set_phase("OVERFLOW read and cleared over AHB-Lite");
@@ -1183,7 +1187,7 @@ index 83338a3..8ac8b0a 100644
    endtask
  
    // axi_errors: back-pressure on every channel, error responses on commits, saves and resumes
-@@ -1527,11 +1765,9 @@
+@@ -1527,11 +1769,9 @@
        "random": test_random();
        "wrap": test_wrap();
        "contexts": test_contexts();
