@@ -551,9 +551,10 @@ estimate made without the netlist, and it stays near the planned 80 gates.
        pressure while ``SIZE`` is raised. The write is written, and no write of
        the stream is discarded. In that trial the loop stops at a write that
        fits, because the queues fill before the crossing write comes to the
-       head, so a second trial lowers ``SIZE`` below the held head and raises
-       it again. There the head fails its check in front of the full queue,
-       is written after the release, and sets no flag (rows E9 and E14).
+       head, so a second trial on every stream lowers ``SIZE`` below the held
+       head and raises it again. There the head fails its check in front of
+       the full queue, is written after the release, and sets no flag (rows
+       E9 and E14).
    * - E7
      - Context 2 of stream 0 discards 24 bytes, so its pending offset is 24
        above its committed offset. A save clears the tables and the stream
@@ -624,7 +625,7 @@ Rows E9 to E14 are what they found, the last from the mutant check.
        The specification gives the cycles, the full queue and the held loop.
        An assertion in ``sou_commit_loop`` checks that a stalled head is
        discarded in every active cycle with room in the queue.
-     - The assertion in every run. ``overflow`` holds stream 1's head in
+     - The assertion in every run. ``overflow`` holds each stream's head in
        front of a full queue while ``SIZE`` is lowered below it and raised
        again, so that its stalled flag alternates, and the write is written
        after the release with no flag set. No run reads ``STATUS`` between a
@@ -700,16 +701,19 @@ Rows E9 to E14 are what they found, the last from the mutant check.
      - A flag set from the stalled flag alone (``discard`` taken as
        ``stalled_q``, mutant 2 of the first mutant check of these patches)
        differs only when a stalled head does not retire: in front of a full
-       commit queue, or while the loop is held. Stream 1's head fails its
+       commit queue, or while the loop is held. Stream 2's head fails its
        check in front of a full queue, ``SIZE`` is then raised, and the head
-       is written, yet ``OVERFLOW`` bit 1 is set. No run of the bench held a
-       failing head in front of a full queue, so the mutant survived.
+       is written, yet ``OVERFLOW`` bit 2 is set. No run of the bench held a
+       failing head in front of a full queue, so the mutant survived. A
+       first trial on stream 1 alone did not reach it either, because the
+       mutant is drawn in loop 2 only.
      - minor
-     - ``overflow`` clears bit 1, holds stream 1's head in front of a full
-       queue while ``SIZE`` is lowered below it and raised again, and reads
-       ``OVERFLOW`` after the release.
-     - ``overflow``: with the mutant applied by hand, the read returns bit 1
-       set and the run fails. The mutant check of the final patches.
+     - ``overflow`` clears each stream's bit, holds its head in front of a
+       full queue while ``SIZE`` is lowered below it and raised again, and
+       reads ``OVERFLOW`` after the release, on all four streams.
+     - ``overflow``: with the mutant applied by hand to loop 2, the read
+       returns bit 2 set and the run fails. The mutant check of the final
+       patches (``doc/verification.rst``).
 
 Block ID in the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

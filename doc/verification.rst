@@ -694,7 +694,15 @@ and, unless the loop is held, when it leaves it. Where a run holds a
 crossing write at the head on purpose, it also holds the model's judgement
 of that stream until its ``SIZE`` write has completed, so that the write is
 judged when it leaves the head. After a resume the model judges the restored
-head writes against the ``SIZE`` of that moment. The runs compare
+head writes against the ``SIZE`` of that moment. The loop discards a head one
+cycle after its failed check, at most one every two cycles, and a discard
+leaves nothing on AXI, so the loop can still be discarding when the model
+has finished. Every drain and quiesce of the bench therefore also waits until
+the window base of each stream that has discarded reaches the model's head.
+In runs without a discard the condition is always met, so their stimulus is
+unchanged. The model does not follow ``STATUS.STALLED`` between a check and
+its discard, and the runs read ``STATUS`` only when the unit is quiet, where
+it reads 0. The runs compare
 ``OVERFLOW`` with the model only when the unit is quiet, because a discard
 while a clearing write is in progress has a free outcome. ``ID`` is expected
 to read 0x50550002.
@@ -730,7 +738,13 @@ request edge brings new writes) does not depend on a stall and moves into
        record after a context swap, with regions 64 bytes apart so that the
        next written record would follow the old context's open line: no
        AXI write may carry bytes of two contexts of the stream (review row
-       E5). A crossing write held at the head by AXI back-pressure while
+       E5). It runs once with the written record in the window, so that the
+       discard retires beside it, and six times in contexts 10 to 21 with
+       the written record pushed 18 to 28 cycles after the head, three of
+       which retire the discard alone (row E10). On every stream in turn,
+       the head held in front of a full commit queue while ``SIZE`` is
+       lowered below it and raised again: the head is written after the
+       release and ``OVERFLOW`` stays clear (rows E9 and E14). A crossing write held at the head by AXI back-pressure while
        ``SIZE`` is raised, which must be written (row E6). ``OVERFLOW`` read
        and cleared over AHB-Lite: each bit alone and all together, writes of
        0, of bits 31:4 and of another stream's bit. Stream 0 discarding in
@@ -763,11 +777,13 @@ request edge brings new writes) does not depend on a stall and moves into
        it, in table words after swaps and in every save image, and at the
        end of the run ``OVERFLOW`` must match the model.
 
-Two assertions of the RTL patch hold in every run: the flag of a loop is set
-in the cycle after each of its discards, and the six-cycle limit counts from
-a discard as from a commit, since ``sou_latency_check`` follows the head
-sequence number. A cover point in ``sou_commit_loop`` records a discard and
-a clear of one stream in one cycle.
+Three assertions hold in every run: the flag of a loop is set in the cycle
+after each of its discards, a stalled head is discarded in every cycle in
+which its loop is active and its queue has room (both in the RTL patch), and
+the six-cycle limit counts from a discard as from a commit, since
+``sou_latency_check`` follows the head sequence number. Cover points in
+``sou_commit_loop`` record a discard and a clear of one stream in one cycle,
+and a discard that retires beside the next entry.
 
 ``make eco-trace`` (``scripts/eco_trace_compare.sh``) builds the base RTL with
 the base testbench and the patched copy with its own, runs the ten unchanged

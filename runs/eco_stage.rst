@@ -262,7 +262,7 @@ It was tried next, and the section below records it.
 Second shape: discard one cycle after the failed check
 ------------------------------------------------------
 
-The RTL patch of commit 3b94df0 (bench patch of af0b76f) keeps the base's
+The RTL patch of commit 3b94df0 (bench patch of c94b239) keeps the base's
 stalled flag with its own set and clear terms. While the flag is set, the
 loop's space checks, offset and space candidates, first record and written
 count read a head size of zero (``size0``), so the base retire terms take the
