@@ -289,7 +289,7 @@ index ef51f0e..c0f7f3b 100644
    localparam logic [11:0] REG_CTRL = 12'h004;
    localparam logic [11:0] REG_GSTATUS = 12'h008;
 diff --git a/tb/tb_kalymnos_sou_checks.svh b/tb/tb_kalymnos_sou_checks.svh
-index 39fd50d..5c6bd27 100644
+index 39fd50d..a427534 100644
 --- a/tb/tb_kalymnos_sou_checks.svh
 +++ b/tb/tb_kalymnos_sou_checks.svh
 @@ -452,6 +452,8 @@
@@ -309,7 +309,41 @@ index 39fd50d..5c6bd27 100644
        return 1'b1;
      end
      if (address == REG_TBL_SEL) begin
-@@ -877,7 +880,7 @@
+@@ -833,11 +836,23 @@
+     end
+   endfunction
+ 
++  // A discard leaves nothing on AXI and comes a cycle after the failed space check, so the
++  // loop can still be discarding after the model: wait for the window base of every stream
++  // that has discarded to reach the model's head
++  function automatic bit discards_behind();
++    for (int s = 0; s < STREAMS; s++) begin
++      if (model.stream_discards[s] != 0 && prodw_window_base[16*s +: 16] != model.job.head_seq[s]) begin
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
+   // Let the front ends empty their lists and the unit write every committed byte
+   task automatic drain(int limit = 20000);
+     longint start;
+     start = core_cycle;
+-    while (u_producers.remaining() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle()) begin
++    while (u_producers.remaining() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle() || discards_behind()) begin
+       @(negedge core_clk);
+       if (core_cycle - start > limit) begin
+         tb_error($sformatf("not drained after %0d cycles: %0d writes at the front ends, %0d bytes expected (%0d %0d %0d %0d), slave idle %0d",
+@@ -853,7 +868,7 @@
+     longint start;
+     u_producers.set_paused(1'b1);
+     start = core_cycle;
+-    while (u_producers.presenting() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle()) begin
++    while (u_producers.presenting() != 0 || model.all_expected_bytes() != 0 || !u_axi.idle() || discards_behind()) begin
+       @(negedge core_clk);
+       if (core_cycle - start > limit) begin
+         tb_error($sformatf("not quiet after %0d cycles: %0d presented, %0d bytes expected", limit,
+@@ -877,7 +892,7 @@
        check_stream_registers(s);
      end
      void'(model.compare_memory(memory));
@@ -320,7 +354,7 @@ index 39fd50d..5c6bd27 100644
                        u_axi.address_before_data, u_axi.errors_given));
    endtask
 diff --git a/tb/tb_kalymnos_sou_tests.svh b/tb/tb_kalymnos_sou_tests.svh
-index 83338a3..f5d0a37 100644
+index 83338a3..4190a65 100644
 --- a/tb/tb_kalymnos_sou_tests.svh
 +++ b/tb/tb_kalymnos_sou_tests.svh
 @@ -446,19 +446,6 @@
@@ -626,7 +660,7 @@ index 83338a3..f5d0a37 100644
      // Full port buffers and no write presented just before the request, then a write that must wait in hold
      set_phase("save with a write waiting behind full port buffers as hold rises");
      cycles(30);
-@@ -1059,7 +782,466 @@
+@@ -1059,7 +782,526 @@
        restart_generation();
      end
  
@@ -797,11 +831,41 @@ index 83338a3..f5d0a37 100644
 +    if (model.mixed_context_lines[3] != mixed_lines) begin
 +      tb_error("stream 3: a line carried bytes of two contexts after a discard that followed a swap");
 +    end
++
++    // The same in contexts 10 to 21, with the written record pushed 18 to 28 cycles after the head,
++    // so that the discard retires alone and the loop must keep the flush mark for the written record
++    set_phase("discard of the first record after a swap, retired alone");
++    discards[3] = model.stream_discards[3];
++    for (int k = 0; k < 6; k++) begin
++      logic [15:0] head;
++      logic [4:0] written_context;
++      written_context = 5'(10 + 2 * k);
++      quiesce();
++      u_producers.set_paused(1'b0);
++      for (int i = 0; i < 3; i++) begin
++        push_write(3, 32, written_context);
++      end
++      settle();
++      head = generated_next[3];
++      u_producers.push_directed(4, make_write(3, head + 16'd1, written_context, 12));
++      cycles(40);
++      u_producers.push_directed(3, make_write(3, head, written_context + 5'd1, 32));
++      cycles(18 + 2 * k);
++      u_producers.push_directed(5, make_write(3, head + 16'd2, written_context, 8));
++      generated_next[3] = head + 16'd3;
++      settle();
++    end
++    expect_discards(3, discards[3], "the first record after a swap, retired alone");
++    if (model.mixed_context_lines[3] != mixed_lines) begin
++      tb_error("stream 3: a line carried bytes of two contexts after a discard that retired alone after a swap");
++    end
 +    program_stream(3, buffer_base(3), 32'h0001_0000, 32'h0001_0000);
 +
-+    // A crossing write held at the head while the memory stalls is judged when it leaves the head
++    // A crossing write held at the head while the memory stalls is judged when it leaves the head,
++    // and its stalled cycles in front of the full queue set no flag
 +    set_phase("SIZE raised while a crossing write waits at the head");
 +    quiesce();
++    write_ok(REG_OVERFLOW, 32'h2);
 +    context_id = model.job.context_id[1];
 +    write_ok(stream_register(1, SIZE), model.job.live[1][context_id].committed + 32'd1280);
 +    u_axi.set_pressure(0, 0, 100, 100, 1, 10, 1'b1);
@@ -820,6 +884,36 @@ index 83338a3..f5d0a37 100644
 +    settle();
 +    if (model.stream_discards[1] != discards[1]) begin
 +      tb_error("stream 1: a write held at the head was discarded although SIZE was raised before it left");
++    end
++    check_overflow("after a held write was written");
++
++    // Each stream's head held by the full commit queue while SIZE is lowered to the trial's first
++    // offset and raised again: in front of the full queue the head alternates between stalled and
++    // judged, and it is written with no discard and no flag
++    set_phase("SIZE lowered and raised while the commit queue is full");
++    for (int s = 0; s < STREAMS; s++) begin
++      quiesce();
++      write_ok(REG_OVERFLOW, 32'(1 << s));
++      write_ok(stream_register(s, SIZE), 32'h0001_0000);
++      context_id = model.job.context_id[s];
++      value = model.job.live[s][context_id].committed;
++      u_axi.set_pressure(0, 0, 100, 100, 1, 10, 1'b1);
++      discards[s] = model.stream_discards[s];
++      u_producers.set_paused(1'b0);
++      for (int i = 0; i < 48; i++) begin
++        push_write(s, 32, context_id);
++      end
++      wait_remaining(0);
++      cycles(200);
++      write_ok(stream_register(s, SIZE), value);
++      cycles(50);
++      write_ok(stream_register(s, SIZE), 32'h0001_0000);
++      u_axi.set_pressure(85, 85, 100, 100, 1, 10, 1'b1);
++      settle();
++      if (model.stream_discards[s] != discards[s]) begin
++        tb_error($sformatf("stream %0d: the model discarded a write that it judged before SIZE was lowered", s));
++      end
++      check_overflow($sformatf("after stream %0d's head held in front of the full queue was written", s));
 +    end
 +
 +    // Each bit alone and all together, writes of 0 and of bits 31:4
@@ -1093,7 +1187,7 @@ index 83338a3..f5d0a37 100644
    endtask
  
    // axi_errors: back-pressure on every channel, error responses on commits, saves and resumes
-@@ -1527,11 +1709,9 @@
+@@ -1527,11 +1769,9 @@
        "random": test_random();
        "wrap": test_wrap();
        "contexts": test_contexts();
