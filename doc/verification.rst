@@ -795,9 +795,10 @@ every run reads ``ID`` while it waits for the clear.
 Results of the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patches of commit 9858187 were run on a machine shared with a whole
-sign-off run of the base, so the times below are longer than on a quiet
-machine.
+These results are for the second shape of the change, which discards one
+cycle after the failed space check: the RTL patch of commit 3b94df0 and the
+bench patch of commit c94b239. The machine was shared with other runs, so the
+times are longer than on a quiet machine.
 
 .. list-table::
    :header-rows: 1
@@ -805,36 +806,42 @@ machine.
 
    * - Check
      - Result
-   * - ``signoff run signoff/kalymnos_sou_eco.toml --only
-       lock,design,bench,coverage,mutants`` (``make eco-bench``)
-     - All five checks pass. The twelve runs pass in 27.0 s of simulation
-       together (``overflow`` 10,975 cycles, ``overflow_preempt`` 42,397).
-       Coverage reaches 99.6% of lines (1,625 of 1,632) and 98.0% of
-       branches (717 of 732). The mutant check catches 28 of 30 drawn
-       mutants (93%, bar 85%) and 17 of 20 in control logic (85%, bar 70%).
+   * - ``signoff run signoff/kalymnos_sou_eco.toml -j 3 --only
+       lock,design,bench,coverage,mutants`` (build/signoff_eco_bench)
+     - All five checks pass. The twelve runs pass in 22.6 s of simulation
+       together (``overflow`` 14,674 cycles, ``overflow_preempt`` 42,541).
+       Coverage reaches 99.8% of lines (1,628 of 1,632) and 98.2% of
+       branches (720 of 733). The mutant check catches 28 of 30 drawn
+       mutants (93%, bar 85%) and 16 of 20 in control logic (80%, bar 70%).
    * - ``make eco-trace``
      - All ten runs match in every output port in every core cycle, from
        ``smoke`` (2,552 cycles) to ``axi_errors`` (21,282), each passing on
        both steppings with no discard. ``ahb_hrdata`` holds an ``ID`` value
-       in 20 to 176 cycles of each run, the same cycles in both. Unmasked,
-       ``smoke`` differs in exactly those 20 cycles.
-   * - ``make eco-faults``, ``overflow`` with
-       ``tests/cases/eco/discard_drops_flush_mark.patch``
-     - Fails in the phase of row E5: a line carried bytes of two contexts
-       after a discard that followed a swap.
-   * - ``make eco-faults``, ``overflow`` with
-       ``tests/cases/eco/clear_wins_over_discard.patch``
-     - The flag assertion fails 12 times, all in the phase that writes
-       ``OVERFLOW`` back while stream 0 discards, once for each of its 12
-       clears. The cover point is therefore reached 12 times there. The
-       runs without a fault pass in the same simulator.
+       in 20 to 176 cycles of each run, the same cycles in both.
+   * - ``make eco-faults``
+     - Each of the four fault cases fails ``overflow``.
+       ``discard_drops_flush_mark.patch`` and
+       ``discard_pair_drops_flush_mark.patch`` fail in the phase of row E5,
+       ``discard_alone_drops_flush_mark.patch`` in the phase of row E10 (a
+       line with bytes of two contexts after a discard that retired alone).
+       With ``clear_wins_over_discard.patch`` the flag assertion fails 9
+       times in the phase that writes ``OVERFLOW`` back while stream 0
+       discards, for 14 clears, because stream 0 now discards in every
+       other cycle. The runs without a fault pass in the same simulator.
+   * - ``tools/equivalence.sh`` on the netlist of ``make eco-synth``
+     - ``EQUIVALENT (exit 0)`` in 174 s with 4 threads.
 
 ``make eco-faults`` applies each fault case to a copy of the patched
 sources and runs ``overflow`` in the four-state simulator (seed 1), and fails
-if the run passes. The five surviving mutants are the survivors of the base stepping
-under new numbers, for the reasons given under `Checks added for the
-mutants`_: 3 (base 20, the flush mark of a displaced pair's second lane), 28
-(base 29, the flush mark of an empty lane), 99 (base 98, the drain's quiet
-count), 104 (base 103, ``pre_done_error`` before the first core edge of a
-reset) and 109 (base 108, no read in the flag-load step of a resume). None of
-them touches the change.
+if the run passes. The first mutant check of these patches (bench patch of
+commit f07a2e1) let mutant 2 survive, a flag set from the stalled flag alone
+in loop 2 (``doc/design_review.rst``, row E14), which the run that holds each
+stream's head in front of a full queue now catches. Five of the six surviving
+mutants are the survivors of the base stepping under new numbers, for the
+reasons given under `Checks added for the mutants`_: 4 (base 20, the flush
+mark of a displaced pair's second lane), 29 (base 29, the flush mark of an
+empty lane), 98 (base 98, the drain's quiet count), 103 (base 103,
+``pre_done_error`` before the first core edge of a reset) and 108 (base 108,
+no read in the flag-load step of a resume). Mutant 109 inverts a bit of the
+constant in ``state != HOLD`` in the logic of ``walk_enable``. It does not
+touch the change, and it was not analysed.

@@ -386,6 +386,11 @@ What failed and what is open
   patched layout, and timing. The gates on the size bits add one logic level
   between the window select and the space check of the one-cycle commit
   loop, which only the layout's timing can judge.
-* ``make eco-trace`` and the bench figures are in ``doc/verification.rst``,
-  Results of the next stepping.
+* ``make eco-trace`` (ten runs match in every port and cycle) and the bench
+  figures (all five checks pass, 28 of 30 and 16 of 20 mutants caught) are
+  in ``doc/verification.rst``, Results of the next stepping. Surviving
+  mutant 109 (``walk_enable``) was not analysed.
+* The bench patch's copy of the testbench guide lost its table of runs when
+  the patch was first made, and keeps only the table's closing line. The
+  runs of the next stepping are described in ``doc/verification.rst``.
 
