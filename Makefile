@@ -443,10 +443,10 @@ $(ECO_SYNTH)/kalymnos_sou.v:
 
 eco-patch: $(ECO_PATCH)
 
-$(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py
+$(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py scripts/eco_points.py
 	@mkdir -p $(dir $@)
 	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-synth $(NETLIST) --eco $(ECO_NETLIST) \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out --points \
 	  --patch $@ --report $(ECO)/patch/eco_patch.rpt --cache $(ECO)/patch/eco_patch.cache
 
 eco: $(ECO_FLOW)/6_final.odb

@@ -91,7 +91,7 @@ index 9544423..587f5b9 100644
    logic            active;
    logic            match0;
    logic            match1;
-+  logic [3:0]      size0;
++  (* keep *) logic [3:0] size0;   // kept: the point that the ECO stage rectifies
    logic            fit0;
    logic            fit_pair;
    logic [4:0]      pair_size;

@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 import time
+
+import eco_points
 from collections import defaultdict
 
 
@@ -924,6 +926,9 @@ def main():
                         help="keep a rewiring that removes wrong words without making an endpoint right")
     parser.add_argument("--no-rewiring", action="store_true",
                         help="graft at the changed endpoints only")
+    parser.add_argument("--points", action="store_true",
+                        help="rectify first at the named nets that the changed RTL keeps (scripts/eco_points.py)")
+    parser.add_argument("--point-cone", type=int, default=20000)
     parser.add_argument("--ignore-port", action="append", default=[],
                         help="output port left out of the comparison, such as the scan outputs")
     arguments = parser.parse_args()
@@ -969,18 +974,28 @@ def main():
     # Merges of an earlier run on the same inputs, which number the functions alike
     import hashlib
     import pickle
+    settings = f"{GRAPH_VERSION} {arguments.width} {arguments.seed} {arguments.candidates} {arguments.merge_cone}".encode()
     digest = hashlib.sha256()
-    for path in (arguments.base, arguments.base_synth, arguments.eco):
+    for path in (arguments.base, arguments.base_synth):
         with open(path, "rb") as stream:
             digest.update(hashlib.sha256(stream.read()).digest())
-    digest.update(f"{GRAPH_VERSION} {arguments.width} {arguments.seed} {arguments.candidates} {arguments.merge_cone}".encode())
+    digest.update(settings)
+    base_key = digest.hexdigest()
+    with open(arguments.eco, "rb") as stream:
+        digest.update(hashlib.sha256(stream.read()).digest())
     cache_key = digest.hexdigest()
+    cache_base = None
     if arguments.cache and os.path.exists(arguments.cache):
         with open(arguments.cache, "rb") as stream:
             saved = pickle.load(stream)
         if saved.get("key") == cache_key:
             merged.update(saved["merged"])
             log(f"{len(merged)} merges taken from {arguments.cache}")
+        elif saved.get("base_key") == base_key and "base_count" in saved:
+            # Same base, another changed netlist: the base's merges still hold
+            cache_base = saved["base_count"]
+            merged.update({node: item for node, item in saved["merged"].items() if node < cache_base})
+            log(f"{len(merged)} merges of the base taken from {arguments.cache}")
 
     def merge_into(node, candidates, limit):
         if len(merged) % 5000 == 0:
@@ -1025,6 +1040,9 @@ def main():
         f"{len(graph.nodes)} functions")
     index_nodes(base_nodes - reference_nodes)
     reference_nodes |= base_nodes
+    base_count = len(graph.nodes)
+    if cache_base is not None and cache_base != base_count:
+        raise ValueError(f"the cache numbers {cache_base} base functions where this run has {base_count}")
 
     # The ECO netlist, each new function against base functions of the same
     # signature, those that share an input first
@@ -1043,86 +1061,136 @@ def main():
     eco = Design(eco_netlist, cells, graph, "ECO")
     eco.build(merge_eco)
     log(f"ECO read: {prover.calls - calls} solver calls")
+    # Functions numbered after the ECO netlist's belong to one run alone (the
+    # base with the points' gates): a merge of an earlier run at such a number
+    # is of another function, so none is kept or saved
+    eco_count = len(graph.nodes)
+    for node in [item for item in merged if item >= eco_count]:
+        del merged[node]
     if arguments.cache and prover.calls > calls:
         with open(arguments.cache, "wb") as stream:
-            pickle.dump({"key": cache_key, "merged": merged}, stream)
+            pickle.dump({"key": cache_key, "base_key": base_key, "base_count": base_count, "merged": merged}, stream)
 
     # Compare the endpoints; the solver settles those of equal signature, and
     # each counterexample becomes one more simulation word
     def ignored(key):
         return key[0].startswith("port:") and key[0][5:].split("[")[0] in arguments.ignore_port
 
-    changed = {}
-    unknown = []
-    vectors = []
-    pending = []
-    for key, (node, instance, pin, net) in sorted(eco.endpoints.items()):
-        if ignored(key):
-            continue
-        if key not in base.endpoints:
-            changed[key] = "new"
-            continue
-        base_node = base.endpoints[key][0]
-        if base_node == node:
-            continue
-        if graph.signature[base_node] != graph.signature[node]:
-            changed[key] = "differs"
-            continue
-        pending.append(key)
-    log(f"{len(changed)} endpoints differ in simulation, {len(pending)} go to the solver")
-    batch = []
-    saved_endpoints = None
-    if arguments.cache and os.path.exists(arguments.cache):
-        with open(arguments.cache, "rb") as stream:
-            saved = pickle.load(stream)
-        if saved.get("key") == cache_key and "endpoints" in saved:
-            saved_endpoints = saved["endpoints"]
-    if saved_endpoints is not None:
-        changed, unknown, vectors = saved_endpoints
-        graph.resimulate(vectors, prover.trees)
+    def compare_endpoints(base_design, cache_slot):
+        changed = {}
+        unknown = []
+        vectors = []
         pending = []
-        log(f"endpoint verdicts taken from {arguments.cache}")
-    for index, key in enumerate(pending):
-        node = eco.endpoints[key][0]
-        base_node = base.endpoints[key][0]
-        if index % 200 == 0:
-            log(f"endpoint {index} of {len(pending)}: {len(changed)} changed, {len(vectors)} counterexamples")
-        if graph.signature[base_node] != graph.signature[node]:
-            changed[key] = "counterexample"
-            continue
-        if prover.compare(node, base_node, arguments.merge_cone)[0] == "equal":
-            continue
-        verdict, model = prover.compare(node, base_node, arguments.endpoint_cone, want_model=True,
-                                        timeout_ms=arguments.endpoint_timeout_ms)
-        if verdict == "equal":
-            continue
-        changed[key] = "counterexample" if verdict == "differ" else "unknown"
-        if verdict == "differ" and model is not None:
-            batch.append(model)
-        else:
-            unknown.append(key)
-        # Each batch of counterexamples is simulated at once, and often tells
-        # the endpoints after it apart without the solver
-        if len(batch) >= 16:
+        for key, (node, instance, pin, net) in sorted(eco.endpoints.items()):
+            if ignored(key):
+                continue
+            if key not in base_design.endpoints:
+                changed[key] = "new"
+                continue
+            base_node = base_design.endpoints[key][0]
+            if base_node == node:
+                continue
+            if graph.signature[base_node] != graph.signature[node]:
+                changed[key] = "differs"
+                continue
+            pending.append(key)
+        log(f"{len(changed)} endpoints differ in simulation, {len(pending)} go to the solver")
+        batch = []
+        saved_endpoints = None
+        if arguments.cache and os.path.exists(arguments.cache):
+            with open(arguments.cache, "rb") as stream:
+                saved = pickle.load(stream)
+            if saved.get("key") == cache_key and cache_slot in saved:
+                saved_endpoints = saved[cache_slot]
+        if saved_endpoints is not None:
+            changed, unknown, vectors = saved_endpoints
+            graph.resimulate(vectors, prover.trees)
+            pending = []
+            log(f"endpoint verdicts taken from {arguments.cache}")
+        for index, key in enumerate(pending):
+            node = eco.endpoints[key][0]
+            base_node = base_design.endpoints[key][0]
+            if index % 200 == 0:
+                log(f"endpoint {index} of {len(pending)}: {len(changed)} changed, {len(vectors)} counterexamples")
+            if graph.signature[base_node] != graph.signature[node]:
+                changed[key] = "counterexample"
+                continue
+            if prover.compare(node, base_node, arguments.merge_cone)[0] == "equal":
+                continue
+            verdict, model = prover.compare(node, base_node, arguments.endpoint_cone, want_model=True,
+                                            timeout_ms=arguments.endpoint_timeout_ms)
+            if verdict == "equal":
+                continue
+            changed[key] = "counterexample" if verdict == "differ" else "unknown"
+            if verdict == "differ" and model is not None:
+                batch.append(model)
+            else:
+                unknown.append(key)
+            # Each batch of counterexamples is simulated at once, and often tells
+            # the endpoints after it apart without the solver
+            if len(batch) >= 16:
+                vectors.extend(batch)
+                graph.resimulate(batch, prover.trees)
+                batch = []
+        if batch:
             vectors.extend(batch)
             graph.resimulate(batch, prover.trees)
-            batch = []
-    if batch:
-        vectors.extend(batch)
-        graph.resimulate(batch, prover.trees)
-    # A counterexample of a cut can be false: only an endpoint whose words
-    # differ once it is simulated counts as changed, the others stay unknown
-    for key, reason in list(changed.items()):
-        if reason == "counterexample" and graph.signature[eco.endpoints[key][0]] == graph.signature[base.endpoints[key][0]]:
-            changed[key] = "unknown"
-            unknown.append(key)
-    if arguments.cache and saved_endpoints is None:
-        with open(arguments.cache, "wb") as stream:
-            pickle.dump({"key": cache_key, "merged": merged, "endpoints": (changed, unknown, vectors)}, stream)
-    removed = [key for key in base.endpoints if key not in eco.endpoints and not ignored(key)]
-    log(f"{len(changed)} endpoints change, {len(vectors)} counterexamples, {len(unknown)} unknown, "
-        f"{len(removed)} base endpoints have no ECO twin")
-    log(f"simulation words now {graph.width}")
+        # A counterexample of a cut can be false: only an endpoint whose words
+        # differ once it is simulated counts as changed, the others stay unknown
+        for key, reason in list(changed.items()):
+            if reason == "counterexample" and graph.signature[eco.endpoints[key][0]] == graph.signature[base_design.endpoints[key][0]]:
+                changed[key] = "unknown"
+                unknown.append(key)
+        if arguments.cache and saved_endpoints is None:
+            saved = {}
+            if os.path.exists(arguments.cache):
+                with open(arguments.cache, "rb") as stream:
+                    saved = pickle.load(stream)
+                if saved.get("key") != cache_key:
+                    saved = {}
+            saved.update({"key": cache_key, "base_key": base_key, "base_count": base_count,
+                      "merged": {node: item for node, item in merged.items() if node < eco_count},
+                      cache_slot: (changed, unknown, vectors)})
+            with open(arguments.cache, "wb") as stream:
+                pickle.dump(saved, stream)
+        removed = [key for key in base_design.endpoints if key not in eco.endpoints and not ignored(key)]
+        log(f"{len(changed)} endpoints change, {len(vectors)} counterexamples, {len(unknown)} unknown, "
+            f"{len(removed)} base endpoints have no ECO twin")
+        log(f"simulation words now {graph.width}")
+        return changed, unknown, vectors, removed
+
+    changed, unknown, vectors, removed = compare_endpoints(base, "endpoints")
+
+    # Rectification at the points that the changed RTL keeps, then the
+    # comparison again on the base with the points' gates
+    point_patch = None
+    if arguments.points:
+        result = eco_points.rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_nodes,
+                                    ignored, evaluate, parse_function, Rewiring, CONST0, CONST1)
+        if result is not None:
+            point_netlist, point_inserted, point_moves, point_summary = result
+            point_patch = (point_inserted, point_moves, point_summary)
+            eco_nodes = set(eco.node_of.values())
+            eco_by_signature = defaultdict(list)
+            for node in sorted(eco_nodes):
+                eco_by_signature[graph.signature[node]].append(node)
+
+            def merge_points(net, node, inputs):
+                if node in reference_nodes or node in eco_nodes or node <= CONST1:
+                    return node
+                if node in merged:
+                    return merged[node]
+                return merge_into(node, eco_by_signature.get(graph.signature[node], []), arguments.candidates)
+
+            calls = prover.calls
+            base = Design(point_netlist, cells, graph, "base with points")
+            base.build(merge_points)
+            base_netlist = point_netlist
+            base_nodes = set(base.node_of.values())
+            reference_nodes |= base_nodes
+            log(f"base with points read: {prover.calls - calls} solver calls")
+            point_digest = hashlib.sha256(repr((point_inserted, point_moves)).encode()).hexdigest()[:16]
+            changed, unknown, vectors, removed = compare_endpoints(base, f"endpoints_points_{point_digest}")
 
     # Base nets of each function; a graft reads the first net of its function
     # in the base's own order, which no later net feeds
@@ -1592,14 +1660,19 @@ def main():
             for instance in readers.get(net, []):
                 if instance in output_of and not eco.cell(eco_netlist.instances[instance][0]).sequential:
                     stack.append(output_of[instance])
+        # The registers of the new flop's own module too, so that the stage
+        # can put it beside its own loop on one of their clock leaves
+        module = register.rsplit(".", 1)[0] + "." if "." in register else None
+        if module:
+            found.update(instance for instance in base.registers.values() if instance.startswith(module))
         neighbours[register] = found
 
     # Registers of the base that the ECO netlist no longer has
     dropped = sorted(instance for key, instance in base.registers.items() if key not in eco.registers)
     write_patch(arguments.patch, eco_netlist, new_instances, new_names, connections,
-                reconnections, neighbours, new_registers, dropped)
+                reconnections, neighbours, new_registers, dropped, point_patch)
     write_report(arguments.report, arguments, base_netlist, eco_netlist, changed, removed,
-                 new_instances, new_names, reconnections, rewired, prover, unknown, started)
+                 new_instances, new_names, reconnections, rewired, prover, unknown, started, point_patch)
     prover.close()
     log(f"{len(new_instances)} instances to add, {len(reconnections)} pins to reconnect "
         f"({rewired} inside the logic), {len(new_registers)} new registers; patch {arguments.patch}")
@@ -1613,9 +1686,14 @@ def odb_name(name):
 
 
 def write_patch(path, eco_netlist, new_instances, new_names, connections, reconnections,
-                neighbours, new_registers, dropped):
+                neighbours, new_registers, dropped, point_patch=None):
+    point_nets = set()
+    if point_patch is not None:
+        for name, master, pins in point_patch[0]:
+            point_nets.update(source[1] for source in pins.values() if source[0] == "new")
+
     def words(source):
-        if source[0] == "new":
+        if source[0] == "new" or (source[0] == "base" and source[1] in point_nets):
             return f"new {{{odb_name(source[1])}}}"
         if source[0] == "base":
             return f"base {{{odb_name(source[1])}}}"
@@ -1623,6 +1701,17 @@ def write_patch(path, eco_netlist, new_instances, new_names, connections, reconn
 
     with open(path, "w") as out:
         out.write("# generated by scripts/eco_patch.py\n")
+        if point_patch is not None:
+            inserted, moves, _ = point_patch
+            out.write("# the points' gates and the base pins moved to them\n")
+            for name, master, pins in inserted:
+                out.write(f"gate {{{odb_name(name)}}} {master}\n")
+            for name, master, pins in inserted:
+                for pin, source in pins.items():
+                    out.write(f"connect {{{odb_name(name)}}} {pin} {words(source)}\n")
+            for instance, pin, source in moves:
+                out.write(f"reconnect {{{odb_name(instance)}}} {pin} {words(source)}\n")
+            out.write("# the rest of the difference\n")
         for instance in new_instances:
             master = eco_netlist.instances[instance][0]
             kind = "register" if instance in new_registers else "gate"
@@ -1639,7 +1728,7 @@ def write_patch(path, eco_netlist, new_instances, new_names, connections, reconn
 
 
 def write_report(path, arguments, base_netlist, eco_netlist, changed, removed, new_instances,
-                 new_names, reconnections, rewired, prover, unknown, started):
+                 new_names, reconnections, rewired, prover, unknown, started, point_patch=None):
     counts = defaultdict(int)
     for instance in new_instances:
         counts[eco_netlist.instances[instance][0]] += 1
@@ -1653,12 +1742,24 @@ def write_report(path, arguments, base_netlist, eco_netlist, changed, removed, n
         out.write(f"removed         {len(removed)} base endpoints without an ECO twin\n")
         out.write(f"added           {len(new_instances)} instances\n")
         out.write(f"reconnected     {len(reconnections)} pins, {rewired} of them inside the logic\n")
+        if point_patch is not None:
+            inserted, moves, summary = point_patch
+            out.write(f"points          {len(summary['found'])} rectified of {summary['points']} named nets, "
+                      f"{len(inserted)} cells inserted, {len(moves)} of {summary['loads']} loads moved\n")
+            out.write(f"                mismatching words {summary['before'][0]} at {summary['before'][1]} endpoints "
+                      f"before, {summary['after'][0]} at {summary['after'][1]} after\n")
+            for net, control, held, constant in summary["found"]:
+                out.write(f"                {net} = ({control} == {held}) ? {constant} : base function\n")
         out.write(f"time            {time.time() - started:.0f} s\n\n")
         out.write("changed endpoints\n")
         for key, reason in sorted(changed.items()):
             out.write(f"  {key[0]} {key[1]} {reason}\n")
         for key in removed:
             out.write(f"  {key[0]} {key[1]} removed\n")
+        if point_patch is not None:
+            out.write("\npoint cells\n")
+            for name, master, pins in point_patch[0]:
+                out.write(f"  {name} {master} " + " ".join(f"{pin}={source[1]}" for pin, source in pins.items()) + "\n")
         out.write("\nadded cells\n")
         for instance in new_instances:
             out.write(f"  {new_names[instance]} {eco_netlist.instances[instance][0]}\n")
