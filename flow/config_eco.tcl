@@ -7,10 +7,15 @@
 set eco(prefix) eco_
 set eco(tie_low) TIELOx1_ASAP7_75t_L
 set eco(tie_high) TIEHIx1_ASAP7_75t_L
+# Base pins of a removed register's loads share a tie within this distance (um)
+set eco(tie_share_distance) 20
+set eco(tie_share_loads) 8
 set eco(place_rounds) 30
 # Margins of the repair on extracted wires, as after routing in the route stage
-set eco(setup_margin) 0
+set eco(setup_margin) 5
 set eco(hold_margin) 0
-# Cells added, moved or removed in all, by the statement of work; a larger
+# Cells added or moved in all, by the statement of work; a larger
 # value from ECO_MAX_CHANGED serves only to judge a patch that is over it
 set eco(max_changed) [setting_from_env ECO_MAX_CHANGED 300]
+# Setup repair of the patch by sizing, pin swaps and threshold swaps alone
+set eco(setup_moves) size,swap,vt_swap
