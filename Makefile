@@ -278,13 +278,17 @@ picture: $(FLOW)/6_final.gds
 ci:
 	scripts/ci.sh
 
-# Every level from a clean checkout, then the sign-off command beside the
-# project's own checks of the routed design (scan shift, four-state runs,
-# utilization over the L-shaped core, SLVT share, and the clock skew and
-# insertion report of the flow), so that the command's long timing audits start
-# at once. The command writes build/signoff_run.log, printed when it ends. A
-# failing script does not stop the sign-off command, but fails the target at
-# the end.
+# Both levels from a clean checkout. The base layout first, then its sign-off
+# command beside the project's own checks of the routed design (scan shift,
+# four-state runs, utilization over the L-shaped core, SLVT share, and the
+# clock skew and insertion report of the flow), so that the command's long
+# timing audits start at once. Then the ECO stage on the base's routed
+# database, the next stepping's sign-off command, and its own checks
+# (equivalence of the ECO layout with the changed RTL, scan shift through
+# every chain of the ECO netlist). The commands write build/signoff_run.log and
+# build/signoff_eco_run.log, printed when they end. A failing step does not
+# stop a sign-off command, but fails the target at the end; a failed ECO stage
+# leaves the next stepping without a sign-off, which fails the target too.
 signoff:
 	$(MAKE) finish
 	@status=0; \
@@ -295,8 +299,18 @@ signoff:
 	$(MAKE) vt-share VT_NETLIST=$(FLOW)/6_final.v || status=1; \
 	cat $(FLOW)/reports/final_clock.rpt; \
 	if grep -qE ' SS +registers .* over$$' $(FLOW)/reports/final_clock.rpt; then echo "clock skew: register skew at SS over the target"; status=1; fi; \
+	eco_run=; \
+	if $(MAKE) eco; then \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco_run.log 2>&1 & eco_run=$$!; \
+	  $(MAKE) eco-layout-equivalence || status=1; \
+	  $(MAKE) eco-scan-shift || status=1; \
+	else \
+	  echo "signoff: the ECO stage failed, so the next stepping has no sign-off" > $(BUILD)/signoff_eco_run.log; status=1; \
+	fi; \
 	wait $$run || status=1; \
 	cat $(BUILD)/signoff_run.log; \
+	if [ -n "$$eco_run" ]; then wait $$eco_run || status=1; fi; \
+	cat $(BUILD)/signoff_eco_run.log; \
 	exit $$status
 
 # Next stepping (kalymnos_sou_eco): the base sources copied to build/eco/source
