@@ -347,8 +347,10 @@ eco-equivalence: eco-synth
 	$(call equivalence_run,$(ECO)/synth,$(ECO)/synth/kalymnos_sou.v,$(ECO)/equivalence/synth)
 
 # Show that the overflow run fails on the patched copy with each fault of
-# tests/cases/eco applied: a discard that drops the flush mark of a swap, and a
-# clear that wins over a discard of the same cycle
+# tests/cases/eco applied: a discard that drops the flush mark of a swap, a
+# clear that wins over a discard of the same cycle, a SIZE write that clears
+# the stalled flag of a head that failed its check just before it, and a
+# STATUS.STALLED that reads 0 while a head waits for its discard
 ECO_FAULTS := $(ECO)/faults
 
 eco-faults: eco-source
