@@ -632,8 +632,11 @@ Rows E9 to E14 are what they found, the last from the mutant check.
      - The assertion in every run. ``overflow`` holds each stream's head in
        front of a full queue while ``SIZE`` is lowered below it and raised
        again, so that its stalled flag alternates, and the write is written
-       after the release with no flag set. No run reads ``STATUS`` between a
-       check and its discard.
+       after the release with no flag set. ``STATUS`` is read there until
+       ``STALLED`` has shown both 1 and 0, with ``OVERFLOW`` clear, and once
+       more on stream 2 before the queue drains and the head is discarded
+       (commit fbc9f6e). The run fails with ``STALLED`` held at 0
+       (``tests/cases/eco/status_hides_stall.patch``).
    * - E10
      - The case of row E5 with the second shape. Entry 12 bytes (context 8,
        the first after the swap) and entry 8 bytes (context 8) are both in
@@ -685,9 +688,21 @@ Rows E9 to E14 are what they found, the last from the mutant check.
        falls between the address phase and the completion, where the
        interface leaves the outcome free. The specification gives the cycles
        and the interface states the bound.
-     - Not covered by a run: no run places a failed check in w + 1. The
-       margin of 0.6 ns rests on the cycle count in the specification and
-       the fixed ``hclk`` of 400 MHz.
+     - ``overflow``: ``SIZE`` trials on stream 2 with the head write offered
+       later in each, until it reaches the head after the new value has
+       settled. Each trial is classed by its outcome and the cycles until
+       the window base passes the write. At commit 8b5e3bc one trial failed
+       its check in w + 1 and was discarded in w + 4 (base after 13
+       cycles), 7.0 ns before the ``SIZE`` write completed and 11.5 ns after
+       the end of w. The trials before it were discarded in the cycle after
+       their check, and those after it were written
+       (``doc/verification.rst``, Results of the next stepping).
+       ``tests/cases/eco/e12_probe.sv`` shows the same cycles inside the
+       design, and the run fails with
+       ``tests/cases/eco/size_write_clears_stall.patch``. Each trial meets
+       one phase between the clocks, so the least margin of 0.6 ns, at the
+       least completion time of 5 ns, was not run. It rests on the cycle
+       count in the specification and the fixed ``hclk`` of 400 MHz.
    * - E13
      - The base counts a stalled loop as quiet for the drain of a save, and
        the second shape keeps that term. A stalled loop with an empty queue

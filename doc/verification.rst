@@ -618,8 +618,10 @@ see them:
    * - 109 (control)
      - The loops are also frozen while hold waits for the ports to close, so
        commits in those few cycles are late. The six-cycle assertion is off
-       while the loops are frozen, and the ports show no deadline for a
-       commit, since the read path and memory may delay every write.
+       while the loops are frozen. On a quiet unit the window base shows the
+       delay, and the next stepping's bench catches the same mutant with
+       head writes taken just before a save request (`Results of the next
+       stepping`_). The base bench has no such trial yet.
 
 Status
 ------
@@ -710,11 +712,83 @@ has finished. Every drain and quiesce of the bench therefore also waits until
 the window base of each stream that has discarded reaches the model's head.
 In runs without a discard the condition is always met, so their stimulus is
 unchanged. The model does not follow ``STATUS.STALLED`` between a check and
-its discard, and the runs read ``STATUS`` only when the unit is quiet, where
-it reads 0. The runs compare
+its discard. Outside the phases below, the runs read ``STATUS`` only when the
+unit is quiet, where it reads 0. The runs compare
 ``OVERFLOW`` with the model only when the unit is quiet, because a discard
 while a clearing write is in progress has a free outcome. ``ID`` is expected
 to read 0x50550002.
+
+Two phases need an outcome that the model cannot judge in advance. There
+the bench stops the model's judgement of one stream, holds the memory's
+write channel, and lets the model judge once the port shows the outcome: the
+``HEAD`` register in front of a full commit queue, or ``OVERFLOW`` after a
+``SIZE`` write. While the judgement is stopped, the check that the window
+base never passes the commit head is off for that stream. The bench also
+times chosen writes from their handshake until the window base passes them,
+with hold low or high. A write that nothing delays is taken off its head 4
+cycles after its handshake, and the base passes it 10 cycles after the
+handshake, as ``smoke`` checks for every slot.
+
+The ``SIZE`` trials of review row E12 use that timing. The register file
+performs a ``SIZE`` write in core cycle w (``doc/specification.rst``, Corner
+cases in cycles). In each trial a ``SIZE`` write raises stream 2's buffer end
+over a 32-byte head write that crosses the old one, and the head write is
+offered a chosen number of core cycles after the ``SIZE`` write is issued.
+The cycle k of its first check then gives one of five outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 44 28
+
+   * - Class
+     - First check
+     - Outcome by the specification
+     - Base passes the write
+   * - 0
+     - k up to w
+     - fails, discarded in k + 1
+     - 11 cycles after the handshake
+   * - 1
+     - k = w + 1
+     - fails against the old value, held in w + 2 and w + 3, discarded in
+       w + 4
+     - 13 cycles after
+   * - 2
+     - k = w + 2
+     - held, written in w + 4
+     - 12 cycles after
+   * - 3
+     - k = w + 3
+     - held, written in w + 4
+     - 11 cycles after
+   * - 4
+     - k from w + 4
+     - written in k
+     - 10 cycles after
+
+Every trial must fall in one class, and the class must not fall back as the
+delay grows. A write taken off the head before the ``SIZE`` write's address
+phase must be discarded, and one taken off after the write completed must
+be written. In a class 1 trial, w is cycle 3 after the handshake. The
+discard in w + 4 must end before the ``SIZE`` write completes on AHB-Lite,
+and the completion must come at least 5 ns after the end of w. The first
+trial offers the head write with the ``SIZE`` write and must fall in class
+0, and the delay then grows by one core cycle until a trial falls in class 4.
+The phase between the two clocks differs from trial to trial, so one step
+of the delay can skip class 1. The sweep then steps back and tries again, up
+to four times, and fails if no trial falls in class 1.
+``tests/cases/eco/e12_probe.sv`` runs beside the bench in the four-state
+simulator and prints the register file's ``SIZE`` writes and the loop's
+checks and holds, so that the classes can be compared with the cycles inside
+the design.
+
+The bench also moves a core reset edge that its random source draws onto a
+rising core clock edge by 10 ps. At such an edge the bench and the design
+saw the reset in either order, and the check that every output is idle from
+the first edge after the reset failed once in this way while the ``overflow``
+run was extended. The ten unchanged runs draw no such edge, and
+``make eco-trace`` shows their stimulus unchanged. The base bench still has
+this race.
 
 Ten runs of the base bench never reach the buffer end: ``smoke``,
 ``sustained``, ``random``, ``wrap``, ``contexts``, ``preempt``,
@@ -753,7 +827,18 @@ request edge brings new writes) does not depend on a stall and moves into
        which retire the discard alone (row E10). On every stream in turn,
        the head held in front of a full commit queue while ``SIZE`` is
        lowered below it and raised again: the head is written after the
-       release and ``OVERFLOW`` stays clear (rows E9 and E14). A crossing write held at the head by AXI back-pressure while
+       release and ``OVERFLOW`` stays clear (rows E9 and E14). While the head
+       alternates between a failed check and a zero-size check, ``STATUS`` is
+       read until ``STALLED`` has read both 1 and 0 (at most 12 reads), its
+       other bits must match the model, and ``OVERFLOW`` must be clear. Then
+       stream 2 is held in the same way, ``HEAD`` and ``STATUS`` (``STALLED``
+       0) are read while its head fits, ``SIZE`` is lowered to the head's
+       committed offset, ``STATUS``, ``OVERFLOW`` and ``HEAD`` are read while
+       the head waits, and the memory is released, so that the head and every
+       write behind it are discarded. ``OVERFLOW`` bit 2 is then set and
+       ``STATUS`` reads 0. The ``SIZE`` trials of row E12 on stream 2,
+       described above, followed by the offset and counter words of the
+       context. A crossing write held at the head by AXI back-pressure while
        ``SIZE`` is raised, which must be written (row E6). ``OVERFLOW`` read
        and cleared over AHB-Lite: each bit alone and all together, writes of
        0, of bits 31:4 and of another stream's bit. Stream 0 discarding in
@@ -780,7 +865,11 @@ request edge brings new writes) does not depend on a stall and moves into
        writes, which are all discarded and set ``OVERFLOW`` bit 0 (row E1),
        a save of the result, and the same image resumed after ``SIZE`` is
        programmed, which writes all five. Then the saves of
-       ``preempt_stall`` whose request edge brings new writes.
+       ``preempt_stall`` whose request edge brings new writes. Last, a quiet
+       save whose request is taken 2, 1 and 0 cycles after head writes of
+       streams 0, 1 and 2. The loops freeze only for the walk, after the
+       drain, so each of these writes must pass the window base 10 cycles
+       after its handshake, although hold is high by then.
    * - Both new runs
      - The pending offset of a context is checked wherever the model sees
        it, in table words after swaps and in every save image, and at the
@@ -806,8 +895,11 @@ Results of the next stepping
 
 These results are for the second shape of the change, which discards one
 cycle after the failed space check: the RTL patch of commit 3b94df0 and the
-bench patch of commit c94b239. The machine was shared with other runs, so the
-times are longer than on a quiet machine.
+bench patch of commit fbc9f6e, with the fault cases of 173e3fd. All three
+targets ran at commit 8b5e3bc with ``BENCH_JOBS=4``, on a machine shared
+with other runs. The logs are in ``build/eco_bench.log``,
+``build/eco_trace.log`` and ``build/eco_faults.log``, and the sign-off
+reports in ``build/signoff_eco_bench``.
 
 .. list-table::
    :header-rows: 1
@@ -815,42 +907,129 @@ times are longer than on a quiet machine.
 
    * - Check
      - Result
-   * - ``signoff run signoff/kalymnos_sou_eco.toml -j 3 --only
-       lock,design,bench,coverage,mutants`` (build/signoff_eco_bench)
-     - All five checks pass. The twelve runs pass in 22.6 s of simulation
-       together (``overflow`` 14,674 cycles, ``overflow_preempt`` 42,541).
+   * - ``make eco-bench`` (``signoff run signoff/kalymnos_sou_eco.toml -j 4
+       --only lock,design,bench,coverage,mutants``)
+     - All five checks pass. The twelve runs pass in 23.6 s of simulation
+       together (``overflow`` 16,661 cycles, ``overflow_preempt`` 45,950).
        Coverage reaches 99.8% of lines (1,628 of 1,632) and 98.2% of
        branches (720 of 733). The mutant check catches 28 of 30 drawn
-       mutants (93%, bar 85%) and 16 of 20 in control logic (80%, bar 70%).
+       mutants (93.3%, bar 85%) and 17 of 20 in control logic (85%, bar
+       70%).
    * - ``make eco-trace``
      - All ten runs match in every output port in every core cycle, from
        ``smoke`` (2,552 cycles) to ``axi_errors`` (21,282), each passing on
        both steppings with no discard. ``ahb_hrdata`` holds an ``ID`` value
        in 20 to 176 cycles of each run, the same cycles in both.
    * - ``make eco-faults``
-     - Each of the four fault cases fails ``overflow``.
+     - Each of the six fault cases fails ``overflow``.
        ``discard_drops_flush_mark.patch`` and
        ``discard_pair_drops_flush_mark.patch`` fail in the phase of row E5,
        ``discard_alone_drops_flush_mark.patch`` in the phase of row E10 (a
        line with bytes of two contexts after a discard that retired alone).
-       With ``clear_wins_over_discard.patch`` the flag assertion fails 9
-       times in the phase that writes ``OVERFLOW`` back while stream 0
-       discards, for 14 clears, because stream 0 now discards in every
-       other cycle. The runs without a fault pass in the same simulator.
+       With ``clear_wins_over_discard.patch`` the flag assertion fails in
+       the phase that writes ``OVERFLOW`` back while stream 0 discards.
+       With ``size_write_clears_stall.patch`` the class 1 trial of row E12
+       is written with the base after 13 cycles, which fits no class, and
+       no trial falls in class 1. With ``status_hides_stall.patch``
+       ``STATUS.STALLED`` of stream 0 reads 0 in all 12 reads in front of
+       the full queue. The runs without a fault pass in the same simulator.
    * - ``tools/equivalence.sh`` on the netlist of ``make eco-synth``
-     - ``EQUIVALENT (exit 0)`` in 174 s with 4 threads.
+     - ``EQUIVALENT (exit 0)`` in 174 s with 4 threads, on the RTL patch of
+       3b94df0, which is unchanged. Not run again.
+
+The ``SIZE`` trials of row E12 in ``overflow`` (seed 1, the same in both
+simulators):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 20 14 12 12
+
+   * - Delay
+     - Handshake after the address phase
+     - Outcome
+     - Base after
+     - Class
+     - Trials
+   * - 0 to 4
+     - -2.240 to 2.162 ns
+     - discarded
+     - 11 cycles
+     - 0
+     - 5
+   * - 5
+     - 2.707 ns
+     - discarded
+     - 13 cycles
+     - 1
+     - 1
+   * - 6
+     - 4.363 ns
+     - written
+     - 12 cycles
+     - 2
+     - 1
+   * - 7
+     - 5.463 ns
+     - written
+     - 11 cycles
+     - 3
+     - 1
+   * - 8
+     - 6.563 ns
+     - written
+     - 10 cycles
+     - 4
+     - 1
+
+In the class 1 trial the discard in w + 4 ends 7.016 ns before the ``SIZE``
+write completes, which is 11.460 ns after the end of w, against the 5 ns
+that the specification gives as the least. No step of the delay skipped a
+class, so no trial was repeated. ``tests/cases/eco/e12_probe.sv`` on the same
+run shows the class 1 trial inside the design: the handshake in cycle 9029,
+the ``SIZE`` write performed in 9032 (w), the failed check in 9033, the loop
+held in 9034 and 9035 with its stalled flag set, and the discard in 9036.
+The classes 0, 2, 3 and 4 match the probe's cycles in the same way. The
+trials cover one phase between the clocks each, so the least completion time
+of 5 ns, where the margin over the discard is 0.6 ns, was not reached.
+
+Between failed checks and their discard, ``STATUS.STALLED`` read 1 in 1 to 3
+reads and 0 in 1 or 2 reads of each stream in front of its full queue, and 1
+and 0 once each for stream 2 before its discard. Its other bits, ``OVERFLOW``
+and ``HEAD`` read the values that the specification gives. The three head
+writes of ``overflow_preempt`` taken 2, 1 and 0 cycles before the save
+request passed the window base 10 cycles after their handshakes.
 
 ``make eco-faults`` applies each fault case to a copy of the patched
 sources and runs ``overflow`` in the four-state simulator (seed 1), and fails
 if the run passes. The first mutant check of these patches (bench patch of
 commit f07a2e1) let mutant 2 survive, a flag set from the stalled flag alone
 in loop 2 (``doc/design_review.rst``, row E14), which the run that holds each
-stream's head in front of a full queue now catches. Five of the six surviving
-mutants are the survivors of the base stepping under new numbers, for the
+stream's head in front of a full queue now catches. The five mutants that
+survive are the survivors of the base stepping under new numbers, for the
 reasons given under `Checks added for the mutants`_: 4 (base 20, the flush
 mark of a displaced pair's second lane), 29 (base 29, the flush mark of an
 empty lane), 98 (base 98, the drain's quiet count), 103 (base 103,
 ``pre_done_error`` before the first core edge of a reset) and 108 (base 108,
-no read in the flag-load step of a resume). Mutant 109 inverts a bit of the
-constant in ``state != HOLD`` in the logic of ``walk_enable``. It does not
-touch the change, and it was not analysed.
+no read in the flag-load step of a resume).
+
+Mutant 109 (control) inverts bit 0 of the constant in ``state != HOLD`` in
+the logic of ``walk_enable`` (``sou_preempt.sv``, line 709). ``HOLD`` is 1,
+so the term reads ``state != IDLE``, and ``walk_enable`` is also high in
+``HOLD``, while the ports close. The loops then freeze for a few cycles
+before the drain, and a head entry that becomes eligible in them retires
+late. By the specification the loops freeze only for the walk, which
+follows the drain (Preemption, step 4), and they retire during the drain as
+at any other time (Next stepping, Preemption and swaps). So the mutant is
+not equivalent. The window base shows it, because a head write that
+nothing delays passes the base 10 cycles after its handshake. It survived
+because no run took a head write on a quiet unit in the two cycles before a
+save request's edge, and the existing quiet saves present their writes at
+that edge, which retire after the freeze. The RTL assertion that no stream
+state is read or loaded in the cycle after a retire also fails under the
+mutant in ``overflow_preempt``, but the mutant check simulates the RTL
+without its assertions. The last save of ``overflow_preempt`` now takes head
+writes of streams 0, 1 and 2 two, one and no cycles before the request edge.
+With the mutant the base passes them after 13, 12 and 12 cycles instead of
+10, and the mutant check of commit 8b5e3bc reports 109 caught by
+``overflow_preempt``. The base bench has no such trial, so base mutant 109
+still survives there (`Checks added for the mutants`_).

@@ -282,7 +282,7 @@ Discard in the commit loop, gives the cycles.
        lock,design,bench,coverage,mutants`` (build/signoff_eco_bench)
      - See ``doc/verification.rst``, Results of the next stepping
    * - ``make eco-faults`` (four-state simulator, ``overflow``, seed 1)
-     - all four fault cases fail the run
+     - all four fault cases fail the run, and all six at commit 8b5e3bc
    * - ``make eco-synth`` (8 threads, as the base)
      - 92,550 cells, 4 registers added, 28 removed, the stalled flags kept;
        estimate meets the clock with 4 ps to spare
@@ -387,10 +387,20 @@ What failed and what is open
   between the window select and the space check of the one-cycle commit
   loop, which only the layout's timing can judge.
 * ``make eco-trace`` (ten runs match in every port and cycle) and the bench
-  figures (all five checks pass, 28 of 30 and 16 of 20 mutants caught) are
-  in ``doc/verification.rst``, Results of the next stepping. Surviving
-  mutant 109 (``walk_enable``) was not analysed.
-* The bench patch's copy of the testbench guide lost its table of runs when
-  the patch was first made, and keeps only the table's closing line. The
-  runs of the next stepping are described in ``doc/verification.rst``.
+  figures are in ``doc/verification.rst``, Results of the next stepping. At
+  commit 8b5e3bc (bench patch of fbc9f6e) all five checks pass, with 28 of
+  30 and 17 of 20 mutants caught, 99.8% of lines and 98.2% of branches.
+* Now run, with the bench patch of fbc9f6e: a failed check in the cycle
+  after a ``SIZE`` write, discarded in w + 4 before the write completes
+  (review row E12), ``STATUS`` and ``OVERFLOW`` read between failed checks
+  and their discard, and head writes taken just before a save request.
+  Mutant 109 (``walk_enable`` also high while hold waits for the ports) was
+  a test gap, not an equivalent, and ``overflow_preempt`` now catches it.
+  The testbench guide of the patched copy has its table of runs again.
+* Still open: the E12 trials meet one phase between the clocks each, so the
+  least margin of 0.6 ns between the discard and the ``SIZE`` write's
+  completion was not run. Mutants 4, 29, 98, 103 and 108 survive, for the
+  reasons given for their base twins. The base bench has neither the trial
+  that catches mutant 109 nor the fix that keeps a drawn core reset edge off
+  a rising core clock edge (``doc/verification.rst``, Next stepping runs).
 
