@@ -12,10 +12,14 @@ set eco(tie_share_distance) 20
 set eco(tie_share_loads) 8
 set eco(place_rounds) 30
 # Margins of the repair on extracted wires, as after routing in the route stage
-set eco(setup_margin) 5
+set eco(setup_margin) 15
 set eco(hold_margin) 0
 # Cells added or moved in all, by the statement of work; a larger
 # value from ECO_MAX_CHANGED serves only to judge a patch that is over it
 set eco(max_changed) [setting_from_env ECO_MAX_CHANGED 300]
 # Setup repair of the patch by sizing, pin swaps and threshold swaps alone
 set eco(setup_moves) size,swap,vt_swap
+# Remove the base cells that drive nothing once the patch is in (1), or leave
+# them with open outputs (0), so that only the registers that the next
+# stepping no longer has leave the base's placement
+set eco(sweep) 0

@@ -245,11 +245,15 @@ proc eco_sweep {net} {
 }
 set eco_removed {}
 
-# Sweep behind the rewired pins
-foreach name [lsort -unique $eco_old_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    eco_sweep $net
+# Sweep behind the rewired pins, where the settings ask for it. The sign-off's
+# [frozen] placement counts every removed base cell, so by default the cells
+# that drive nothing any more stay where they are, outputs open.
+if {$eco(sweep)} {
+  foreach name [lsort -unique $eco_old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      eco_sweep $net
+    }
   }
 }
 
@@ -345,14 +349,16 @@ foreach name $eco_dropped {
   set chain_text [join $lines \n]
 }
 puts "ECO: [llength $eco_dropped] registers removed"
-foreach name [lsort -unique $dropped_inputs] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    eco_sweep $net
+if {$eco(sweep)} {
+  foreach name [lsort -unique $dropped_inputs] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      eco_sweep $net
+    }
   }
 }
 
-puts "ECO: [llength $eco_removed] base cells removed that drove nothing any more"
+puts "ECO: [llength $eco_removed] base cells removed, the registers that the next stepping no longer has and, with eco(sweep), the cells that drove nothing any more"
 
 # Place the new cells where their connections pull them
 # Each cell goes to the mean of the pins it connects to, the base pins fixed,

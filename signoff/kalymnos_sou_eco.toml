@@ -13,13 +13,21 @@ gds = "build/eco/flow/6_final.gds"
 # The ECO is a script on the base's routed database, which stays as it is
 # beyond the change: ports, pins and their order, the outline, the placement
 # of every base cell and the clock tree. The change adds four flops on
-# existing clock leaves and removes the registers that the next stepping no
-# longer has, which the except list will name once the stage is under its
-# limit of 300 instances.
+# existing clock leaves (the overflow flags) and removes the 28 read path
+# registers that the next stepping no longer has (a stall sends no flush
+# request, so held_count, taken_first_q and taken_second_q are gone), which
+# changes the clock tree's sinks and the placement. Setup repair of the
+# patch resizes base cells, and the legalizer moved the eight that no longer
+# fitted their site: each is named. The stage's reports/eco_changes.rpt lists
+# them (runs/eco_stage.rst, run eco-5).
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree"
+except = ["u_commit.g_stream*.u_loop.overflow_q*",
+          "u_read_path.held_count*", "u_read_path.taken_first_q*", "u_read_path.taken_second_q*",
+          "_13610_", "u_commit._22672_", "u_commit._23201_", "u_commit._23208_", "u_commit._23843_",
+          "rebuffer24729", "rebuffer25424", "rebuffer25426"]
+reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves, the 28 read path registers that the changed RTL no longer has, and the eight base cells that setup repair resized and the legalizer moved, all within the 300 instances that the statement of work allows"
 
 # Instances added or moved by the ECO, by the statement of work
 [[goal]]
