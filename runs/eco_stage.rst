@@ -404,3 +404,147 @@ What failed and what is open
   that catches mutant 109 nor the fix that keeps a drawn core reset edge off
   a rising core clock edge (``doc/verification.rst``, Next stepping runs).
 
+
+Rectification at the kept head-size bits (runs eco-2 to eco-6)
+---------------------------------------------------------------
+
+The next stepping's RTL now declares its head-size bits with
+``(* keep *) logic [3:0] size0`` (``eco/01_rtl_discard_overflow.patch``), so
+its netlist has the sixteen nets ``u_commit.g_stream[s].u_loop.size0[b]`` by
+name, and the base synthesis has none of that name. ``scripts/eco_points.py``
+(called by ``scripts/eco_patch.py --points``) takes every such net as a
+point of the change and finds, by cofactors over the registers in its cone,
+that each is ``stalled_q ? 0 : x``, with x a function that the base already
+has (the window's selected size bit, on two to four base nets each: the
+selected bit and its buffered and inverted copies). No cell or net name is
+typed in. The inputs are those of the second shape: the flow-13 layout of
+c07e332 (whose ``6_final.v`` and ``6_final.def`` are byte for byte those of
+the whole run of 1ca6f60 in ``signoff_flow13.rst``) and the ECO netlist
+synthesized from the patched RTL (92,027 cells).
+
+The patch
+~~~~~~~~~
+
+From ``build/eco/patch/eco_patch.rpt`` of the make target's command at
+commit 624b9fc (4 threads for the stage, one for the script):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Result
+   * - Points found
+     - 16 of 16 named nets, each ``stalled_q == 1 ? 0 : size bit``
+   * - Endpoints that differ, before the points
+     - 1,343 (97,520 mismatching simulation words)
+   * - Loads of the size bits and their complements
+     - 210, buffers and inverters between the copies left out
+   * - All moved, then each moved back where that alone lowers the mismatch
+     - 184 moved, 26 back on the base bit (the loads that compute the
+       pending offset, which counts a discarded write's bytes); 51
+       endpoints left with 7,076 mismatching words
+   * - Gates on the copies
+     - 59 cells: an AND2 or OR2 of each copy with ``stalled_q`` or its
+       complement, and the control inverters
+   * - Endpoints that differ on the base with these gates
+     - 214 changed, 158 left to the equivalence proof (their words agree
+       and the solver's counterexample lay in its cut), 28 base registers
+       with no ECO twin
+   * - Rewiring and grafts
+     - 44 base pins rewired, 129 cells grafted (4 of them the new flags):
+       retired bytes 20 bits, record flush marks 16, the register file's
+       answer and clear (31 cells), ``flush_next_q`` 4, the walk's flag
+       snapshot 4, the read path's flush request 4
+   * - Time
+     - 14m43s with the merges of earlier runs kept in ``eco_patch.cache``;
+       about 50 minutes from an empty cache
+
+The patch is 188 cells (59 at the points, 129 grafted) against the 1,739 of
+the second shape's endpoint grafting. The first try put one gate on each
+point and an inverter for the complement's loads, and read x from the
+earliest copy: 32 cells, but a moved load then saw two gates and the wire to
+them (eco-2 below). A gate on each copy keeps the base's buffering.
+
+A cache fault was found and fixed on the way: merges of functions numbered
+after the ECO netlist's belong to the base with the points' gates of one run
+alone, and a run that read such merges of an earlier run took them for its
+own gates' functions (977 endpoints then differed in simulation). Those
+merges are no longer kept.
+
+The stage
+~~~~~~~~~
+
+Each run applies the patch to ``6_final.odb`` of flow-13 with
+``flow/eco.tcl`` at 4 threads, in about 3.5 minutes. Timing is the stage's
+own, on extracted wires, SS for setup and FF for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 14 30
+
+   * - Run
+     - Settings
+     - Setup before repair (ps)
+     - After (ps)
+     - Cells
+   * - eco-2
+     - one gate per point, repair free to buffer
+     - -194.2
+     - not reached
+     - 197 at placement, then 1,856 added: stopped
+   * - eco-3
+     - a gate on each copy, setup by sizing alone
+     - -128.6
+     - +0.2 setup after 49 resizes
+     - hold repair padded 1,921 ends that met hold with 1,659 buffers:
+       stopped
+   * - eco-4
+     - hold repair of missed ends alone, setup margin 5, sweep of dead cells
+     - -128.6
+     - +7.3 / +5.4
+     - 193 added, 3 moved, 41 resized, 152 removed
+   * - eco-5
+     - no sweep
+     - -128.6
+     - +2.8 / +5.4
+     - 195 added, 6 moved, 45 resized, 28 removed
+   * - eco-6
+     - setup margin 15 (commit c31ced3)
+     - -128.6
+     - +12.4 / +5.4
+     - 195 added, 8 moved, 81 resized, 28 removed, 749 nets routed again
+
+In eco-2 the size bit's AOI22 in the window drove the new gate at 190 ps of
+slew, and the gate and its inverter took 170 ps on the worst path, which ran
+from ``u_preempt.step[0]`` through the window select and the points to
+``retired_bytes_q[2]`` of loop 2. In eco-3 to eco-6 the worst path before
+repair is the same path at -128.6 ps; sizing, pin swaps and threshold swaps
+alone close it (``repair_timing -sequence size,swap,vt_swap``). The hold
+repair of eco-3 padded ends of the base that met hold by a small margin,
+which the patch never touched; the stage now repairs only ends that miss,
+and none missed. eco-4's sweep of cells that drove nothing removed 124 base
+cells besides the 28 registers, which the sign-off's ``[frozen]`` placement
+counts (``signoff run ... --only frozen`` on eco-4: 155 placement changes, 32
+clock tree changes), so the stage now leaves them in place with open
+outputs.
+
+eco-6 is the ECO layout. Its 195 added cells are the patch's 188 and 7 tie
+cells shared by the 36 loads of the removed registers (within 20 um, at most
+8 loads a tie). The four flags sit beside their own loops, each on
+the clock leaf of a ``record_q`` flop of that loop 2.0 to 8.8 um away, and in
+that flop's scan chain right behind it (chains 3 and 4). Global routing of
+the patch left 5 congestion markers against the capacity kept in hand, and
+detailed routing ended with no marker. Design area went from 47,396 to
+47,409 um2, and the cell count from 136,462 to 136,629.
+
+Checks of eco-6 run so far
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make eco-scan-shift`` (on eco-4's netlist, whose chains are those of
+  eco-6): 16 of 16 chains pass, 28,759 flops (28,783 of the base, less 28,
+  and the 4 flags).
+* ``signoff run signoff/kalymnos_sou_eco.toml --only frozen,size,lock`` on
+  eco-4: lock and size pass, and ``frozen`` failed on the 155 placement and
+  32 clock tree changes above, which led to eco-5 and eco-6 and the except
+  entries of ``signoff/kalymnos_sou_eco.toml``.

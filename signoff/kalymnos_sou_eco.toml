@@ -19,7 +19,7 @@ gds = "build/eco/flow/6_final.gds"
 # changes the clock tree's sinks and the placement. Setup repair of the
 # patch resizes base cells, and the legalizer moved the eight that no longer
 # fitted their site: each is named. The stage's reports/eco_changes.rpt lists
-# them (runs/eco_stage.rst, run eco-5).
+# them (runs/eco_stage.rst, run eco-6).
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
