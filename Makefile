@@ -459,11 +459,16 @@ $(ECO_SYNTH)/kalymnos_sou.v:
 
 eco-patch: $(ECO_PATCH)
 
+# The patch starts without the solver cache of an earlier run, since merges
+# kept from other runs change which functions the simulation separates, and
+# with them the cells of the patch and the base cells that the stage moves
+# (runs/eco_stage.rst, eco-6 against eco-7). --cache stays for work by hand.
 $(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py scripts/eco_points.py
 	@mkdir -p $(dir $@)
+	@rm -f $(ECO)/patch/eco_patch.cache
 	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-synth $(NETLIST) --eco $(ECO_NETLIST) \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out --points \
-	  --patch $@ --report $(ECO)/patch/eco_patch.rpt --cache $(ECO)/patch/eco_patch.cache
+	  --patch $@ --report $(ECO)/patch/eco_patch.rpt
 
 eco: $(ECO_FLOW)/6_final.odb
 

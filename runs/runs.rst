@@ -251,6 +251,61 @@ and placement and ran the rest of commit c07e332.
      - 68
      - 136,690
      - 47,405
+   * - eco-2
+     - 2026-12-21
+     - 624b9fc
+     - ECO on flow-13, repair stopped at 1,856 added cells
+     - -194.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-3
+     - 2026-12-21
+     - before 3ef6f9b
+     - ECO on flow-13, hold repair stopped at 1,659 buffers
+     - +0.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-4
+     - 2026-12-21
+     - 3ef6f9b
+     - ECO on flow-13 with sweep, GDS
+     - +7.3
+     - 0
+     - +5.4
+     - -
+     - 0
+     - -
+     - -
+   * - eco-5
+     - 2026-12-21
+     - 3ef6f9b
+     - ECO on flow-13 without sweep, GDS
+     - +2.8
+     - 0
+     - +5.4
+     - -
+     - 0
+     - -
+     - -
+   * - eco-6
+     - 2026-12-21
+     - c31ced3
+     - ECO on flow-13, GDS (the ECO layout)
+     - +12.4
+     - 0
+     - +5.4
+     - -
+     - 0
+     - 136,629
+     - 47,409
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
@@ -264,4 +319,9 @@ check of flow-10's west strip, whose 125 markers lie on the checker's tile
 edges), and ``clock_skew_closing.rst`` (flow-12, flow-13), and ``handoff_views.rst``
 (the hand-off views and reports of the closing base layout), ``signoff_flow13.rst`` (the whole sign-off of flow-13, stopped by the machine's memory limit) and ``drc_seeds_flow13.rst`` (the rule check of flow-13 on further draws). ``eco_stage.rst`` records eco-1, the first run of the ECO stage, whose
 base (the closing run of 232e65a) has 136,423 cells, +29.1 ps of setup and
-+5.6 ps of hold.
++5.6 ps of hold. The same record gives eco-2 to eco-6, the
+rectified patch on flow-13 (section "Rectification at the kept head-size
+bits"): their slack is the stage's own, setup at SS and hold at FF on the
+stage's extraction, and their overflow was not written down (eco-6 left 5
+congestion markers after global routing of the patch, against the capacity
+kept in hand, and none after detailed routing).
