@@ -28,6 +28,13 @@ define equivalence_run
 EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4)
 endef
 
+# Equivalence of a layout netlist with a proved synthesized netlist, register
+# by register: synthesis folder, golden netlist, candidate netlist, work folder
+EQUIVALENCE_PAIRED_SCRIPT := tools/equivalence_paired.sh
+define equivalence_paired_run
+EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) tools/equivalence_paired.sh $(1) $(2) $(3) $(4)
+endef
+
 # One layout stage: script, netlist, results folder, log
 define layout_run
 mkdir -p $(3)
