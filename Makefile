@@ -15,6 +15,9 @@ SIGNOFF_JOBS ?= 4
 # Further options of the whole run, such as --record, which writes the run's
 # figures to runs/signoff.csv for later runs to be compared with
 SIGNOFF_ARGS ?=
+# The next stepping's sign-off takes the same arguments unless given its own,
+# so that one level can be recorded while the other is compared with its record
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 NETLIST := $(SYNTH)/kalymnos_sou.v
 RTL_FILES = $(shell sed -e 's/#.*//' -e 's|//.*||' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -301,7 +304,7 @@ signoff:
 	if grep -qE ' SS +registers .* over$$' $(FLOW)/reports/final_clock.rpt; then echo "clock skew: register skew at SS over the target"; status=1; fi; \
 	eco_run=; \
 	if $(MAKE) eco; then \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco_run.log 2>&1 & eco_run=$$!; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) > $(BUILD)/signoff_eco_run.log 2>&1 & eco_run=$$!; \
 	  $(MAKE) eco-layout-equivalence || status=1; \
 	  $(MAKE) eco-scan-shift || status=1; \
 	else \
@@ -463,11 +466,16 @@ eco-patch: $(ECO_PATCH)
 # kept from other runs change which functions the simulation separates, and
 # with them the cells of the patch and the base cells that the stage moves
 # (runs/eco_stage.rst, eco-6 against eco-7). --cache stays for work by hand.
+# Rewiring inside the base logic is left out: it keeps a rewiring on
+# simulation words alone, and in run eco-9 it left the register file's read
+# data different from the changed RTL in states that no word held, which the
+# paired equivalence proof found; every changed endpoint is grafted instead,
+# on cuts that the solver proves.
 $(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py scripts/eco_points.py
 	@mkdir -p $(dir $@)
 	@rm -f $(ECO)/patch/eco_patch.cache
 	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-synth $(NETLIST) --eco $(ECO_NETLIST) \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out --points \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out --points --no-rewiring \
 	  --patch $@ --report $(ECO)/patch/eco_patch.rpt
 
 eco: $(ECO_FLOW)/6_final.odb
@@ -485,8 +493,13 @@ $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.scan: $(ECO_FLOW)/6_final.odb
 # changed RTL
 eco-layout-equivalence: $(ECO)/equivalence/layout/pass
 
-$(ECO)/equivalence/layout/pass: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/inputs.txt $(EQUIVALENCE_SCRIPT)
-	$(call equivalence_run,$(ECO_SYNTH),$(ECO_FLOW)/6_final.v,$(ECO)/equivalence/layout,scan)
+# In two proofs: the ECO synthesis against the changed RTL, then the ECO
+# layout's netlist against that synthesis register by register, which also
+# compares each new flop's clock. The direct proof of the layout against the
+# RTL, with registers free, had no verdict in its hour (runs/eco_stage.rst).
+$(ECO)/equivalence/layout/pass: $(ECO_FLOW)/6_final.v $(ECO_NETLIST) $(ECO_SYNTH)/inputs.txt $(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_PAIRED_SCRIPT)
+	$(call equivalence_run,$(ECO_SYNTH),$(ECO_NETLIST),$(ECO)/equivalence/synth)
+	$(call equivalence_paired_run,$(ECO_SYNTH),$(ECO_NETLIST),$(ECO_FLOW)/6_final.v,$(ECO)/equivalence/layout)
 	@touch $@
 
 # Scan shift through every chain of the ECO netlist, the new flops included

@@ -431,14 +431,38 @@ foreach inst $placed_insts {
 }
 
 # Join each new flop to the clock leaf and scan chain of its nearest neighbour
-proc eco_clock_leaf {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getMaster]
+
+# Whether a clock net lies behind a clock gate: its drivers are followed back
+# through the tree's buffers and inverters to the port, and any ICG on the way
+# makes it gated. A net with no driver counts as gated, so that it is not used.
+proc eco_clock_gated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 0
+      }
     }
+    set input ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+          set input $candidate
+        }
+      }
+    }
+    if {$input eq ""} {
+      return 1
+    }
+    set net [$input getNet]
   }
-  return ""
+  return 1
 }
 
 # The last flop of a chain feeds the port buffer of scan_out, so a new flop
@@ -464,10 +488,11 @@ foreach register $eco_registers {
         || [info exists chain_end($candidate_name)]} {
       continue
     }
-    # A neighbour on a gated leaf or on another clock would move the new flop
-    # into a gated group, so only flops whose leaf buffer is fed from core_clk count
-    set leaf [eco_clock_leaf $candidate]
-    if {$leaf eq "" || [string match ICG* [$leaf getName]]} {
+    # A neighbour behind a clock gate, however many tree buffers follow the
+    # gate, or on another clock would clock the new flop only when that gate
+    # opens, so only flops on an ungated core_clk leaf count (the new flops
+    # take core_clk directly in the ECO netlist)
+    if {[eco_clock_gated [[$candidate findITerm CLK] getNet]]} {
       continue
     }
     if {[clock_source [[$candidate findITerm CLK] getNet]] ne $scan(core_clock)} {

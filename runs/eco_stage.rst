@@ -548,3 +548,125 @@ Checks of eco-6 run so far
   eco-4: lock and size pass, and ``frozen`` failed on the 155 placement and
   32 clock tree changes above, which led to eco-5 and eco-6 and the except
   entries of ``signoff/kalymnos_sou_eco.toml``.
+
+The stage of a clean checkout (run eco-7)
+-----------------------------------------
+
+The whole run of commit aee2b8f (``make signoff SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record`` on a clean clone with an empty ``build/``, run
+rel-8 in ``runs/runs.rst``) built the patch from an empty solver cache, and
+that patch differs from the one of eco-6, whose run read the merges of
+eco-2 to eco-5 from ``eco_patch.cache``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``build/eco/patch/eco_patch.rpt``
+     - eco-6 (cache of earlier runs)
+     - eco-7 (empty cache)
+   * - Endpoints that differ before the points, after them
+     - 1,343, 51
+     - 1,344, 52
+   * - Pins reconnected, cells grafted
+     - 44, 129
+     - 53, 131
+   * - Patch cells
+     - 188
+     - 190
+   * - Time
+     - 14m43s
+     - 700 s
+
+The merges kept in the cache add counterexamples to the simulation words,
+and so change which rewirings are kept. The stage then resized other base
+cells, and the legalizer moved nine of them, of which only four
+(``u_commit._23208_``, ``u_commit._23843_``, ``rebuffer25424``,
+``rebuffer25426``) are among eco-6's eight. ``signoff/kalymnos_sou_eco.toml``
+named eco-6's cells, so its ``[frozen]`` check could not pass on a clean
+checkout. Since commit 11aa318 the make target removes the cache before the
+patch, and the except list names eco-7's nine moved cells.
+
+A second run of ``make eco`` from an empty cache, on a copy of the same base
+(the synthesis and layout folders of rel-8 in the main checkout's
+``build/``), wrote the same ``eco.patch`` and the same ``6_final.def``, byte
+for byte (``cmp``), and the same ``eco_changes.rpt``. ``signoff run
+signoff/kalymnos_sou_eco.toml --only frozen,goals`` on that layout with the
+new list:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 203 s
+           note: placement: frozen.except allows 37 changes
+           note: clock_tree: frozen.except allows 32 changes
+   figures: eco_instances=206
+
+(``goals`` errs in that run only because ``--only`` left out the checks that
+measure its other figures.)
+
+From ``build/eco/flow/eco.log`` of eco-7 (stage timing: setup at SS, hold at
+FF, on the stage's own extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Result
+   * - Base on global routes
+     - setup +32.0 ps, hold +6.7 ps
+   * - Patch placed (190 cells and 7 ties), on global routes
+     - setup -142.3 ps, hold +6.3 ps
+   * - Patch routed (505 nets), before repair
+     - setup -120.2 ps, hold +5.4 ps
+   * - After sizing repair and the second routing round (711 nets)
+     - setup +13.5 ps, hold +5.4 ps
+   * - Changes
+     - 197 added, 9 moved, 72 resized, 28 removed, 711 nets rerouted
+   * - Design area, cells
+     - 47,410 um2 (base 47,396), 136,631 cells (base 136,462; SLVT 4.88%)
+
+The four flags sit on the clock leaves of ``record_q`` flops of their own
+loops, 2.2 to 8.8 um away, behind them in chains 4, 3, 4 and 4.
+
+A register-by-register proof of eco-7 (runs eco-8 and eco-9)
+------------------------------------------------------------
+
+``make eco-layout-equivalence`` of the whole run proved the ECO layout
+against the changed RTL directly, with registers free, and ended without a
+verdict (exit 2): its search for a relation between the registers used up
+its share at 2,652 s of the 3,600 s budget. The proof was then split in two,
+each step decided:
+
+#. The ECO synthesis against the changed RTL (``tools/equivalence.sh``, as
+   ``make eco-equivalence``): equivalent, in about a minute.
+#. The ECO layout's netlist against that synthesis, each register paired
+   with the register of its name (``tools/equivalence_paired.sh``:
+   ``registers: paired``, ``polarity: either``, ``controls: plain``).
+
+On eco-7 the second step failed in 34 s. All 29,651 registers paired by
+name, and eight points differed:
+
+* The clock pins of the four overflow flags. The ECO netlist clocks them
+  from ``core_clk``; the stage had hung each on the leaf of a ``record_q``
+  flop whose leaf lies two buffers below that record's clock gate
+  (``g_record[1].u_record_gate.u_icg`` for stream 0), so a flag would change
+  only in a cycle in which that record is written. The stage's test for an
+  ungated leaf looked at the leaf's own driver alone. It now follows the
+  drivers back through the tree's buffers to the port, and the patch refuses
+  a new flop that the ECO netlist clocks from anything but an input port.
+  None of ``make eco-scan-shift`` (the gates pass the clock in shift mode),
+  the stage's timing or ``[frozen]`` could see this.
+* The data pins of the read path's four ``flush_request_q`` registers, which
+  the next stepping holds at 0 (a stall sends no flush request). The patch's
+  rewiring, which keeps a rewiring on simulation words, had put them on the
+  base net ``u_commit._06814_``, an AND of queue counts and the scheduler's
+  pointer that was 0 in every simulation word but is 1 in some states. An
+  endpoint that the ECO netlist holds at a constant now takes a tie.
+
+eco-8 is the stage with the leaf fix alone: the flags sit on the leaves of
+``committed_q[5]``, ``queue_write_q[0]``, ``committed_q[6]`` and
+``queue_read_q[1]`` of their own loops, 3.8 to 12.7 um away, in chains 4,
+3, 3 and 4; 197 cells added, 5 moved, 68 resized, setup +13.0 ps and hold
++5.4 ps at the stage. Its paired proof then failed only on the four
+``flush_request_q`` data pins.

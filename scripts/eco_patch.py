@@ -1286,6 +1286,11 @@ def main():
                     grafted_nodes.add(eco.node_of.get(net))
                     connections.append((instance, bit, ("new", new_net_name(net, instance))))
                 elif pin in cell.clock_pins:
+                    # The stage puts a new flop on an ungated leaf of the core
+                    # clock, so a flop that the ECO netlist clocks through a
+                    # gate, or from any net but an input port, can't be added
+                    if net not in eco_netlist.inputs:
+                        raise ValueError(f"{instance} takes its clock from {net}, not from an input port: the stage adds flops only on an ungated clock leaf")
                     connections.append((instance, bit, ("clock",)))
                 else:
                     connections.append((instance, bit, reference(eco.node_of[net])))
@@ -1331,8 +1336,14 @@ def main():
     rewiring = Rewiring(base, graph)
     target = {}
     endpoint_net = {}
+    # An endpoint that the ECO netlist holds at a constant takes a tie. Rewiring
+    # judges on simulation words alone, and took a base function that is 1 only
+    # in rare states for the constant 0 of the read path's flush requests (run
+    # eco-8, found by the paired equivalence proof)
+    constant_endpoints = sorted(key for key in changed if key in base.endpoints
+                                and eco.endpoints[key][0] in (CONST0, CONST1))
     for key in changed:
-        if key in base.endpoints:
+        if key in base.endpoints and key not in constant_endpoints:
             target[key] = graph.signature[eco.endpoints[key][0]]
             endpoint_net[key] = base.endpoints[key][3]
     endpoints_on = defaultdict(list)
@@ -1506,6 +1517,15 @@ def main():
                     rewired += 1
         log(f"rewiring: {rewired} base pins rewired, {len(new_instances)} cells grafted so far")
 
+    for key in constant_endpoints:
+        base_instance, base_pin = base.endpoints[key][1], base.endpoints[key][2]
+        if base_instance is None:
+            raise ValueError(f"output port {key[0]} changes, which the patch does not handle")
+        reconnections = [item for item in reconnections if (item[0], item[1]) != (base_instance, base_pin)]
+        reconnections.append((base_instance, base_pin, reference(eco.endpoints[key][0])))
+        changed[key] += ", tied to the ECO netlist's constant"
+        log(f"{key[0]} {key[1]}: a constant in the ECO netlist, tied")
+
     # Graft at each endpoint that still mismatches, or that the solver found
     # different where simulation did not
     for key in sorted(target):
@@ -1676,8 +1696,9 @@ def main():
     prover.close()
     log(f"{len(new_instances)} instances to add, {len(reconnections)} pins to reconnect "
         f"({rewired} inside the logic), {len(new_registers)} new registers; patch {arguments.patch}")
-    if unknown:
-        log(f"{len(unknown)} endpoints kept equal words where the solver's cut differed; "
+    left = [key for key in unknown if changed.get(key) == "unknown, left to the equivalence proof"]
+    if left:
+        log(f"{len(left)} endpoints kept equal words where the solver's cut differed; "
             f"they stay as they are for the equivalence proof")
 
 

@@ -17,18 +17,18 @@ gds = "build/eco/flow/6_final.gds"
 # registers that the next stepping no longer has (a stall sends no flush
 # request, so held_count, taken_first_q and taken_second_q are gone), which
 # changes the clock tree's sinks and the placement. Setup repair of the
-# patch resizes base cells, and the legalizer moved the nine that no longer
+# patch resizes base cells, and the legalizer moved the six that no longer
 # fitted their site: each is named. The stage's reports/eco_changes.rpt lists
-# them (runs/eco_stage.rst, run eco-7, the stage of a clean checkout, whose
-# patch starts from an empty cache).
+# them (runs/eco_stage.rst, run eco-10; the patch starts from an empty cache,
+# so every checkout moves the same cells).
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_commit.g_stream*.u_loop.overflow_q*",
           "u_read_path.held_count*", "u_read_path.taken_first_q*", "u_read_path.taken_second_q*",
-          "u_commit._16500_", "u_commit._22989_", "u_commit._23208_", "u_commit._23843_",
-          "u_preempt._04663_", "rebuffer18275", "rebuffer25424", "rebuffer25426", "remap29414"]
-reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves, the 28 read path registers that the changed RTL no longer has, and the nine base cells that setup repair resized and the legalizer moved, all within the 300 instances that the statement of work allows"
+          "u_commit._23843_", "rebuffer24729", "rebuffer25424", "rebuffer25426", "rebuffer25455",
+          "remap29184"]
+reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves, the 28 read path registers that the changed RTL no longer has, and the six base cells that setup repair resized and the legalizer moved, all within the 300 instances that the statement of work allows"
 
 # Instances added or moved by the ECO, by the statement of work
 [[goal]]
