@@ -24,7 +24,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 .PHONY: eco-source eco-bench eco-bench-ci eco-trace eco-synth eco-equivalence eco-faults
-.PHONY: views reports views-kalymnos_sou views-kalymnos_sou_eco reports-kalymnos_sou reports-kalymnos_sou_eco views-eco-database
+.PHONY: eco-four-state views reports views-kalymnos_sou views-kalymnos_sou_eco reports-kalymnos_sou reports-kalymnos_sou_eco views-eco-database
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush stall-idle-flush lint bench early early-synth model ci signoff picture clean FORCE
 .PHONY: eco eco-patch eco-layout-equivalence eco-scan-shift eco-timing
 
@@ -185,6 +185,19 @@ four-state:
 	  grep -E '^(four_state|BENCH)' $(FOUR_STATE)/$$run.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^four_state: PASS$$' $(FOUR_STATE)/$$run.log; then \
 	    tail -n 20 $(FOUR_STATE)/$$run.log; echo "four-state: $$run failed"; exit 1; \
+	  fi; \
+	done
+
+# The same four-state runs on the next stepping's RTL, in its patched copy
+eco-four-state: eco-source
+	@mkdir -p $(ECO)/four_state
+	@for run in $(FOUR_STATE_RUNS); do \
+	  echo "eco-four-state: run $$run"; \
+	  (cd $(ECO_SOURCE) && $(call four_state_run,$(CURDIR)/tests/four_state/four_state_monitor.sv,four_state_monitor,+test=$$run)) > $(ECO)/four_state/$$run.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(four_state|BENCH)' $(ECO)/four_state/$$run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^four_state: PASS$$' $(ECO)/four_state/$$run.log; then \
+	    tail -n 20 $(ECO)/four_state/$$run.log; echo "eco-four-state: $$run failed"; exit 1; \
 	  fi; \
 	done
 

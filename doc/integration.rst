@@ -389,16 +389,23 @@ Note these points when you use the views:
 Known misses
 ------------
 
-* The design is not yet signed off at this commit. The last whole sign-off
-  that reported every check, that of ``flow-10``, passed 28 checks and failed
-  only the run record check (``runs/signoff_whole_flow10_second.rst``). The
-  closing base layout reached register skew of 29.0 ps at SS against the
-  30 ps target (``runs/clock_skew_closing.rst``).
-* Register skew of ``core_clk`` at FF is 33.7 ps on ``flow-13``. The
-  specification sets no target at FF.
-* The block holds 136,462 standard cells as routed on ``flow-13``, against
-  the plan's 50,000 (``doc/specification.rst``, Size).
+* Review row L9 is open in the base stepping: a stalled stream's last record
+  held behind other streams' reads for more than 16 cycles leaves its line
+  written twice (``make stall-idle-flush`` fails; ``signoff/pending``). The
+  signed base layout has this fault. The same case was not run on the next
+  stepping, whose streams do not stall at the buffer end.
+* No release is made: ``signoff run --release`` needs every item closed.
+* Register skew of ``core_clk`` at FF is 33.7 ps on the base layout (29.0 ps
+  at SS against the 30 ps target). The specification sets no target at FF.
+* The block holds 136,462 standard cells as routed (136,646 in the next
+  stepping), against the plan's 50,000 (``doc/specification.rst``, Size).
 * Paths through the SRAMs and the IR drop rest on typical-only or assumed
   SRAM views and are estimates.
-* The next stepping's views have not been built on this commit
-  (``runs/handoff_views.rst``).
+* The sign-off's ``rtl`` check leaves 49 of 91,678 compare points of the base,
+  the bits of ``region_product_q``, on random cycles; the project's own
+  equivalence job proves the placed netlist in full.
+* The next stepping's four-state runs (``make eco-four-state``, on its RTL)
+  pass, but ``make signoff`` does not run them.
+* The sign-off results of each revision, and what of them is open, are in
+  ``runs/signoff_whole_aee2b8f.rst`` (base, run rel-8) and
+  ``runs/signoff_whole_76a527c.rst`` (both levels, run rel-9).

@@ -670,3 +670,79 @@ eco-8 is the stage with the leaf fix alone: the flags sit on the leaves of
 3, 3 and 4; 197 cells added, 5 moved, 68 resized, setup +13.0 ps and hold
 +5.4 ps at the stage. Its paired proof then failed only on the four
 ``flush_request_q`` data pins.
+
+eco-9 added the ties at the patch's constant endpoints (the four
+``flush_request_q`` data pins) and was otherwise eco-8: 197 cells added, 9
+moved, setup +13.8 ps. Its paired proof failed in 34 s on the data
+pin of ``u_regs.core_rdata[1]``: the register file's read data differed from
+the ECO synthesis with the address at 0xFFF, a table read pending
+(``table_busy``) and a write request held. The patch had rewired four base
+pins inside the read-data logic (``u_regs._2003_/A``, ``u_regs._2426_/A1``
+and ``B1``, ``u_commit._22131_/C``), each kept on simulation words alone.
+The make target now runs the patch with ``--no-rewiring``, so that every
+changed endpoint is grafted from the ECO netlist on cuts that the solver
+proves.
+
+The sign-off command's ``equiv`` check sees the same faults:
+``signoff run signoff/kalymnos_sou_eco.toml --only equiv`` on eco-7's layout
+(the build of rel-8) reads
+
+::
+
+   FAIL  equiv        5 of 6 items passed, 137 s
+           fail registers: 10 of 28761 registers' next states differ from the synthesised netlist:
+           u_commit.g_stream[0].u_loop.overflow_q, ... u_read_path.flush_request_q[0] and 5 more
+
+(the four flags, the four flush requests and ``u_regs.core_rdata[0]`` and
+``[1]``, from its ``points.txt``).
+
+The ECO layout (run eco-10, commit 76a527c)
+-------------------------------------------
+
+The patch: 142 grafted cells and 59 at the points (201), 52 base pins
+reconnected and none inside the logic, the four flush-request data pins on
+ties, 28 base registers removed. The stage, from ``build/eco/flow/eco.log``
+and ``reports/eco_changes.rpt`` (stage timing: setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Result
+   * - Base on global routes
+     - setup +32.0 ps, hold +6.7 ps
+   * - Patch placed (201 cells, 4 ties at the patch's constants and 7
+       shared by the removed registers' loads)
+     - setup -142.3 ps, hold +6.3 ps
+   * - Patch routed (536 nets), before repair
+     - setup -125.1 ps, hold +5.4 ps
+   * - After sizing repair and the second routing round (752 nets)
+     - setup +13.3 ps, hold +5.4 ps
+   * - Changes
+     - 212 added, 6 moved, 70 resized, 28 removed, 752 nets rerouted;
+       218 of the 300 instances allowed
+   * - Design area, cells
+     - 47,411 um2 (base 47,396), 136,646 cells (base 136,462), SLVT 4.89%
+   * - New flags
+     - on the ungated leaves of ``remaining_q[6]``, ``queue_write_q[0]``,
+       ``committed_q[6]`` and ``queue_read_q[1]`` of their own loops, 3.5 to
+       12.7 um away, in chains 4, 3, 3 and 4
+
+Checks of eco-10, each on the layout that ``make eco`` builds from commit
+76a527c in the main checkout:
+
+* ``tools/equivalence.sh`` on the ECO synthesis against the changed RTL:
+  EQUIVALENT (exit 0).
+* ``tools/equivalence_paired.sh`` on the ECO layout against the ECO
+  synthesis: "EQUIVALENT (exit 0): the Lean checker accepted the certificate
+  of mode strict, register by register", 29,651 registers paired, scan_en
+  held at 0, in 6.6 s of wall time (its report.json).
+* ``signoff run signoff/kalymnos_sou_eco.toml --only frozen``: PASS, 7 of 7
+  items ("placement: frozen.except allows 34 changes", "clock_tree:
+  frozen.except allows 32 changes").
+* ``signoff run signoff/kalymnos_sou_eco.toml --only equiv``: PASS, 6 of 6
+  items, in 62 s.
+
+The whole sign-off of this layout is recorded in
+``runs/signoff_whole_76a527c.rst``.

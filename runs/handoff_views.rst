@@ -117,24 +117,34 @@ the more pessimistic of the two.
 ECO revision
 ------------
 
-With no ECO database in ``build/eco/flow``, ``make views-kalymnos_sou_eco``
-stops::
+``make views-kalymnos_sou_eco reports-kalymnos_sou_eco`` was run in the main
+checkout on the ECO layout of run eco-10, built by ``make eco`` from commit
+76a527c on the base of run rel-8 (``runs/eco_stage.rst``). Every session ran
+at 4 threads, in about 4 minutes in all. The files are those of the base
+table above, of the same sizes within 1%; the netlist holds the 212 added
+cells and the four flags in their chains.
 
-   views: FAIL, the ECO database build/eco/flow/6_final.odb is missing, so the ECO revision has no views; make eco writes it
+Lines of ``build/views/kalymnos_sou_eco/reports``:
 
-To try the ECO part of the make rules, the database of the ECO stage's
-two-cell trial patch on the ``flow-12`` base (``flow/eco.tcl`` at commit
-860e38d, not the next stepping) was copied into ``build/eco/flow``, and
-``make views-kalymnos_sou_eco reports-kalymnos_sou_eco`` built every view of
-that level from it, with setup +29.13 ps at SS and hold +5.64 ps at FF, the
-figures that the ECO stage reported for its trial. The copy and its views
-were removed afterwards.
+::
+
+   func  setup core_clk SS  u_commit.g_stream[3].u_loop.retired_bytes_q[5]$_SDFF_PP0_/D   13.26 (MET)
+   func  hold  core_clk SS  u_port0.entry0_q[162]$_DFF_P_/SI                              15.26 (MET)
+   func  hold  core_clk FF  u_port0.entry0_q[120]$_DFF_P_/SI                               5.38 (MET)
+   func  setup hclk     SS  ahb_hreadyout (output)                                       169.53 (MET)
+   func  hold  hclk     FF  u_cdc.done_rdata[5]$_SDFFE_PP0P_/SI                            12.91 (MET)
+   shift hold  core_clk FF  u_port0.entry0_q[120]$_DFF_P_/SI                               5.38 (MET)
+   ir.log  VDD  Worstcase IR drop: 1.45e-02 V   Percentage drop  : 2.31 %
+   ir.log  VSS  Worstcase IR drop: 9.35e-03 V   Percentage drop  : 1.48 %
+   power.rpt  Total  8.83e-02  3.64e-02  4.97e-03  1.30e-01 W (internal, switching, leakage, total)
+
+The worst setup path is the patch's own: the loop's retired-byte count
+through the grafted discard logic, 13.3 ps over, as the ECO stage reported.
+Hold and the drop are those of the base within 0.1 ps and 0.01 points.
 
 Not run
 -------
 
-The views of the next stepping, whose database was not built for this
-record. No view
-was read back by another tool, and the LEF and GDS were not compared with
+No view was read back by another tool, and the LEF and GDS were not compared with
 each other. The drop reported here is not the sign-off's, and the sign-off
 command's own reports were not rebuilt.

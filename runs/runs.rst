@@ -298,7 +298,7 @@ and placement and ran the rest of commit c07e332.
    * - eco-6
      - 2026-12-21
      - c31ced3
-     - ECO on flow-13, GDS (the ECO layout)
+     - ECO on flow-13, GDS
      - +12.4
      - 0
      - +5.4
@@ -306,6 +306,50 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 136,629
      - 47,409
+   * - eco-7
+     - 2026-12-21
+     - aee2b8f
+     - ECO of the whole run rel-8, GDS; flags on gated leaves
+     - +13.5
+     - 0
+     - +5.4
+     - -
+     - 0
+     - 136,631
+     - 47,410
+   * - eco-8
+     - 2026-12-21
+     - before 76a527c
+     - ECO, flags on ungated leaves, GDS
+     - +13.0
+     - 0
+     - +5.4
+     - -
+     - 0
+     - -
+     - -
+   * - eco-9
+     - 2026-12-21
+     - before 76a527c
+     - ECO, ties at constant endpoints, GDS
+     - +13.8
+     - 0
+     - +5.4
+     - -
+     - 0
+     - -
+     - -
+   * - eco-10
+     - 2026-12-21
+     - 76a527c
+     - ECO without rewiring, GDS (the ECO layout)
+     - +13.3
+     - 0
+     - +5.4
+     - -
+     - 0
+     - 136,646
+     - 47,411
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
@@ -324,4 +368,12 @@ rectified patch on flow-13 (section "Rectification at the kept head-size
 bits"): their slack is the stage's own, setup at SS and hold at FF on the
 stage's extraction, and their overflow was not written down (eco-6 left 5
 congestion markers after global routing of the patch, against the capacity
-kept in hand, and none after detailed routing).
+kept in hand, and none after detailed routing). Runs eco-7 to eco-10 are in the same record (sections "The
+stage of a clean checkout" and "A register-by-register proof of eco-7"):
+eco-7 is the stage of the whole run rel-8, and eco-10 the ECO layout.
+
+Whole runs of ``make signoff`` on clean clones: rel-7 (commit 1ca6f60,
+stopped by the machine's restart before its timing audits reported; its
+flow gave flow-13's files byte for byte), rel-8 (commit aee2b8f,
+``signoff_whole_aee2b8f.rst``: the base passed every check but the record,
+which it wrote) and rel-9 (commit 76a527c, ``signoff_whole_76a527c.rst``).
