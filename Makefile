@@ -298,13 +298,17 @@ ci:
 # command beside the project's own checks of the routed design (scan shift,
 # four-state runs, utilization over the L-shaped core, SLVT share, and the
 # clock skew and insertion report of the flow), so that the command's long
-# timing audits start at once. Then the ECO stage on the base's routed
-# database, the next stepping's sign-off command, and its own checks
-# (equivalence of the ECO layout with the changed RTL, scan shift through
-# every chain of the ECO netlist). The commands write build/signoff_run.log and
-# build/signoff_eco_run.log, printed when they end. A failing step does not
-# stop a sign-off command, but fails the target at the end; a failed ECO stage
-# leaves the next stepping without a sign-off, which fails the target too.
+# timing audits start at once. Beside it too, the ECO stage on the base's
+# routed database and the next stepping's own checks (equivalence of the ECO
+# layout with the changed RTL, scan shift through every chain of the ECO
+# netlist). The next stepping's sign-off command starts only once the base's
+# has ended: two of them side by side outgrew the 47 GB machine, and the
+# kernel stopped the second in both whole runs that tried it
+# (runs/signoff_whole_76a527c.rst). The commands write build/signoff_run.log
+# and build/signoff_eco_run.log, printed when they end. A failing step does
+# not stop a sign-off command, but fails the target at the end; a failed ECO
+# stage leaves the next stepping without a sign-off, which fails the target
+# too.
 signoff:
 	$(MAKE) finish
 	@status=0; \
@@ -315,9 +319,9 @@ signoff:
 	$(MAKE) vt-share VT_NETLIST=$(FLOW)/6_final.v || status=1; \
 	cat $(FLOW)/reports/final_clock.rpt; \
 	if grep -qE ' SS +registers .* over$$' $(FLOW)/reports/final_clock.rpt; then echo "clock skew: register skew at SS over the target"; status=1; fi; \
-	eco_run=; \
+	eco=0; \
 	if $(MAKE) eco; then \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) > $(BUILD)/signoff_eco_run.log 2>&1 & eco_run=$$!; \
+	  eco=1; \
 	  $(MAKE) eco-layout-equivalence || status=1; \
 	  $(MAKE) eco-scan-shift || status=1; \
 	else \
@@ -325,7 +329,9 @@ signoff:
 	fi; \
 	wait $$run || status=1; \
 	cat $(BUILD)/signoff_run.log; \
-	if [ -n "$$eco_run" ]; then wait $$eco_run || status=1; fi; \
+	if [ $$eco = 1 ]; then \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) > $(BUILD)/signoff_eco_run.log 2>&1 || status=1; \
+	fi; \
 	cat $(BUILD)/signoff_eco_run.log; \
 	exit $$status
 

@@ -935,7 +935,18 @@ reports in ``build/signoff_eco_bench``.
        the full queue. The runs without a fault pass in the same simulator.
    * - ``tools/equivalence.sh`` on the netlist of ``make eco-synth``
      - ``EQUIVALENT (exit 0)`` in 174 s with 4 threads, on the RTL patch of
-       3b94df0, which is unchanged. Not run again.
+       3b94df0, which is unchanged; again ``EQUIVALENT`` as the first step
+       of ``make eco-layout-equivalence`` in the whole run rel-9 of 76a527c.
+   * - ``tools/equivalence_paired.sh`` on the ECO layout (``make
+       eco-layout-equivalence``, second step)
+     - ``EQUIVALENT (exit 0)``, register by register, on eco-10 and in the
+       whole run rel-9 of 76a527c. On eco-7 it failed on the four flags'
+       clock pins and on eco-9 on the register file's read data, each a
+       fault of the ECO stage or patch (``runs/eco_stage.rst``).
+   * - ``make eco-four-state`` (the three four-state runs on the patched
+       RTL)
+     - none unknown in ``smoke``, ``core_reset`` and ``fabric_reset``, at
+       db9186c.
 
 The ``SIZE`` trials of row E12 in ``overflow`` (seed 1, the same in both
 simulators):
