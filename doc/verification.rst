@@ -684,6 +684,14 @@ random cycles. The scan shift passed all 16 chains on the routed netlist,
 and the three four-state runs found no unknown control output. The mutant
 check of that run did not report.
 
+The same layout was signed off by the whole run rel-9 of commit 76a527c
+(``runs/signoff_whole_76a527c.rst``): SIGNOFF PASS for ``kalymnos_sou``,
+with bench 16 of 16, coverage 99.6% of lines and 97.8% of branches, mutants
+28 of 30 and 16 of 20 in control (survivors 20, 29, 98, 103, 108 and 109),
+gate-level runs 24 of 24, and the RTL check with the same 49 points of
+``region_product_q`` on random cycles. Run rel-8 of aee2b8f gave the same
+figures (``runs/signoff_whole_aee2b8f.rst``).
+
 Next stepping runs
 ------------------
 

@@ -306,6 +306,28 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 136,629
      - 47,409
+   * - rel-8
+     - 2026-12-21
+     - aee2b8f
+     - whole make signoff of flow-13's layout; base 28 of 29 checks, record written
+     - +55.8
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 136,462
+     - 47,396
+   * - rel-9
+     - 2026-12-21
+     - 76a527c
+     - whole make signoff; base SIGNOFF PASS, ECO layout eco-10
+     - +55.8
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 136,462
+     - 47,396
    * - eco-7
      - 2026-12-21
      - aee2b8f
@@ -372,7 +394,9 @@ kept in hand, and none after detailed routing). Runs eco-7 to eco-10 are in the 
 stage of a clean checkout" and "A register-by-register proof of eco-7"):
 eco-7 is the stage of the whole run rel-8, and eco-10 the ECO layout.
 
-Whole runs of ``make signoff`` on clean clones: rel-7 (commit 1ca6f60,
+Rows rel-8 and rel-9 give the sign-off command's own slack (setup at SS,
+hold at FF) of the base layout. Whole runs of ``make signoff`` on clean
+clones: rel-7 (commit 1ca6f60,
 stopped by the machine's restart before its timing audits reported; its
 flow gave flow-13's files byte for byte), rel-8 (commit aee2b8f,
 ``signoff_whole_aee2b8f.rst``: the base passed every check but the record,
