@@ -97,3 +97,10 @@ signoff`` now starts the next stepping's sign-off after the base's has ended
 The same command, ``signoff run signoff/kalymnos_sou_eco.toml -j 4
 --record``, was then started by hand at 00:48 in the same clone, on the same
 build, while the base's sign-off ran its timing audits.
+
+At the time of this record's commit that run had passed 22 checks (lock,
+size, structure, grid, placement, design, crossings, frozen, equiv, lvs,
+bench, coverage, parasitics, electrical, slack, corners, macros, power,
+rtl, gatesim, ir, routing; rebuilt and antenna N/A) and was still running
+its rule check, mutants and timing audits. Its verdict, if it came in time,
+follows below.
