@@ -406,6 +406,9 @@ Known misses
   equivalence job proves the placed netlist in full.
 * The next stepping's four-state runs (``make eco-four-state``, on its RTL)
   pass, but ``make signoff`` does not run them.
-* The sign-off results of each revision, and what of them is open, are in
-  ``runs/signoff_whole_aee2b8f.rst`` (base, run rel-8) and
-  ``runs/signoff_whole_76a527c.rst`` (both levels, run rel-9).
+* Both revisions have SIGNOFF PASS from run rel-9
+  (``runs/signoff_whole_76a527c.rst``): the base by ``make signoff`` on a
+  clean clone of 76a527c, the next stepping by the same command run by hand
+  on that build after make's own ECO sign-off was stopped by the machine's
+  memory limit. ``make signoff`` now runs the two sign-offs one after the
+  other, and has not been run whole in that form.

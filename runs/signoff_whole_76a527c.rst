@@ -98,9 +98,56 @@ The same command, ``signoff run signoff/kalymnos_sou_eco.toml -j 4
 --record``, was then started by hand at 00:48 in the same clone, on the same
 build, while the base's sign-off ran its timing audits.
 
-At the time of this record's commit that run had passed 22 checks (lock,
-size, structure, grid, placement, design, crossings, frozen, equiv, lvs,
-bench, coverage, parasitics, electrical, slack, corners, macros, power,
-rtl, gatesim, ir, routing; rebuilt and antenna N/A) and was still running
-its rule check, mutants and timing audits. Its verdict, if it came in time,
-follows below.
+It ended at 03:11 after 8,008 s:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  grid         7 of 7 items passed, 188 s
+   PASS  placement    4 of 4 items passed, 240 s
+   PASS  design       14 of 14 items passed, 262 s
+   PASS  crossings    7 of 7 items passed, 337 s
+   PASS  frozen       7 of 7 items passed, 480 s
+   PASS  equiv        6 of 6 items passed, 517 s
+   PASS  lvs          7 of 7 items passed, 668 s
+   PASS  bench        16 of 16 items passed, 865 s
+   PASS  coverage     3 of 3 items passed, 986 s
+   PASS  parasitics   3 of 3 items passed, 1251 s
+   PASS  electrical   13 of 13 items passed, 1251 s
+   PASS  slack        39 of 39 items passed, 1256 s
+   PASS  corners      11 of 11 items passed, 1256 s
+   PASS  macros       15 of 15 items passed, 1412 s
+   PASS  power        4 of 4 items passed, 1613 s
+   PASS  rtl          7 of 7 items passed, 2175 s
+   PASS  gatesim      24 of 24 items passed, 2998 s
+   PASS  ir           2 of 2 items passed, 3143 s
+   PASS  routing      6 of 6 items passed, 4609 s
+   PASS  drc          3 of 3 items passed, 7011 s
+   PASS  mutants      2 of 2 items passed, 7510 s
+   PASS  exceptions   3 of 3 items passed, 8001 s
+   PASS  clocks       16 of 16 items passed, 8002 s
+   PASS  constrained  19 of 19 items passed, 8003 s
+   PASS  sdc          21 of 21 items passed, 8008 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   N/A   rebuilt, antenna, levels, faults
+   figures: bench_cycles=2552 bench_bytes_per_kcycle=64000 synth_cells=92009 die_area_um2=1.1455e+05
+            core_area_um2=1.1156e+05 cell_area_um2=21452 wire_length_um=2.0126e+06 power_mw=120.51
+            period_ns=1.111 setup_slack_ns=0.026481 hold_slack_ns=0.004782 timed_endpoints=1.2714e+05
+            exceptions=16 excepted_endpoints=333 max_delays_ns=15.822 eco_instances=218
+   SIGNOFF PASS kalymnos_sou_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+**The next stepping is signed off: SIGNOFF PASS for kalymnos_sou_eco**, on
+the ECO layout eco-10: setup +26.5 ps at SS and hold +4.8 ps at FF by the
+sign-off's own timing, ``eco_instances`` 218 of at most 300, ``[frozen]``
+passing against the base's routed DEF. Its 16 figures are the rows
+``kalymnos_sou_eco`` of ``runs/signoff.csv``, written by this run (the
+record check is N/A in a run that writes the record; the next whole run
+compares with them).
+
+This ECO sign-off was not part of one ``make signoff`` call: make's own ECO
+sign-off was stopped as said above, and the same command ran by hand on the
+same build of the same clone. ``make signoff`` at 54df082 and later runs the
+two sign-offs one after the other, and has not been run whole in that form.
