@@ -207,6 +207,7 @@ module kalymnos_sou
   logic [STREAMS-1:0] stalled;
   logic [4:0]   context_id [STREAMS];
   logic [STREAMS-1:0] flush_request;
+  logic [STREAMS-1:0] records_queued;
   logic         commit_idle;
   stream_state_t state_out [STREAMS];
   logic         state_load;
@@ -690,6 +691,7 @@ module kalymnos_sou
     .stalled           (stalled),
     .context_id        (context_id),
     .flush_request     (flush_request),
+    .records_queued    (records_queued),
     .swap_req          (swap_req),
     .swap_stream       (swap_stream),
     .swap_old_context  (swap_old_context),
@@ -739,6 +741,7 @@ module kalymnos_sou
     .read_issue_flush (read_issue_flush),
     .read_credit   (read_credit),
     .flush_request (flush_request),
+    .records_queued (records_queued),
     .flush_all     (flush_all),
     .line_valid    (line_valid),
     .line_ready    (line_ready),

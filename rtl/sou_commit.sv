@@ -37,6 +37,7 @@ module sou_commit
   output logic [3:0]      stalled,
   output logic [4:0]      context_id [4],
   output logic [3:0]      flush_request,
+  output logic [3:0]      records_queued,
 
   // Context swap with the tables
   output logic            swap_req,
@@ -160,6 +161,7 @@ module sou_commit
     assign context_id[s]    = state_out[s].context_id;
     assign swap_load[s]     = swap_ack & swap_busy_q & (swap_stream_q == 2'(s));
     assign flush_request[s] = state_out[s].stalled & (queue_count[s] == 3'd0) & !stream_in_flight[s];
+    assign records_queued[s] = (queue_count[s] != 3'd0) | stream_in_flight[s];
   end
 
   // Read schedule

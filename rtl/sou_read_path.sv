@@ -17,6 +17,7 @@ module sou_read_path
   output logic         read_credit,
 
   input  logic [3:0]   flush_request,
+  input  logic [3:0]   records_queued,
   input  logic         flush_all,
 
   output logic         line_valid,
@@ -345,6 +346,7 @@ module sou_read_path
   logic [511:0] buffer_data [STREAMS];
 
   logic [3:0]   flush_request_q;
+  logic [3:0]   idle_hold_q;
   logic         flush_all_q;
   logic [1:0]   fifo_count;
   logic         fifo_pop;
@@ -379,7 +381,7 @@ module sou_read_path
   assign second_blocked = open[second_stream] & !pair.second_follows;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_due
-    assign flush_due[s] = open[s] & ((idle_count[s] == IDLE_LIMIT) | flush_request_q[s] | flush_all_q);
+    assign flush_due[s] = open[s] & (((idle_count[s] == IDLE_LIMIT) & !idle_hold_q[s]) | flush_request_q[s] | flush_all_q);
   end
 
   always_comb begin
@@ -624,13 +626,18 @@ module sou_read_path
   // A stall's request counts only the reads up to R0, so it is held back here
   // until the packer has taken every record of the stream. An earlier flush
   // would send that record as a second partial line of the same address.
+  // The idle flush is held back in the same way while a record of the stream
+  // is in its commit queue, in the read stages or not yet taken, however long
+  // the reads of other streams delay it.
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_all_q     <= 1'b0;
       flush_request_q <= '0;
+      idle_hold_q     <= '0;
     end else begin
       flush_all_q     <= flush_all;
       flush_request_q <= flush_request & ~records_held;
+      idle_hold_q     <= records_queued | records_held;
     end
   end
 
