@@ -1,26 +1,26 @@
 diff --git a/rtl/kalymnos_sou.sv b/rtl/kalymnos_sou.sv
-index 9b3b165..0be19f7 100644
+index 1fc6e0a..2565053 100644
 --- a/rtl/kalymnos_sou.sv
 +++ b/rtl/kalymnos_sou.sv
-@@ -207,6 +207,8 @@ module kalymnos_sou
-   logic [STREAMS-1:0] stalled;
+@@ -208,6 +208,8 @@ module kalymnos_sou
    logic [4:0]   context_id [STREAMS];
    logic [STREAMS-1:0] flush_request;
+   logic [STREAMS-1:0] records_queued;
 +  logic [STREAMS-1:0] overflow;
 +  logic [STREAMS-1:0] overflow_clear;
    logic         commit_idle;
    stream_state_t state_out [STREAMS];
    logic         state_load;
-@@ -690,6 +692,8 @@ module kalymnos_sou
-     .stalled           (stalled),
+@@ -692,6 +694,8 @@ module kalymnos_sou
      .context_id        (context_id),
      .flush_request     (flush_request),
+     .records_queued    (records_queued),
 +    .overflow          (overflow),
 +    .overflow_clear    (overflow_clear),
      .swap_req          (swap_req),
      .swap_stream       (swap_stream),
      .swap_old_context  (swap_old_context),
-@@ -941,6 +945,8 @@ module kalymnos_sou
+@@ -944,6 +948,8 @@ module kalymnos_sou
      .head_seq         (head_seq),
      .read_seq         (read_seq),
      .field_error_set  (field_error_set),
@@ -30,19 +30,19 @@ index 9b3b165..0be19f7 100644
      .preempt_busy     (preempt_busy),
      .hold             (hold),
 diff --git a/rtl/sou_commit.sv b/rtl/sou_commit.sv
-index 4a1719f..0563643 100644
+index 9fa7543..16be537 100644
 --- a/rtl/sou_commit.sv
 +++ b/rtl/sou_commit.sv
-@@ -37,6 +37,8 @@ module sou_commit
-   output logic [3:0]      stalled,
+@@ -38,6 +38,8 @@ module sou_commit
    output logic [4:0]      context_id [4],
    output logic [3:0]      flush_request,
+   output logic [3:0]      records_queued,
 +  output logic [3:0]      overflow,
 +  input  logic [3:0]      overflow_clear,
  
    // Context swap with the tables
    output logic            swap_req,
-@@ -147,7 +149,9 @@ module sou_commit
+@@ -148,7 +150,9 @@ module sou_commit
        .quiet            (quiet[s]),
        .state_load       (state_load & (state_load_stream == 2'(s))),
        .state_value      (state_load_value),
@@ -53,16 +53,16 @@ index 4a1719f..0563643 100644
      );
  
      // Walk the windows for a save
-@@ -159,7 +163,8 @@ module sou_commit
+@@ -160,7 +164,8 @@ module sou_commit
      assign stalled[s]       = state_out[s].stalled;
      assign context_id[s]    = state_out[s].context_id;
      assign swap_load[s]     = swap_ack & swap_busy_q & (swap_stream_q == 2'(s));
 -    assign flush_request[s] = state_out[s].stalled & (queue_count[s] == 3'd0) & !stream_in_flight[s];
 +    // A stall lasts only until the head is discarded, so it sends no line
 +    assign flush_request[s] = 1'b0;
+     assign records_queued[s] = (queue_count[s] != 3'd0) | stream_in_flight[s];
    end
  
-   // Read schedule
 diff --git a/rtl/sou_commit_loop.sv b/rtl/sou_commit_loop.sv
 index 9544423..587f5b9 100644
 --- a/rtl/sou_commit_loop.sv
