@@ -6,7 +6,7 @@ by working concrete cases through it and recomputing its budgets. Rows R1 to
 R11 are the findings of that review. The fixed plan was reviewed again, and
 rows S1 to S4 are the cases that still failed. Rows L1 to L9 are later
 findings, from writing the specification and from the RTL and its
-testbench; L1 to L8 changed the design, and L9 is open. Rows C1 to C7, under
+testbench; each of L1 to L9 changed the design. Rows C1 to C7, under
 `Closure of the base stepping`_, come from a reading of the routed base
 layout before its closing sign-off. Rows E1 to E8, under
 `Next stepping`_, review the text of the next stepping, and rows E9 to E14
@@ -315,15 +315,23 @@ run.
        interface text sends a second partial line only for a later commit,
        and this record was committed before the flush.
      - minor
-     - Open. The design counts idle cycles from the packer's last take of
-       the stream. A fix would also hold the idle flush while a record of
-       the stream is queued or in flight, as the stall's flush request does.
-     - ``test=stall_idle_flush`` (``make stall-idle-flush``), outside the
-       bench, fails on the design: stream 2 stalls after five 12-byte writes
-       beside twelve writes of each other stream, and its line goes out
-       twice. The stall-flush trials of ``test=stall`` use six writes beside
-       the run, which keeps the wait under 16 cycles. The miss stands in
-       ``signoff/pending``.
+     - The packer's idle flush of a stream now also waits while a record of
+       the stream is in its commit queue, in the read stages or not yet
+       taken by the packer (commit baebf16, merged in the closing commit of
+       the base). ``sou_commit`` reports the queued and in-flight records
+       per stream (``records_queued``), and the read path registers them
+       together with its own held count (``idle_hold_q``). The port cycles
+       change wherever an idle flush met a queued record, so the trace
+       reference takes the same fix as a second patch
+       (``tests/cases/trace/stall_idle_hold.patch``).
+     - ``test=stall_idle_flush`` (``make stall-idle-flush``): stream 2
+       stalls after five 12-byte writes beside twelve writes of each other
+       stream, and its line now goes out once. It and the new stall-flush
+       trial failed on the RTL of commit e194f41, the last before the fix
+       (``doc/verification.rst``, Stall flush trials), and
+       ``signoff/pending`` held the row until the fix. The same case is one of the stall-flush trials, so ``test=stall`` in the
+       bench and ``test=stall_flush`` run it too. The trace comparison is
+       given in ``runs/trace_comparison.rst``.
 
 Closure of the base stepping
 ----------------------------

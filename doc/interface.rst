@@ -197,8 +197,10 @@ byte has its strobe set. Bytes are packed into aligned 64-byte lines, so one
 write can be split across two lines, and one line can carry parts of several
 writes. A line is sent when it is full, and a partial line is sent when its
 stream has had no commit for 16 cycles, on a context change, when its stream
-stalls, and when a save or resume drains the unit. A later commit into the
-same line then sends another partial line with strobes for its bytes only.
+stalls, and when a save or resume drains the unit. A write committed before
+such a flush is always part of the line that the flush sends, however long the
+reads of other streams delay it on its way to the packer. A later commit into
+the same line then sends another partial line with strobes for its bytes only.
 The testbench checks memory contents and per-stream order, and it does not
 depend on how the bytes are split into lines.
 

@@ -385,7 +385,10 @@ record's bytes are placed at their address, so a 32-byte record can end one
 line and start the next. A full line goes to the line FIFO at once. A partial
 line is flushed when:
 
-* its stream has received no record for 16 cycles,
+* its stream has received no record for 16 cycles and no record of the
+  stream waits in its commit queue, in the read stages or for the packer
+  (review row L9: a record held behind other streams' reads joins the open
+  line instead of going out as a second partial line),
 * its stream changes context,
 * its stream stalls at its buffer end,
 * a save or resume drains the unit.

@@ -105,7 +105,7 @@ Besides the model, every run checks these rules in every cycle:
      - One stream at its buffer end while the others run, a ``SIZE`` write
        that does not release it and one that does, a stall right after a
        context change, and a stall on the return to a full context. Then the
-       twelve stall-flush trials.
+       thirteen stall-flush trials.
    * - ``preempt``
      - A save in mid-traffic with writes waiting at the ports, a new job
        from sequence 0 with the base taken when hold falls, its save, a
@@ -442,12 +442,13 @@ others. The last trial runs stream 2 beside ten writes of stream 3 and three
 of stream 0, so that its last record is read together with one of stream 0
 (`Checks added for the mutants`_).
 
-The ``stall`` run takes the twelve trials after its own traffic has drained.
+The ``stall`` run takes the trials after its own traffic has drained.
 ``make stall-flush`` runs ``+test=stall_flush``, the trials alone from reset,
 in the four-state simulator. It prints one line per trial, then
 ``stall-flush: PASS`` or ``stall-flush: FAIL`` with the first line written
-twice, and exits non-zero on a fail. The twelve trials take about 2,200 core
-cycles in either run.
+twice, and exits non-zero on a fail. The twelve trials of commit 8fe77b5 took
+about 2,200 core cycles in either run; the thirteenth, of review row L9, adds
+one stall.
 
 Before commit 2f949e8 the trials failed (review row L8 in
 ``doc/design_review.rst``). The stall's flush request counted the reads only
@@ -484,9 +485,22 @@ Lines of the run on the trace reference:
 
 The trials beside other streams keep the last record's wait under the packer's
 16 idle cycles. With twelve writes beside instead of six, the last record of
-stream 2's run waits longer, the packer's idle flush sends the line without
-it, and the line is written twice on the design at 8fe77b5. This is review row
-L9, which is open. No run covers it.
+stream 2's run waits longer, the packer's idle flush sent the line without it,
+and the line was written twice (review row L9). The fix holds the idle flush
+while a record of the stream is queued or in flight, and a thirteenth trial,
+stream 2 after five 12-byte writes beside twelve writes of each other stream,
+now runs among the trials. ``make stall-idle-flush`` runs that trial alone
+from reset. On the RTL of commit e194f41, the last before the fix, both
+failed with the testbench of the fix:
+
+.. code-block:: text
+
+   stall_flush: FAIL, stream 2 line 0300c003c0 written 2 times across its stall
+   stall-flush: FAIL, 1 lines written more than once across a stall, the first: stream 2 line 0300c003c0 written 2 times across its stall
+   stall-idle-flush: FAIL, 1 lines written more than once across a stall, the first: stream 2 line 0300c00000 written 2 times across its stall
+
+With the fix both pass, and the bench's ``stall`` run takes the thirteen
+trials.
 
 Coverage and mutants
 --------------------

@@ -47,7 +47,7 @@ bench_top=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["
 mapfile -t runs < <(python3 -c 'import json; d=json.load(open("design.json")); [print(p) for p in d["bench"]["plusargs"]]')
 
 # Runs outside the bench's twelve that are compared as well
-extra_runs=("+test=stall_flush")
+extra_runs=("+test=stall_flush" "+test=stall_idle_flush")
 runs+=("${extra_runs[@]}")
 period=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
 

@@ -821,14 +821,19 @@
 
     // The same beside writes of the other three streams, whose read pairs go ahead of the last record of
     // the run, so that it reaches the read path several cycles after the others. Six writes keep that gap
-    // under the 16 idle cycles after which the open line is sent anyway. With twelve, the line of stream
-    // 2 goes out twice on the design as it is, because the idle flush leaves before the last record.
+    // under the 16 idle cycles after which the open line is sent anyway.
     u_axi.set_pressure(100, 100, 100, 100, 2, 2, 1'b0);
     beside_writes = '{6, 6, 6, 6};
     stall_after_run(0, 5, 12);
     stall_after_run(1, 3, 20);
     stall_after_run(2, 5, 12);
     stall_after_run(3, 7, 8);
+
+    // Twelve writes of each other stream hold the last record of the run for longer than those 16 idle
+    // cycles, so the idle flush must wait for it as well (review row L9): before that fix the line of
+    // stream 2 went out twice here
+    beside_writes = '{12, 12, 12, 12};
+    stall_after_run(2, 5, 12);
 
     // Beside ten writes of stream 3 and three of stream 0, so that the last record of the run is read
     // together with one of stream 0 instead of alone
@@ -862,8 +867,8 @@
   endtask
 
   // stall_idle_flush: the last record of a stalled run held behind twelve writes of each other stream, longer
-  // than the 16 idle cycles after which the open line is sent (review row L9); outside the bench, since the
-  // design as it is writes the line twice (make stall-idle-flush)
+  // than the 16 idle cycles after which the open line is sent (review row L9), alone from reset
+  // (make stall-idle-flush); the same case is one of the trials of stall_flush and of the stall run
   task automatic test_stall_idle_flush();
     watchdog_limit = 20000;
     start_up();
