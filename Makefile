@@ -217,7 +217,7 @@ four-state-selftest:
 # once across a stall. stall-flush runs the trials of the stall run alone,
 # from reset (doc/design_review.rst, row L8). stall-idle-flush holds the last
 # record of the run behind other streams' reads for longer than the idle
-# flush waits, and fails on the design as it is (row L9, signoff/pending).
+# flush waits (row L9), a case that the trials of stall-flush also hold.
 define stall_run
 	@mkdir -p $(BUILD)/$(1)
 	@echo "$(2): run $(1)"
@@ -475,8 +475,13 @@ ECO_LIBERTY = $(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.
   OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
   $(addprefix $(KIT_LIB_DIR)/,fakeram7_64x256.lib fakeram7_128x64.lib fakeram7_256x32.lib)
 
-# The ECO netlist, when make eco-synth has not written it yet
-$(ECO_SYNTH)/kalymnos_sou.v:
+# The ECO netlist, made again by make eco-synth whenever the content of the
+# base RTL, the patches of eco/, the constraints or the synthesis script
+# changes, since the next stepping's RTL is the base RTL with those patches
+$(ECO)/synth_inputs.sha256: FORCE
+	$(call content_stamp,$@,rtl/files.f $(RTL_FILES) $(ECO_PATCHES) $(SDC_FILES) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+
+$(ECO_SYNTH)/kalymnos_sou.v: $(ECO)/synth_inputs.sha256
 	$(MAKE) eco-synth
 
 eco-patch: $(ECO_PATCH)
