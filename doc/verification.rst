@@ -374,17 +374,21 @@ RTL as a patch in ``tests/cases/trace/``, and ``tests/trace_reference`` lists
 it after the commit. ``scripts/trace_compare.sh`` takes the reference RTL
 from that commit, applies each listed patch without fuzz, and fails when one
 does not apply exactly. It builds the patched reference and the current RTL,
-runs the twelve bench runs and ``stall_flush`` on both with the current
+runs the twelve bench runs, ``stall_flush`` and ``stall_idle_flush`` on both with the current
 testbench and ``+trace``, and compares every output port in every core
 cycle. ``TRACE_ONLY=NAME`` limits it to the runs whose plusargs contain
 NAME. Every restructuring for timing or area must pass it.
 
-The one patch, ``tests/cases/trace/stall_flush_hold.patch``, carries the fix
-of review row L8 (commit 2f949e8) to the reference's read path. On commit
-8fe77b5 all thirteen runs matched the patched reference. Without the patch,
-``stall`` and ``stall_flush`` differ and the other eleven match, so the fix
-changed the ports only across the stall-flush trials
-(``runs/trace_comparison.rst``).
+Two patches are listed. ``tests/cases/trace/stall_flush_hold.patch``
+carries the fix of review row L8 (commit 2f949e8) to the reference's read
+path. On commit 8fe77b5 all thirteen runs matched the patched reference.
+Without the patch, ``stall`` and ``stall_flush`` differ and the other eleven
+match, so the fix changed the ports only across the stall-flush trials.
+``tests/cases/trace/stall_idle_hold.patch`` carries the fix of review row L9
+(merge commit 42cef99), and ``stall_idle_flush`` is compared too. On 42cef99
+all fourteen runs match the reference with both patches; with the L8 patch
+alone ten runs differ, since the L9 fix moves idle flushes wherever a
+record waited behind other streams' reads (``runs/trace_comparison.rst``).
 
 During the area pass one change failed it and was undone. Holding the resume
 read data in the idle write skid register with one read in flight (commit

@@ -6,7 +6,8 @@ of every testbench run between the current RTL and the trace reference named
 in ``tests/trace_reference`` (commit 2522db1), with the current testbench
 driving both designs. Since commit d0f3980 the script also applies the
 patches that ``tests/trace_reference`` lists to the reference RTL, and
-compares the standalone ``stall_flush`` run besides the twelve bench runs.
+compares the standalone ``stall_flush`` run besides the twelve bench runs;
+since commit 42cef99 also ``stall_idle_flush``.
 
 Stall flush fix (review row L8)
 -------------------------------
@@ -160,6 +161,59 @@ longer.
      - not compared
      - 3,242
      - differs
+
+Idle flush fix (review row L9)
+------------------------------
+
+The merge commit 42cef99 holds the packer's idle flush of a stream while a
+record of that stream is in its commit queue, in the read stages or not yet
+packed. It changes the port cycles on purpose, so
+``tests/cases/trace/stall_idle_hold.patch`` ports the same logic to the
+reference, after ``stall_flush_hold.patch``, and ``stall_idle_flush`` joins
+the compared runs. The testbench of 42cef99 runs the L9 case as a thirteenth
+stall-flush trial.
+
+``scripts/trace_compare.sh`` on the work tree of 42cef99, with both patches:
+
+::
+
+   trace: reference patched with tests/cases/trace/stall_flush_hold.patch
+   trace: reference patched with tests/cases/trace/stall_idle_hold.patch
+   trace: match test=smoke (2552 cycles)
+   trace: match test=sustained (7673 cycles)
+   trace: match test=random (4773 cycles)
+   trace: match test=wrap (10884 cycles)
+   trace: match test=contexts (10421 cycles)
+   trace: match test=stall (4572 cycles)
+   trace: match test=preempt (17781 cycles)
+   trace: match test=preempt_stall (22592 cycles)
+   trace: match test=axi_errors (21271 cycles)
+   trace: match test=registers (14435 cycles)
+   trace: match test=core_reset (10241 cycles)
+   trace: match test=fabric_reset (2918 cycles)
+   trace: match test=stall_flush (3440 cycles)
+   trace: match test=stall_idle_flush (1253 cycles)
+   trace: reference 2522db168e9a577da49512c34f682e7da5fb50a4, patches applied: 2, 14 of 14 workloads compared
+   trace: 14 passed, 0 failed
+
+With only the L8 patch on the reference (the same RTL, the testbench before
+the thirteenth trial), ten runs differ: ``random``, ``wrap``, ``contexts``,
+``stall``, ``preempt``, ``preempt_stall``, ``axi_errors``, ``registers``,
+``core_reset`` and ``fabric_reset``; ``smoke``, ``sustained`` and
+``stall_flush`` match. So the fix moves idle flushes in most runs, wherever a
+record of the stream waited behind other streams' reads when its 16 idle
+cycles ran out. ``sustained``, the throughput run, keeps its 7,673 cycles.
+
+``random`` grew from 4,399 cycles (RTL of e194f41, same testbench, run from
+a second work tree) to 4,773. Both runs were read with ``+debug``. It sends
+755 write addresses against 758, so the fix sends fewer partial lines. The
+extra cycles come from the testbench: 40 cycles after the head writes of its
+two head-burst phases, it waits 200 cycles more if any committed byte is
+still unwritten. With the fix, the last partial line of such a phase leaves
+16 cycles after the stream's last queued record has been packed, and in
+both phases that was a few cycles after the check (stream 1's line at cycle
+1,437, the check at about cycle 1,436; two lines at 2,341 and 2,345 in the
+second), so both waits ran. The writes between them keep their pace.
 
 The check was also seen failing on patches that do not apply, with the
 script of commit d0f3980 in the second work tree. With the patch listed
