@@ -94,7 +94,8 @@ index 9544423..587f5b9 100644
 +  (* keep *) logic [3:0] size0;   // kept: the point that the ECO stage rectifies
    logic            fit0;
    logic            fit_pair;
-   logic [4:0]      pair_size;
+-  logic [4:0]      pair_size;
++  (* keep *) logic [4:0] pair_size;   // kept: the second point, the head's size added to the next entry's
    logic            retire0;
    logic            retire1;
 +  logic            discard;

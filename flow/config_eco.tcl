@@ -19,6 +19,8 @@ set eco(hold_margin) 0
 set eco(max_changed) [setting_from_env ECO_MAX_CHANGED 300]
 # Setup repair of the patch by sizing, pin swaps and threshold swaps alone
 set eco(setup_moves) size,swap,vt_swap
+# Rounds of repair and routing at most
+set eco(repair_rounds) 2
 # Remove the base cells that drive nothing once the patch is in (1), or leave
 # them with open outputs (0), so that only the registers that the next
 # stepping no longer has leave the base's placement

@@ -698,7 +698,16 @@ case_inputs_free
 set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 case_inputs_held
 puts "ECO: $limit_count pins over a slew or capacitance limit, the scan controls free"
-if {$drc_count == 0 && ([sta::worst_slack -max] < $eco(setup_margin) || [sta::worst_slack -min] < $eco(hold_margin) || $limit_count > 0)} {
+# Each round sizes on the wires that the previous round routed, since a
+# resized driver moves the slack of the paths beside it; the rounds stop when
+# the patch meets its margins or a round no longer improves setup
+set repair_round 0
+set previous_setup -1e30
+while {$drc_count == 0 && $repair_round < $eco(repair_rounds) && [sta::worst_slack -max] > $previous_setup
+       && ([sta::worst_slack -max] < $eco(setup_margin) || [sta::worst_slack -min] < $eco(hold_margin) || $limit_count > 0)} {
+  incr repair_round
+  set previous_setup [sta::worst_slack -max]
+  puts "ECO: repair round $repair_round"
   global_route -start_incremental
   repair_design_scan_free
   # Sizes, pin swaps and threshold swaps only: each added buffer counts
@@ -715,8 +724,13 @@ if {$drc_count == 0 && ([sta::worst_slack -max] < $eco(setup_margin) || [sta::wo
   eco_hold_base 0
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_repaired.rpt
-  set drc_count [eco_route 2]
+  set drc_count [eco_route [expr {$repair_round + 1}]]
   extract_parasitics -for_timing -ext_model_file $extraction_rules
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  case_inputs_free
+  set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  case_inputs_held
 }
 
 # Count what changed against the base

@@ -746,3 +746,120 @@ Checks of eco-10, each on the layout that ``make eco`` builds from commit
 
 The whole sign-off of this layout is recorded in
 ``runs/signoff_whole_76a527c.rst``.
+The ECO on the base with the L9 fix (runs eco-11 to eco-15)
+-----------------------------------------------------------
+
+The fix of review row L9 changed the base RTL, so synthesis, the base layout
+and the ECO were made again. Each run below is ``make eco`` in the main
+checkout on the base layout of commit 42cef99 (DEF sha256 ``37a61c87...``,
+which ``make signoff`` rebuilt on a clean clone of 37b6540), unless it says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - What changed
+     - Result
+   * - eco-11
+     - none: the ECO netlist was the one left in ``build/`` from the RTL
+       before the fix, since make built it only when it was missing
+     - 9,667 instances in the patch, 9,738 cells added or moved; the stage
+       stopped at its limit of 300. make now remakes the ECO synthesis when
+       the content of the base RTL, the patches of ``eco/``, the constraints
+       or the synthesis script changes (commit eb3eccc).
+   * - eco-12
+     - the ECO netlist of the fixed RTL
+     - 1,539 instances in the patch, 1,601 cells added or moved; stopped.
+       After the points, 338 endpoints still differed in simulation (51 on
+       the base of eco-10), 165 in each of streams 1 to 3 and 11 in
+       stream 0.
+   * - eco-13
+     - points: base nets that compute the head's size only as far as their
+       loads observe it count as copies of it (nets within 1 in 64
+       simulation words of it, nets that imply it, and nets equal to it with
+       one select of its window read held); loads return to the base
+       function on a tie
+     - streams 1 and 2 as stream 0; stream 3 still had 165 endpoints; 653
+       instances in the patch, 743 cells added and 19 moved (762)
+   * - eco-14
+     - ECO RTL: ``pair_size`` kept as a second point; points of the form
+       ``stalled ? y : x`` with both y and x base functions, built as one
+       AO22 on each copy of x
+     - 44 endpoints after the points, 143 instances in the patch; the
+       stage: 259 added and 33 moved (292), setup -47.6 ps at SS after one
+       round of sizing
+   * - eco-15
+     - the stage: up to two rounds of sizing and routing
+     - 260 added, 34 moved (294); setup -35.6 ps at SS (TNS -2,374 ps),
+       hold +3.9 ps at FF
+
+The runs of eco-13 to eco-15 were the patch script run by hand into its own
+folder where only the script changed, and ``make eco`` for the stage. The
+buffering move added to the stage's setup repair in one further run changed
+nothing (the same DEF, sha256 ``b8e1e519...``) and was taken out again.
+
+The ECO layout (eco-15) and what it misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - eco-15
+   * - Patch
+     - 143 instances: 107 at the points (AND2 and OR2 on the size bits'
+       copies, AO22 on the pair sums of the four loops), the rest grafted;
+       45 base pins reconnected, none inside the logic; the four flush
+       requests on ties; no base register removed (the idle hold of row L9
+       keeps the read path's held counters in the next stepping)
+   * - Changes
+     - 260 added, 34 moved, 191 resized, 0 removed, 1,118 nets rerouted;
+       294 of the 300 instances allowed
+   * - Stage timing, before repair
+     - setup -248.5 ps at SS, hold +4.6 ps at FF
+   * - Stage timing, after two rounds of sizing
+     - setup -35.6 ps at SS (TNS -2,374 ps), hold +3.9 ps at FF
+   * - Slew
+     - 27 pins over the 320 ps limit, up to 394 ps: the point gates' control
+       inputs (each loop's ``stalled_q`` net drives every gate of its loop)
+       and two buffers behind one of those nets
+   * - Design area
+     - 47,637 um2
+   * - New flags
+     - on the ungated leaves of ``committed_q[4]``, ``retired_bytes_q[2]``,
+       ``committed_q[2]`` and ``remaining_q[4]`` of their own loops, 1.0 to
+       8.5 um away, all in chain 3
+   * - Equivalence
+     - ``make eco-layout-equivalence``: the ECO synthesis against the
+       changed RTL, then the layout against it register by register with
+       scan_en held at 0: both EQUIVALENT (exit 0)
+   * - Scan shift
+     - ``make eco-scan-shift``: 16 passed, 0 failed
+   * - ``signoff run ... --only frozen,goals``
+     - frozen PASS, 7 of 7 ("placement: frozen.except allows 34 changes",
+       "clock_tree: frozen.except allows 4 changes"); goal ``eco_instances``
+       = 294 passes, the other goals need figures that only a whole run
+       makes
+
+The worst setup path runs from ``u_preempt.step[1]`` and ``u_commit.freeze_q``
+through window 2's head read, a size bit's copies (whose inverters setup
+repair enlarged, so that the window's OA21 drives 30 fF with a 170 ps slew),
+an AO22 of the pair sum and the grafted gates of ``retired_bytes_q[2]``. In
+eco-10 the same kind of path met the clock: there the base read the head's
+size through nets that the points could take, and the patch had no AO22 and
+fewer grafts. Three causes are left: the control nets of the points are not
+buffered per group of gates, the grafted cells are placed beside their loop
+and not beside their loads (one drives 12.5 fF into a single D pin), and the
+stage repairs by sizing alone, since each buffer counts against the 300 and
+294 are used. None of them was tried in this session.
+
+What eco-12's cause was: in the base synthesis of 42cef99, the retire logic
+of loop 3 reads the window's slot flags more widely than the other loops'
+(its ``retired_generated_q[1]`` reads 3,316 slot flag registers, against
+1,918 in loop 1, by a trace of the routed netlist), so that its pair sum is
+not made from the head size's net. The kept ``pair_size`` gives the patch a
+second point there. This is a reading of the netlist and of the patch's
+endpoint counts by loop; synthesis itself was not examined.

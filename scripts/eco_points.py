@@ -5,10 +5,14 @@ The changed RTL marks the nets at which it alters the base logic with
 no net of that name. For each such point this module finds, by function, the
 control register and the base function that the point replaces: a point p
 with p = c ? v : x (v a constant, c a register, x a base function) is built
-as one gate on the base nets of x and c, and the loads of x's nets move to it
-where that brings the base's endpoints closer to the changed netlist's. The
-decision is taken on the simulation words of the shared graph; the whole
-netlist is proved afterwards by the equivalence checker."""
+as one gate on each base net of x and c, and a point p = c ? y : x (y a base
+function too) as one AO22 on each base net of x. The loads of x's nets move
+to the gates where that brings the base's endpoints closer to the changed
+netlist's. For a constant point, base nets that compute x only as far as
+their loads observe it (near x, implying x, or x with one select held) are
+taken as copies too. The decisions are taken on the simulation words of the
+shared graph; the whole netlist is proved afterwards by the equivalence
+checker."""
 
 import copy
 import re
@@ -21,6 +25,17 @@ GENERATED = re.compile(r"^(.*\.)?(_\d+_|net\d+|_\w*\$\w*)(\[\d+\])?$")
 GATE_AND = "AND2x4_ASAP7_75t_L"
 GATE_OR = "OR2x4_ASAP7_75t_L"
 INVERTER = "INVx2_ASAP7_75t_L"
+# The gate of a point that selects between two base functions
+GATE_MUX = "AO22x1_ASAP7_75t_L"
+
+# A base net counts as a near copy of a point's base function when it differs
+# in at most one word in this many
+NEAR_FRACTION = 64
+
+# The registers of a point's base function that hold the words it selects
+# among; every other register of its cone is taken as a select, and the base
+# nets that equal the function with one select held count as copies too
+STORED_WORDS = ("slot_flags_q",)
 
 
 def popcount(value):
@@ -117,6 +132,7 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
 
     found = []
     levels = {}
+    selected_of = {}
     for net, node in points:
         if node in base_nodes:
             log(f"{net}: equals a base function, nothing to do")
@@ -142,8 +158,27 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
                 break
             if choice is not None:
                 break
+        selected = None
         if choice is None:
-            raise ValueError(f"point {net}: no register c and base function x with {net} = c ? constant : x")
+            # p = (c == held) ? y : x, with y and x both base functions
+            for variable in variables:
+                words = (cofactor(graph, trees, cone, node, variable, 0, evaluate, parse_function),
+                         cofactor(graph, trees, cone, node, variable, mask, evaluate, parse_function))
+                for held in (0, 1):
+                    if words[0] == words[1] or words[held] in (0, mask) or not base_nets(words[held]):
+                        continue
+                    nets = base_nets(words[1 - held])
+                    if not nets:
+                        continue
+                    choice = (variable, held, None, words[1 - held], nets)
+                    selected = words[held]
+                    break
+                if choice is not None:
+                    break
+        if choice is None:
+            log(f"{net}: no register c and base functions x, y with {net} = c ? y : x or c ? constant : x; "
+                f"left to the endpoints")
+            continue
         variable, held, constant, other, nets = choice
         control = graph.nodes[variable][1][4:]
         # The variable is the cell's stored state, the complement of Q where
@@ -159,9 +194,14 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
                 names["D"] = 1
                 stored_complement = evaluate(tree, names, 1) == 0
         level = held ^ 1 if stored_complement else held
-        log(f"{net} = ({control} == {level}) ? {constant} : x, x on {len(nets)} base nets "
-            f"such as {driven_first(nets)[0]}")
+        if selected is None:
+            log(f"{net} = ({control} == {level}) ? {constant} : x, x on {len(nets)} base nets "
+                f"such as {driven_first(nets)[0]}")
+        else:
+            log(f"{net} = ({control} == {level}) ? y : x, y on {driven_first(base_nets(selected))[0]}, "
+                f"x on {len(nets)} base nets such as {driven_first(nets)[0]}")
         found.append((net, node, variable, held, constant, other, nets))
+        selected_of[len(found) - 1] = selected
         levels[net] = level
 
     # The loads of each point's base nets and of their complements
@@ -197,11 +237,87 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
 
     # Buffers and inverters between the copies of x stay, so that the loads
     # that keep x still reach it and the point's gate reads x itself
+    #
+    # Besides the exact copies of x and of its complement, the base may
+    # compute x again where only some of x's cases reach an endpoint, as
+    # synthesis may simplify a net within what its loads observe. Such a net
+    # equals x on all but a few simulation words, or is x and some other
+    # condition (it is 1 only where x is, in at least a quarter of x's words),
+    # or the complement of either. Its loads move to a gate of
+    # its own, (c == held) ? constant : the net, which equals the base while
+    # the control does not hold and the point while it does; a move that does
+    # not help goes back below, like any other.
+    near_limit = max(1, graph.width // NEAR_FRACTION)
+    signatures = list(by_signature)
     moves = []
+    near_found = 0
     for index, (net, node, variable, held, constant, other, nets) in enumerate(found):
-        copies = set(base_nets(other)) | set(base_nets(mask ^ other))
-        for polarity, signature in ((0, other), (1, mask ^ other)):
+        near = {0: [other], 1: [mask ^ other]}
+        if selected_of[index] is not None:
+            # A mux point moves the loads of x's exact copies alone
+            near[1] = []
+        # A gate passes its copy's words only where the control does not hold,
+        # and there the moves change no net, so nets that x's copies drive
+        # may be copies as well
+        downstream = set()
+        other_ones = other.bit_count()
+        mux_point = selected_of[index] is not None
+        for signature in signatures if not mux_point else ():
+            if signature in (0, mask, other, mask ^ other):
+                continue
+            if (signature ^ other).bit_count() <= near_limit:
+                polarity = 0
+            elif (signature ^ mask ^ other).bit_count() <= near_limit:
+                polarity = 1
+            elif signature & (mask ^ other) == 0 and 4 * signature.bit_count() >= other_ones:
+                polarity = 0
+            elif (mask ^ signature) & (mask ^ other) == 0 and 4 * (mask ^ signature).bit_count() >= other_ones:
+                polarity = 1
+            else:
+                continue
+            if all(item in downstream for item in base_nets(signature)):
+                continue
+            near[polarity].append(signature)
+        # And the base nets that equal x with one register near its output
+        # held at a constant: the selects of x's last gates, such as a mux
+        # between two sources of which only one reaches some of x's loads
+        x_node = by_signature[other][0] if by_signature.get(other) else by_signature[mask ^ other][0]
+        x_cone = cone_nodes(graph, x_node, arguments.point_cone) if not mux_point else None
+        # The selects: the registers of x's cone other than the stored words
+        # that it selects among (the window's slot flags)
+        selects = sorted(item for item in (x_cone or ()) if graph.nodes[item][0] == "free"
+                         and graph.nodes[item][1].startswith("reg:") and item != variable
+                         and not any(word in graph.nodes[item][1] for word in STORED_WORDS))
+        x_word = graph.signature[x_node]
+        for select in selects if x_cone is not None else ():
+            for value in (0, mask):
+                word = cofactor(graph, trees, x_cone, x_node, select, value, evaluate, parse_function)
+                if word == x_word:
+                    word = x_word
+                    continue
+                if x_word != other:
+                    word = mask ^ word
+                for polarity, signature in ((0, word), (1, mask ^ word)):
+                    if signature in near[polarity] or signature in (0, mask):
+                        continue
+                    nets_of_word = [item for item in base_nets(signature) if item not in downstream]
+                    if nets_of_word:
+                        near[polarity].append(signature)
+        near_found += len(near[0]) + len(near[1]) - (1 if mux_point else 2)
+        for polarity in (0, 1):
+            for signature in near[polarity][1:]:
+                log(f"{net}: copy {'of the complement ' if polarity else ''}on "
+                    f"{', '.join(item for item in base_nets(signature) if item not in downstream)}, "
+                    f"{(signature ^ (mask ^ other if polarity else other)).bit_count()} words apart")
+        copies = set()
+        for signatures_of in near.values():
+            for signature in signatures_of:
+                copies.update(base_nets(signature))
+        for polarity, signature in [(polarity, signature) for polarity in (0, 1) for signature in near[polarity]]:
+            exact = signature in (other, mask ^ other)
             for load_net in base_nets(signature):
+                if not exact and load_net in downstream:
+                    continue
                 for load, pin in base.loads.get(load_net, ()):
                     outputs = rewiring.gate_outputs.get(load, {})
                     if outputs and all(item in copies for item in outputs.values()):
@@ -223,46 +339,75 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
         return {key} if key is not None else set()
 
     def trial(load, pin, word):
-        """Mismatch change if the pin took the word, with the nets it changes."""
+        """Change in (differing endpoints, mismatching words) if the pin took
+        the word, with the nets it changes. Endpoints come first, since every
+        endpoint that still differs is grafted whole, however few its words."""
         if load in base.position:
             changed = rewiring.propagate(load, pin, word)
             touched = set()
             for changed_net in changed:
                 touched.update(endpoints_on.get(changed_net, ()))
-            delta = 0
+            endpoints = 0
+            words = 0
             for key in touched:
-                delta += popcount(endpoint_word(key, changed) ^ target[key]) - popcount(endpoint_word(key) ^ target[key])
-            return delta, changed
+                new_word = endpoint_word(key, changed) ^ target[key]
+                old_word = endpoint_word(key) ^ target[key]
+                endpoints += (new_word != 0) - (old_word != 0)
+                words += popcount(new_word) - popcount(old_word)
+            return (endpoints, words), changed
         key = endpoint_of.get((load, pin))
         if key is None:
-            return 0, {}
-        return popcount(word ^ target[key]) - popcount(endpoint_word(key) ^ target[key]), {}
+            return (0, 0), {}
+        new_word = word ^ target[key]
+        old_word = endpoint_word(key) ^ target[key]
+        return ((new_word != 0) - (old_word != 0), popcount(new_word) - popcount(old_word)), {}
 
     # Every load moves first, since a point's bits act together on the sums
     # that read them; then each load goes back where that alone lowers the
-    # mismatch, twice over
+    # number of differing endpoints, or keeps it and lowers the mismatching
+    # words, twice over. A load that the base shares between a sum that wants
+    # the point and one that wants x (the pending offset) stays moved when
+    # more endpoints read the first.
+    def moved_word(index, polarity, signature):
+        """Words of the gate on a copy: the point's value while the control
+        holds, the copy's own words otherwise."""
+        _, _, variable, held, constant, _, _ = found[index]
+        control_word = graph.signature[variable]
+        holds = control_word if held else mask ^ control_word
+        if selected_of[index] is not None:
+            return (holds & selected_of[index]) | (signature & (mask ^ holds))
+        value = constant ^ polarity
+        return (holds if value else 0) | (signature & (mask ^ holds))
+
+    log(f"{near_found} base functions within {near_limit} words of a point's base function, or that imply it, "
+        f"or equal to it with one of its selects held, or the complements of these")
     unread = 0
     for load, pin, index, polarity, signature in moves:
-        word = graph.signature[found[index][1]]
         if load not in base.position and endpoint_of.get((load, pin)) is None:
             unread += 1
-        apply(load, pin, mask ^ word if polarity else word)
+        apply(load, pin, moved_word(index, polarity, signature))
     moved_all = total()
-    log(f"all {len(moves)} loads moved: {moved_all} mismatching words")
+    moved_endpoints = sum(1 for key in target if endpoint_word(key) != target[key])
+    log(f"all {len(moves)} loads moved: {moved_all} mismatching words at {moved_endpoints} endpoints")
     kept = {(load, pin): True for load, pin, _, _, _ in moves}
+    # The loads of the points that select between two base functions are
+    # tried first, so that where a constant point already gives their sums
+    # the wider gate goes back and the sums keep the base's path
+    ordered = sorted(moves, key=lambda move: selected_of[move[2]] is None)
     for round_index in range(2):
         returned = 0
-        for load, pin, index, polarity, signature in moves:
+        for load, pin, index, polarity, signature in ordered:
             if not kept[(load, pin)]:
                 continue
             delta, changed = trial(load, pin, signature)
-            if delta < 0:
+            if delta <= (0, 0):
                 apply(load, pin, signature)
                 rewiring.override.pop((load, pin), None)
                 kept[(load, pin)] = False
                 returned += 1
         log(f"round {round_index + 1}: {returned} loads back on the base function, "
-            f"{total()} mismatching words")
+            f"{total()} mismatching words at "
+            f"{sum(1 for key in target if endpoint_word(key) != target[key])} endpoints")
     after = total()
     after_endpoints = sum(1 for key in target if endpoint_word(key) != target[key])
     log(f"after: {after} mismatching words at {after_endpoints} endpoints")
@@ -317,6 +462,29 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
                     if (load, pin) in base.loads.get(load_net, ()):
                         on_net[load_net].append((load, pin))
                         break
+            wanted_word = moved_word(index, polarity, signature)
+            if selected_of[index] is not None:
+                # g = (control variable == held) ? y : copy, as AO22
+                holds = control if held else mask ^ control
+                y_net = driven_first(base_nets(selected_of[index]))[0]
+                for copy_net in sorted(on_net):
+                    unit = unit_of(copy_net) or unit_of(on_net[copy_net][0][0])
+                    on_literal = control_literal(holds, unit, label)
+                    off_literal = control_literal(mask ^ holds, unit, label)
+                    name = (f"{unit}." if unit else "") + f"{prefix}pt_{index}_{copy_index}"
+                    copy_index += 1
+                    out = ("new", name + "_y")
+                    inserted.append((name, GATE_MUX, {"A1": on_literal, "A2": ("base", y_net),
+                                                      "B1": off_literal, "B2": ("base", copy_net), "Y": out}))
+                    a_word = graph.signature[base.node_of[copy_net]]
+                    y_word = graph.signature[base.node_of[y_net]]
+                    result = (holds & y_word) | ((mask ^ holds) & a_word)
+                    if result != wanted_word:
+                        raise ValueError(f"point {net}: the gate on {copy_net} does not give the point's words "
+                                         f"({popcount(result ^ wanted_word)} differ)")
+                    for load, pin in on_net[copy_net]:
+                        reconnections.append((load, pin, out))
+                continue
             value = constant ^ polarity
             # g = (control variable == held) ? value : copy
             if value == 0:
@@ -325,7 +493,6 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
             else:
                 master = GATE_OR
                 literal_word = mask ^ control if held == 0 else control
-            wanted_word = graph.signature[node] ^ (mask if polarity else 0)
             for copy_net in sorted(on_net):
                 unit = unit_of(copy_net) or unit_of(on_net[copy_net][0][0])
                 c_net = control_literal(literal_word, unit, label)
@@ -358,7 +525,7 @@ def rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_
             pins[pin] = [source[1]]
         netlist.instances[load] = (master, pins)
     log(f"{len(inserted)} cells inserted, {len(reconnections)} base pins moved to them")
-    summary = dict(points=len(points), found=[(item[0], graph.nodes[item[2]][1][4:], levels[item[0]], item[4]) for item in found],
+    summary = dict(points=len(points), found=[(item[0], graph.nodes[item[2]][1][4:], levels[item[0]], item[4] if item[4] is not None else 'y') for item in found],
                    before=(before, before_endpoints), after=(after, after_endpoints),
                    loads=len(moves), moved=len(reconnections), unread=unread)
     return netlist, inserted, reconnections, summary

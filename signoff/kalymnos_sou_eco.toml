@@ -24,11 +24,15 @@ gds = "build/eco/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_commit.g_stream*.u_loop.overflow_q*",
-          "u_read_path.held_count*", "u_read_path.taken_first_q*", "u_read_path.taken_second_q*",
-          "u_commit._23843_", "rebuffer24729", "rebuffer25424", "rebuffer25426", "rebuffer25455",
-          "remap29184"]
-reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves, the 28 read path registers that the changed RTL no longer has, and the six base cells that setup repair resized and the legalizer moved, all within the 300 instances that the statement of work allows"
+except = ["u_commit.g_stream*.u_loop.overflow_q*", "_13608_", "_13609_", "u_commit._22158_",
+          "u_commit._22653_", "u_commit._23660_", "u_commit._24174_", "u_window2._07034_",
+          "u_window2._07082_", "rebuffer9053", "rebuffer9254", "rebuffer9578", "rebuffer17841",
+          "rebuffer18407", "rebuffer19090", "rebuffer24601", "rebuffer24606", "rebuffer25481",
+          "rebuffer25541", "rebuffer25582", "rebuffer26017", "rebuffer26170", "rebuffer26292",
+          "remap28205", "remap28572", "remap29437", "remap29729", "rebuffer30032", "rebuffer30128",
+          "rebuffer30186", "rebuffer30259", "rebuffer30277", "remap30439", "rebuffer51246",
+          "remap51401"]
+reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves and the 34 base cells that setup repair resized and the legalizer moved, listed from the stage's reports/eco_changes.rpt, all within the 300 instances that the statement of work allows"
 
 # Instances added or moved by the ECO, by the statement of work
 [[goal]]
