@@ -389,11 +389,11 @@ Note these points when you use the views:
 Known misses
 ------------
 
-* Review row L9 is open in the base stepping: a stalled stream's last record
-  held behind other streams' reads for more than 16 cycles leaves its line
-  written twice (``make stall-idle-flush`` fails; ``signoff/pending``). The
-  signed base layout has this fault. The same case was not run on the next
-  stepping, whose streams do not stall at the buffer end.
+* The next stepping's layout on the current base (eco-15, ``runs/eco_stage.rst``)
+  misses setup by 18.7 ps at SS (92 endpoints) and has 3 pins over the slew
+  limit by the sign-off's slack and electrical checks; both stand in
+  ``signoff/pending``. Its whole sign-off was not run. Review row L9 of the
+  base is closed (merge 42cef99).
 * No release is made: ``signoff run --release`` needs every item closed.
 * Register skew of ``core_clk`` at FF is 33.7 ps on the base layout (29.0 ps
   at SS against the 30 ps target). The specification sets no target at FF.
@@ -406,9 +406,8 @@ Known misses
   equivalence job proves the placed netlist in full.
 * The next stepping's four-state runs (``make eco-four-state``, on its RTL)
   pass, but ``make signoff`` does not run them.
-* Both revisions have SIGNOFF PASS from run rel-9
-  (``runs/signoff_whole_76a527c.rst``): the base by ``make signoff`` on a
-  clean clone of 76a527c, the next stepping by the same command run by hand
-  on that build after make's own ECO sign-off was stopped by the machine's
-  memory limit. ``make signoff`` now runs the two sign-offs one after the
-  other, and has not been run whole in that form.
+* Run rel-9 (``runs/signoff_whole_76a527c.rst``), on the RTL before the L9
+  fix, signed off both revisions; run rel-10 (``runs/signoff_whole_37b6540.rst``)
+  signed off the base of the current RTL, and its ECO stage stopped at the
+  limit of 300 with an earlier state of the patch script, so it ran no
+  sign-off of the next stepping.

@@ -863,3 +863,27 @@ of loop 3 reads the window's slot flags more widely than the other loops'
 not made from the head size's net. The kept ``pair_size`` gives the patch a
 second point there. This is a reading of the netlist and of the patch's
 endpoint counts by loop; synthesis itself was not examined.
+
+Sign-off of eco-15 (slack, electrical, frozen, goals)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kalymnos_sou_eco.toml -j 4 --only
+slack,electrical,frozen,goals`` on eco-15 (``make eco`` on a new machine
+from commit 4e887c6 made the same DEF, sha256 ``b8e1e519...``)::
+
+   PASS  frozen       7 of 7 items passed, 242 s
+   FAIL  electrical   11 of 13 items passed, 865 s
+           fail slew/func/SS: 3 pins over; worst rebuffer16620/A 0.3964 ns (at most 0.32), rebuffer16619/Y 0.3825 ns (at most 0.32)
+           fail slew/shift/SS: 3 pins over; worst rebuffer16620/A 0.3964 ns (at most 0.32), rebuffer16619/Y 0.3825 ns (at most 0.32)
+   FAIL  slack        38 of 39 items passed, 868 s
+           fail setup/func/SS: -0.018664 ns (at least 0), u_preempt.step[1]$_SDFFE_PP0P_/QN to u_commit.g_stream[2].u_loop.retired_bytes_q[2]$_SDFF_PP0_/D; 92 of 62795 endpoints miss, by 0.7152 ns in all
+   figures: period_ns=1.111 setup_slack_ns=-0.018664 hold_slack_ns=0.00446 eco_instances=294
+
+The goals check failed only for figures that a partial run does not make
+(``bench_bytes_per_kcycle``, ``die_area_um2``); ``eco_instances`` passed.
+Two further stage runs from the same patch gave the same DEF and were taken
+out: a new cell that drives a base net pulled towards that net's loads (no
+grafted cell drives a base net in this patch, so nothing moved), and a
+second slew repair after the setup repair of each round (it found no pin
+over the limit on the round's estimate). Both misses stand in
+``signoff/pending``.
