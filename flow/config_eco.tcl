@@ -25,3 +25,9 @@ set eco(repair_rounds) 2
 # them with open outputs (0), so that only the registers that the next
 # stepping no longer has leave the base's placement
 set eco(sweep) 0
+# Threshold swaps on the last round's extracted wires: batches of cells on
+# the paths that miss setup, rounds at most, and the hold slack (ps) that no
+# swap may take the design below
+set eco(close_batch) 20
+set eco(close_rounds) 30
+set eco(close_hold_margin) 2

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] config_route.tcl]
 source [file join [file dirname [info script]] config_eco.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] eco_close.tcl]
 set_thread_count $thread_count
 file mkdir $reports_dir
 
@@ -361,8 +362,13 @@ if {$eco(sweep)} {
 puts "ECO: [llength $eco_removed] base cells removed, the registers that the next stepping no longer has and, with eco(sweep), the cells that drove nothing any more"
 
 # Place the new cells where their connections pull them
-# Each cell goes to the mean of the pins it connects to, the base pins fixed,
-# repeated until the new cells settle among themselves.
+# Each cell goes to the point that gives its nets the least half-perimeter
+# wire length with every other pin held: in each axis, the median of the ends
+# of the boxes of its nets' other pins. The base pins are fixed, so the new
+# cells' points are repeated until they settle among themselves. Before,
+# each cell went to the mean of its pins with a base net counted by its
+# driver alone; a cell that read a far driver and drove one near register
+# then sat tens of um from that register (runs/eco_stage.rst, eco-16).
 proc eco_pin_point {iterm} {
   set inst [$iterm getInst]
   if {[info exists ::eco_point($inst)]} {
@@ -372,28 +378,43 @@ proc eco_pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-proc eco_net_points {net self} {
-  set points {}
-  set new [info exists ::eco_new_net_names([$net getName])]
+# The box of a net's pins other than those of one cell, or "" where no
+# other pin has a point yet
+proc eco_net_box {net self} {
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $self} {
       continue
     }
-    # A base net pulls only by its driver, so that a wide net does not spread the cell
-    if {!$new && ![$iterm isOutputSignal] && ![info exists ::eco_point($inst)]} {
-      continue
-    }
     if {[info exists ::eco_point($inst)] && $::eco_point($inst) eq ""} {
       continue
     }
-    lappend points [eco_pin_point $iterm]
+    lassign [eco_pin_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
   }
-  return $points
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc eco_median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  if {$count % 2} {
+    return [lindex $values [expr {$count / 2}]]
+  }
+  return [expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
 }
 
 set placed_insts [concat $eco_new_insts $eco_ties]
@@ -402,23 +423,24 @@ foreach inst $placed_insts {
 }
 for {set round 0} {$round < $eco(place_rounds)} {incr round} {
   foreach inst $placed_insts {
-    set points {}
+    set xs {}
+    set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$iterm isSpecial]} {
-        lappend points {*}[eco_net_points $net $inst]
+      if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {CLOCK SCAN}} {
+        continue
+      }
+      set box [eco_net_box $net $inst]
+      if {$box ne ""} {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
       }
     }
-    if {[llength $points] == 0} {
+    if {[llength $xs] == 0} {
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $points {
-      set sum_x [expr {$sum_x + [lindex $point 0]}]
-      set sum_y [expr {$sum_y + [lindex $point 1]}]
-    }
-    set eco_point($inst) [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    set eco_point($inst) [list [eco_median $xs] [eco_median $ys]]
   }
 }
 foreach inst $placed_insts {
@@ -625,6 +647,22 @@ detailed_placement
 eco_hold_base 0
 check_placement -verbose
 set placed_changes [eco_changes]
+# How far legalization took the new cells from their points
+set displacement_sum 0.0
+set displacement_max 0.0
+set displacement_worst ""
+foreach inst $placed_insts {
+  lassign $eco_point($inst) x y
+  set location [$inst getLocation]
+  set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
+  set displacement_sum [expr {$displacement_sum + $distance}]
+  if {$distance > $displacement_max} {
+    set displacement_max $distance
+    set displacement_worst [$inst getName]
+  }
+}
+puts [format "ECO: legalization moved the new cells %.1f um on average, at most %.1f um (%s)" \
+  [expr {$displacement_sum / max(1, [llength $placed_insts])}] $displacement_max $displacement_worst]
 set placed_count [expr {[llength [lindex $placed_changes 0]] + [llength [lindex $placed_changes 1]]}]
 puts "ECO: $placed_count cells added or moved once placed, [lindex $placed_changes 3] removed"
 if {$placed_count > $eco(max_changed)} {
@@ -731,6 +769,32 @@ while {$drc_count == 0 && $repair_round < $eco(repair_rounds) && [sta::worst_sla
   case_inputs_free
   set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   case_inputs_held
+}
+
+# Close on the extracted wires of the last round by threshold swaps, which
+# keep every footprint and wire: first the drivers of pins over the slew
+# limit, then the cells of the setup paths that miss the margin
+# Drivers of pins over the slew limit on extracted wires take a larger drive
+# where it fits at their own origin, and the nets of the cells resized so
+# are routed once more
+if {$drc_count == 0} {
+  global_route -start_incremental
+  set upsized [eco_upsize_slew $eco(close_hold_margin)]
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_upsized.rpt
+  if {[llength $upsized] > 0} {
+    set drc_count [eco_route [expr {$repair_round + 2}]]
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    puts "ECO: timing after the slew upsizing, routed and extracted"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
+}
+if {$drc_count == 0} {
+  eco_slew_pass $eco(close_hold_margin)
+  eco_vt_pass $eco(setup_margin) $eco(close_hold_margin) $eco(close_batch) $eco(close_rounds)
+  puts "ECO: timing after the threshold passes, on the extracted wires of the last round"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # Count what changed against the base

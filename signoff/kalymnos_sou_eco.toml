@@ -13,26 +13,24 @@ gds = "build/eco/flow/6_final.gds"
 # The ECO is a script on the base's routed database, which stays as it is
 # beyond the change: ports, pins and their order, the outline, the placement
 # of every base cell and the clock tree. The change adds four flops on
-# existing clock leaves (the overflow flags) and removes the 28 read path
-# registers that the next stepping no longer has (a stall sends no flush
-# request, so held_count, taken_first_q and taken_second_q are gone), which
-# changes the clock tree's sinks and the placement. Setup repair of the
-# patch resizes base cells, and the legalizer moved the six that no longer
-# fitted their site: each is named. The stage's reports/eco_changes.rpt lists
-# them (runs/eco_stage.rst, run eco-10; the patch starts from an empty cache,
-# so every checkout moves the same cells).
+# existing clock leaves (the overflow flags), which changes the clock tree's
+# sinks, and removes no base register. Setup repair of the patch resizes base
+# cells, and the legalizer moved the 31 that no longer fitted their site:
+# each is named. The stage's reports/eco_changes.rpt lists them
+# (runs/eco_stage.rst, run eco-16; the patch starts from an empty cache and
+# the stage runs at a fixed thread count, so every checkout moves the same
+# cells).
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_commit.g_stream*.u_loop.overflow_q*", "_13608_", "_13609_", "u_commit._22158_",
-          "u_commit._22653_", "u_commit._23660_", "u_commit._24174_", "u_window2._07034_",
-          "u_window2._07082_", "rebuffer9053", "rebuffer9254", "rebuffer9578", "rebuffer17841",
-          "rebuffer18407", "rebuffer19090", "rebuffer24601", "rebuffer24606", "rebuffer25481",
-          "rebuffer25541", "rebuffer25582", "rebuffer26017", "rebuffer26170", "rebuffer26292",
-          "remap28205", "remap28572", "remap29437", "remap29729", "rebuffer30032", "rebuffer30128",
-          "rebuffer30186", "rebuffer30259", "rebuffer30277", "remap30439", "rebuffer51246",
-          "remap51401"]
-reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves and the 34 base cells that setup repair resized and the legalizer moved, listed from the stage's reports/eco_changes.rpt, all within the 300 instances that the statement of work allows"
+except = ["u_commit.g_stream*.u_loop.overflow_q*", "_13608_", "_13609_", "u_commit._16794_",
+          "u_commit._18553_", "u_commit._22191_", "u_commit._22758_", "u_commit._23660_",
+          "u_commit._24219_", "rebuffer10936", "rebuffer18407", "rebuffer18413", "rebuffer19090",
+          "rebuffer24601", "rebuffer24606", "rebuffer24982", "rebuffer25582", "rebuffer26142",
+          "rebuffer26292", "remap28205", "remap28814", "remap28870", "remap28881", "rebuffer30237",
+          "rebuffer30276", "remap30523", "rebuffer51246", "rebuffer51336", "rebuffer51340",
+          "remap51401", "remap51484", "remap51533"]
+reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves and the 31 base cells that setup repair resized and the legalizer moved, listed from the stage's reports/eco_changes.rpt, all within the 300 instances that the statement of work allows"
 
 # Instances added or moved by the ECO, by the statement of work
 [[goal]]
