@@ -887,3 +887,90 @@ grafted cell drives a base net in this patch, so nothing moved), and a
 second slew repair after the setup repair of each round (it found no pin
 over the limit on the round's estimate). Both misses stand in
 ``signoff/pending``.
+
+Placement at the median of the nets' boxes (run eco-16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reading of eco-15's routed database, with its wires extracted in a session
+of the router, showed where its worst path lost time. The grafted cells of
+loop 2 (``u_commit.eco_61`` to ``eco_70``) stood in one row at y = 33 um,
+between x = 200 and 209 um, while the register that ``eco_61`` drives
+(``retired_bytes_q[2]``) stands at (170.8, 48.6): 35 um across and 16 um up,
+12.5 fF on one D pin. ``eco_68`` reads window 2's OA21 ``u_window2._07178_``
+at x = 290 um from x = 203 um, which put 30.4 fF and a slew of 170 ps on
+that gate. The cause was the stage's placement, not the legalizer: each new
+cell went to the mean of the pins of its nets, with a base net counted by
+its driver alone, so one far driver (``rebuffer26016`` at x = 266 um, which
+drives ``eco_61`` and ``eco_62`` over a base net) pulled the cells away from
+the loop. Every cell on that path was already SLVT, so threshold swaps could
+not mend it (a first try of the threshold pass below, on the same layout,
+swapped 600 cells and moved setup from -35.4 to -35.9 ps).
+
+The stage now places each new cell at the point of least half-perimeter wire
+length of its nets with the other pins held: in each axis, the median of the
+ends of the boxes of its nets' other pins, every pin of a base net counted;
+clock and scan nets do not pull. The points are repeated 30 times, since
+the new cells read one another. Two passes follow the last round of repair
+and routing, both on that round's extracted wires: each driver of a pin
+over the slew limit takes the next larger drive of its function where the
+wider cell fits at its own origin (so it is resized and not moved), and its
+nets are routed again; then the cells of the setup paths that miss the
+margin take SLVT in batches of 20, each batch kept only if it raises the
+worst setup slack, and a swap is taken back if hold falls below 2 ps. A
+change of flavor keeps the footprint, the pins and every wire, so the
+extraction still holds after it. The in-place upsizing was tried on eco-16's
+database in a session of its own with the slew limit lowered to 150 ps
+(3,047 drivers resized in place, ``check_placement`` clean); in eco-16
+itself no pin was over the limit, so it changed nothing.
+
+``make eco`` at 4 threads on the same patch (143 instances, unchanged) and
+the same base (DEF sha256 ``37a61c87...``), commit e5a78ce; the run by hand
+into ``build/eco/try1`` before it gave the same DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - eco-16
+   * - Legalization of the new cells
+     - 1.0 um from their points on average, 7.8 um at most (stream 0's
+       overflow flag)
+   * - Placed, on global routes
+     - setup -139.7 ps at SS, hold +7.3 ps at FF
+   * - Routed, extracted, before repair
+     - setup -119.0 ps (TNS -12,591 ps), hold +5.8 ps; 145 pins over a slew
+       or capacitance limit with the scan controls free
+   * - After repair round 1
+     - setup +11.9 ps, hold +5.7 ps
+   * - After repair round 2
+     - setup +9.6 ps, hold +5.7 ps
+   * - Slew upsizing
+     - 0 pins over the limit, nothing resized
+   * - Threshold pass
+     - 20 cells to SLVT: setup +10.6 ps; the second batch gained nothing and
+       was taken back
+   * - Final, on the stage's extraction
+     - setup **+10.6 ps** at SS, TNS 0, hold **+5.7 ps** at FF, electrical
+       report empty (no slew, capacitance or fanout miss), 0 routing markers
+   * - Changes
+     - 259 added, 31 moved, 258 resized, 0 removed, 1,325 nets rerouted:
+       **290** of the 300 instances allowed
+   * - Register clock skew (stage's extraction)
+     - core_clk 27.2 ps at SS, 23.9 ps at FF (target 30 ps)
+   * - Design area
+     - 47,636 um2
+   * - New flags
+     - on the leaves of ``written_q[0]``, ``retired_written_q[0]``,
+       ``stalled_q`` and ``remaining_q[4]`` of their own loops, 3.8 to 9.0 um
+       away, all in chain 3
+   * - DEF
+     - sha256 ``e601d728...``
+   * - Equivalence
+     - ``make eco-layout-equivalence``: both proofs EQUIVALENT (exit 0)
+   * - Scan shift
+     - ``make eco-scan-shift``: 16 passed, 0 failed
+
+The ``[frozen]`` table of ``signoff/kalymnos_sou_eco.toml`` now lists the 31
+base cells that this run moved, from its ``reports/eco_changes.rpt``. The
+sign-off of eco-16 is recorded in the run records named in ``runs/runs.rst``.

@@ -1,92 +1,108 @@
-Hand-off views of the closing base layout
-=========================================
+Hand-off views of both revisions
+================================
 
-``make views-kalymnos_sou reports-kalymnos_sou`` was run at commit a299235
-on the closing base layout: the synthesis and layout of ``make signoff`` on a
-clean checkout of commit c07e332, whose final figures equal those of run
-``flow-13`` (setup +48.3 ps at SS, hold +5.4 ps at FF, register skew 29.0 ps
-at SS, 136,462 cells). The stage stamps of that build matched the checkout,
-so make rebuilt no stage and started from ``build/flow/6_final.odb``. Every
-session ran at 4 threads. The views took about 3 minutes, and a second call
-rebuilt nothing.
+``make views reports`` ran in the main checkout on 2026-12-22, on the
+closing base layout and on the ECO layout of run eco-16:
+
+* base (``kalymnos_sou``): ``build/flow/6_final.odb``, rebuilt by ``make
+  finish`` from commit 10430fa (DEF sha256 ``37a61c87...``, the layout that
+  the whole run rel-10 signed off);
+* next stepping (``kalymnos_sou_eco``): ``build/eco/flow/6_final.odb`` of
+  ``make eco`` at commit e5a78ce (DEF sha256 ``e601d728...``,
+  ``runs/eco_stage.rst``).
+
+Every session ran at 4 threads, and each level's views and reports took a
+few minutes. None of the files is committed.
 
 Views
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 34 16 16 34
 
-   * - File (``build/views/kalymnos_sou``)
-     - Size
+   * - File (``build/views/LEVEL/LEVEL...``)
+     - Base
+     - Next stepping
      - Notes
-   * - ``kalymnos_sou.gds``
-     - 258 MB
+   * - ``.gds``
+     - 264 MB
+     - 265 MB
      - copy of ``6_final.gds``, SRAMs as empty cells
-   * - ``kalymnos_sou.lef``
-     - 3.6 MB
-     - ``SIZE 427.68 BY 267.84``, 3,843 signal pins, VDD and VSS 20 M9
-       shapes each, no obstruction in the notch
-   * - ``kalymnos_sou_SS.lib``, ``_FF.lib``
-     - 10.3, 10.1 MB
-     - 3,843 pins, 2,910 setup and 2,909 hold arcs, 1,696 clock-to-output
-       arcs, clock tree path tables
-   * - ``kalymnos_sou.v``
-     - 34 MB
+   * - ``.lef``
+     - 3.8 MB
+     - 3.8 MB
+     - ``SIZE 427.68 BY 267.84``, VDD and VSS on 20 M9 shapes each
+   * - ``_SS.lib``, ``_FF.lib``
+     - 10.4, 10.1 MB
+     - 10.4, 10.1 MB
+     - 3,845 pins each
+   * - ``.v``
+     - 34.7 MB
+     - 34.7 MB
      - copy of ``6_final.v``
-   * - ``kalymnos_sou_SS.spef``, ``_FF.spef``
-     - 308 MB
-     - 144,251 nets, one extraction (the kit has one set of RC rules)
-   * - ``kalymnos_sou_func.sdc``, ``_shift.sdc``
-     - 1.9 MB
+   * - ``_SS.spef``, ``_FF.spef``
+     - 316 MB
+     - 317 MB
+     - one extraction (the kit has one set of RC rules)
+   * - ``_func.sdc``, ``_shift.sdc``
+     - 2.0 MB
+     - 2.0 MB
      - constraints as read, with the reference registers named
 
-The port budgets of both modes took the same reference registers::
-
-   core_clk  u_axi_master.w_q[505]$_DFF_P_/CLK
-   hclk      u_cdc.held_wdata[16]$_DFFE_PP_/CLK
-
-Each model session loaded its corner alone and dropped the 2,942
-``set_driving_cell`` commands of the written functional constraints. The
-clock-to-output of ``prod0_ready`` at the smallest slew and load is 516.8 ps
-in the SS model and 330.7 ps in the FF model, so the fast model does not
-carry the slow delays. The router warned in both sessions that the model
-leaves out exceptions with ``-through`` or ``-to`` (LPN-0006), so paths
+Each model session loaded its own corner alone (the log of the FF session
+reads no SS library, and that of the SS session no FF library) and left out
+the 2,942 ``set_driving_cell`` commands of the written functional
+constraints. The clock-to-output of ``prod0_ready`` at the smallest slew and
+load is 567.2 ps in the base's SS model and 354.8 ps in its FF model, so the
+fast model does not carry the slow delays. Both sessions warned that the
+model leaves out exceptions with ``-through`` or ``-to`` (LPN-0006), so paths
 under the crossing and reset bounds are timed tighter in the model than in
 the block.
 
 Timing
 ------
 
-``reports/MODE_setup.rpt`` and ``MODE_hold.rpt``, on the views' SPEF, with
-both corners loaded as in the flow. The figures equal those of the flow's
-final report, since both come from the router's extraction::
+``reports/MODE_setup.rpt`` and ``MODE_hold.rpt``, on the views' SPEF with
+both corners loaded as in the flow (worst path of each clock, setup at SS,
+hold at FF)::
 
-   func  Slack: u_arbiter.g_lane[0].write_slot_q[6]$_DFF_P_/D  48.27 (MET) (setup, core_clk, SS)
-   func  Slack: u_port0.entry0_q[120]$_DFF_P_/SI              5.38 (MET) (hold, core_clk, FF)
-   func  Slack: ahb_hreadyout (output)                       169.50 (MET) (setup, hclk, SS)
-   func  Slack: u_cdc.done_rdata[5]$_SDFFE_PP0P_/SI          12.91 (MET) (hold, hclk, FF)
-   shift Slack: u_axi_master.g_read[1].u_gate.u_icg/ENA    5442.60 (MET) (setup, core_clk, SS)
-   shift Slack: u_port0.entry0_q[120]$_DFF_P_/SI              5.38 (MET) (hold, core_clk, FF)
-   Limits: 0 pins over a slew or capacitance limit with the scan controls free
+   level            mode  check  clock     endpoint                                                    slack (ps)
+   kalymnos_sou     func  setup  core_clk  u_read_path.open_address[2][32]$_DFFE_PP_/D                    21.72
+   kalymnos_sou     func  hold   core_clk  u_window2.g_slot[134].slot_flags_q[2]$_DFF_P_/SI                5.76
+   kalymnos_sou     func  setup  hclk      ahb_hresp (output)                                             164.81
+   kalymnos_sou     func  hold   hclk      u_cdc.held_wdata[9]$_DFFE_PP_/SI                               11.83
+   kalymnos_sou     shift hold   core_clk  u_window2.g_slot[134].slot_flags_q[2]$_DFF_P_/SI                5.76
+   kalymnos_sou_eco func  setup  core_clk  u_commit.g_stream[1].u_loop.remaining_q[21]$_SDFFE_PP0P_/D      10.55
+   kalymnos_sou_eco func  hold   core_clk  u_window2.g_slot[134].slot_flags_q[2]$_DFF_P_/SI                5.75
+   kalymnos_sou_eco func  setup  hclk      ahb_hresp (output)                                             164.81
+   kalymnos_sou_eco func  hold   hclk      u_cdc.held_wdata[9]$_DFFE_PP_/SI                               11.83
+   kalymnos_sou_eco shift hold   core_clk  u_window2.g_slot[134].slot_flags_q[2]$_DFF_P_/SI                5.75
 
-IR drop
--------
+The views' extraction is the flow's, which reads more capacitance than the
+sign-off command's (below), so these slacks are lower than the sign-off's.
+The next stepping's worst setup path is one of the patch's loops, as in the
+ECO stage's own report (+10.6 ps).
 
-``reports/ir.log``, at SS (0.63 V) with the timer's default activity and
-each SRAM at 3 mW, 138 mW in all, each supply fed at 430 to 440 points
-along its 20 M9 pin shapes::
+IR drop and power
+-----------------
 
-   Net VDD  Worstcase IR drop: 1.46e-02 V  Percentage drop: 2.31 %
-   Net VSS  Worstcase IR drop: 9.35e-03 V  Percentage drop: 1.48 %
+``reports/ir.log``, static, at SS (0.63 V) with the timer's default
+activity and each SRAM at 3 mW, each supply fed at 430 to 440 points along
+its 20 M9 pin shapes; ``reports/power.rpt`` in W::
 
-The sign-off command measured 1.65% and 1.60% on run ``flow-10`` with its own
-workload activity at its own corner (``runs/signoff_whole_flow10.rst``). The
-figures here rest on a vectorless activity and on SRAM power that is
-assumed, so they are estimates, and the sign-off figure binds.
+   kalymnos_sou      VDD worst 1.35e-02 V (2.15 %)   VSS worst 9.81e-03 V (1.56 %)   total 1.31e-01 W
+   kalymnos_sou_eco  VDD worst 1.35e-02 V (2.15 %)   VSS worst 9.82e-03 V (1.56 %)   total 1.31e-01 W
+
+The figures rest on a vectorless activity and on SRAM power that is assumed,
+so they are estimates; the sign-off command's ir check, with its own
+workload activity, binds.
 
 Extraction against the sign-off command's
 -----------------------------------------
+
+This comparison was made on the earlier base layout of run ``flow-13``
+(commit a299235) and was not repeated on the layouts above.
 
 The views' SPEF was compared net by net with the SPEF that the sign-off
 command extracted from the same layout with OpenROAD's extractor. Both
@@ -114,37 +130,8 @@ median net, and 1.5% less resistance. The cause was not looked into. The
 sign-off's timing rests on its own extraction, so timing on the views' SPEF is
 the more pessimistic of the two.
 
-ECO revision
-------------
-
-``make views-kalymnos_sou_eco reports-kalymnos_sou_eco`` was run in the main
-checkout on the ECO layout of run eco-10, built by ``make eco`` from commit
-76a527c on the base of run rel-8 (``runs/eco_stage.rst``). Every session ran
-at 4 threads, in about 4 minutes in all. The files are those of the base
-table above, of the same sizes within 1%; the netlist holds the 212 added
-cells and the four flags in their chains.
-
-Lines of ``build/views/kalymnos_sou_eco/reports``:
-
-::
-
-   func  setup core_clk SS  u_commit.g_stream[3].u_loop.retired_bytes_q[5]$_SDFF_PP0_/D   13.26 (MET)
-   func  hold  core_clk SS  u_port0.entry0_q[162]$_DFF_P_/SI                              15.26 (MET)
-   func  hold  core_clk FF  u_port0.entry0_q[120]$_DFF_P_/SI                               5.38 (MET)
-   func  setup hclk     SS  ahb_hreadyout (output)                                       169.53 (MET)
-   func  hold  hclk     FF  u_cdc.done_rdata[5]$_SDFFE_PP0P_/SI                            12.91 (MET)
-   shift hold  core_clk FF  u_port0.entry0_q[120]$_DFF_P_/SI                               5.38 (MET)
-   ir.log  VDD  Worstcase IR drop: 1.45e-02 V   Percentage drop  : 2.31 %
-   ir.log  VSS  Worstcase IR drop: 9.35e-03 V   Percentage drop  : 1.48 %
-   power.rpt  Total  8.83e-02  3.64e-02  4.97e-03  1.30e-01 W (internal, switching, leakage, total)
-
-The worst setup path is the patch's own: the loop's retired-byte count
-through the grafted discard logic, 13.3 ps over, as the ECO stage reported.
-Hold and the drop are those of the base within 0.1 ps and 0.01 points.
-
 Not run
 -------
 
-No view was read back by another tool, and the LEF and GDS were not compared with
-each other. The drop reported here is not the sign-off's, and the sign-off
-command's own reports were not rebuilt.
+No view was read back by another tool, and the LEF and GDS were not
+compared with each other. The drop reported here is not the sign-off's.
