@@ -301,7 +301,8 @@ ci:
 # timing audits start at once. Beside it too, the ECO stage on the base's
 # routed database and the next stepping's own checks (equivalence of the ECO
 # layout with the changed RTL, scan shift through every chain of the ECO
-# netlist). The next stepping's sign-off command starts only once the base's
+# netlist, the four-state runs of its RTL), and the SLVT share of the ECO
+# netlist. The next stepping's sign-off command starts only once the base's
 # has ended: two of them side by side outgrew the 47 GB machine, and the
 # kernel stopped the second in both whole runs that tried it
 # (runs/signoff_whole_76a527c.rst). The commands write build/signoff_run.log
@@ -324,6 +325,8 @@ signoff:
 	  eco=1; \
 	  $(MAKE) eco-layout-equivalence || status=1; \
 	  $(MAKE) eco-scan-shift || status=1; \
+	  $(MAKE) eco-four-state || status=1; \
+	  $(MAKE) vt-share VT_NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
 	else \
 	  echo "signoff: the ECO stage failed, so the next stepping has no sign-off" > $(BUILD)/signoff_eco_run.log; status=1; \
 	fi; \
