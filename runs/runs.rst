@@ -372,6 +372,61 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 136,646
      - 47,411
+   * - flow-14
+     - 2026-12-22
+     - 42cef99
+     - 6_final, GDS (base with the L9 fix; rebuilt byte for byte on later commits, DEF sha256 37a61c87...)
+     - +21.7
+     - 0
+     - +5.8
+     - -
+     - 0
+     - 140,073
+     - 47,603
+   * - rel-10
+     - 2026-12-22
+     - 37b6540
+     - whole make signoff --record; base SIGNOFF PASS, ECO stage stopped at its limit
+     - +32.1
+     - 0
+     - +4.5
+     - -
+     - 0
+     - 140,073
+     - 47,603
+   * - eco-15
+     - 2026-12-22
+     - 91d7b9f
+     - ECO on flow-14, GDS; sign-off slack -18.7 ps and 3 slew misses
+     - -35.6
+     - -2,374
+     - +3.9
+     - -
+     - 0
+     - 140,333
+     - 47,637
+   * - eco-16
+     - 2026-12-22
+     - e5a78ce
+     - ECO on flow-14, new cells at their nets' medians, GDS (DEF sha256 e601d728...)
+     - +10.6
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 140,332
+     - 47,636
+   * - rel-11
+     - 2026-12-22
+     - 10430fa
+     - signoff --release of the base (flow-14 layout): SIGNOFF PASS
+     - +32.1
+     - 0
+     - +4.5
+     - -
+     - 0
+     - 140,073
+     - 47,603
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
@@ -401,3 +456,12 @@ stopped by the machine's restart before its timing audits reported; its
 flow gave flow-13's files byte for byte), rel-8 (commit aee2b8f,
 ``signoff_whole_aee2b8f.rst``: the base passed every check but the record,
 which it wrote) and rel-9 (commit 76a527c, ``signoff_whole_76a527c.rst``).
+
+Runs eco-11 to eco-16 are in ``eco_stage.rst`` (sections "The ECO on the
+base with the L9 fix" and "Placement at the median of the nets' boxes"):
+their slack is the stage's own. Rows rel-10 and rel-11 give the sign-off
+command's own slack: rel-10 is the whole run of 37b6540
+(``signoff_whole_37b6540.rst``), rel-11 the release run of the base
+(``signoff_release_base_10430fa.rst``); the sign-off of eco-16 is run
+rel-12 (``signoff_whole_eco16.rst``). Cells of flow-14 and later count the
+DEF's components without taps, fillers, decap cells and macros.
