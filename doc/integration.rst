@@ -153,27 +153,27 @@ which the Liberty models also carry as clock tree path tables.
      - Run
    * - ``core_clk``
      - SS
-     - 334.3 / 345.8 / 363.3
-     - 29.0 ps
-     - ``flow-13``, ``runs/clock_skew_closing.rst``
+     - 339.6 / 350.0 / 365.8
+     - 26.2 ps
+     - ``flow-14`` (rel-10), ``runs/signoff_whole_37b6540.rst``
    * - ``core_clk``
      - FF
-     - 213.3 / 222.2 / 247.1
-     - 33.7 ps
-     - ``flow-13``
+     - 217.6 / 226.4 / 241.4
+     - 23.8 ps
+     - ``flow-14``
    * - ``hclk``
      - SS
-     - 143.6 / 144.3 / 151.0
-     - 7.4 ps
-     - ``flow-13``, ``build/flow/reports/final_clock.rpt``
+     - 150.6 / 151.5 / 152.7
+     - 2.1 ps
+     - ``flow-14``, ``build/flow/reports/final_clock.rpt``
    * - ``hclk``
      - FF
-     - 92.8 / 93.4 / 98.7
-     - 5.9 ps
-     - ``flow-13``
+     - 95.7 / 96.9 / 98.3
+     - 2.5 ps
+     - ``flow-14``
 
-The SRAMs are clocked ahead of the registers on purpose (275.0 to 347.2 ps
-at SS on ``flow-13``), as ``flow/README.rst``, Clock tree, describes.
+The SRAMs are clocked ahead of the registers on purpose (285.4 to 336.3 ps
+at SS on ``flow-14``), as ``flow/README.rst``, Clock tree, describes.
 
 Resets and their order
 ----------------------

@@ -965,14 +965,15 @@ reports in ``build/signoff_eco_bench``.
        of ``make eco-layout-equivalence`` in the whole run rel-9 of 76a527c.
    * - ``tools/equivalence_paired.sh`` on the ECO layout (``make
        eco-layout-equivalence``, second step)
-     - ``EQUIVALENT (exit 0)``, register by register, on eco-10 and in the
-       whole run rel-9 of 76a527c. On eco-7 it failed on the four flags'
+     - ``EQUIVALENT (exit 0)``, register by register, on eco-10, in the
+       whole run rel-9 of 76a527c, and on eco-16 (commit e5a78ce, with the
+       first step on the current ECO synthesis). On eco-7 it failed on the four flags'
        clock pins and on eco-9 on the register file's read data, each a
        fault of the ECO stage or patch (``runs/eco_stage.rst``).
    * - ``make eco-four-state`` (the three four-state runs on the patched
        RTL)
      - none unknown in ``smoke``, ``core_reset`` and ``fabric_reset``, at
-       db9186c.
+       db9186c and again at e5a78ce.
 
 The ``SIZE`` trials of row E12 in ``overflow`` (seed 1, the same in both
 simulators):
