@@ -427,6 +427,17 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 140,073
      - 47,603
+   * - rel-12
+     - 2026-12-22
+     - b6293e7
+     - whole signoff --record of the next stepping (eco-16 layout): SIGNOFF PASS
+     - +18.3
+     - 0
+     - +4.5
+     - -
+     - 0
+     - 140,332
+     - 47,636
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
