@@ -389,25 +389,21 @@ Note these points when you use the views:
 Known misses
 ------------
 
-* The next stepping's layout on the current base (eco-15, ``runs/eco_stage.rst``)
-  misses setup by 18.7 ps at SS (92 endpoints) and has 3 pins over the slew
-  limit by the sign-off's slack and electrical checks; both stand in
-  ``signoff/pending``. Its whole sign-off was not run. Review row L9 of the
-  base is closed (merge 42cef99).
-* No release is made: ``signoff run --release`` needs every item closed.
-* Register skew of ``core_clk`` at FF is 33.7 ps on the base layout (29.0 ps
-  at SS against the 30 ps target). The specification sets no target at FF.
-* The block holds 136,462 standard cells as routed (136,646 in the next
+* No check of the sign-off command is open: both levels have SIGNOFF PASS
+  (base rel-10 and rel-11, next stepping rel-12), and ``signoff/pending`` is
+  empty.
+* Release 1.0 is not made: the base passes the release bars (run rel-11,
+  ``runs/signoff_release_base_10430fa.rst``), but the next stepping's
+  release run, which compares its figures with the rows that rel-12 wrote,
+  and a whole ``make signoff`` on the release commit are not recorded.
+* The block holds 140,073 standard cells as routed (140,332 in the next
   stepping), against the plan's 50,000 (``doc/specification.rst``, Size).
 * Paths through the SRAMs and the IR drop rest on typical-only or assumed
   SRAM views and are estimates.
-* The sign-off's ``rtl`` check leaves 49 of 91,678 compare points of the base,
+* The sign-off's ``rtl`` check leaves 55 of 91,690 compare points of the base,
   the bits of ``region_product_q``, on random cycles; the project's own
-  equivalence job proves the placed netlist in full.
-* The next stepping's four-state runs (``make eco-four-state``, on its RTL)
-  pass, but ``make signoff`` does not run them.
-* Run rel-9 (``runs/signoff_whole_76a527c.rst``), on the RTL before the L9
-  fix, signed off both revisions; run rel-10 (``runs/signoff_whole_37b6540.rst``)
-  signed off the base of the current RTL, and its ECO stage stopped at the
-  limit of 300 with an earlier state of the patch script, so it ran no
-  sign-off of the next stepping.
+  equivalence job proves the synthesized netlist in full.
+* The views' SPEF comes from the router's extraction, which read 7% more
+  capacitance than the sign-off's on an earlier base layout; that comparison
+  was not repeated on the current layouts (``runs/handoff_views.rst``).
+
