@@ -392,10 +392,10 @@ Known misses
 * No check of the sign-off command is open: both levels have SIGNOFF PASS
   (base rel-10 and rel-11, next stepping rel-12), and ``signoff/pending`` is
   empty.
-* Release 1.0 is not made: the base passes the release bars (run rel-11,
-  ``runs/signoff_release_base_10430fa.rst``), but the next stepping's
-  release run, which compares its figures with the rows that rel-12 wrote,
-  and a whole ``make signoff`` on the release commit are not recorded.
+* Release 1.0 is not made: both levels pass the release bars (runs rel-11
+  and rel-13, ``runs/signoff_release_base_10430fa.rst`` and
+  ``runs/signoff_release_eco_5e3a965.rst``), but no whole ``make signoff``
+  on a release commit is recorded and no tag is set.
 * The block holds 140,073 standard cells as routed (140,332 in the next
   stepping), against the plan's 50,000 (``doc/specification.rst``, Size).
 * Paths through the SRAMs and the IR drop rest on typical-only or assumed
