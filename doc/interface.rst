@@ -46,7 +46,8 @@ Clocks, resets and test pins
      - 1
      - ``hclk``
      - Fabric reset, active low. The system releases it synchronously to
-       ``hclk``, and the unit uses it without a synchronizer.
+       ``hclk``, and the unit uses it without a synchronizer. Low over at
+       least one rising edge of ``hclk``.
    * - ``test_mode``
      - in
      - 1
@@ -196,7 +197,9 @@ committed write is written to memory once, with its strobe set, and no other
 byte has its strobe set. Bytes are packed into aligned 64-byte lines, so one
 write can be split across two lines, and one line can carry parts of several
 writes. A line is sent when it is full, and a partial line is sent when its
-stream has had no commit for 16 cycles, on a context change, when its stream
+stream has had no record with bytes for 16 cycles, and no committed write of
+the stream, zero-byte ones included, still on its way to the packer, on a
+context change, when its stream
 stalls, and when a save or resume drains the unit. A write committed before
 such a flush is always part of the line that the flush sends, however long the
 reads of other streams delay it on its way to the packer. A later commit into
@@ -225,11 +228,14 @@ Hold
 Hold rises when a save or resume request is accepted on the sideband. While
 hold is high:
 
-* a front end presents no new write. A write already presented (valid high)
-  stays presented until it is accepted.
+* a front end presents no new write from the second cycle of hold on. A
+  write presented in the first cycle of hold or earlier belongs to the saved
+  job. A write already presented (valid high) stays presented until it is
+  accepted.
 * the unit keeps accepting writes until it sees every ``prodN_valid`` low in a
-  cycle after the first cycle of hold. It then closes every port
-  (``prodN_ready`` low) until hold falls.
+  cycle after the first cycle of hold. It then closes every port, with
+  ``prodN_ready`` low no later than the third cycle after that cycle, until
+  hold falls.
 * a front end drops its copy of the window base, because the base can move
   back. When hold falls, it uses the base it then samples.
 
@@ -366,10 +372,9 @@ The memory port is on the north edge. All signals are on ``core_clk``.
      - Last beat of a burst. Not read: the unit counts the beats of each
        burst that it asked for.
 
-Every write is one aligned 64-byte line in one beat. The unit raises
-``axi_awvalid`` and ``axi_wvalid`` for a write in the same cycle, and each
-channel then completes on its handshake, so the slave may accept the data
-before or after the address. Write data always follows the order of the write
+Every write is one aligned 64-byte line in one beat. The unit offers the
+address and the data of a write independently, so either can be offered and
+accepted before the other. Write data follows the order of the write
 addresses. At most 32 writes are outstanding, counted from the address
 handshake to the response. ``axi_bready`` does not depend on any other
 channel. Responses are counted, not matched by ID, and an error response
@@ -377,8 +382,9 @@ to a commit write is otherwise ignored.
 
 A resume reads the save area with INCR bursts of up to 16 beats that do not
 cross a 4 KB boundary. The unit holds ``axi_rready`` high while a read burst
-is outstanding. An error response on a save write or a resume read sets
-``pre_done_error`` for that save or resume.
+is outstanding. An error response to an image write (ID 4) of a save or to a
+read of a resume sets ``pre_done_error`` for that save or resume. Responses
+to commit writes never set it, also during a save's drain.
 
 The AXI slave must be reset with ``core_rst_n`` (see `Resets`_).
 
@@ -422,8 +428,9 @@ The sideband is on the east edge, on ``core_clk``.
    * - ``pre_done_error``
      - out
      - 1
-     - Valid with ``pre_done_valid``. 1 when any write response of the save,
-       or any read response of the resume, was not OKAY.
+     - Valid with ``pre_done_valid``. 1 when any response to an image write
+       (ID 4) of the save, or to a read of the resume, was not OKAY. Responses
+       to commit writes never set it, also during the drain.
 
 ``pre_req_ready`` is high only when no save or resume is in progress, no
 completion is waiting for ``pre_done_ready``, and the unit is out of reset and
@@ -455,8 +462,9 @@ tables from it, drops hold, opens the ports and raises ``pre_done_valid``.
 The image must have been written by a unit with the same ``WINDOW_DEPTH``. The
 unit does not check its contents.
 
-A restored stall stays until software writes a ``SIZE`` at which the head
-write fits. Configuration registers are not part of the image. If
+A restored stall is judged against the ``SIZE`` in force when hold falls.
+The head write goes on if it fits, and otherwise waits for a ``SIZE`` write at
+which it fits. Configuration registers are not part of the image. If
 ``CTRL.ENABLE`` is 0 while the ports wait for the presented writes, the save
 or resume waits until it is set again.
 
@@ -497,7 +505,8 @@ line is bit b mod 8 of byte b div 8. Fields not listed are written as zero.
      - 32 bits per word
      - Counter table word w, 0 to 255.
 
-The image spans 0x9400 bytes. At a ``WINDOW_DEPTH`` below 256 the flag and
+The image spans 0x9400 bytes. Line addresses are taken modulo 2^40, as for
+commit addresses. At a ``WINDOW_DEPTH`` below 256 the flag and
 data lines beyond slot ``WINDOW_DEPTH``-1 are neither written nor read. The
 order in which the lines are written or read is free.
 
@@ -631,7 +640,7 @@ Global registers
      - RO
      -
      - Bits 63:32 of the word fetched by the last ``TBL_DATA_LO`` read. Reads
-       0 for the counter table.
+       0 when that word is a counter table word.
 
 Offset table word (context × 4 + stream) holds the committed offset in bits
 31:0 and the pending offset in bits 63:32. Counter table word
@@ -682,8 +691,8 @@ Stream s has a block at 0x100 + 0x40 × s.
      - RO, W1C
      - 0
      - Bit 0 ``STALLED`` (the stream is stalled at its buffer end). Bit 1
-       ``FIELD_ERROR`` (sticky, write 1 to clear). Bits 23:16 are reserved and
-       read 0.
+       ``FIELD_ERROR`` (sticky, write 1 to clear; a save, its clear and a
+       resume leave it as it is). Bits 23:16 are reserved and read 0.
    * - 0x14
      - ``HEAD``
      - RO
@@ -927,8 +936,8 @@ sent nor extended because of the discard. It keeps its address and its strobes
 for those earlier bytes only, the discarded bytes never enter it, and the next
 bytes written for the stream continue it, because they follow the last written
 byte. It is sent by the rules of `Writes and their order in memory`_: when it
-is full, when its stream has had no commit for 16 cycles (a discard does not
-count as a commit), on a context change, and when a save or resume drains the
+is full, by the idle rule there (a discarded write brings no bytes), on a
+context change, and when a save or resume drains the
 unit. The buffer end itself never sends a line in the next stepping, because
 the short stall before a discard sends none. Every written byte is still
 written once with its strobe set, and how bytes are split into lines stays

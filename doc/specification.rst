@@ -385,8 +385,9 @@ record's bytes are placed at their address, so a 32-byte record can end one
 line and start the next. A full line goes to the line FIFO at once. A partial
 line is flushed when:
 
-* its stream has received no record for 16 cycles and no record of the
-  stream waits in its commit queue, in the read stages or for the packer
+* its stream has had no record with bytes for 16 cycles, and no committed
+  write of the stream, zero-byte ones included, is still on its way to the
+  packer: in its commit queue, in the read stages or waiting for the packer
   (review row L9: a record held behind other streams' reads joins the open
   line instead of going out as a second partial line),
 * its stream changes context,
@@ -401,8 +402,10 @@ AXI use
 
 Every write is one aligned 64-byte line, with ``awlen`` 0, ``awsize`` 6 and
 an INCR burst. Commit writes use the stream as ``awid``, so each stream's
-writes reach memory in commit order. Save writes use ID 4. The address and
-data of a write are offered in the same cycle from registered outputs. At
+writes reach memory in commit order. Save writes use ID 4. The unit offers the
+address and the data of a write independently, so either can be offered and
+accepted before the other. Write data follows the order of the write
+addresses. At
 most 32 writes are outstanding, counted from their acceptance by the AXI
 master to the response. Lines from the read path go first, and save lines
 fill the gaps. A resume reads with ID 4. The interface allows INCR bursts of
@@ -1126,7 +1129,9 @@ choices bind the design:
 
 * A front end keeps sequence order within a stream only, and can pass a write
   of another stream.
-* A front end presents no new write from the cycle after hold reaches it.
+* A front end presents no new write from the second cycle of hold on. A
+  write presented in the first cycle of hold or earlier belongs to the saved
+  job.
 * The window base sent to the front ends is never newer than the arbiter's
   copy of the read pointer. Both are one register stage behind the loop's
   read pointer.
