@@ -93,8 +93,9 @@ module sou_ahb_slave (
     end
   end
 
-  // Issue once the handshake has retired any access left from before a fabric reset
-  assign req_valid = (state == ISSUE) & req_ready;
+  // Issue once the handshake has retired any access left from before a fabric
+  // reset, and never at an edge where the fabric is in reset
+  assign req_valid = (state == ISSUE) & req_ready & hresetn;
   assign req_wdata = hwdata;
 
   // Show the idle response while the fabric is in reset

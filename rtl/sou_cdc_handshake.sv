@@ -29,7 +29,10 @@ module sou_cdc_handshake (
   // fabric side state
   logic        fabric_reset;
   logic        core_reset_seen;
-  logic        fabric_both_reset;
+  logic        clear_request;
+  logic        clear_taken;
+  logic        fabric_clear;
+  logic        launch;
   logic        request_toggle;
   logic        held_write;
   logic [11:0] held_addr;
@@ -41,8 +44,7 @@ module sou_cdc_handshake (
   logic        busy;
 
   // core side state
-  logic        fabric_reset_seen;
-  logic        core_both_reset;
+  logic        clear_seen;
   logic        request_seen;
   logic        answer_toggle;
   logic [31:0] answer_rdata;
@@ -57,8 +59,8 @@ module sou_cdc_handshake (
 
   assign fabric_reset = !hresetn;
 
-  // Learn each other's reset
-  // These two carry a reset indication, so they have no reset of their own.
+  // Learn the core's reset
+  // This carries a reset indication, so it has no reset of its own.
   sou_sync #(.WIDTH(1)) u_core_reset_to_fabric (
     .clk   (hclk),
     .reset (1'b0),
@@ -66,28 +68,48 @@ module sou_cdc_handshake (
     .q     (core_reset_seen)
   );
 
-  sou_sync #(.WIDTH(1)) u_fabric_reset_to_core (
+  // The fabric end alone decides that both domains are in reset, and both
+  // ends act on that one decision: the fabric end holds the request until the
+  // core end has taken it, and holds its own state in reset until the core end
+  // has left its reset again. Each end is thus reset for every decision and
+  // for no other, whatever the overlap and the order of release.
+  always_ff @(posedge hclk) begin
+    if (fabric_reset && core_reset_seen) begin
+      clear_request <= 1'b1;
+    end else if (clear_taken) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  sou_sync #(.WIDTH(1)) u_clear_to_core (
     .clk   (clk),
     .reset (1'b0),
-    .d     (fabric_reset),
-    .q     (fabric_reset_seen)
+    .d     (clear_request),
+    .q     (clear_seen)
   );
 
-  // Reset the toggles only when both domains are in reset, so that they never lose step
-  assign fabric_both_reset = fabric_reset & core_reset_seen;
-  assign core_both_reset = reset & fabric_reset_seen;
+  sou_sync #(.WIDTH(1)) u_clear_to_fabric (
+    .clk   (hclk),
+    .reset (fabric_reset),
+    .d     (clear_seen),
+    .q     (clear_taken)
+  );
 
-  // Launch a request and hold its data until the answer returns
+  assign fabric_clear = clear_request | clear_taken;
+
+  // Launch a request and hold its data until the answer returns, never at an
+  // edge where the fabric is in reset
   assign busy = request_toggle != answer_taken;
-  assign req_ready = !busy;
+  assign req_ready = !busy & !fabric_clear;
+  assign launch = req_valid & req_ready & !fabric_reset;
 
   always_ff @(posedge hclk) begin
-    if (fabric_both_reset) begin
+    if (fabric_clear) begin
       request_toggle <= 1'b0;
       held_write     <= 1'b0;
       held_addr      <= '0;
       held_wdata     <= '0;
-    end else if (req_valid && !busy) begin
+    end else if (launch) begin
       request_toggle <= !request_toggle;
       held_write     <= req_write;
       held_addr      <= req_addr;
@@ -97,7 +119,7 @@ module sou_cdc_handshake (
 
   sou_sync #(.WIDTH(1)) u_answer_to_fabric (
     .clk   (hclk),
-    .reset (fabric_both_reset),
+    .reset (fabric_clear),
     .d     (answer_toggle),
     .q     (answer_seen)
   );
@@ -106,7 +128,7 @@ module sou_cdc_handshake (
 
   // Drop the answer to an access that a fabric reset abandoned
   always_ff @(posedge hclk) begin
-    if (fabric_both_reset) begin
+    if (fabric_clear) begin
       answer_taken <= 1'b0;
       orphan       <= 1'b0;
     end else begin
@@ -138,7 +160,7 @@ module sou_cdc_handshake (
 
   sou_sync #(.WIDTH(1)) u_request_to_core (
     .clk   (clk),
-    .reset (core_both_reset),
+    .reset (clear_seen),
     .d     (request_toggle),
     .q     (request_seen)
   );
@@ -187,7 +209,7 @@ module sou_cdc_handshake (
 
   // Answer and hold the result until the next request
   always_ff @(posedge clk) begin
-    if (core_both_reset) begin
+    if (clear_seen) begin
       answer_toggle <= 1'b0;
       answer_rdata  <= '0;
       answer_error  <= 1'b0;

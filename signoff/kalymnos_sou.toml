@@ -95,19 +95,19 @@ scheme = "reset"
 from = ["u_reset_sync.release_stages[1]"]
 reason = "the synchronized core reset enters the hclk domain only through u_cdc.u_core_reset_to_fabric"
 
-# the core side learns of the fabric reset through its own synchronizer
+# the fabric end alone decides to reset the register handshake; the core end
+# takes that decision through one synchronizer and returns it through another
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_cdc.u_fabric_reset_to_core.first_stage"]
-reason = "the fabric reset enters the core_clk domain only through u_cdc.u_fabric_reset_to_core"
+scheme = "synchroniser"
+from = ["u_cdc.clear_request", "u_cdc.u_clear_to_core.second_stage"]
+reason = "the handshake's reset decision, held by the fabric end until the core end has taken it, and the core end's taking of it, each through a two-flop synchronizer"
 
 # register handshake toggles
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.request_toggle", "u_cdc.answer_toggle"]
-gated_by = ["u_cdc.u_core_reset_to_fabric.second_stage", "u_cdc.u_fabric_reset_to_core.second_stage"]
-reason = "request and answer toggles of the register handshake, each through a two-flop synchronizer that is cleared only while both domains are in reset"
+gated_by = ["u_cdc.u_clear_to_core.second_stage", "u_cdc.clear_request", "u_cdc.u_clear_to_fabric.second_stage"]
+reason = "request and answer toggles of the register handshake, each through a two-flop synchronizer that is cleared only while its end acts on the fabric end's decision that both domains are in reset"
 
 # register handshake payloads
 [[crossing]]
