@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it and recomputing its budgets. Rows R1 to
 R11 are the findings of that review. The fixed plan was reviewed again, and
-rows S1 to S4 are the cases that still failed. Rows L1 to L9 are later
+rows S1 to S4 are the cases that still failed. Rows L1 to L10 are later
 findings, from writing the specification and from the RTL and its
-testbench; each of L1 to L9 changed the design. Rows C1 to C7, under
+testbench; each of L1 to L10 changed the design. Rows C1 to C7, under
 `Closure of the base stepping`_, come from a reading of the routed base
 layout before its closing sign-off. Rows E1 to E8, under
 `Next stepping`_, review the text of the next stepping, and rows E9 to E14
@@ -235,12 +235,22 @@ run.
        than that delay reset only one end, which left the toggles out of step
        as in R7.
      - serious
-     - The interface specification requires ``core_rst_n`` low for at least
-       4 ``core_clk`` cycles, and the resets count as together only when they
-       overlap for at least 4 ``hclk`` cycles. A shorter overlap acts as two
-       resets alone.
-     - ``test=core_reset`` (both resets together after an odd access count),
-       ``test=fabric_reset``. No run makes a short overlap.
+     - The fabric end alone decides that both domains are in reset, and both
+       ends act on that one decision: the core end takes it through a
+       synchronizer, and the fabric end holds its end in reset until the core
+       end has taken it and left its reset again (``doc/specification.rst``,
+       Clocks and resets). Overlaps of at least 4 ``hclk`` cycles always
+       count as together; a shorter one counts as together or as two resets
+       alone, at both ends alike. ``core_rst_n`` stays low for at least 4
+       ``core_clk`` cycles.
+     - ``test=core_reset``: both resets together after an odd access count,
+       then 42 trials of overlaps below 4 ``hclk`` cycles, 13 with the fabric
+       reset released first, 6 with the core reset released first and 2 with
+       both falling in one ``hclk`` cycle during a read's data phase, each
+       after an odd and an even count, with an access in the first ``hclk``
+       cycle after the resets and an ERROR answer required. The RTL before
+       the mend fails its third trial (0.7 ns, fabric reset released first,
+       odd count) with OKAY.
    * - L4
      - During a context swap the loop did not advance the read pointer. Reads
        performed while the swap loaded were lost, and the window base fell
@@ -332,6 +342,20 @@ run.
        ``signoff/pending`` held the row until the fix. The same case is one of the stall-flush trials, so ``test=stall`` in the
        bench and ``test=stall_flush`` run it too. The trace comparison is
        given in ``runs/trace_comparison.rst``.
+
+   * - L10
+     - A write whose address phase was taken behind a read's wait states, cut
+       by a fabric reset before the master drove its data, was launched to
+       the core at the first ``hclk`` edge in reset with the ``HWDATA`` of
+       that cycle, so the register took a value that was never written.
+     - serious
+     - No request leaves the fabric side at an edge where ``hresetn`` is low:
+       the slave's request and the handshake's launch both carry ``hresetn``.
+     - ``test=fabric_reset``: a ``SIZE`` write behind a ``HEAD`` read's wait
+       states, cut by fabric resets of one, two and three edges while
+       ``HWDATA`` still carries the read's value; both later ``SIZE`` reads
+       must return the old or the written value. The RTL before the mend
+       returns the stale ``HWDATA`` (``0xBAD00152``) with OKAY.
 
 Closure of the base stepping
 ----------------------------

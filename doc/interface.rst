@@ -713,9 +713,12 @@ Resets
 
 Each clock domain has a reset. The handshake that carries register accesses
 between the domains is reset only when both domains are in reset together,
-so that one reset alone cannot put its two ends out of step. Both resets
-count as together when they are low at the same time for at least 4 ``hclk``
-cycles. A shorter overlap acts as two resets alone.
+and then at both of its ends, so that no reset can put its two ends out of
+step. Both resets count as together when they are low at the same time for
+at least 4 ``hclk`` cycles. A shorter overlap counts either as together or
+as two resets alone. Either way, a register access that reaches the core
+during its reset or the clear after it gets ERROR, and every access gets its
+own answer.
 
 ``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles with
 ``core_clk`` running. While it is low, and from the first ``core_clk`` edge

@@ -83,15 +83,22 @@ clears both table SRAMs (128 plus 256 words, 384 cycles) before any port
 opens.
 
 The register path crosses between the domains through a toggle handshake
-(``sou_cdc_handshake``), whose synchronizers are ``sou_sync`` instances. Both
-ends of the handshake are reset only when both domains are in reset, and each
-end sees the other domain's reset through a synchronizer. One reset alone
-therefore cannot leave the request and acknowledge toggles out of step.
-Because each end learns of the other reset through a two-flop synchronizer,
-the two resets count as together only when they overlap for at least 4
-``hclk`` cycles. A shorter overlap acts as two resets alone. The core end
-answers every request that arrives during core reset or the clear
-after it with an error flag, and the fabric side returns ERROR. What each
+(``sou_cdc_handshake``), whose synchronizers are ``sou_sync`` instances. The
+fabric end alone decides that both domains are in reset: it sees the core
+reset through a synchronizer, and at an ``hclk`` edge where ``hresetn`` is
+low and the synchronized core reset is high it raises a clear request. The
+core end takes that request through a synchronizer and holds its end in
+reset while it sees it, and the fabric end holds its own end in reset, with
+no new request, from the decision until it has seen the core end take the
+request and leave its reset again. Both ends are thus reset for every
+decision and for no other, whatever the overlap and the order of release,
+and one reset alone cannot leave the request and acknowledge toggles out of
+step. Resets that overlap for at least 4 ``hclk`` cycles always count as
+together. A shorter overlap, or a fabric reset that begins within 3 ``hclk``
+cycles after the core reset ends, counts either as together or as two resets
+alone. No request leaves the fabric end at an ``hclk`` edge where ``hresetn``
+is low. The core end answers every request that arrives during core reset or
+the clear after it with an error flag, and the fabric side returns ERROR. What each
 reset alone does at the ports is listed in ``doc/interface.rst``, Resets.
 
 Units

@@ -131,11 +131,21 @@ Besides the model, every run checks these rules in every cycle:
        pending after odd and even access counts. A register access, a
        producer write and a sideband request in the first cycle after the
        reset. A core reset with ``test_mode`` high. Both resets together after
-       an odd access count.
+       an odd access count. Then 42 trials of resets that overlap for less
+       than 4 ``hclk`` cycles (review row L3): 13 overlaps with the fabric
+       reset released first, 6 with the core reset released first and both
+       resets falling in one ``hclk`` cycle during a read's data phase, each
+       after an odd and an even count since a reset of the handshake, with an
+       access in the first ``hclk`` cycle after the resets that must get
+       ERROR, and a ``TBL_SEL`` write and read after the clear.
    * - ``fabric_reset``
      - The fabric reset alone, six times in mid-traffic, after odd and even
        access counts and with an access pending, with transfers in the first,
-       second and third cycle after it. Core traffic goes on.
+       second and third cycle after it. Core traffic goes on. Then a ``SIZE``
+       write whose address phase is taken behind a ``HEAD`` read's wait
+       states, cut by a fabric reset of one, two and three edges before the
+       master drives its data (review row L10); ``SIZE`` must then read its
+       old or its written value.
 
 At commit 2522db1 the sign-off bench check passed all twelve runs, and the
 ``sustained`` run printed ``FIGURE bytes_per_kcycle 64000``. The runs'

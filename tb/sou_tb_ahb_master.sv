@@ -60,6 +60,8 @@ module sou_tb_ahb_master (
   logic error_first_seen;
   int reset_edges;
   longint unsigned completed_ours;
+  int reset_after_tag;
+  int reset_after_cycles;
 
   initial begin
     hresetn = 1'b0;
@@ -84,6 +86,8 @@ module sou_tb_ahb_master (
     gap_left = -1;
     error_first_seen = 1'b0;
     completed_ours = 0;
+    reset_after_tag = 0;
+    reset_after_cycles = 0;
   end
 
   function automatic string kind(request_t item);
@@ -126,6 +130,12 @@ module sou_tb_ahb_master (
     logic accept;
     logic resetting;
     hclk_cycle++;
+
+    // A reset asked for at the end of a transfer begins at the edge that ends its data phase
+    if (hresetn && reset_after_tag != 0 && data_valid && data_item.tag == reset_after_tag && hready) begin
+      reset_cycles = reset_after_cycles;
+      reset_after_tag = 0;
+    end
 
     // The reset is driven from this edge, so the slave still takes this edge's transfers
     resetting = reset_cycles > 0;
@@ -190,7 +200,11 @@ module sou_tb_ahb_master (
             data_valid = 1'b1;
             data_first = 1'b1;
             data_cycles = 0;
-            hwdata <= address_item.wdata;
+
+            // A master in reset drives no new data, so HWDATA keeps the last transfer's
+            if (!resetting) begin
+              hwdata <= address_item.wdata;
+            end
           end else begin
             finish_item(address_item, 1, 1'b0, '0, 0);
           end
@@ -269,6 +283,17 @@ module sou_tb_ahb_master (
 
   function automatic void fabric_reset(int cycles);
     reset_cycles = cycles;
+  endfunction
+
+  // Drive hresetn low over the given number of edges from the edge that ends the data
+  // phase of the transfer with this tag, before the master drives the next transfer's data
+  function automatic void fabric_reset_after(int tag, int cycles);
+    reset_after_tag = tag;
+    reset_after_cycles = cycles;
+  endfunction
+
+  function automatic bit in_data_phase(int tag);
+    return data_valid && data_item.tag == tag;
   endfunction
 
   function automatic bit in_reset();

@@ -1315,7 +1315,7 @@
     int tag_during;
     int tag_after;
     write_t w;
-    watchdog_limit = 45000;
+    watchdog_limit = 70000;
     start_up();
     program_all(32'h0001_0000, 32'h0001_0000);
     write_ok(REG_CTRL, 32'h1);
@@ -1438,6 +1438,121 @@
     check_known(REG_TBL_SEL);
     check_known(REG_CTRL);
 
+    // Resets that overlap for less than 4 hclk cycles, in both release orders, after odd and
+    // even access counts since the handshake was last reset. Both ends of the handshake
+    // must take the same decision: an access offered in the first hclk cycle after each
+    // reset ends reaches the core in its reset or clear and gets ERROR, and every later
+    // access gets its own answer.
+    // Each kind of trial runs with an odd and an even count: 13 overlaps with the fabric
+    // reset released first, 6 with the core reset released first, then twice both resets
+    // falling in one hclk cycle. core_reset_assert and core_reset_release add 0.05 to
+    // 0.95 ns to the times below.
+    for (int trial = 0; trial < 42; trial++) begin
+      real overlap_ns;
+      real rise_ns;
+      bit fabric_first;
+      int parity;
+      int kind;
+      int tags [$];
+      longint unsigned base_count;
+      logic [31:0] value;
+      parity = trial % 2;
+      kind = trial / 2;
+      fabric_first = kind < 13;
+      if (kind < 10) begin
+        overlap_ns = 0.3 + 0.4 * real'(kind);
+      end else if (kind < 13) begin
+        overlap_ns = 5.0 + 2.0 * real'(kind - 10);
+      end else if (kind < 17) begin
+        overlap_ns = 0.5 + 1.0 * real'(kind - 13);
+      end else begin
+        overlap_ns = 5.3 + 2.0 * real'(kind - 17);
+      end
+
+      // Both resets long together, so that the handshake is reset, then an odd or even count
+      set_phase($sformatf("short overlap %0d: handshake reset", trial));
+      core_reset_assert();
+      u_ahb.fabric_reset(6);
+      hclk_cycles(8);
+      core_reset_release();
+      while (u_ahb.in_reset()) begin
+        hclk_cycles(1);
+      end
+      base_count = u_ahb.completed_ours;
+      tags.delete();
+      for (int i = 0; i < 1 + parity; i++) begin
+        tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+      end
+      foreach (tags[i]) begin
+        wait_access(tags[i]);
+      end
+      if (u_ahb.completed_ours - base_count != longint'(1 + parity)) begin
+        tb_error($sformatf("short overlap %0d: %0d accesses completed for %0d", trial,
+                           u_ahb.completed_ours - base_count, 1 + parity));
+      end
+      hclk_cycles(2);
+
+      tags.delete();
+      if (kind >= 19) begin
+        // Both resets fall in one hclk cycle while a read is in its data phase; hresetn
+        // is low over one edge and core_rst_n for 6 core cycles
+        set_phase($sformatf("short overlap %0d: both fall in one cycle, %s", trial,
+                            parity ? "even count" : "odd count"));
+        tags.push_back(u_ahb.post(1'b0, REG_TBL_LO, '0));
+        while (!u_ahb.in_data_phase(tags[0])) begin
+          hclk_cycles(1);
+        end
+        u_ahb.fabric_reset(1);
+        tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+        @(posedge hclk);
+        core_reset_assert();
+        cycles(6);
+        core_reset_release();
+        tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+        tags.delete(0);
+      end else if (fabric_first) begin
+        // core_rst_n falls overlap_ns before hresetn rises and rises after it
+        set_phase($sformatf("short overlap %0d: %.1f ns, fabric reset released first, %s", trial,
+                            overlap_ns, parity ? "even count" : "odd count"));
+        u_ahb.fabric_reset(5);
+        tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+        @(posedge hclk);
+        rise_ns = $realtime + 5.0 * hclk_period_ns;
+        #(rise_ns - overlap_ns - 0.5 - $realtime);
+        core_reset_assert();
+        cycles(int'(overlap_ns / core_period_ns) + 4 + rng.below(4));
+        core_reset_release();
+        tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+      end else begin
+        // hresetn falls while core_rst_n is low and rises after it; core_rst_n rises
+        // overlap_ns after hresetn falls
+        set_phase($sformatf("short overlap %0d: %.1f ns, core reset released first, %s", trial,
+                            overlap_ns, parity ? "even count" : "odd count"));
+        core_reset_assert();
+        cycles(5);
+        @(negedge hclk);
+        u_ahb.fabric_reset(5);
+        tags.push_back(u_ahb.post(1'b0, REG_ID, '0));
+        @(posedge hclk);
+        #(overlap_ns - 0.5);
+        core_reset_release();
+      end
+
+      // Every access offered after the resets reaches the core in its reset or clear
+      foreach (tags[i]) begin
+        wait_access(tags[i]);
+        if (u_ahb.state(tags[i]) != 1 || !u_ahb.response(tags[i])) begin
+          tb_error($sformatf("short overlap %0d: access %0d after the resets %s", trial, i,
+                             u_ahb.state(tags[i]) != 1 ? "was lost" : "returned OKAY during the core's reset or clear"));
+        end
+      end
+      wait_clear();
+      value = 32'(rng.next()) & 32'h1FF;
+      write_ok(REG_TBL_SEL, value);
+      read_check(REG_TBL_SEL, value, '1, $sformatf("TBL_SEL after short overlap %0d", trial));
+      check_known(REG_ID);
+    end
+
     set_phase("fourth job");
     program_all(32'h0001_0000, 32'h0001_0000);
     write_ok(REG_CTRL, 32'h1);
@@ -1517,6 +1632,41 @@
       end
       tbl_sel_shadow = value[8:0];
       cycles(100 + rng.below(200));
+    end
+
+    // A write whose address phase is taken behind a read's wait states, cut by a fabric
+    // reset that begins before the master drives the write's data, with HWDATA still
+    // carrying the read's. The write may be performed or not, so SIZE reads the value it
+    // held or the value written, never what HWDATA carried in reset.
+    for (int edges = 1; edges <= 3; edges++) begin
+      logic [31:0] stale;
+      logic [31:0] size_read;
+      logic resp;
+      int read_tag;
+      int write_tag;
+      set_phase($sformatf("write cut by a fabric reset of %0d edges", edges));
+      write_ok(stream_register(1, SIZE), 32'h4000_0000);
+      stale = 32'hBAD0_0052 + 32'h100 * 32'(edges);
+      read_tag = u_ahb.post(1'b0, stream_register(2, HEAD), stale);
+      write_tag = u_ahb.post(1'b1, stream_register(1, SIZE), 32'h0001_0004);
+      u_ahb.fabric_reset_after(read_tag, edges);
+      wait_access(write_tag);
+      if (u_ahb.state(read_tag) != 1 || u_ahb.response(read_tag)) begin
+        tb_error($sformatf("HEAD read before the cut write did not complete with OKAY (state %0d)",
+                           u_ahb.state(read_tag)));
+      end
+      if (u_ahb.state(write_tag) != 2) begin
+        tb_error("the SIZE write was not cut by the fabric reset");
+      end
+      for (int i = 0; i < 2; i++) begin
+        reg_read(stream_register(1, SIZE), size_read, resp);
+        if (resp || (size_read != 32'h4000_0000 && size_read != 32'h0001_0004)) begin
+          tb_error($sformatf("SIZE read %0d after a write cut by a fabric reset of %0d edges: %h %s",
+                             i, edges, size_read, resp ? "ERROR" : "OKAY"));
+        end
+      end
+      write_ok(stream_register(1, SIZE), 32'h0001_0000);
+      cycles(50 + rng.below(100));
     end
     check_known(REG_CTRL);
     final_checks();
