@@ -497,12 +497,14 @@ eco-patch: $(ECO_PATCH)
 # simulation words alone, and in run eco-9 it left the register file's read
 # data different from the changed RTL in states that no word held, which the
 # paired equivalence proof found; every changed endpoint is grafted instead,
-# on cuts that the solver proves.
+# on cuts that the solver proves. The points take up to four rounds, each
+# with the counterexamples that the comparison found on the round before
+# (runs/eco_stage.rst, eco-17 and eco-18).
 $(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(NETLIST) scripts/eco_patch.py scripts/eco_points.py
 	@mkdir -p $(dir $@)
 	@rm -f $(ECO)/patch/eco_patch.cache
 	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-synth $(NETLIST) --eco $(ECO_NETLIST) \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out --points --no-rewiring \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-port scan_out --points --point-rounds 4 --no-rewiring \
 	  --patch $@ --report $(ECO)/patch/eco_patch.rpt
 
 eco: $(ECO_FLOW)/6_final.odb

@@ -929,6 +929,8 @@ def main():
     parser.add_argument("--points", action="store_true",
                         help="rectify first at the named nets that the changed RTL keeps (scripts/eco_points.py)")
     parser.add_argument("--point-cone", type=int, default=20000)
+    parser.add_argument("--point-rounds", type=int, default=1,
+                        help="rounds of the points, each with the counterexamples of the round before")
     parser.add_argument("--ignore-port", action="append", default=[],
                         help="output port left out of the comparison, such as the scan outputs")
     arguments = parser.parse_args()
@@ -1165,11 +1167,21 @@ def main():
     # comparison again on the base with the points' gates
     point_patch = None
     if arguments.points:
-        result = eco_points.rectify(arguments, graph, base, eco, synth, base_netlist, eco_netlist, base_nodes,
-                                    ignored, evaluate, parse_function, Rewiring, CONST0, CONST1)
-        if result is not None:
+        # The points' loads move by the simulation words alone, so a move can
+        # be wrong in states that no word holds; the comparison on the base
+        # with the points finds such states as counterexamples. Each round
+        # adds those counterexamples to the words and decides the moves again
+        # from the base without points, and the round whose base with points
+        # leaves the fewest changed endpoints is kept.
+        original = (base, base_netlist, base_nodes)
+        best = None
+        for point_round in range(1, arguments.point_rounds + 1):
+            round_base, round_netlist, round_nodes = original
+            result = eco_points.rectify(arguments, graph, round_base, eco, synth, round_netlist, eco_netlist,
+                                        round_nodes, ignored, evaluate, parse_function, Rewiring, CONST0, CONST1)
+            if result is None:
+                break
             point_netlist, point_inserted, point_moves, point_summary = result
-            point_patch = (point_inserted, point_moves, point_summary)
             eco_nodes = set(eco.node_of.values())
             eco_by_signature = defaultdict(list)
             for node in sorted(eco_nodes):
@@ -1183,14 +1195,25 @@ def main():
                 return merge_into(node, eco_by_signature.get(graph.signature[node], []), arguments.candidates)
 
             calls = prover.calls
-            base = Design(point_netlist, cells, graph, "base with points")
-            base.build(merge_points)
-            base_netlist = point_netlist
-            base_nodes = set(base.node_of.values())
-            reference_nodes |= base_nodes
+            point_design = Design(point_netlist, cells, graph, "base with points")
+            point_design.build(merge_points)
+            point_nodes = set(point_design.node_of.values())
+            reference_nodes |= point_nodes
             log(f"base with points read: {prover.calls - calls} solver calls")
             point_digest = hashlib.sha256(repr((point_inserted, point_moves)).encode()).hexdigest()[:16]
-            changed, unknown, vectors, removed = compare_endpoints(base, f"endpoints_points_{point_digest}")
+            outcome = compare_endpoints(point_design, f"endpoints_points_{point_digest}")
+            found = sum(1 for reason in outcome[0].values() if reason == "counterexample")
+            log(f"points round {point_round}: {len(outcome[0])} endpoints change, {found} of them only by a "
+                f"counterexample")
+            if best is None or len(outcome[0]) < len(best[0][0]):
+                best = (outcome, point_design, point_netlist, point_nodes,
+                        (point_inserted, point_moves, point_summary), point_round)
+            if found == 0:
+                break
+        if best is not None:
+            outcome, base, base_netlist, base_nodes, point_patch, kept_round = best
+            changed, unknown, vectors, removed = outcome
+            log(f"points: round {kept_round} kept, {len(changed)} endpoints change")
 
     # Base nets of each function; a graft reads the first net of its function
     # in the base's own order, which no later net feeds
