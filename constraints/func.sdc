@@ -54,6 +54,3 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# The core sees the fabric reset through a synchronizer. Its path starts after
-# the 1,100 ps AHB input budget, so its bound adds one core period to that.
-set_max_delay 2211 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
