@@ -421,10 +421,17 @@ set placed_insts [concat $eco_new_insts $eco_ties]
 foreach inst $placed_insts {
   set eco_point($inst) ""
 }
+# The output net counts as often as the cell has input nets: the new cell
+# drives it alone, with a small drive, while a base cell drives each input
+# net. With each net counted once, a grafted AO32 whose register lay west
+# and four of whose five inputs came from the east stood 64 um from that
+# register, and its output wire (20.6 fF) made the worst path of eco-18.
 for {set round 0} {$round < $eco(place_rounds)} {incr round} {
   foreach inst $placed_insts {
     set xs {}
     set ys {}
+    set output_boxes {}
+    set inputs 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {CLOCK SCAN}} {
@@ -433,6 +440,18 @@ for {set round 0} {$round < $eco(place_rounds)} {incr round} {
       set box [eco_net_box $net $inst]
       if {$box ne ""} {
         lassign $box x0 y0 x1 y1
+        if {[$iterm isOutputSignal]} {
+          lappend output_boxes $box
+        } else {
+          incr inputs
+          lappend xs $x0 $x1
+          lappend ys $y0 $y1
+        }
+      }
+    }
+    foreach box $output_boxes {
+      lassign $box x0 y0 x1 y1
+      for {set count 0} {$count < max(1, $inputs)} {incr count} {
         lappend xs $x0 $x1
         lappend ys $y0 $y1
       }
