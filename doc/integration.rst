@@ -11,9 +11,11 @@ in the chip, and how to rebuild each view. What the block does at its ports
 and registers is specified in ``doc/interface.rst``.
 
 Every figure below names the run that gave it. Runs are listed in
-``runs/runs.rst`` and recorded in ``runs/``. Figures from the closing base
-layout come from run ``flow-13`` and from the views built on that layout
-(``runs/handoff_views.rst``).
+``runs/runs.rst`` and recorded in ``runs/``. The clock figures come from
+the base layout with the register handshake mend, run ``flow-15``; the
+pin, view and port figures from earlier base layouts (``flow-13`` and
+``flow-14``), whose outline, pins and tree settings flow-15 keeps, and from
+the views built on them (``runs/handoff_views.rst``).
 
 Outline and pins
 ----------------
@@ -153,27 +155,27 @@ which the Liberty models also carry as clock tree path tables.
      - Run
    * - ``core_clk``
      - SS
-     - 339.6 / 350.0 / 365.8
-     - 26.2 ps
-     - ``flow-14`` (rel-10), ``runs/signoff_whole_37b6540.rst``
+     - 349.3 / 360.7 / 375.3
+     - 26.0 ps
+     - ``flow-15``, ``runs/signoff_whole_a14350b.rst``
    * - ``core_clk``
      - FF
-     - 217.6 / 226.4 / 241.4
-     - 23.8 ps
-     - ``flow-14``
+     - 221.0 / 232.8 / 252.1
+     - 31.1 ps
+     - ``flow-15``
    * - ``hclk``
      - SS
-     - 150.6 / 151.5 / 152.7
-     - 2.1 ps
-     - ``flow-14``, ``build/flow/reports/final_clock.rpt``
+     - 138.2 / 139.6 / 142.0
+     - 3.8 ps
+     - ``flow-15``, ``build/flow/reports/final_clock.rpt``
    * - ``hclk``
      - FF
-     - 95.7 / 96.9 / 98.3
-     - 2.5 ps
-     - ``flow-14``
+     - 89.9 / 90.5 / 93.2
+     - 3.4 ps
+     - ``flow-15``
 
-The SRAMs are clocked ahead of the registers on purpose (285.4 to 336.3 ps
-at SS on ``flow-14``), as ``flow/README.rst``, Clock tree, describes.
+The SRAMs are clocked ahead of the registers on purpose (295.7 to 339.1 ps
+at SS on ``flow-15``), as ``flow/README.rst``, Clock tree, describes.
 
 Resets and their order
 ----------------------
@@ -259,8 +261,8 @@ Scan and test mode
 ------------------
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
-to 14 shift on ``core_clk`` and chain 15 on ``hclk``. On ``flow-13`` the
-core chains hold 1,909 or 1,910 flops each and chain 15 holds 134
+to 14 shift on ``core_clk`` and chain 15 on ``hclk``. On ``flow-15`` the
+core chains hold 1,910 or 1,911 flops each and chain 15 holds 137
 (``build/flow/reports/scan_chains.rpt``). Every stage is an ASAP7 SDFH flop,
 whose output inverts, so a chain of odd length returns its input inverted
 (``doc/verification.rst``, Scan shift simulation).
@@ -389,21 +391,28 @@ Note these points when you use the views:
 Known misses
 ------------
 
-* No check of the sign-off command is open: both levels have SIGNOFF PASS
-  (base rel-10 and rel-11, next stepping rel-12), and ``signoff/pending`` is
-  empty.
-* Release 1.0 is not made: both levels pass the release bars (runs rel-11
-  and rel-13, ``runs/signoff_release_base_10430fa.rst`` and
-  ``runs/signoff_release_eco_5e3a965.rst``), but no whole ``make signoff``
-  on a release commit is recorded and no tag is set.
-* The block holds 140,073 standard cells as routed (140,332 in the next
-  stepping), against the plan's 50,000 (``doc/specification.rst``, Size).
+* The next stepping is not signed off on the mended base: its ECO stage
+  (eco-19) misses setup by 27.4 ps at SS on its own extraction, and no
+  sign-off command has run on it (``signoff/pending``). The next stepping's
+  figures that a sign-off gave (rel-12, rel-13) are of the ECO on the base
+  before the register handshake mend.
+* Release 1.0 is not made: the mend changes the RTL of both levels, so the
+  release runs rel-11 and rel-13 no longer stand for the release, and no
+  whole ``make signoff`` on a release commit is recorded and no tag is set.
+* The block holds 137,019 standard cells as routed (137,249 in the next
+  stepping's ECO stage), against the plan's 50,000 (``doc/specification.rst``,
+  Size).
+* Register skew of ``core_clk`` at FF is 31.1 ps on flow-15, over the 30 ps
+  that the target sets at SS, where it is 26.0 ps.
 * Paths through the SRAMs and the IR drop rest on typical-only or assumed
   SRAM views and are estimates.
-* The sign-off's ``rtl`` check leaves 55 of 91,690 compare points of the base,
+* The sign-off's ``rtl`` check leaves 63 of 91,699 compare points of the base,
   the bits of ``region_product_q``, on random cycles; the project's own
   equivalence job proves the synthesized netlist in full.
 * The views' SPEF comes from the router's extraction, which read 7% more
   capacitance than the sign-off's on an earlier base layout; that comparison
-  was not repeated on the current layouts (``runs/handoff_views.rst``).
+  was not repeated on later layouts (``runs/handoff_views.rst``).
+* The hand-off views and reports (``runs/handoff_views.rst``) were built on
+  the layouts before the register handshake mend (flow-14 and eco-16), and
+  not again on flow-15.
 

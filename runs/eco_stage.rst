@@ -974,3 +974,75 @@ into ``build/eco/try1`` before it gave the same DEF:
 The ``[frozen]`` table of ``signoff/kalymnos_sou_eco.toml`` now lists the 31
 base cells that this run moved, from its ``reports/eco_changes.rpt``. The
 sign-off of eco-16 is recorded in the run records named in ``runs/runs.rst``.
+
+
+The ECO on the mended base (runs eco-17 to eco-19)
+--------------------------------------------------
+
+The register handshake mend (commit 326eebe, review rows L3 and L10) changes
+the RTL that both steppings share, so the base was laid out again (flow-15,
+DEF sha256 ``4fcb65fb...``, 92,780 synthesized cells) and the next
+stepping's synthesis (92,149 cells) and patch were made again on it. Each
+run below is ``make eco`` in the work tree at the commit named, with the
+patch script run by hand into a folder of its own where only its options
+changed; the slack is the stage's own, setup at SS and hold at FF on its
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - What changed
+     - Result
+   * - eco-17
+     - none (commit 167cf91): the patch of eco-14 to eco-16 on the new base
+     - points: 36 of 36 rectified, 41 endpoints left with 6,088 mismatching
+       words; the comparison on the base with the points then found 437
+       endpoints that differ only under the solver's counterexamples (154,
+       128 and 155 in streams 0, 1 and 3, none in stream 2), all grafted:
+       1,470 instances in the patch, and the stage stopped at its limit
+       with 1,571 cells added or moved
+   * - (patch only)
+     - the solver's endpoint cone 20,000 in place of 3,000, by hand
+       (``build/eco/patch_cone``)
+     - 657 instances; stream 2 now failed (165 endpoints) and the others
+       passed, so which stream fails follows the words that the first
+       comparison's counterexamples add, not the cone
+   * - (patch only)
+     - rewiring inside the base logic allowed, by hand
+       (``build/eco/patch_rewire``)
+     - 1,227 instances
+   * - eco-18
+     - the points in up to four rounds, each from the base without points
+       with every counterexample of the round before added to the words,
+       keeping the round with the fewest changed endpoints (commit d5ef078,
+       ``--point-rounds 4`` in ``make eco-patch``)
+     - round 1: 635 endpoints change, 437 only by a counterexample; round 3:
+       203 change, none only by a counterexample. 121 instances in the
+       patch, 41 base pins reconnected. The stage: 229 added and 18 moved
+       (247), setup -42.0 ps (TNS -2,236 ps), hold +5.5 ps, 17 pins over a
+       slew or capacitance limit. The worst path ends in the grafted AO32x2
+       ``u_commit.eco_32``, placed 64 um from the register
+       ``retired_bytes_q[5]`` that it drives over 20.6 fF, since four of its
+       five inputs come from the east
+   * - eco-19
+     - the output net of a new cell counts once for each of its input nets
+       when the cell is placed (commit dc8590c, ``flow/eco.tcl``)
+     - 230 added and 32 moved (**262** of 300), 158 resized, 1,039 nets
+       rerouted; no pin over a limit; setup **-27.4 ps** (TNS -2,147 ps),
+       hold +5.5 ps; DEF sha256 ``04274f13...``
+
+The worst path of eco-19 runs from ``u_commit.freeze_q`` through the window
+read of stream 0 and the head size's copy (an OA21x2 driving 39 fF at a
+219 ps slew into two INVx13 that setup repair chose) to the point gate
+``u_commit.eco_pt_6_0`` (44 ps), the pair-size adder, the point
+``eco_pt_3_1`` and the commit queue's count into ``queue_count_q[2]``. The
+stage's two sizing rounds read -25.2 and -27.2 ps and stopped, and the
+threshold pass took its first batch back. On flow-14 the same patch met
+setup by +10.6 ps, since its points lay on paths with more slack. No
+sign-off command has run on eco-19, and the next stepping is not signed off
+on the mended base (``signoff/pending``). The ``[frozen]`` table of
+``signoff/kalymnos_sou_eco.toml`` lists the 32 base cells that eco-19
+moved. eco-19's equivalence, scan shift and four-state runs are given in
+``runs/signoff_whole_a14350b.rst``.

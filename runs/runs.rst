@@ -438,7 +438,61 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 140,332
      - 47,636
-
+   * - flow-15
+     - 2026-12-23
+     - 167cf91
+     - 6_final, GDS (base with the register handshake mend; DEF sha256 4fcb65fb..., rebuilt byte for byte on a clean clone)
+     - +21.3
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 137,019
+     - 47,455
+   * - rel-14
+     - 2026-12-23
+     - 167cf91
+     - whole signoff --record of the base (flow-15): 27 checks pass, exceptions fails (a bound that matches no path)
+     - +30.3
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 137,019
+     - 47,455
+   * - eco-17
+     - 2026-12-23
+     - 167cf91
+     - ECO on flow-15: patch of 1,470 instances, stopped at the limit (1,571 added or moved)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-18
+     - 2026-12-23
+     - d5ef078
+     - ECO on flow-15, points in rounds, GDS; 247 added or moved, 17 pins over a limit
+     - -42.0
+     - -2,236
+     - +5.5
+     - -
+     - 0
+     - 137,248
+     - 47,484
+   * - eco-19
+     - 2026-12-23
+     - dc8590c
+     - ECO on flow-15, output net weighted in placement, GDS (DEF sha256 04274f13...); 262 added or moved
+     - -27.4
+     - -2,147
+     - +5.5
+     - -
+     - 0
+     - 137,249
+     - 47,485
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
 of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
@@ -476,3 +530,10 @@ command's own slack: rel-10 is the whole run of 37b6540
 (``signoff_release_base_10430fa.rst``); the sign-off of eco-16 is run
 rel-12 (``signoff_whole_eco16.rst``). Cells of flow-14 and later count the
 DEF's components without taps, fillers, decap cells and macros.
+
+Flow-15 is the base of the register handshake mend (review rows L3 and L10),
+on the 92,780-cell netlist; rel-14 is its whole sign-off and rel-15 the one
+after the bound that matched no path was taken out of the constraints (both
+in ``signoff_whole_a14350b.rst``, with the project's checks of flow-15).
+Runs eco-17 to eco-19 are in ``eco_stage.rst`` (section "The ECO on the
+mended base"); their slack is the stage's own.

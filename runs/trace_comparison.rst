@@ -229,3 +229,47 @@ in each case:
 The second work tree, its edited reference file and the temporary patch were
 not committed. The comparison runs the simulator without delays, so it says
 nothing about the netlists, which the sign-off equivalence checks cover.
+
+
+Register handshake mend (review rows L3 and L10)
+------------------------------------------------
+
+Commit 326eebe mends the register handshake: no request leaves the fabric
+side at an ``hclk`` edge where ``hresetn`` is low, and the fabric end alone
+decides that both domains are in reset, with both ends acting on that one
+decision. The reference takes the mend as
+``tests/cases/trace/register_handshake_reset.patch``, the mend's own diff
+(the reference's ``sou_cdc_handshake.sv`` and ``sou_ahb_slave.sv`` equal the
+RTL's before it), applied after the two earlier patches. The testbench is
+that of commit 167cf91, with the 42 short-overlap trials in ``core_reset``
+and the three cut writes in ``fabric_reset``.
+
+With the patch, ``scripts/trace_compare.sh`` on the work tree of 167cf91:
+
+::
+
+   trace: match test=smoke (2552 cycles)
+   trace: match test=sustained (7673 cycles)
+   trace: match test=random (4773 cycles)
+   trace: match test=wrap (10884 cycles)
+   trace: match test=contexts (10421 cycles)
+   trace: match test=stall (4572 cycles)
+   trace: match test=preempt (17781 cycles)
+   trace: match test=preempt_stall (22592 cycles)
+   trace: match test=axi_errors (21271 cycles)
+   trace: match test=registers (14435 cycles)
+   trace: match test=core_reset (33418 cycles)
+   trace: match test=fabric_reset (3535 cycles)
+   trace: match test=stall_flush (3440 cycles)
+   trace: match test=stall_idle_flush (1253 cycles)
+   trace: reference 2522db168e9a577da49512c34f682e7da5fb50a4, patches applied: 3, 14 of 14 workloads compared
+   trace: 14 passed, 0 failed
+
+Without it (a clean clone of 167cf91 whose ``tests/trace_reference`` lists
+the two earlier patches only), all 14 runs differ, each first at lines 42
+to 48 of its trace, in the start-up: after both resets together the fabric
+end now holds its first request until the core end has taken the clear and
+left it again, so the first register access of every run has more wait
+states. The run printed ``trace: 0 passed, 14 failed``. The clone and its
+edited reference file were not committed.
+

@@ -23,14 +23,15 @@ gds = "build/eco/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_commit.g_stream*.u_loop.overflow_q*", "_13608_", "_13609_", "u_commit._16794_",
-          "u_commit._18553_", "u_commit._22191_", "u_commit._22758_", "u_commit._23660_",
-          "u_commit._24219_", "rebuffer10936", "rebuffer18407", "rebuffer18413", "rebuffer19090",
-          "rebuffer24601", "rebuffer24606", "rebuffer24982", "rebuffer25582", "rebuffer26142",
-          "rebuffer26292", "remap28205", "remap28814", "remap28870", "remap28881", "rebuffer30237",
-          "rebuffer30276", "remap30523", "rebuffer51246", "rebuffer51336", "rebuffer51340",
-          "remap51401", "remap51484", "remap51533"]
-reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves and the 31 base cells that setup repair resized and the legalizer moved, listed from the stage's reports/eco_changes.rpt, all within the 300 instances that the statement of work allows"
+except = ["u_commit.g_stream*.u_loop.overflow_q*", "u_commit._16203_", "u_commit._17647_",
+          "u_commit._21698_", "u_commit._21711_", "u_commit._23158_", "u_commit._23742_",
+          "u_window0._06087_", "u_window0._06676_", "u_window0._06717_", "rebuffer1672",
+          "rebuffer4315", "rebuffer11149", "rebuffer11499", "rebuffer17528", "rebuffer17613",
+          "rebuffer18279", "rebuffer18707", "load_slew22749", "rebuffer25072", "rebuffer25076",
+          "rebuffer25096", "rebuffer25949", "rebuffer25950", "rebuffer25951", "rebuffer25984",
+          "rebuffer25986", "rebuffer26080", "remap28660", "rebuffer29099", "remap29957",
+          "rebuffer48150", "rebuffer48182"]
+reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves and the 32 base cells that setup repair resized and the legalizer moved in run eco-19, listed from the stage's reports/eco_changes.rpt, all within the 300 instances that the statement of work allows"
 
 # Instances added or moved by the ECO, by the statement of work
 [[goal]]
