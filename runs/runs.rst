@@ -493,6 +493,17 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 137,249
      - 47,485
+   * - eco-20
+     - 2026-12-23
+     - dc8590c + work tree
+     - ECO on flow-15, point gates as NOR2 and NAND2 (not kept); 283 added or moved
+     - -32.4
+     - -2,425
+     - +5.5
+     - -
+     - 0
+     - 137,252
+     - 47,486
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
 of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
@@ -535,5 +546,5 @@ Flow-15 is the base of the register handshake mend (review rows L3 and L10),
 on the 92,780-cell netlist; rel-14 is its whole sign-off and rel-15 the one
 after the bound that matched no path was taken out of the constraints (both
 in ``signoff_whole_a14350b.rst``, with the project's checks of flow-15).
-Runs eco-17 to eco-19 are in ``eco_stage.rst`` (section "The ECO on the
+Runs eco-17 to eco-20 are in ``eco_stage.rst`` (section "The ECO on the
 mended base"); their slack is the stage's own.
