@@ -517,6 +517,28 @@ foreach line [split $chain_text \n] {
   set previous $line
 }
 set chain_end($previous) 1
+# Whether a flop's output reaches its next chain stage by a scan path alone:
+# an SI pin, a buffer that reaches SI pins alone, or the scan_out port. Where
+# the next stage reads it through a buffer that logic shares, the new flop
+# could not take that link, and would hang off the chain as a stub (run
+# eco-19, chain 3 behind the flag of stream 2), so such a flop is no
+# neighbour.
+proc eco_chain_link {inst} {
+  set link [[$inst findITerm QN] getNet]
+  if {$link eq "NULL"} {
+    return 0
+  }
+  if {[llength [$link getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$link getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm isInputSignal] && [eco_scan_load $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach register $eco_registers {
   set name [$register getName]
   lassign [$register getLocation] x y
@@ -526,7 +548,7 @@ foreach register $eco_registers {
   foreach candidate_name $eco_neighbours($name) {
     set candidate [$block findInst $candidate_name]
     if {$candidate eq "NULL" || ![string match SDFH* [[$candidate getMaster] getName]]
-        || [info exists chain_end($candidate_name)]} {
+        || [info exists chain_end($candidate_name)] || ![eco_chain_link $candidate]} {
       continue
     }
     # A neighbour behind a clock gate, however many tree buffers follow the
@@ -578,6 +600,9 @@ foreach register $eco_registers {
   if {$output eq "NULL"} {
     set output [eco_new_net ${name}_scan_QN]
     [$register findITerm QN] connect $output
+  }
+  if {[llength $chain_loads] + [llength $chain_ports] == 0} {
+    error "ECO: [$best getName] has no scan path to its next chain stage, so $name would hang off the chain"
   }
   foreach iterm $chain_loads {
     $iterm disconnect

@@ -504,6 +504,17 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 137,252
      - 47,486
+   * - eco-21
+     - 2026-12-23
+     - after 3f220a1
+     - ECO on flow-15, no stitch behind a flop whose chain link is shared with logic; stopped on 1 routing marker
+     - -29.8
+     - -2,995
+     - +5.5
+     - -
+     - 1
+     - 137,248
+     - 47,485
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
 of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
@@ -546,5 +557,5 @@ Flow-15 is the base of the register handshake mend (review rows L3 and L10),
 on the 92,780-cell netlist; rel-14 is its whole sign-off and rel-15 the one
 after the bound that matched no path was taken out of the constraints (both
 in ``signoff_whole_a14350b.rst``, with the project's checks of flow-15).
-Runs eco-17 to eco-20 are in ``eco_stage.rst`` (section "The ECO on the
+Runs eco-17 to eco-21 are in ``eco_stage.rst`` (section "The ECO on the
 mended base"); their slack is the stage's own.
