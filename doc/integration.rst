@@ -396,8 +396,8 @@ Known misses
   sign-off command has run on it (``signoff/pending``). The next stepping's
   figures that a sign-off gave (rel-12, rel-13) are of the ECO on the base
   before the register handshake mend. The scan shift of eco-19 fails in
-  chain 3, at the stage behind the new flag of stream 2
-  (``runs/eco_stage.rst``).
+  chain 3, where the new flag of stream 2 hangs off the chain; eco-21 mends
+  that and stops on one routing marker (``runs/eco_stage.rst``).
 * Release 1.0 is not made: the mend changes the RTL of both levels, so the
   release runs rel-11 and rel-13 no longer stand for the release, and no
   whole ``make signoff`` on a release commit is recorded and no tag is set.
