@@ -460,6 +460,17 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 137,019
      - 47,455
+   * - rel-15
+     - 2026-12-23
+     - a14350b
+     - whole signoff --record of the base (flow-15): SIGNOFF PASS, 28 checks
+     - +30.3
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 137,019
+     - 47,455
    * - eco-17
      - 2026-12-23
      - 167cf91

@@ -1,19 +1,19 @@
 name,figure,value
 kalymnos_sou,bench_bytes_per_kcycle,64000
 kalymnos_sou,bench_cycles,2552
-kalymnos_sou,cell_area_um2,21643.8
+kalymnos_sou,cell_area_um2,21495.8
 kalymnos_sou,core_area_um2,111564
 kalymnos_sou,die_area_um2,114550
-kalymnos_sou,excepted_endpoints,333
-kalymnos_sou,exceptions,16
-kalymnos_sou,hold_slack_ns,0.00446
-kalymnos_sou,max_delays_ns,15.822
+kalymnos_sou,excepted_endpoints,336
+kalymnos_sou,exceptions,15
+kalymnos_sou,hold_slack_ns,0.005337
+kalymnos_sou,max_delays_ns,13.611
 kalymnos_sou,period_ns,1.111
-kalymnos_sou,power_mw,120.644
-kalymnos_sou,setup_slack_ns,0.032139
-kalymnos_sou,synth_cells,94085
-kalymnos_sou,timed_endpoints,127258
-kalymnos_sou,wire_length_um,2.05578e+06
+kalymnos_sou,power_mw,120.438
+kalymnos_sou,setup_slack_ns,0.030327
+kalymnos_sou,synth_cells,92762
+kalymnos_sou,timed_endpoints,127270
+kalymnos_sou,wire_length_um,2.06062e+06
 kalymnos_sou_eco,bench_bytes_per_kcycle,64000
 kalymnos_sou_eco,bench_cycles,2552
 kalymnos_sou_eco,cell_area_um2,21676.6

@@ -16,7 +16,57 @@ whose input is the fabric end's ``clear_request`` register, so the fabric
 reset no longer enters the core domain. Commit a14350b takes the bound out.
 
 rel-15: the same command on a clean clone of a14350b, after ``make finish``
-there, from 13:55 UTC. Its result is given below.
+there (DEF sha256 ``4fcb65fb...`` again), from 13:53 UTC. **SIGNOFF PASS
+for kalymnos_sou**: 28 checks pass, setup +30.3 ps at SS and hold +5.3 ps at
+FF by the sign-off's timing, 15 exceptions. The run wrote its 15 figures to
+``runs/signoff.csv`` in place of rel-10's (``record`` N/A); the file is
+committed with this record.
+
+rel-15, the sign-off command
+----------------------------
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 30 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  design       14 of 14 items passed, 118 s
+   PASS  bench        16 of 16 items passed, 119 s
+   PASS  crossings    7 of 7 items passed, 145 s
+   PASS  coverage     3 of 3 items passed, 153 s
+   PASS  grid         7 of 7 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 168 s
+   PASS  lvs          7 of 7 items passed, 449 s
+   PASS  parasitics   3 of 3 items passed, 774 s
+   PASS  macros       15 of 15 items passed, 774 s
+   PASS  electrical   13 of 13 items passed, 774 s
+   PASS  slack        39 of 39 items passed, 776 s
+   PASS  corners      11 of 11 items passed, 776 s
+   PASS  gatesim      24 of 24 items passed, 814 s
+   PASS  power        4 of 4 items passed, 1030 s
+   PASS  rtl          7 of 7 items passed, 1274 s
+   PASS  ir           2 of 2 items passed, 1582 s
+   PASS  drc          3 of 3 items passed, 2228 s
+   PASS  routing      6 of 6 items passed, 2272 s
+   PASS  mutants      2 of 2 items passed, 2365 s
+   PASS  exceptions   3 of 3 items passed, 6122 s
+   PASS  constrained  19 of 19 items passed, 6122 s
+   PASS  clocks       16 of 16 items passed, 6122 s
+   PASS  sdc          21 of 21 items passed, 6128 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=2552 bench_bytes_per_kcycle=64000 synth_cells=92762 die_area_um2=1.1455e+05 core_area_um2=1.1156e+05 cell_area_um2=21496 wire_length_um=2.0606e+06 power_mw=120.44 period_ns=1.111 setup_slack_ns=0.030327 hold_slack_ns=0.005337 timed_endpoints=1.2727e+05 exceptions=15 excepted_endpoints=336 max_delays_ns=13.611
+   SIGNOFF PASS kalymnos_sou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Apart from the ``exceptions`` check (15 bounds, each matching paths) and
+the figures ``exceptions`` (15 for 16) and ``max_delays_ns`` (13.611 for
+15.822) that follow from it, its verdicts and figures equal rel-14's.
 
 rel-14, the sign-off command
 ----------------------------
