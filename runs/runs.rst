@@ -526,6 +526,7 @@ and placement and ran the rest of commit c07e332.
      - 1
      - 137,248
      - 47,485
+
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
 of flow-1, and flow-3), ``clock_skew_build.rst`` (flow-2) and ``channel_width.rst``
