@@ -11,6 +11,18 @@ set eco(tie_high) TIEHIx1_ASAP7_75t_L
 set eco(tie_share_distance) 20
 set eco(tie_share_loads) 8
 set eco(place_rounds) 30
+# Taps on the base's repeater trees: a new cell's input takes a copy of its
+# base net whose nearest pin is at least retap_gain um nearer; a copy of the
+# other polarity, through a new inverter, must be retap_inverter_gain um
+# nearer than the best copy of the same polarity; retap_inverters of them at
+# most; retap_family nets of a tree looked at; retap_rounds of taps and
+# placement
+set eco(retap_gain) 10
+set eco(retap_inverter_gain) 40
+set eco(retap_inverters) 12
+set eco(retap_inverter) INVx2_ASAP7_75t_L
+set eco(retap_family) 64
+set eco(retap_rounds) 2
 # Margins of the repair on extracted wires, as after routing in the route stage
 set eco(setup_margin) 15
 set eco(hold_margin) 0
@@ -21,6 +33,8 @@ set eco(max_changed) [setting_from_env ECO_MAX_CHANGED 300]
 set eco(setup_moves) size,swap,vt_swap
 # Rounds of repair and routing at most
 set eco(repair_rounds) 2
+# Routing again of the nets that a round's markers name, times at most
+set eco(marker_rounds) 3
 # Remove the base cells that drive nothing once the patch is in (1), or leave
 # them with open outputs (0), so that only the registers that the next
 # stepping no longer has leave the base's placement

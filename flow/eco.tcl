@@ -426,42 +426,232 @@ foreach inst $placed_insts {
 # net. With each net counted once, a grafted AO32 whose register lay west
 # and four of whose five inputs came from the east stood 64 um from that
 # register, and its output wire (20.6 fF) made the worst path of eco-18.
-for {set round 0} {$round < $eco(place_rounds)} {incr round} {
-  foreach inst $placed_insts {
-    set xs {}
-    set ys {}
-    set output_boxes {}
-    set inputs 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {CLOCK SCAN}} {
-        continue
+proc eco_place_points {placed_insts} {
+  upvar #0 eco_point eco_point
+  for {set round 0} {$round < $::eco(place_rounds)} {incr round} {
+    foreach inst $placed_insts {
+      set xs {}
+      set ys {}
+      set output_boxes {}
+      set inputs 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {CLOCK SCAN}} {
+          continue
+        }
+        set box [eco_net_box $net $inst]
+        if {$box ne ""} {
+          lassign $box x0 y0 x1 y1
+          if {[$iterm isOutputSignal]} {
+            lappend output_boxes $box
+          } else {
+            incr inputs
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+          }
+        }
       }
-      set box [eco_net_box $net $inst]
-      if {$box ne ""} {
+      foreach box $output_boxes {
         lassign $box x0 y0 x1 y1
-        if {[$iterm isOutputSignal]} {
-          lappend output_boxes $box
-        } else {
-          incr inputs
+        for {set count 0} {$count < max(1, $inputs)} {incr count} {
           lappend xs $x0 $x1
           lappend ys $y0 $y1
         }
       }
-    }
-    foreach box $output_boxes {
-      lassign $box x0 y0 x1 y1
-      for {set count 0} {$count < max(1, $inputs)} {incr count} {
-        lappend xs $x0 $x1
-        lappend ys $y0 $y1
+      if {[llength $xs] == 0} {
+        continue
       }
+      set eco_point($inst) [list [eco_median $xs] [eco_median $ys]]
     }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    set eco_point($inst) [list [eco_median $xs] [eco_median $ys]]
   }
 }
+eco_place_points $placed_insts
+
+# Taps on the repeater trees of the base: a new cell that reads a base net
+# takes, of the copies of that net through buffers and inverter pairs, the
+# one with a pin nearest to the cell's point, and where only a copy of the
+# other polarity lies near, that copy through a new inverter beside the cell.
+# The patch names one net of each function; in eco-22 a grafted AO32 beside
+# the commit loop read the head size's copy straight at the window's OA21x2,
+# 116 um away, which loaded the worst path of the stage with that wire,
+# while the copy two inverters further on had a pin 14 um from it.
+set eco_retap_inverters {}
+proc eco_repeater {inst} {
+  if {[string match $::eco(prefix)* [$inst getName]]} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUF} $master]} {
+    return buffer
+  }
+  if {[regexp {^INV} $master]} {
+    return inverter
+  }
+  return ""
+}
+
+# Single input and output pins of a repeater
+proc eco_repeater_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+# Whether a net may take a new load: a plain signal net of the base, no port,
+# no clock, no scan path alone
+proc eco_tap_allowed {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL}
+      || [llength [$net getBTerms]] > 0 || [info exists ::eco_new_net_names([$net getName])]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![eco_scan_load $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Copies of a net through the repeater tree, each with its polarity (0 the
+# same, 1 the complement), at most eco(retap_family) nets
+proc eco_net_copies {net} {
+  set family [dict create [$net getName] 0]
+  set queue [list $net 0]
+  while {[llength $queue] > 0 && [dict size $family] < $::eco(retap_family)} {
+    set queue [lassign $queue current polarity]
+    set next {}
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set kind [eco_repeater $inst]
+      if {$kind eq ""} {
+        continue
+      }
+      lassign [eco_repeater_pins $inst] input output
+      if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set flip [expr {$kind eq "inverter"}]
+      if {[$iterm isOutputSignal]} {
+        lappend next [$input getNet] [expr {$polarity ^ $flip}]
+      } elseif {[$iterm isInputSignal]} {
+        lappend next [$output getNet] [expr {$polarity ^ $flip}]
+      }
+    }
+    foreach {other other_polarity} $next {
+      if {![dict exists $family [$other getName]] && ![$other isSpecial] && [$other getSigType] eq "SIGNAL"} {
+        dict set family [$other getName] $other_polarity
+        lappend queue $other $other_polarity
+      }
+    }
+  }
+  return $family
+}
+
+# Distance (dbu) from a point to the nearest pin of a net other than one pin
+proc eco_net_reach {net point skip} {
+  lassign $point x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $skip} {
+      continue
+    }
+    lassign [eco_pin_point $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc eco_retap {cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gain [expr {$::eco(retap_gain) * $dbu}]
+  set moved 0
+  foreach inst $cells {
+    if {[info exists ::eco_retap_done($inst)]} {
+      continue
+    }
+    set point $::eco_point($inst)
+    if {$point eq ""} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || ![eco_tap_allowed $net]} {
+        continue
+      }
+      set here [eco_net_reach $net $point $iterm]
+      if {$here eq ""} {
+        continue
+      }
+      set best(0) [list $here $net]
+      set best(1) ""
+      dict for {name polarity} [eco_net_copies $net] {
+        set copy [$block findNet $name]
+        if {$copy eq $net || ![eco_tap_allowed $copy]} {
+          continue
+        }
+        set reach [eco_net_reach $copy $point ""]
+        if {$reach ne "" && ($best($polarity) eq "" || $reach < [lindex $best($polarity) 0])} {
+          set best($polarity) [list $reach $copy]
+        }
+      }
+      lassign $best(0) same_reach same_net
+      if {$same_net ne $net && $same_reach + $gain <= $here} {
+        $iterm disconnect
+        $iterm connect $same_net
+        puts [format "ECO: %s/%s reads %s in place of %s (%.1f um to a pin, from %.1f)" [$inst getName] \
+          [[$iterm getMTerm] getName] [$same_net getName] [$net getName] [expr {$same_reach / double($dbu)}] \
+          [expr {$here / double($dbu)}]]
+        incr moved
+        continue
+      }
+      if {$best(1) ne "" && [llength $::eco_retap_inverters] < $::eco(retap_inverters)} {
+        lassign $best(1) other_reach other_net
+        if {$other_reach + $::eco(retap_inverter_gain) * $dbu <= $same_reach} {
+          set index [llength $::eco_retap_inverters]
+          set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::eco(retap_inverter)] \
+            $::eco(prefix)tap_$index]
+          set output [eco_new_net $::eco(prefix)tap_net_$index]
+          lassign [eco_repeater_pins $inverter] input inverter_output
+          $input connect $other_net
+          $inverter_output connect $output
+          $iterm disconnect
+          $iterm connect $output
+          lappend ::eco_retap_inverters $inverter
+          lappend ::eco_new_insts $inverter
+          set ::eco_point($inverter) $point
+          set ::eco_retap_done($inverter) 1
+          puts [format "ECO: %s/%s reads %s through the inverter %s in place of %s (%.1f um to a pin, from %.1f)" \
+            [$inst getName] [[$iterm getMTerm] getName] [$other_net getName] [$inverter getName] [$net getName] \
+            [expr {$other_reach / double($dbu)}] [expr {$same_reach / double($dbu)}]]
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}
+
+for {set round 0} {$round < $eco(retap_rounds)} {incr round} {
+  set retapped [eco_retap $placed_insts]
+  set placed_insts [concat $eco_new_insts $eco_ties]
+  puts "ECO: retap round [expr {$round + 1}]: $retapped pins take a nearer copy of their base net"
+  if {$retapped == 0} {
+    break
+  }
+  eco_place_points $placed_insts
+}
+
 foreach inst $placed_insts {
   if {$eco_point($inst) eq ""} {
     error "ECO: [$inst getName] connects to nothing placed"
@@ -756,11 +946,73 @@ proc eco_route {round} {
     }
   }
   puts "ECO: [llength $rerouted] nets to route in detail, round $round"
+  set report $::reports_dir/eco_route_drc_$round.rpt
   detailed_route -droute_end_iter $::droute(end_iteration) \
     -droute_time_limit $::droute(time_limit) \
-    -output_drc $::reports_dir/eco_route_drc_$round.rpt -verbose 1
+    -output_drc $report -verbose 1
   set ::eco_rerouted [lsort -unique [concat $::eco_rerouted $rerouted]]
-  return [count_drc_markers $::reports_dir/eco_route_drc_$round.rpt]
+  set markers [count_drc_markers $report]
+  # Markers that the router's last iteration left: the nets that they name
+  # lose their wires and are routed again from their guides, which the
+  # router's search then starts afresh around the marker (eco-21 stopped on
+  # one cut spacing marker that its last iteration left)
+  set attempt 0
+  while {$markers > 0 && $attempt < $::eco(marker_rounds)} {
+    incr attempt
+    set nets [eco_marker_nets $report]
+    if {[llength $nets] == 0} {
+      puts "ECO: the $markers routing markers of round $round name no signal net"
+      break
+    }
+    puts "ECO: $markers routing markers in round $round; [llength $nets] nets that they name routed again ([join $nets { }])"
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set report $::reports_dir/eco_route_drc_${round}_$attempt.rpt
+    detailed_route -droute_end_iter $::droute(end_iteration) \
+      -droute_time_limit $::droute(time_limit) \
+      -output_drc $report -verbose 1
+    set ::eco_rerouted [lsort -unique [concat $::eco_rerouted $nets]]
+    set markers [count_drc_markers $report]
+  }
+  return $markers
+}
+
+# Signal nets that a router's marker report names as sources, directly or
+# through an instance's pins
+proc eco_marker_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend names $name
+        }
+      } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$iterm isSignal]} {
+            lappend names [$net getName]
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
 }
 set eco_rerouted {}
 set drc_count [eco_route 1]
