@@ -24,14 +24,13 @@ gds = "build/eco/flow/6_final.gds"
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_commit.g_stream*.u_loop.overflow_q*", "u_commit._16203_", "u_commit._17647_",
-          "u_commit._21698_", "u_commit._21711_", "u_commit._23158_", "u_commit._23742_",
-          "u_window0._06087_", "u_window0._06676_", "u_window0._06717_", "rebuffer1672",
-          "rebuffer4315", "rebuffer11149", "rebuffer11499", "rebuffer17528", "rebuffer17613",
-          "rebuffer18279", "rebuffer18707", "load_slew22749", "rebuffer25072", "rebuffer25076",
-          "rebuffer25096", "rebuffer25949", "rebuffer25950", "rebuffer25951", "rebuffer25984",
-          "rebuffer25986", "rebuffer26080", "remap28660", "rebuffer29099", "remap29957",
-          "rebuffer48150", "rebuffer48182"]
-reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves and the 32 base cells that setup repair resized and the legalizer moved in run eco-19, listed from the stage's reports/eco_changes.rpt, all within the 300 instances that the statement of work allows"
+          "u_commit._21711_", "u_commit._21945_", "u_commit._22955_", "u_commit._23158_",
+          "u_window0._07083_", "u_window1._07112_", "u_window3._06998_", "rebuffer15666",
+          "rebuffer16157", "rebuffer17528", "rebuffer17613", "rebuffer18279", "rebuffer25072",
+          "rebuffer25077", "rebuffer25496", "rebuffer25908", "rebuffer25922", "rebuffer25932",
+          "rebuffer25941", "rebuffer25951", "rebuffer25986", "remap28335", "remap29951",
+          "remap29953", "remap30047", "hold35079", "rebuffer48150", "rebuffer48195"]
+reason = "a functional ECO on the base's routed database, which keeps the base's placement and clock tree; the except entries are the four new overflow flags on existing clock leaves and the 30 base cells that setup repair resized and the legalizer moved in run eco-22, listed from the stage's reports/eco_changes.rpt, all within the 300 instances that the statement of work allows"
 
 # Instances added or moved by the ECO, by the statement of work
 [[goal]]
