@@ -24,7 +24,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 .PHONY: eco-source eco-bench eco-bench-ci eco-trace eco-synth eco-equivalence eco-faults
-.PHONY: eco-four-state views reports views-kalymnos_sou views-kalymnos_sou_eco reports-kalymnos_sou reports-kalymnos_sou_eco views-eco-database
+.PHONY: eco-four-state views reports views-kalymnos_sou views-kalymnos_sou_eco reports-kalymnos_sou reports-kalymnos_sou_eco views-eco-database spef-compare spef-compare-selftest
 .PHONY: all synth floorplan pdn place cts route finish equivalence equivalence-selftest equivalence-placed check-floorplan check-floorplan-selftest check-drc check-drc-open vt-share vt-share-selftest scan-shift scan-shift-selftest four-state four-state-selftest stall-flush stall-idle-flush lint bench early early-synth model ci signoff picture clean FORCE
 .PHONY: eco eco-patch eco-layout-equivalence eco-scan-shift eco-timing
 
@@ -283,6 +283,23 @@ check-drc: $(DRC_DATABASE)
 
 check-drc-open: $(DRC_DEF)
 	$(call open_drc_check_run,flow/check_drc.tcl,$(DRC_DEF),$(CHECK_WORK)/open)
+
+# The views' SPEF against the sign-off command's extraction of the same
+# layout, net by net (runs/handoff_views.rst), for each revision whose
+# sign-off parasitics are at hand: SIGNOFF_PARASITICS_BASE and
+# SIGNOFF_PARASITICS_ECO name the sign-off's SS.spef. A missing file fails.
+SIGNOFF_PARASITICS_BASE ?= $(BUILD)/signoff/kalymnos_sou/parasitics/SS.spef
+SIGNOFF_PARASITICS_ECO ?= $(BUILD)/signoff/kalymnos_sou_eco/parasitics/SS.spef
+spef-compare:
+	python3 scripts/spef_compare.py $(VIEWS)/kalymnos_sou/kalymnos_sou_SS.spef $(SIGNOFF_PARASITICS_BASE)
+	python3 scripts/spef_compare.py $(VIEWS)/kalymnos_sou_eco/kalymnos_sou_eco_SS.spef $(SIGNOFF_PARASITICS_ECO)
+
+# The comparison fails on a resistor line that it cannot read
+spef-compare-selftest:
+	python3 scripts/spef_compare.py tests/cases/spef_compare/good.spef tests/cases/spef_compare/good.spef
+	@if python3 scripts/spef_compare.py tests/cases/spef_compare/good.spef tests/cases/spef_compare/bad_resistor.spef; then \
+	  echo "spef-compare-selftest: FAIL, a bad resistor line was read"; exit 1; \
+	else echo "spef-compare-selftest: PASS, the bad resistor line fails"; fi
 
 # Picture of the routed layout for the README (doc/layout.png, generated and
 # committed with this target as its generator)
