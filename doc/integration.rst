@@ -13,9 +13,10 @@ and registers is specified in ``doc/interface.rst``.
 Every figure below names the run that gave it. Runs are listed in
 ``runs/runs.rst`` and recorded in ``runs/``. The clock figures come from
 the base layout with the register handshake mend, run ``flow-15``; the
-pin, view and port figures from earlier base layouts (``flow-13`` and
-``flow-14``), whose outline, pins and tree settings flow-15 keeps, and from
-the views built on them (``runs/handoff_views.rst``).
+view figures from the views built on flow-15 and on the next stepping's ECO
+layout ``eco-23`` (``runs/handoff_views.rst``); the pin and port figures from
+earlier base layouts (``flow-13`` and ``flow-14``), whose outline, pins and
+tree settings flow-15 keeps.
 
 Outline and pins
 ----------------
@@ -50,7 +51,7 @@ The outline is ``doc/specification.rst``, Floorplan, and the DIEAREA of
 Pins are placed on the edge of their group (``flow/README.rst``, Floorplan,
 and ``pins`` in ``flow/config.tcl``). West and east pins are on M4 and M6,
 north and south pins on M5 and M7. The counts are those of the LEF abstract
-of the closing base layout (``runs/handoff_views.rst``).
+of the base layout (``runs/handoff_views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +110,9 @@ must cover both: your share is the chip's limit less the block's drop.
      - 1.60%
      - whole sign-off of ``flow-10``, ``runs/signoff_whole_flow10.rst``
    * - Views' own report at SS, default activity (estimate)
-     - 2.31%
-     - 1.48%
-     - closing base layout, ``runs/handoff_views.rst``
+     - 2.04%
+     - 1.54%
+     - ``flow-15``, ``runs/handoff_views.rst`` (eco-23: 2.04% and 1.56%)
 
 The block drew 120.2 mW in the sign-off power check of ``flow-10``, on a
 simulated workload of its bench (``runs/signoff_whole_flow10_second.rst``). Both
@@ -221,11 +222,11 @@ loaded with 10 fF in the constraints (``constraints/common.sdc``).
    * - Ports
      - Clock
      - Outside delay, func
-     - Reference register (closing base layout)
+     - Reference register (flow-15; eco-23 below)
    * - ``prod*`` (producer ports, window base, hold)
      - ``core_clk``
      - 550 ps
-     - ``u_axi_master.w_q[505]$_DFF_P_/CLK``
+     - ``u_port2.entry1_q[269]$_DFF_P_/CLK``
    * - ``axi_*``
      - ``core_clk``
      - 450 ps
@@ -241,11 +242,16 @@ loaded with 10 fF in the constraints (``constraints/common.sdc``).
    * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 1,100 ps
-     - ``u_cdc.held_wdata[16]$_DFFE_PP_/CLK``
+     - ``u_cdc.held_addr[7]$_DFFE_PP_/CLK``
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 1,000 ps
      - as above
+
+The written SDC of the next stepping's layout eco-23 names
+``u_read_path.g_queue[0].second_q[131]$_DFF_P_/CLK`` for the ``core_clk``
+ports and the same ``hclk`` register as the base (``make views``,
+``build/views/LEVEL/LEVEL_func.sdc``).
 
 ``core_rst_n`` has no clocked budget. It is bounded to 1,111 ps without a hold
 check, because only the reset synchronizer reads it (``constraints/func.sdc``).
@@ -376,9 +382,10 @@ Note these points when you use the views:
   note of the ``corners`` check), and a true least-RC corner cannot be built
   from this kit.
 * The SPEF comes from the router's extractor. On the closing base layout it
-  gave 7.0% more capacitance in all than the sign-off command's extraction of
-  the same layout (``runs/handoff_views.rst``), so timing on it is slightly
-  pessimistic against the sign-off.
+  gave 6.9% more capacitance in all than the sign-off command's extraction of
+  the same layout, on both revisions (``make spef-compare``,
+  ``runs/handoff_views.rst``), so timing on it is slightly pessimistic
+  against the sign-off.
 * The Liberty models hold the functional mode. Their arcs carry the block's
   5% OCV and the 10% SRAM derate, so do not derate the block's cell again.
   They are written without port drivers, so your own cells drive the pins.
@@ -391,30 +398,22 @@ Note these points when you use the views:
 Known misses
 ------------
 
-* The next stepping is not signed off on the mended base: its ECO stage
-  (eco-19) misses setup by 27.4 ps at SS on its own extraction, and no
-  sign-off command has run on it (``signoff/pending``). The next stepping's
-  figures that a sign-off gave (rel-12, rel-13) are of the ECO on the base
-  before the register handshake mend. The scan shift of eco-19 fails in
-  chain 3, where the new flag of stream 2 hangs off the chain; eco-21 mends
-  that and stops on one routing marker (``runs/eco_stage.rst``).
 * Release 1.0 is not made: the mend changes the RTL of both levels, so the
   release runs rel-11 and rel-13 no longer stand for the release, and no
   whole ``make signoff`` on a release commit is recorded and no tag is set.
-* The block holds 137,019 standard cells as routed (137,249 in the next
-  stepping's ECO stage), against the plan's 50,000 (``doc/specification.rst``,
-  Size).
-* Register skew of ``core_clk`` at FF is 31.1 ps on flow-15, over the 30 ps
-  that the target sets at SS, where it is 26.0 ps.
+* The block holds 137,019 standard cells as routed (137,250 in the next
+  stepping's ECO layout eco-23), against the plan's 50,000
+  (``doc/specification.rst``, Size).
+* Register skew of ``core_clk`` at FF is 31.1 ps on flow-15 (30.9 ps on
+  eco-23), over the 30 ps that the target sets at SS, where it is 26.0 ps
+  (26.7 ps).
 * Paths through the SRAMs and the IR drop rest on typical-only or assumed
   SRAM views and are estimates.
 * The sign-off's ``rtl`` check leaves 63 of 91,699 compare points of the base,
   the bits of ``region_product_q``, on random cycles; the project's own
   equivalence job proves the synthesized netlist in full.
-* The views' SPEF comes from the router's extraction, which read 7% more
-  capacitance than the sign-off's on an earlier base layout; that comparison
-  was not repeated on later layouts (``runs/handoff_views.rst``).
-* The hand-off views and reports (``runs/handoff_views.rst``) were built on
-  the layouts before the register handshake mend (flow-14 and eco-16), and
-  not again on flow-15.
+* The views' SPEF comes from the router's extraction, which reads 6.9% more
+  capacitance than the sign-off's on flow-15 and on eco-23 (``make
+  spef-compare``, ``runs/handoff_views.rst``), so timing on it is slightly
+  pessimistic.
 

@@ -526,6 +526,28 @@ and placement and ran the rest of commit c07e332.
      - 1
      - 137,248
      - 47,485
+   * - eco-22
+     - 2026-12-23
+     - before 8063162
+     - ECO on flow-15, the nets named by a routing round's markers routed again (DEF sha256 885e15a5...)
+     - -29.1
+     - -2,956
+     - +5.5
+     - -
+     - 0
+     - 137,248
+     - 47,485
+   * - eco-23
+     - 2026-12-23
+     - 8063162
+     - ECO on flow-15, new cells read the nearest copy of a base net on its repeater tree (DEF sha256 7297d8d1...)
+     - +15.9
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 137,250
+     - 47,485
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
@@ -569,5 +591,5 @@ Flow-15 is the base of the register handshake mend (review rows L3 and L10),
 on the 92,780-cell netlist; rel-14 is its whole sign-off and rel-15 the one
 after the bound that matched no path was taken out of the constraints (both
 in ``signoff_whole_a14350b.rst``, with the project's checks of flow-15).
-Runs eco-17 to eco-21 are in ``eco_stage.rst`` (section "The ECO on the
+Runs eco-17 to eco-23 are in ``eco_stage.rst`` (section "The ECO on the
 mended base"); their slack is the stage's own.
