@@ -399,8 +399,13 @@ Known misses
 ------------
 
 * Release 1.0 is not made: the mend changes the RTL of both levels, so the
-  release runs rel-11 and rel-13 no longer stand for the release, and no
-  whole ``make signoff`` on a release commit is recorded and no tag is set.
+  release runs rel-11 and rel-13 no longer stand for the release. Both
+  levels are signed off on the mended RTL (rel-15 and rel-16), but no
+  release run was made on them, no whole ``make signoff`` on a release
+  commit is recorded and no tag is set.
+* The next stepping's sign-off rel-16 left mutants 1 and 30 of its draw
+  alive, and they were not looked into (``doc/verification.rst``, Results
+  of the next stepping).
 * The block holds 137,019 standard cells as routed (137,250 in the next
   stepping's ECO layout eco-23), against the plan's 50,000
   (``doc/specification.rst``, Size).

@@ -976,14 +976,24 @@ reports in ``build/signoff_eco_bench``.
    * - ``tools/equivalence_paired.sh`` on the ECO layout (``make
        eco-layout-equivalence``, second step)
      - ``EQUIVALENT (exit 0)``, register by register, on eco-10, in the
-       whole run rel-9 of 76a527c, and on eco-16 (commit e5a78ce, with the
-       first step on the current ECO synthesis). On eco-7 it failed on the four flags'
+       whole run rel-9 of 76a527c, on eco-16 (commit e5a78ce), and on
+       eco-23, the ECO of the base with the register handshake mend (commit
+       8063162), both steps on that base's ECO synthesis. On eco-7 it failed on the four flags'
        clock pins and on eco-9 on the register file's read data, each a
        fault of the ECO stage or patch (``runs/eco_stage.rst``).
    * - ``make eco-four-state`` (the three four-state runs on the patched
        RTL)
      - none unknown in ``smoke``, ``core_reset`` and ``fabric_reset``, at
-       db9186c and again at e5a78ce.
+       db9186c, at e5a78ce, and on the mended RTL at 8063162.
+   * - Whole sign-off rel-16 on eco-23 (``runs/signoff_whole_eco23.rst``)
+     - SIGNOFF PASS. Coverage 99.57% of lines (1,632 of 1,639) and 97.96% of
+       branches (721 of 736); mutants 27 of 30 (90%) and 17 of 20 in
+       control (85%). The survivors are 1, 20 and 30 of the whole draw and
+       98, 103 and 108 in control: 20, 98, 103 and 108 are those of the
+       table above; 1 (``sou_retire_scheduler.sv:295``, a done pending bit's
+       term stuck at 0) and 30 (``sou_retire_scheduler.sv:232``, a constant
+       bit in the flush mark's logic) were not looked into, and no test was
+       added for them.
 
 The ``SIZE`` trials of row E12 in ``overflow`` (seed 1, the same in both
 simulators):

@@ -548,6 +548,17 @@ and placement and ran the rest of commit c07e332.
      - 0
      - 137,250
      - 47,485
+   * - rel-16
+     - 2026-12-23
+     - f5ade2b
+     - whole signoff --record of the next stepping (eco-23): SIGNOFF PASS, 29 checks
+     - +25.1
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 137,250
+     - 47,485
 
 Records: ``cts_sram_clock.rst`` (cts-1, cts-2), ``global_route_layers.rst``
 (grt-1 to grt-4), ``route_first_real.rst`` (flow-1), ``signoff_first_layout.rst`` (sign-off
@@ -592,4 +603,5 @@ on the 92,780-cell netlist; rel-14 is its whole sign-off and rel-15 the one
 after the bound that matched no path was taken out of the constraints (both
 in ``signoff_whole_a14350b.rst``, with the project's checks of flow-15).
 Runs eco-17 to eco-23 are in ``eco_stage.rst`` (section "The ECO on the
-mended base"); their slack is the stage's own.
+mended base"); their slack is the stage's own. rel-16 is the whole sign-off of eco-23
+(``signoff_whole_eco23.rst``), with the sign-off command's own slack.
