@@ -403,9 +403,10 @@ Known misses
   levels are signed off on the mended RTL (rel-15 and rel-16), but no
   release run was made on them, no whole ``make signoff`` on a release
   commit is recorded and no tag is set.
-* The next stepping's sign-off rel-16 left mutants 1 and 30 of its draw
-  alive, and they were not looked into (``doc/verification.rst``, Results
-  of the next stepping).
+* The next stepping's bench does not reach the idle hold of row L9 on a
+  record that moves to the read stages alone, so the sign-off's mutant 1 of
+  rel-16 survives; no test for it was added (``doc/verification.rst``,
+  Results of the next stepping).
 * The block holds 137,019 standard cells as routed (137,250 in the next
   stepping's ECO layout eco-23), against the plan's 50,000
   (``doc/specification.rst``, Size).

@@ -990,10 +990,20 @@ reports in ``build/signoff_eco_bench``.
        branches (721 of 736); mutants 27 of 30 (90%) and 17 of 20 in
        control (85%). The survivors are 1, 20 and 30 of the whole draw and
        98, 103 and 108 in control: 20, 98, 103 and 108 are those of the
-       table above; 1 (``sou_retire_scheduler.sv:295``, a done pending bit's
-       term stuck at 0) and 30 (``sou_retire_scheduler.sv:232``, a constant
-       bit in the flush mark's logic) were not looked into, and no test was
-       added for them.
+       table above. 30 (``sou_retire_scheduler.sv:232``) sets the flush
+       mark of the second lane of stage A in cycles in which that lane holds
+       no read, as mutant 29 of the table above does, and every use of the
+       mark is gated by the lane's valid bit. 1 (``sou_retire_scheduler.sv:295``)
+       drops a record of stream 2 in stage A from ``stream_in_flight``. By a
+       reading of the RTL, not by a run: in the next stepping that signal
+       feeds only the read path's idle hold (the stall's flush request is
+       tied low), so the mutant shows only when a line of stream 2 has been
+       idle for 16 cycles while its next record waited in the commit queue
+       behind other streams' reads, and that record then moves to stage A
+       alone; the hold drops for that cycle and the line goes out early. The
+       base's bench reaches that case through the stall trials of row L9,
+       which the next stepping's discard replaces. No test for it was added,
+       so this is a known gap of the next stepping's bench.
 
 The ``SIZE`` trials of row E12 in ``overflow`` (seed 1, the same in both
 simulators):

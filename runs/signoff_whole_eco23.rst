@@ -106,10 +106,13 @@ and 98, 103 and 108 in control.
 * 108: ``sou_preempt.sv:669``, ``state == LOAD_FLAGS`` stuck at 0 in the
   logic of ``u_preempt.reading``.
 
-20, 98, 103 and 108 also survived in rel-12 and on the base
-(``doc/verification.rst``, Coverage and mutants). 1 and 30 were not looked
-into in this session, and no test was added for them; they stand as a
-listed weakness of the bench.
+20, 98, 103 and 108 also survived in rel-12 and have their reasons in
+``doc/verification.rst`` (Coverage and mutants). 30 acts as mutant 29 of
+that table. 1 is, by a reading of the RTL and not by a run, observable in
+the next stepping only through the read path's idle hold, in a case that
+the base's bench reaches through its stall trials and the next stepping's
+bench does not reach (``doc/verification.rst``, Results of the next
+stepping); no test for it was added, and it stands as a known gap.
 
 The project's checks on eco-23 (``runs/eco_stage.rst``), in the main
 checkout on the same layout, not inside ``make signoff``: both steps of
